@@ -149,7 +149,9 @@ included.
 ``alloc_seq`` is the request's position among the port's requests that have
 been accepted and not yet had a notice, counted at the edge of the grant,
 with 0 for the oldest. Requests accepted at that same edge do not count.
-Because a port holds at most two such requests, ``alloc_seq`` is 0 or 1. To
+A port holds at most three such requests (one in its input register and two
+waiting for a grant), and the granted request is always one of the two
+oldest, so ``alloc_seq`` is 0 or 1. To
 file write data, keep a list per port of accepted requests without a notice,
 in acceptance order. On each notice, take the entry at position
 ``alloc_seq`` and remove it. This identifies exactly one request however long

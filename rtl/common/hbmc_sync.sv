@@ -1,0 +1,22 @@
+// Two-flop synchronizer
+
+module hbmc_sync #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clk,
+    input  logic [WIDTH-1:0] d,
+    output logic [WIDTH-1:0] q
+);
+
+    logic [WIDTH-1:0] stage1;
+    logic [WIDTH-1:0] stage2;
+
+    // The first stage has no reset, so nothing but the foreign signal gates it.
+    always_ff @(posedge clk) begin
+        stage1 <= d;
+        stage2 <= stage1;
+    end
+
+    assign q = stage2;
+
+endmodule
