@@ -168,9 +168,9 @@ A request accepted at edge ``n`` that is granted at once has its notice in
 the cycle after edge ``n+2`` (``alloc_valid`` is 1 between edges ``n+2`` and
 ``n+3``). A request that loses arbitration or finds no free slot or queue
 space waits in the port, and its notice comes later. Whichever applies, the
-line reaches its partition's input queue two edges after the grant, so it is
-queued within five cycles of acceptance when granted at once and within five
-cycles of its grant otherwise.
+line is written into its partition's input queue three edges after the
+grant, so it is queued within five cycles of acceptance when granted at once
+and within three cycles of its grant otherwise.
 
 Release ports
 -------------
@@ -239,7 +239,8 @@ The status means:
    * - 1 poisoned
      - a read whose half failed ECC and could not be read again: the retry
        limit was reached, or a write to the channel was granted after the
-       read, so a replay could return newer data
+       read and sent to the partition (a write with a request error or an
+       aborted write does not count), so a replay could return newer data
    * - 2 request error
      - parity error, region error or empty mask
    * - 3 aborted
@@ -342,15 +343,16 @@ Write-issue tags and ECC status
 ``tag<c>_`` is driven in the same cycle as the column command it belongs to.
 The data path returns one ECC status for every read tag, on the same
 pseudo-channel, in order or not, at any later cycle. An ECC status for a
-slot and pseudo-channel that has no read outstanding is dropped. ECC status
-is dropped while channel ``c`` is closed (see Channel state).
+slot and pseudo-channel that has no read outstanding is dropped. The top
+ignores ECC status and tags of channel ``c`` while the channel is in pclk
+reset or draining (see Channel state).
 
 Register ring
 -------------
 
 The ring runs on rclk from ``ring_in_`` through the top's node and the nodes
 of partitions 0 to 7 to ``ring_out_``. Every node holds one register stage,
-so an access that no node takes comes out after ten edges.
+so a packet that no node takes comes out nine edges after it went in.
 
 .. list-table::
    :header-rows: 1
@@ -551,8 +553,8 @@ cycle ``m`` that the rule names must have ``m - n`` at least the field.
      -
      - 23:16
      - 64
-     - ``AGE_LIMIT``: cycles after which the oldest entry blocks younger
-       commands that would delay it
+     - ``AGE_LIMIT``: cycles after which the oldest entry of a queue holds
+       back every younger one
    * - 0x006
      - ``STATUS``
      - 5:0
@@ -686,8 +688,9 @@ at once with status aborted. It never reaches the partition.
 
 A channel is draining after an fclk reset until its partition reports its
 queues empty and the top has no read of it outstanding, and after a pclk
-reset for ``DRAIN_CYCLES`` cycles after the reset ends. ECC status for a
-channel is dropped while it is closed.
+reset for ``DRAIN_CYCLES`` cycles after the reset ends. A channel that you
+disable by clearing a partition's ``ENABLE`` takes no new lines, but the lines
+it holds complete and are released as usual.
 
 Resets
 ------
@@ -758,9 +761,10 @@ Requests that meet
      - a slot is given again only after its release transfer. An ECC status
        for a slot with no read outstanding on that pseudo-channel is dropped
    * - one bank, a row hit and an older miss
-     - hits to an open row issue oldest first. Once the oldest entry has
-       waited ``AGE_LIMIT`` cycles, younger commands that would delay it are
-       held until it has issued, so every request completes in bounded time
+     - hits to an open row issue oldest first. Once the oldest entry of a
+       queue has waited ``AGE_LIMIT`` cycles, the queue issues commands only
+       for that entry until it has issued, so every request completes in
+       bounded time
    * - same bank, row and column in one queue
      - a younger entry never issues before an older one
    * - ring access during traffic

@@ -1,0 +1,233 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by working
+concrete cases through it: ordinary traffic, limits, errors, resets and the
+budgets of area, pins and timing. The table keeps the findings of the design
+review of the architecture plan, each with the fix that the design carries or
+the reason for none, and the test or run that covers it. Bench runs are named
+by their ``+test`` argument. A test marked planned has not yet been run.
+Later changes to the architecture are reviewed in the same way.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 7
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - state
+   * - R1
+     - high
+     - Ports 0, 1 and 2 send to one channel at the same edge. With one grant
+       per channel per cycle the third line is queued later than five cycles
+       after acceptance, and its allocation notice has no fixed delay. A
+       port cannot refuse the request by its channel, because ``ready`` is a
+       register output with about 75 ps left between the two port budgets.
+     - A two-entry port stage. The five-cycle bound is held from acceptance
+       for a request granted at once and from the grant for one that waits,
+       as stated in Specification, section Pipeline and latencies. The
+       notice is sent at the grant and carries ``alloc_seq``.
+     - ``+test=contention`` checks the latency of every request from
+       acceptance and from its grant and prints the worst wait.
+     - planned
+   * - R2
+     - high
+     - A bank is open on row 5, the oldest entry wants row 7 and a younger
+       one hits row 5. From the same stale state the row slot sends PRE and
+       the column slot RD to that bank at one edge, and in the next cycle a
+       second row-5 hit still looks ready and goes to a closed bank. The same
+       happens after PREA or REF, and with a second column command in one
+       bank group inside ``T_CCD_L``.
+     - The pick masks every entry that the previous edge's commands affect:
+       the bank of an ACT or PRE, the bank group of a column command, and
+       every bank after PREA or REF. The row slot never takes the column
+       slot's bank in the same cycle.
+     - ``+test=pick`` with the bench's DRAM model checking every timing rule,
+       and ``model/pick.m``.
+     - planned
+   * - R3
+     - high
+     - Eight saturated ports send to uniformly random channels with one
+       request held per port. Head-of-line blocking limits them to 0.618 of
+       the port rate, 82% of the line rate, below the 90% goal. An all-bank
+       refresh fills one pseudo-channel's queue in 40 ns and then stalls
+       every port.
+     - A two-entry port stage whose younger entry can be granted first,
+       per-bank refresh, and an aborted answer at once for a request to a
+       closed channel.
+     - ``+test=workload`` prints ``FIGURE line_rate_pct`` with refresh on,
+       goal at least 90. ``+test=random`` covers uniform traffic.
+     - planned
+   * - R4
+     - high
+     - Every port sends its 66 bits to every slice. About 530 wires then
+       cross each SRAM, where only M6 is free with about 390 usable tracks.
+       The arbitration loop from port 0 to the arbiter of channel 7 and back
+       is about 760 um, 900 to 1,000 ps at SS against 915 ps.
+     - The port stages and the crossbar sit together at the centre of the
+       band above the request pins. Each channel's granted line runs out to
+       its own slice, and at most three buses pass any SRAM.
+     - The top's placement and global-route runs, with no overflow and the
+       placed SS timing of the arbitration path.
+     - planned
+   * - R5
+     - medium
+     - The top's 53% has no definition. The sign-off command counts the
+       partitions as macros, and the band alone is filled to 34 to 47%. A
+       partition sized at 58% from its synthesized area grows by 8 to 24%
+       with clock tree and repair.
+     - Utilization is defined for both levels in Specification, section
+       Floorplan, and measured by the project's own script. The partition
+       core is sized from the placed and repaired area. The top's figure is
+       computed from the synthesized area, and a shortfall is reported with
+       its cause.
+     - ``scripts/check_floorplan`` on every placed and routed database, in
+       CI at placement.
+     - planned
+   * - R6
+     - medium
+     - Port 0 reads line X in slot 5 and then writes X in slot 6. The write
+       issues, the read of slot 5 fails ECC, and its replay returns the new
+       data and is released ok.
+     - Each busy read slot has a write-seen flag, set when a write to its
+       channel is allocated. A failed read with the flag set is released
+       poisoned and not replayed.
+     - ``+test=ecc`` injects an ECC failure after a write to the same line.
+       ``model/join.m``.
+     - planned
+   * - R7
+     - medium
+     - ``rst_fclk_n`` falls just after an edge. ``req0_ready``, a flop with
+       synchronous reset, still shows 1 at the next edge, the host completes
+       the transfer, and the reset drops the request.
+     - Every ``ready`` and ``valid`` output at a level boundary is ANDed with
+       the asynchronously asserted reset.
+     - ``+test=reset_fclk``, ``+test=reset_pclk`` and ``+test=reset_rclk``,
+       in which the scoreboard answers every accepted request.
+     - planned
+   * - R8
+     - high
+     - After an fclk reset alone, the first request is decoded with the
+       default address map and goes to the wrong channel. An rclk reset in
+       mid-traffic pushes default timings and map into domains that are
+       running.
+     - Each register lives in the domain that uses it and is reached from
+       the ring by handshake. A domain's reset restores only its own
+       registers and clears its enable. An rclk reset loses only the access
+       in flight.
+     - ``+test=reset_fclk``, ``+test=reset_pclk`` and ``+test=reset_rclk``
+       with an access in the first cycle after the reset and the map
+       programmed again and checked, and ``+test=ring``.
+     - planned
+   * - R9
+     - medium
+     - A REF issues at pclk edge *n* and ``rst_pclk0_n`` is low for two
+       cycles. The PREA after the reset comes about 7.5 ns after the REF,
+       inside ``T_RFC``. The same can happen inside ``T_WR`` or ``T_RAS``.
+     - After a pclk reset the partition waits ``RECOVERY`` cycles, at least
+       ``T_RFC``, before its PREA.
+     - ``+test=reset_pclk`` resets the channel right after a REF and right
+       after a WR, with the DRAM model checking timing across the reset.
+     - planned
+   * - R10
+     - medium
+     - A replay or a full slot pool makes a granted request wait. A reset of
+       one channel strands its busy slots.
+     - A grant needs a free slot and queue credit that counts every line in
+       flight and every replay. After a pclk reset the busy slots are
+       released aborted (further case 5 below).
+     - ``+test=full`` with the slot pool and the input queue full, and
+       ``+test=reset_pclk`` in mid-traffic.
+     - planned
+   * - R11
+     - low
+     - The locked cell counts, 48,000 and 34,000, are twice the estimates,
+       so a netlist half as large again as its estimate passes the size
+       check.
+     - No change. Synthesis settings alone move the count by half, so a
+       bound at the estimate would fail a correct netlist. The estimates are
+       held by the cell count of each run, and ``QUEUE_DEPTH`` is set to
+       come nearest 24,000 cells.
+     - The cell count per level in the table of runs.
+     - planned
+
+Further cases
+-------------
+
+Six more cases were found in the plan after the review. The design handles
+each as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 18 7
+
+   * - case
+     - failing case
+     - what the design does
+     - covered by
+     - state
+   * - 1
+     - The two-bit sequence number of a port counts accepted requests and
+       wraps after four. While an older request waits for its channel,
+       four younger ones are granted, and the older one's notice then
+       carries a number that the data path has already used.
+     - ``alloc_seq`` is the request's position among the port's accepted
+       requests that have had no notice, so it names exactly one request
+       however long an older one waits.
+     - ``+test=contention`` and ``+test=random``, whose allocation tracker
+       checks every notice.
+     - planned
+   * - 2
+     - A read half fails and is poisoned at once. The slot is freed while
+       the line's other half is still outstanding, and that half's status
+       later reaches the slot's new owner.
+     - A line is released only after every requested half has reported,
+       failed halves and replays in flight included.
+     - ``+test=ecc`` and ``model/join.m``.
+     - planned
+   * - 3
+     - The lag mask covers banks and bank groups only. From stale bits a
+       read follows a write in another bank group inside ``T_WTR_S``, a
+       write follows a read inside ``T_RTW``, and two ACTs to different
+       banks issue on consecutive cycles inside ``T_RRD_S``.
+     - For one cycle after a column command, every column entry of the
+       opposite direction is masked. For one cycle after an ACT, every other
+       ACT is masked.
+     - ``+test=pick`` and ``model/pick.m``.
+     - planned
+   * - 4
+     - Oldest-first selection of issuable entries lets a read wait for ever
+       behind a stream of writes to other bank groups, and a row miss wait
+       for ever behind a stream of hits to its bank.
+     - Once the oldest entry of a queue has waited ``AGE_LIMIT`` cycles, the
+       queue issues commands only for that entry until it has issued.
+     - ``+test=starve`` with a bound derived from ``AGE_LIMIT`` and the
+       timing rules, and ``model/pick.m``.
+     - planned
+   * - 5
+     - A pclk reset comes while all 64 slots of the channel are busy. The
+       slots are held until the drain interval ends, so no request for the
+       channel can take a slot, and one by one every port fills with
+       requests for it and stops accepting.
+     - The busy slots are released aborted as soon as the fclk side sees the
+       reset. The drain interval only delays the reopening of the channel.
+     - ``+test=reset_pclk`` with all 64 slots busy.
+     - planned
+   * - 6
+     - A replay starts while a write to the same line is being granted. The
+       write reaches the DRAM ahead of the replay, and the replay returns the
+       write's data and is released ok.
+     - The replay is granted through the crossbar like a request, so a
+       replay and a write of one channel are never granted in the same
+       cycle. The write-seen flag is tested again when the replay loads the
+       line register, and a replay that finds it set is cancelled and the
+       line poisoned.
+     - ``+test=ecc``, with a replay racing a write grant, and
+       ``model/join.m``.
+     - planned

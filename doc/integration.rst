@@ -1,0 +1,228 @@
+Integration notes
+=================
+
+``hbmc`` is delivered as one hardened block that contains its eight channel
+partitions and eight SRAMs. It is about 455 x 185 um, with every pin on its
+long south edge, and is placed with that edge against the data-path block.
+The ports and registers are specified in Interface, and the design in
+Specification.
+
+Pins
+----
+
+The pins are in nine groups along the south edge, in the data-path block's
+port order. Channel groups 0 to 3 run west to east, then the centre group,
+then channel groups 4 to 7. Each channel group sits under its own partition,
+and the centre group sits under the crossbar at the middle of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - pins
+   * - channel *c* (eight groups)
+     - ``rel<c>_``, ``cmd<c>_``, ``tag<c>_``, ``ecc<c>_``, ``pclk<c>``,
+       ``rst_pclk<c>_n``
+     - 154 each
+   * - centre
+     - ``req0_`` to ``req7_``, ``ring_in_``, ``ring_out_``, ``fclk``,
+       ``rclk``, ``sclk``, ``rst_fclk_n``, ``rst_rclk_n``, ``test_mode``,
+       ``scan_en``, ``scan_in0`` to ``scan_in64``, ``scan_out0`` to
+       ``scan_out64``
+     - 1,119
+
+The block has 2,351 pins. A channel group holds 48 release pins, 72 command
+pins, 16 tag pins, 16 ECC pins, its clock and its reset. The centre group
+holds 110 pins per request port, 102 ring pins and 130 scan pins.
+
+Every interface is timed to the clock named below, with these external
+delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay
+   * - ``req<i>_``, ``rel<c>_``
+     - fclk
+     - 420 ps in and out
+   * - ``cmd<c>_``
+     - pclk\ *c*
+     - 625 ps out
+   * - ``tag<c>_``, ``ecc<c>_``
+     - pclk\ *c*
+     - 500 ps out and in
+   * - ``ring_in_``, ``ring_out_``
+     - rclk
+     - 2.5 ns in and out
+   * - ``scan_in<n>``, ``scan_out<n>``
+     - sclk, shift mode
+     - 3 ns in and out
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - source
+     - period
+   * - ``fclk``
+     - the fabric clock of the chip
+     - 943 ps
+   * - ``pclk0`` to ``pclk7``
+     - the PHY of channel 0 to 7
+     - 1250 ps
+   * - ``rclk``
+     - the register ring clock of the chip
+     - 5 ns
+   * - ``sclk``
+     - the scan shift clock of the tester
+     - 10 ns
+
+The block needs no phase relation between any two clocks. Each ``pclk<c>``
+must be the clock that times channel *c*'s command slots at the PHY, because
+``cmd<c>_``, ``tag<c>_`` and ``ecc<c>_`` are timed to it. The insertion delay
+of fclk and pclk inside the block is at most 600 ps from the pin, and the
+chip's tree must be balanced to the pins with that latency in mind. ``sclk``
+is used only while ``test_mode`` is 1.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. Assert a reset at any time
+with its clock running, and hold it low for at least four cycles of that
+clock. At power-up, assert every reset, start the clocks, and release the
+resets in any order. A ring access to a register whose domain is in reset is
+held until the reset ends, so release ``rst_rclk_n`` and the domain that you
+program before you start the bring-up sequence.
+
+Each reset can also be used alone. The outcome at the ports is specified in
+Interface, section Resets. The table gives what you must do afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+     - what you do afterwards
+   * - ``rst_fclk_n``
+     - Requests not yet released are lost. The top's registers return to
+       their defaults. Each channel drains.
+     - Program the top registers again and set the top's ``ENABLE``. Discard
+       the data path's state for the lost requests.
+   * - ``rst_pclk<c>_n``
+     - Channel *c*'s busy slots are released aborted. Partition *c*'s
+       registers return to their defaults. The other channels go on.
+     - Program partition *c* again and set its ``ENABLE``. The channel
+       reopens once its drain interval has passed.
+   * - ``rst_rclk_n``
+     - The ring is emptied. No other state changes.
+     - Repeat the access that was in the ring. Write a register again if its
+       write was in flight.
+
+Bring-up
+--------
+
+Every register is reached through the ring. A packet's address carries the
+hop count in bits 15 to 12 and the register address in bits 11 to 0. Hop 0 is
+the top and hop *c* + 1 is partition *c*, so ``TIMING0`` of partition 3 is
+address 0x4001. Send one packet at a time and wait until it comes out at
+``ring_out_`` with ``ack`` 1. An access to a partition takes about 20 rclk
+cycles.
+
+After reset, program the block in this order:
+
+1. At the top, write ``REGION_BASE`` and ``CHAN_FOLD``, and ``RETRY_LIMIT``
+   and ``DRAIN_CYCLES`` if their defaults do not suit you.
+2. In each partition, write ``TIMING0`` to ``TIMING3`` and ``REFRESH`` with
+   the values of your DRAM device.
+3. In each partition, write ``CTRL`` with ``ENABLE`` and ``REFRESH_EN`` set
+   (0x3).
+4. At the top, write ``CTRL`` with ``ENABLE`` set (0x1).
+5. Read the top's ``STATUS``. It reads 0x00FF when every channel is open and
+   none is draining.
+
+The partitions are enabled before the top, so that no request is accepted
+while a channel is still closed and none is aborted for that reason. A
+partition that comes out of reset waits ``RECOVERY`` cycles and issues PREA
+before its first command. Lines that arrive in that time wait in its queues.
+
+Data path
+---------
+
+The data-path block holds the data buffers and the ECC, and it must do the
+following for the request side to work.
+
+* Keep, for each port, a list of accepted requests that have had no
+  allocation notice, in acceptance order. On each notice, take the entry at
+  position ``alloc_seq`` and remove it. File the request's write data under
+  the channel and slot of the notice.
+* Drive a write's data to the PHY for the slot and pseudo-channel of each
+  write tag. The tag comes out in the same cycle as its WR command.
+* Return exactly one ECC status for every read tag, on the same
+  pseudo-channel and with the tag's slot, at any later cycle and in any
+  order. A status that the block does not expect is dropped.
+* Take each release on the channel's release port and free the slot's
+  buffers then, because the slot can be given to a new request at the next
+  edge. Only a read released with status 0 (ok) has good data in its
+  buffers.
+* Keep ``rel<c>_ready`` high as much as you can. While it is low the
+  channel's slots stay busy, and in the end no new request is granted to the
+  channel.
+
+Scan
+----
+
+The block has 65 scan chains, each on one clock tree inside one level. Their
+numbering is given in Interface, section Scan chains. To shift, set
+``test_mode`` and ``scan_en`` to 1 and drive ``sclk``. The block then takes
+``sclk`` into every clock root in place of the functional clocks. Hold every
+reset pin high while you shift, because ``test_mode`` takes the resets
+straight from the pins. In functional mode keep ``test_mode`` and
+``scan_en`` at 0.
+
+Hand-off views
+--------------
+
+The views below are handed over for ``hbmc``. The last column gives the state
+of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - state
+   * - GDS
+     - layout of the top with the partitions and SRAMs merged
+     - pending
+   * - LEF
+     - abstract with the pins on the south edge and the routing blockages
+     - pending
+   * - Liberty
+     - timing model at the SS, TT and FF corners
+     - pending
+   * - netlist
+     - Verilog of the top and of ``hbmc_chan``
+     - pending
+   * - SPEF
+     - extracted parasitics of each level
+     - pending
+   * - SDC
+     - constraints of the ``func`` and ``shift`` modes
+     - pending
+
+Not yet delivered
+-----------------
+
+* No view above has been built yet, and the design is not signed off.
+* The scan chains are not stitched, and every ``scan_out<n>`` is 0 until they
+  are.
+* The SRAM has only a typical timing view, so every timing figure that
+  involves its pins at the SS or FF corner is an estimate.
+* The hold-buffer report by location and the IR-drop figures of both levels
+  have not yet been produced.

@@ -1,0 +1,722 @@
+Specification
+=============
+
+Komatiite-HBMC is the request side of one HBM3 controller in ASAP7. It takes
+64-byte line requests from eight fabric ports, steers each line to one of
+eight channels, splits it into two 32-byte halves, one per pseudo-channel,
+and schedules the DRAM commands of each pseudo-channel. A line is released to
+the data-path block once every half that it requested has been issued (a
+write) or has returned a good ECC status (a read). Data buffers and ECC are in
+the data-path block, not here.
+
+The top level ``hbmc`` holds the port stages, the crossbar, eight join slices
+with their slot-context SRAMs and eight completion captures. It contains
+eight instances ``u_chan0`` to ``u_chan7`` of one hardened channel partition
+``hbmc_chan``, which holds the input queue and the two pseudo-channel
+schedulers of its channel. Every port and register that you can see is given
+in Interface.
+
+Data flow
+---------
+
+A line passes through the units below in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - unit
+     - level
+     - clock
+     - function
+   * - 1
+     - port stage (one per port)
+     - ``hbmc``
+     - fclk
+     - registers the request, checks parity, region and mask, decodes the
+       channel, bank, row and column, and holds up to two decoded requests
+   * - 2
+     - crossbar
+     - ``hbmc``
+     - fclk
+     - one round-robin arbiter per channel, one grant per channel per cycle,
+       given only against a free slot and input-queue credit
+   * - 3
+     - join slice (one per channel)
+     - ``hbmc``
+     - fclk
+     - allocates one of 64 slots, writes the slot context into its SRAM,
+       sends the line to its partition, tracks each half, replays failed
+       reads and releases complete lines
+   * - 4
+     - completion capture (one per channel)
+     - ``hbmc``
+     - pclk\ *c*
+     - registers the write-issue tags and ECC status of its channel and
+       carries them to fclk
+   * - 5
+     - input queue
+     - ``hbmc_chan``
+     - fclk to pclk
+     - dual-clock FIFO of 16 lines
+   * - 6
+     - splitter
+     - ``hbmc_chan``
+     - pclk
+     - writes one half per set mask bit into the queue of its
+       pseudo-channel
+   * - 7
+     - command queue (two)
+     - ``hbmc_chan``
+     - pclk
+     - ``QUEUE_DEPTH`` entries with an age matrix
+   * - 8
+     - bank state (two)
+     - ``hbmc_chan``
+     - pclk
+     - open row and timers of each of the 32 banks, pseudo-channel timers,
+       per-bank refresh and recovery after reset
+   * - 9
+     - command pick (two)
+     - ``hbmc_chan``
+     - pclk
+     - picks the oldest issuable row hit for the column slot and the oldest
+       miss for the row slot, in one cycle
+   * - 10
+     - ring node (one per level instance)
+     - both
+     - rclk
+     - passes ring packets and reaches the level's registers by handshake
+
+A write line is complete when the write-issue tag of each requested half has
+come back through the capture. A read line is complete when each requested
+half has returned ECC ok, or has failed for good, in which case the line is
+released poisoned.
+
+The peak rate is one line per channel per pclk cycle. Each pseudo-channel
+then issues one column command per cycle, and a 32-byte burst on 32 bits at
+6.4 Gb/s lasts exactly one pclk cycle of 1.25 ns. The eight ports offer
+8 x 1.06 = 8.48 G lines/s against 8 x 0.8 = 6.4 G lines/s of channel
+capacity, so a port stage must accept one request per fclk cycle and the
+crossbar must grant in one cycle. With a single request per port,
+head-of-line blocking limits uniform random traffic to 0.618 of the port rate,
+which is 82% of the line rate. The second port-stage entry, which can be
+granted ahead of an older entry that waits for another channel, is expected
+to raise that above 90%. The workload run of the bench measures it.
+
+Pipeline and latencies
+----------------------
+
+Request pipeline
+^^^^^^^^^^^^^^^^
+
+The table follows a request that is accepted at fclk edge 0 and granted at
+once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - ``valid`` and ``ready`` are both 1. The port's input register captures
+       the request.
+   * - 1
+     - The request is decoded into a port-stage entry. In the cycle that
+       follows, the entry is offered to the crossbar, which grants it.
+   * - 2
+     - The grant is registered in the join slice and the allocation notice
+       in the port (``alloc_valid`` is 1 from edge 2 to edge 3).
+   * - 3
+     - Allocation. The slot context is written into the SRAM, the slot flops
+       are set and the line register toward the partition is loaded.
+   * - 4
+     - The partition registers the line at its input.
+   * - 5
+     - The line is written into the input queue.
+
+The bound of finding R1 in the design review of the architecture plan is
+read as follows. A request that is granted at once is in its input queue at
+edge 5, five cycles after acceptance. A request that waits is in its input
+queue three edges after its grant, so within five cycles of the grant. The
+bound cannot be held from acceptance for every request. ``ready`` is a
+register output, because the two 420 ps port budgets leave about 75 ps of the
+943 ps cycle between ``valid`` and ``ready`` once the clock uncertainty is
+taken off, so a port cannot refuse a request by its channel. When ports 0, 1 and 2 all send to one channel at
+edge 0, the grants come at edges 2, 3 and 4, and the third line is queued at
+edge 7. A grant is given only against a free slot and input-queue credit, so
+a request never waits after its grant. The bench measures the wait of every
+request from acceptance and from its grant, and prints the worst wait.
+
+Partition pipeline
+^^^^^^^^^^^^^^^^^^
+
+On the pclk side, the input queue's write pointer passes a two-flop
+synchronizer, so the splitter sees a line two to three pclk edges after it was
+written. The splitter takes the line when every pseudo-channel that its mask
+names has a free queue entry, and writes one half into each of those queues at
+the same edge.
+
+Each queue entry carries registered row-hit and bank-ready bits. The row
+compare and every timer check are made in the cycle before, so the pick has
+only this path in its cycle: the eligible bit of each entry (hit, ready, lag
+mask, starvation hold and refresh block), the age-matrix select of the oldest
+eligible entry, and a one-hot read of the winner into the command registers.
+The picked entry leaves the queue at the same edge. Row hits to alternating
+bank groups therefore issue on consecutive cycles.
+
+Because the registered bits lag the bank state by one cycle, the pick masks
+every entry that the commands of the previous edge affect:
+
+* after an ACT or PRE, every entry of that bank,
+* after a column command, every entry of that bank group (``T_CCD_L``) and
+  every column entry of the opposite direction (``T_WTR_S``, ``T_WTR_L``,
+  ``T_RTW``),
+* after an ACT, every other ACT (``T_RRD_S``, ``T_RRD_L``, ``T_FAW``),
+* after a PREA or REF, every entry.
+
+The mask can only hold a command back for one cycle. It never lets a command
+through early. In the same cycle the row slot never takes the bank that the
+column slot takes, and a younger entry never issues before an older entry to
+the same bank, row and column.
+
+The column slot takes the oldest entry that hits its open row and whose
+column command is allowed. The row slot serves the oldest entry that misses,
+with an ACT for a closed bank or a PRE for a bank open on another row. Refresh
+has priority in the row slot. When the oldest entry of a queue has waited
+``AGE_LIMIT`` cycles, the queue issues commands only for that entry until it
+has issued, so a read behind a stream of writes, or a miss behind a stream of
+hits, completes in bounded time. Refresh goes on during the hold.
+
+Slots and replays
+-----------------
+
+Each join slice owns 64 slots. The slot context that the release needs and a
+replay reads is kept in the slice's 64 x 64 SRAM. The word holds the host ID
+(32 bits), port (3), write bit (1), bank (5), row (15), column (5) and three
+parity bits. The state that changes during a line's life is kept in flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot flop
+     - meaning
+   * - busy
+     - the slot belongs to a request
+   * - write, mask
+     - copy of the request's write bit and half mask
+   * - done (per half)
+     - the half has reported
+   * - replay pending (per half)
+     - the half failed ECC and waits for a replay
+   * - retries
+     - replays made for the line
+   * - write seen
+     - a write to the channel was allocated after this read
+   * - status
+     - 0 ok, 1 poisoned, 2 request error, 3 aborted
+   * - complete
+     - every half has reported and the slot waits for its release
+
+Join
+^^^^
+
+At allocation a line request sets busy, write, mask and a status of ok, and
+clears the other flops. A request with an error, or one granted to a closed
+channel, is written into the SRAM and is complete at once with status 2 or 3.
+It never reaches the partition.
+
+The completion capture delivers the partition's tags and the data path's ECC
+status to the slice as events, at most one entry per pclk cycle. Each event
+names a slot and a half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - action
+   * - write tag
+     - the half is done
+   * - ECC ok
+     - the half is done
+   * - ECC fail, write seen set or retries equal to ``RETRY_LIMIT``
+     - the half is done and the line is poisoned
+   * - ECC fail otherwise
+     - retries is incremented and the half waits for a replay
+   * - any event for a half with nothing outstanding
+     - dropped
+
+Events are dropped while the channel is in pclk reset or draining, but not
+while it is merely disabled.
+
+Write-seen flag
+^^^^^^^^^^^^^^^
+
+A replay reads the DRAM again, so it would return a later write's data if that
+write had issued in the meantime. At the allocation edge of a write line, the
+slice therefore sets write seen on every busy read slot of the channel. A read
+that fails with write seen set is poisoned instead of replayed. Writes with a
+request error or an abort never reach the DRAM and do not set the flag.
+
+Replay
+^^^^^^
+
+One replay is in flight per slice. The slice picks a slot with a replay
+pending, reads its context from the SRAM into a holding register and asks the
+crossbar for a grant. The replay is granted like a request, against
+input-queue credit and ahead of the ports. At most one grant per channel is
+given in a cycle, so a replay and a write of the same channel are never
+allocated at the same edge. At the allocation edge of the replay, write seen
+is tested again. If it was set in the meantime, the replay is cancelled, the
+half counts as reported and the line is poisoned. Otherwise the line register
+is loaded with a line whose mask names only the failed half. The replay is
+queued behind every line granted before it.
+
+Release
+^^^^^^^
+
+A slot is complete when every requested half is done and no replay is pending.
+A line that has a failed half is therefore released poisoned only after its
+other half has reported too, including a replay of that half in flight. Until
+then the slot stays busy, so no status can reach a new owner of the slot.
+
+Complete slots wait in turn for the SRAM read port, which replays have first.
+The slice reads the host ID, port and write bit, and presents the release
+until the data path takes it. At the release transfer the slot is free and can
+be offered again to the crossbar.
+
+Crossbar and credits
+--------------------
+
+Each port offers one candidate per cycle. The candidate is the oldest entry
+whose channel shows a free slot and queue space, or else the oldest entry.
+When both entries are for one channel, only the older is offered, which keeps
+the acceptance order within a channel. The availability that the ports see is
+registered in the crossbar, so the port's choice is a two-way select and the
+arbitration path fits in one cycle.
+
+Each channel has one round-robin arbiter over the eight ports and the slice's
+replay request, and the replay wins. A candidate can be granted when the
+channel's slot FIFO holds a free slot and one of the following holds: the
+request has an error, the channel is closed, or the channel has queue credit.
+The granted request takes the slot at the head of the FIFO. The slice refills
+the FIFO, four deep, from its free slots.
+
+The queue credit of a channel starts at 16, the depth of the input queue. A
+line or replay grant spends one, and each ``line_credit`` pulse from the
+partition returns one. The counter is set back to 16 while the channel's pclk
+reset is seen, because that reset empties the queue. Every line in flight
+between the grant and the queue is counted, so a granted line always finds
+space.
+
+The credit round trip is about 14 fclk cycles (13 ns). It consists of three
+edges from the grant to the queue, two to three pclk edges for the write
+pointer, one for the splitter, and about six fclk edges for the read pointer,
+the freed pulse and its registers on both levels. At one line per pclk cycle
+a channel takes about 11 lines in that time, so 16 credits keep the queue
+from limiting the rate.
+
+Address map
+-----------
+
+The field positions are given in Interface, section Address map. One
+controller covers 16 GiB, which is 2\ :sup:`34` bytes or 2\ :sup:`28` lines of
+64 bytes, so bits 27 to 0 of the 58-bit line address select a line and bits
+57 to 28 must match ``REGION_BASE``. The 28 bits are spent as follows:
+
+* 3 bits of channel, for eight channels,
+* 5 bits of bank for 32 banks per pseudo-channel (stack ID, bank group and
+  bank in its group),
+* 5 bits of column, because a 1 KiB row of a pseudo-channel holds 32 bursts
+  of 32 bytes,
+* 15 bits of row, the rest.
+
+Each pseudo-channel holds 32 x 2\ :sup:`15` x 1 KiB = 1 GiB, and the 16
+pseudo-channels hold 16 GiB.
+
+The channel bits are lowest, so a sequential stream visits the eight channels
+in turn. The bank-group bits come next, so each channel sees the four bank
+groups of one stack ID in turn. Because ``T_CCD_L`` is two cycles and
+``T_CCD_S`` one, this lets the stream issue one column command per cycle. The
+column bits follow, so the stream stays in one row of each of those four banks
+for 128 lines per channel. Stack ID and bank sit above the column.
+
+Any stride that is a multiple of eight lines stays in one channel. The fold
+XORs groups of three row bits into the channel for each bit set in
+``CHAN_FOLD``, which spreads strides of whole rows (8,192 lines, 512 KiB, and
+their multiples) over the channels.
+
+Registers
+---------
+
+The registers are listed in Interface, sections Register ring, Top registers
+and Partition registers. Each register lives in the clock domain that uses
+it, and the ring node reaches it by a request and acknowledge handshake, so a
+ring write takes effect at one edge of that domain, all its bits together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - hop
+     - clock
+     - contents
+   * - ``hbmc``
+     - 0
+     - fclk
+     - port enable, region base, channel fold, retry limit, drain interval,
+       channel status
+   * - ``hbmc_chan`` *c*
+     - *c* + 1
+     - pclk\ *c*
+     - channel enable, refresh enable, DRAM timings, refresh interval, age
+       limit, queue status
+
+DRAM timing defaults
+--------------------
+
+The defaults are starting values for an HBM3 device at 6.4 Gb/s. At that rate
+the DRAM clock runs at 1.6 GHz, so one pclk cycle of 1.25 ns (800 MHz) is two
+DRAM clocks. The scheduler issues commands only at pclk edges, and every rule
+that a data sheet gives in nanoseconds or DRAM clocks is rounded up to whole
+pclk cycles. Program the values of the device that you use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - pclk cycles
+     - time
+   * - ``T_RCD``, ``T_RP``
+     - 12
+     - 15.0 ns
+   * - ``T_RAS``
+     - 27
+     - 33.75 ns
+   * - ``T_RTP``, ``T_RTW``
+     - 4
+     - 5.0 ns
+   * - ``T_WR``
+     - 16
+     - 20.0 ns
+   * - ``T_RRD_S``
+     - 2
+     - 2.5 ns
+   * - ``T_RRD_L``
+     - 3
+     - 3.75 ns
+   * - ``T_FAW``
+     - 13
+     - 16.25 ns
+   * - ``T_CCD_S``
+     - 1
+     - 2 DRAM clocks, one burst
+   * - ``T_CCD_L``
+     - 2
+     - 4 DRAM clocks
+   * - ``T_WTR_S``
+     - 6
+     - 7.5 ns
+   * - ``T_WTR_L``
+     - 8
+     - 10.0 ns
+   * - ``T_RFC``
+     - 128
+     - 160 ns
+   * - ``T_REFI``
+     - 97
+     - 121.25 ns
+   * - ``RECOVERY``
+     - 400
+     - 500 ns
+
+``T_REFI`` shares a refresh interval of 3.9 us out over the 32 banks of a
+pseudo-channel. The quotient, 121.9 ns or 97.5 cycles, is rounded down
+because it is a maximum. ``RECOVERY`` must be at least ``T_RFC``, because a
+pclk reset can come while a refresh is under way in the DRAM, which does not
+see the reset. The default leaves margin for a write recovery and a slower
+device.
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``fclk``
+     - 943 ps (1.06 GHz)
+     - port stages, crossbar, join slices, top registers, write side of each
+       input queue, read side of each completion FIFO
+   * - ``pclk0`` to ``pclk7``
+     - 1250 ps (800 MHz)
+     - partition *c* and the top's completion capture *c*
+   * - ``rclk``
+     - 5 ns (200 MHz)
+     - ring nodes of the top and of every partition
+   * - ``sclk``
+     - 10 ns (100 MHz)
+     - every flop in scan shift
+
+The functional clocks are asynchronous to each other. Every crossing is made
+by one of the wrappers below, and no other signal crosses a domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - wrapper
+   * - input queue, 16 lines of 35 bits, with its freed pulse
+     - fclk to pclk\ *c*
+     - ``hbmc_async_fifo`` in the partition
+   * - completion events, 8 entries
+     - pclk\ *c* to fclk
+     - ``hbmc_async_fifo`` in the capture
+   * - ``line_open`` and ``line_idle``
+     - pclk to fclk
+     - ``hbmc_sync`` in the partition
+   * - no read outstanding
+     - pclk\ *c* to fclk
+     - ``hbmc_sync`` in the capture
+   * - ``rst_pclk<c>_n`` seen by the slice
+     - pin to fclk
+     - ``hbmc_sync`` in the slice
+   * - register request and acknowledge
+     - rclk to fclk or pclk and back
+     - ``hbmc_sync`` in the ring node and the register handshake
+   * - reset release
+     - pin to each domain of each level
+     - ``hbmc_reset_sync``
+
+The FIFOs use Gray-coded pointers and clear both sides when either side is
+in reset. The register handshake is four-phase. The address and data are
+held stable while the request is up and the read data while the
+acknowledge is up, so they need no synchronizer. The completion FIFO takes at
+most one entry per pclk cycle and is read every fclk cycle, so it cannot fill
+while fclk runs faster than pclk.
+
+The fclk tree starts at the south-centre pin and runs along the band into
+each partition. Each pclk\ *c* tree starts at its own pin group and feeds
+partition *c* and capture *c*. The partition's clock latency is known to the
+top's tree, so the two levels are balanced as one tree per domain.
+
+Resets
+------
+
+Each clock domain has its own reset pin, and each level synchronizes it with
+``hbmc_reset_sync``, which asserts at once and releases two edges after the
+pin rises. Functional flops use the synchronizer's output as a synchronous
+reset. A synchronous-reset flop would still show 1 on the edge that resets the
+logic behind it, so every ``ready`` and ``valid`` output at a level boundary
+is ANDed with the synchronizer's output. It falls as soon as the pin falls,
+and no port takes a transfer while the logic behind it is in reset. Each reset
+can come alone, in mid-traffic. The outcome at the ports is given in
+Interface, section Resets, and the mechanism is as follows.
+
+An fclk reset clears the port stages, the crossbar, the slices and the top's
+registers, so ``ENABLE`` is 0 until you set it again. In each partition it
+clears the write side of the input queue, and the FIFO then clears its read
+side too. The partition sees this as a flush, which drops every queued half.
+Each channel stays draining until its partition reports its queues empty and
+the capture reports no read outstanding, so late tags and ECC status of lines
+from before the reset cannot reach new slots.
+
+A pclk\ *c* reset clears partition *c*'s queues, bank state and registers,
+and the capture *c*. The input queue clears both sides, and the crossbar sets
+the channel's credit back to 16. As soon as the slice sees the reset, every
+busy slot of the channel that is not complete becomes complete with status
+aborted, and the replay in flight is cancelled. The slots are then released
+at the rate that the data path takes them, so a reset with all 64 slots busy
+does not block the ports. The drain interval, ``DRAIN_CYCLES`` after the reset
+ends, only delays the reopening of the channel. After the reset the
+partition waits ``RECOVERY`` cycles and then issues PREA before any other
+command, because the DRAM may still have rows open, a write in recovery or a
+refresh under way.
+
+An rclk reset empties the ring. The register handshake drops its acknowledge
+when the request falls, and no register changes, except that a write that
+had already reached its domain takes effect whole or not at all.
+
+Scan
+----
+
+Every flop is a scan flop. ASAP7's scan flops have no asynchronous reset,
+which is why functional flops use a synchronous one. The reset synchronizers
+are left out of the chains and bypassed under ``test_mode``. In shift mode
+``hbmc_clock_mux`` selects ``sclk`` into the root of every fclk, pclk and rclk
+tree, so every flop sees one sclk edge per shift cycle. The clock gates are
+``hbmc_clock_gate`` cells with their test enable on ``scan_en``.
+
+There are 65 chains, numbered as in Interface, section Scan chains. A chain
+stays on one clock tree inside one level, which gives 17 chains at the top and
+six in each partition. In shift the trees carry sclk with different insertion
+delays, and a hop from one tree to another would meet the full spread at the
+fast corner with almost no logic between the flops. Where a chain has to hop
+between trees or levels, a lockup latch, open while the launching clock is
+low, holds the bit for half a cycle at the hop. The numbering above needs no
+hop inside the block. No chain ends on the first stage of a synchronizer,
+because that flop samples an asynchronous signal in capture and could pass an
+unresolved value straight to the scan output.
+
+Floorplan
+---------
+
+The die is about 455 x 185 um, close to 2.5:1 with its long edge south. The
+eight partitions stand in one row, channel 0 west, above a band of top logic
+that runs the full width of the south edge. Every pin is on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - placement
+   * - die
+     - 455 x 185 um
+     - long edge south
+   * - band
+     - 455 x 30 um
+     - along the south edge, height set by the 28 um SRAM
+   * - partition
+     - 52 x 148 um
+     - eight in one row above the band, R0, channel 0 west
+   * - channel between partitions
+     - 2 to 4 um wide
+     - ring hops and the top's grid
+
+Partition
+^^^^^^^^^
+
+A partition is estimated at 24,000 cells. At about 0.15 um\ :sup:`2` per cell
+with scan flops this is 3,600 to 3,800 um\ :sup:`2` after synthesis. Clock
+tree, scan and repair add 8 to 24% on this kit, which gives 3,900 to
+4,700 um\ :sup:`2` placed and repaired. The core is sized from the middle of
+that range, about 4,400 um\ :sup:`2`, at 58%, which is about
+7,600 um\ :sup:`2`. An outline of 52 x 148 um holds it. Its height is the
+die height less the band and the margins. Eight partitions of 52 um and seven
+channels of 3 um take 437 um of the die width, and the rest is margin.
+
+The partition's pins sit on its south edge in the order of the top's pins
+below it, with ``ring_in_`` on the west edge and ``ring_out_`` on the east
+edge near the south corners, next to the neighbouring partitions. Every
+partition port is registered on its own side, so every path between the
+levels runs from a flop to a flop through wire only.
+
+Top
+^^^
+
+The top's own logic is estimated at 17,000 cells. Its 6,900 or more state
+flops alone take about 2,500 um\ :sup:`2`, so it needs at least
+2,600 um\ :sup:`2`. The eight SRAMs take 8 x 8.36 x 28 um =
+1,873 um\ :sup:`2`.
+
+The port stages and the crossbar sit together at the centre of the band,
+above the request pins, so the arbitration path from any port to any
+channel's arbiter and back stays within about 100 um. From port 0 to the
+arbiter of channel 7 and back would be about 760 um, more than the fclk
+cycle allows at the slow corner. Each channel's granted line, about 62 bits,
+runs out along the band to its join slice under its partition. The SRAM of a
+slice is placed R0 or MY so that its pins, all on its west edge on M4, face
+the slice's logic.
+
+Across an SRAM only M6, and M4 beside it, is free for wires along the band.
+M6 has about 390 usable tracks over the SRAM's height, and at most three
+channels' buses, about 190 wires, pass any one SRAM. A broadcast of every
+port to every slice would put about 530 wires across every SRAM and could not
+be routed.
+
+Utilization
+^^^^^^^^^^^
+
+The sign-off command counts the partitions as macros over the whole core, so
+utilization is measured at both levels by ``scripts/check_floorplan``, with
+these definitions:
+
+* in a partition, standard-cell area over core area,
+* at the top, the top's standard cells and SRAMs over the core less the
+  partition outlines and the channels between them.
+
+The band alone is 455 x 30 um = 13,650 um\ :sup:`2`. The top's cells and
+SRAMs fill about 34% of it when the logic is 2,600 um\ :sup:`2` and grows by
+8%, and about 47% when it is 3,700 um\ :sup:`2` and grows by 24%. The area
+left to the top also includes the margins around the partition row, so the
+figure by the definition above is lower still. The band height is set by the
+SRAM height and not by the logic, so the top is expected to fall short of its
+53% target. The first
+floorplan computes the figure from the synthesized area, and the shortfall is
+reported with this cause.
+
+Power grid
+----------
+
+A partition routes on M1 to M6 and brings its supply out as M6 straps, which
+are its supply pins. The top routes signals up to M7 and builds M8 and M9
+straps over the whole die, joined to the partitions' M6 straps through M7.
+
+The static IR drop of a rail is 2.5% in total. The drops of the two levels
+add, so the limit is shared out as 0.5% within a partition and 2.0% at the
+top. A partition's grid is short and carries only its own current, while the
+top's grid carries the current of all eight partitions and the top's own
+logic across the die. Each SRAM is taken as 1.2 mW.
+
+Queue depth
+-----------
+
+The parameter ``QUEUE_DEPTH`` of ``hbmc_chan`` sets the number of entries of
+each pseudo-channel's command queue. It is the parameter that moves the
+partition's size most, and the design works for any value from 24 to 40. The
+value is set at the first synthesis to the one whose partition comes nearest
+24,000 cells, starting from 32. It is the parameter's default in the RTL,
+because the top instantiates the partition without overrides.
+
+Measured
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - measured
+   * - partition cells at ``QUEUE_DEPTH`` 32
+     - about 24,000
+     - pending
+   * - ``QUEUE_DEPTH`` chosen
+     - 24 to 40
+     - pending
+   * - top cells
+     - about 17,000
+     - pending
+   * - partition utilization
+     - 58%
+     - pending
+   * - top utilization
+     - 53%
+     - pending
+   * - partition WNS at SS, fclk and pclk
+     - no violation
+     - pending
+   * - top WNS at SS, fclk and pclk
+     - no violation
+     - pending
+   * - top global-route overflow
+     - 0
+     - pending
+   * - hold-buffer area, partition and top
+     - under 8% of cell area
+     - pending
+   * - SLVT share, partition and top
+     - at most 35%
+     - pending
+   * - static IR drop, partition and top
+     - 0.5% and 2.0%
+     - pending
+   * - ``line_rate_pct`` of the workload run
+     - at least 90
+     - pending
+
+Figures that depend on the SRAM rest on its typical-only timing view and are
+estimates.
