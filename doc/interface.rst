@@ -141,32 +141,35 @@ status 2 (request error).
 Allocation notice
 ^^^^^^^^^^^^^^^^^
 
-A request is granted when the crossbar gives it a slot. At its grant the
-port raises ``alloc_valid`` for exactly one cycle with the channel and slot.
-Every accepted request gets exactly one notice, errors and aborted requests
-included.
+A request is granted when the crossbar gives it a slot. The port raises
+``alloc_valid`` for exactly one cycle with the channel and slot, from the edge
+of the grant. When both waiting requests of a port are granted at the same
+edge, the older one's notice comes at that edge and the younger one's at the
+next edge. Every accepted request gets exactly one notice, errors and
+aborted requests included.
 
 ``alloc_seq`` is the request's position among the port's requests that have
-been accepted and not yet had a notice, counted at the edge of the grant,
+been accepted and not yet had a notice, counted at the edge of the notice,
 with 0 for the oldest. Requests accepted at that same edge do not count.
 A port holds at most three such requests (one in its input register and two
-waiting for a grant), and the granted request is always one of the two
-oldest, so ``alloc_seq`` is 0 or 1. To
-file write data, keep a list per port of accepted requests without a notice,
-in acceptance order. On each notice, take the entry at position
-``alloc_seq`` and remove it. This identifies exactly one request however long
-an older request waits.
+waiting for a grant), and the request of a notice is always one of the two
+oldest, so ``alloc_seq`` is 0 or 1. To file write data, keep a list per port
+of accepted requests without a notice, in acceptance order. On each notice,
+take the entry at position ``alloc_seq`` and remove it. This identifies
+exactly one request however long an older request waits.
 
-A port holds two requests. The younger can be granted before the older only
-when the two are for different channels. Two requests of one port for the
-same channel are granted in acceptance order.
+Both waiting requests of a port bid for their channels in every cycle, so
+the younger can be granted before the older, or with it, when the two are
+for different channels. Two requests of one port for the same channel are
+granted in acceptance order.
 
 Latency
 ^^^^^^^
 
 A request accepted at edge ``n`` that is granted at once has its notice in
 the cycle after edge ``n+2`` (``alloc_valid`` is 1 between edges ``n+2`` and
-``n+3``). A request that loses arbitration or finds no free slot or queue
+``n+3``), or one edge later when it is the younger of two requests granted
+at one edge. A request that loses arbitration or finds no free slot or queue
 space waits in the port, and its notice comes later. Whichever applies, the
 line is written into its partition's input queue three edges after the
 grant, so it is queued within five cycles of acceptance when granted at once

@@ -1,0 +1,312 @@
+// Request crossbar
+
+module hbmc_xbar (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             scan_en,
+
+    input  logic [7:0]       cand_valid,
+    input  logic [7:0][2:0]  cand_chan,
+    input  logic [7:0]       cand_error,
+    input  logic [7:0][31:0] cand_host,
+    input  logic [7:0]       cand_write,
+    input  logic [7:0][1:0]  cand_mask,
+    input  logic [7:0][4:0]  cand_bank,
+    input  logic [7:0][14:0] cand_row,
+    input  logic [7:0][4:0]  cand_col,
+    output logic [7:0]       port_grant,
+    output logic [7:0][5:0]  port_grant_slot,
+    output logic [7:0]       chan_avail,
+
+    output logic [7:0]       grant_valid,
+    output logic [7:0][1:0]  grant_kind,
+    output logic [7:0][5:0]  grant_slot,
+    output logic [7:0][2:0]  grant_port,
+    output logic [7:0][31:0] grant_host,
+    output logic [7:0]       grant_write,
+    output logic [7:0][1:0]  grant_mask,
+    output logic [7:0][4:0]  grant_bank,
+    output logic [7:0][14:0] grant_row,
+    output logic [7:0][4:0]  grant_col,
+
+    input  logic [7:0]       slot_push,
+    input  logic [7:0][5:0]  slot_push_id,
+    input  logic [7:0]       replay_req,
+    input  logic [7:0]       replay_cancel,
+    input  logic [7:0]       chan_open,
+    input  logic [7:0]       chan_reset,
+
+    input  logic [7:0]       line_credit
+);
+
+    localparam logic [1:0] KIND_LINE    = 2'd0;
+    localparam logic [1:0] KIND_ERROR   = 2'd1;
+    localparam logic [1:0] KIND_ABORTED = 2'd2;
+    localparam logic [1:0] KIND_REPLAY  = 2'd3;
+
+    logic [7:0][7:0] win;
+    logic [7:0][7:0] port_win;
+    logic [7:0][5:0] slot_head;
+
+    for (genvar c = 0; c < 8; c++) begin : g_chan
+        logic [3:0][5:0] slot_list;
+        logic [3:0][5:0] slot_list_next;
+        logic [2:0]      slot_count;
+        logic [2:0]      slot_count_next;
+        logic            clk_slot;
+        logic [4:0]      credit_held;
+        logic            spent;
+        logic [4:0]      credit;
+        logic [4:0]      credit_after;
+        logic            credit_in;
+        logic            cancel_in;
+        logic            slot_ready;
+        logic            credit_ready;
+        logic            replay_take;
+        logic [7:0]      request;
+        logic [7:0]      request_high;
+        logic [7:0]      priority_mask;
+        logic [7:0]      winner;
+        logic            port_take;
+        logic            pop;
+        logic            spend;
+        logic            spend_likely;
+        logic            grant_any;
+        logic [1:0]      pick_kind;
+        logic [2:0]      pick_port;
+        logic [31:0]     pick_host;
+        logic            pick_write;
+        logic [1:0]      pick_mask;
+        logic [4:0]      pick_bank;
+        logic [14:0]     pick_row;
+        logic [4:0]      pick_col;
+        logic            pick_error;
+        logic            clk_grant;
+        logic [1:0]      grant_kind_q;
+        logic [5:0]      grant_slot_q;
+        logic [2:0]      grant_port_q;
+        logic [31:0]     grant_host_q;
+        logic            grant_write_q;
+        logic [1:0]      grant_mask_q;
+        logic [4:0]      grant_bank_q;
+        logic [14:0]     grant_row_q;
+        logic [4:0]      grant_col_q;
+
+        assign slot_ready   = (slot_count != 3'd0);
+        assign credit_ready = (credit_held > 5'd1) | ((credit_held == 5'd1) & ~spent);
+        assign slot_head[c] = slot_list[0];
+
+        // Take a replay first
+        assign replay_take = replay_req[c] & credit_ready;
+
+        // Qualify port candidates
+        // A request error or a closed channel never reaches the partition,
+        // so either one needs a slot but no queue credit.
+        for (genvar i = 0; i < 8; i++) begin : g_request
+            assign request[i] = cand_valid[i]
+                              & (cand_chan[i] == c)
+                              & slot_ready
+                              & (cand_error[i] | ~chan_open[c] | credit_ready)
+                              & ~replay_take;
+        end
+
+        // Arbitrate round robin
+        assign request_high = request & priority_mask;
+        assign winner       = (request_high != 8'd0) ? lowest_one(request_high) : lowest_one(request);
+        assign port_take    = (request != 8'd0);
+        assign win[c]       = winner;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                priority_mask <= 8'd0;
+            end else if (port_take) begin
+                priority_mask <= ~((winner << 1) - 8'd1);
+            end
+        end
+
+        // Select the winner's fields
+        always_comb begin
+            pick_port  = '0;
+            pick_host  = '0;
+            pick_write = 1'b0;
+            pick_mask  = '0;
+            pick_bank  = '0;
+            pick_row   = '0;
+            pick_col   = '0;
+            pick_error = 1'b0;
+            for (int i = 0; i < 8; i++) begin
+                pick_port  = pick_port  | ({3{winner[i]}} & 3'(i));
+                pick_host  = pick_host  | ({32{winner[i]}} & cand_host[i]);
+                pick_write = pick_write | (winner[i] & cand_write[i]);
+                pick_mask  = pick_mask  | ({2{winner[i]}} & cand_mask[i]);
+                pick_bank  = pick_bank  | ({5{winner[i]}} & cand_bank[i]);
+                pick_row   = pick_row   | ({15{winner[i]}} & cand_row[i]);
+                pick_col   = pick_col   | ({5{winner[i]}} & cand_col[i]);
+                pick_error = pick_error | (winner[i] & cand_error[i]);
+            end
+        end
+
+        always_comb begin
+            if (replay_take) begin
+                pick_kind = KIND_REPLAY;
+            end else if (pick_error) begin
+                pick_kind = KIND_ERROR;
+            end else if (!chan_open[c]) begin
+                pick_kind = KIND_ABORTED;
+            end else begin
+                pick_kind = KIND_LINE;
+            end
+        end
+
+        assign grant_any = port_take | replay_take;
+        assign pop       = port_take;
+        assign spend     = replay_take | (port_take & ~pick_error & chan_open[c]);
+
+        // Grant register
+        hbmc_clock_gate u_gate_grant (
+            .clk         (clk),
+            .enable      (grant_any),
+            .test_enable (scan_en),
+            .gclk        (clk_grant)
+        );
+
+        always_ff @(posedge clk_grant) begin
+            grant_kind_q  <= pick_kind;
+            grant_slot_q  <= slot_list[0];
+            grant_port_q  <= pick_port;
+            grant_host_q  <= pick_host;
+            grant_write_q <= pick_write;
+            grant_mask_q  <= pick_mask;
+            grant_bank_q  <= pick_bank;
+            grant_row_q   <= pick_row;
+            grant_col_q   <= pick_col;
+        end
+
+        assign grant_kind[c]  = grant_kind_q;
+        assign grant_slot[c]  = grant_slot_q;
+        assign grant_port[c]  = grant_port_q;
+        assign grant_host[c]  = grant_host_q;
+        assign grant_write[c] = grant_write_q;
+        assign grant_mask[c]  = grant_mask_q;
+        assign grant_bank[c]  = grant_bank_q;
+        assign grant_row[c]   = grant_row_q;
+        assign grant_col[c]   = grant_col_q;
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                grant_valid[c] <= 1'b0;
+            end else begin
+                grant_valid[c] <= grant_any;
+            end
+        end
+
+        // Free slot list
+        // The list shifts toward entry 0 on a pop, so the head that goes out
+        // with a grant comes straight from a flop.
+        always_comb begin
+            slot_list_next = slot_list;
+            if (pop) begin
+                slot_list_next[0] = slot_list[1];
+                slot_list_next[1] = slot_list[2];
+                slot_list_next[2] = slot_list[3];
+            end
+            if (slot_push[c]) begin
+                slot_list_next[2'(slot_count - 3'(pop))] = slot_push_id[c];
+            end
+        end
+
+        assign slot_count_next = slot_count + 3'(slot_push[c]) - 3'(pop);
+
+        hbmc_clock_gate u_gate_slot (
+            .clk         (clk),
+            .enable      (pop | slot_push[c]),
+            .test_enable (scan_en),
+            .gclk        (clk_slot)
+        );
+
+        always_ff @(posedge clk_slot) begin
+            slot_list <= slot_list_next;
+        end
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                slot_count <= 3'd0;
+            end else begin
+                slot_count <= slot_count_next;
+            end
+        end
+
+        // Queue credit
+        // A grant's spend is registered and taken off one cycle later, so the
+        // winner never reaches the credit adder. The arbiter always sees the
+        // credit net of it. A replay that the slice cancels sends no line, so
+        // its credit comes back through replay_cancel. A pclk reset empties
+        // the input queue, so the credit is held full while the slice sees
+        // the channel in reset.
+        assign credit       = credit_held - 5'(spent);
+        assign credit_after = credit + 5'(credit_in) + 5'(cancel_in);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                credit_in   <= 1'b0;
+                cancel_in   <= 1'b0;
+                credit_held <= 5'd16;
+                spent       <= 1'b0;
+            end else begin
+                credit_in <= line_credit[c];
+                cancel_in <= replay_cancel[c];
+                if (chan_reset[c]) begin
+                    credit_held <= 5'd16;
+                    spent       <= 1'b0;
+                end else begin
+                    credit_held <= credit_after;
+                    spent       <= spend;
+                end
+            end
+        end
+
+        // Show room to the ports
+        // Availability is registered from the next state, so it matches this
+        // cycle's slot count and credit. It assumes that a port grant spends
+        // credit even when the winner turns out to be a request error, which
+        // keeps the arbiter out of this path.
+        assign spend_likely = replay_take | (port_take & chan_open[c]);
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                chan_avail[c] <= 1'b0;
+            end else begin
+                chan_avail[c] <= (slot_count_next != 3'd0)
+                               & (chan_reset[c] | (credit_after != 5'(spend_likely)) | ~chan_open[c]);
+            end
+        end
+
+        // Checks
+        // Implications are written as plain expressions, because the
+        // synthesis front end accepts no SVA operators.
+        assert property (@(posedge clk) disable iff (!rst_n) (winner & (winner - 8'd1)) == 8'd0);
+        assert property (@(posedge clk) disable iff (!rst_n) credit <= 5'd16);
+        assert property (@(posedge clk) disable iff (!rst_n) !spend || credit_ready);
+        assert property (@(posedge clk) disable iff (!rst_n) !pop || slot_ready);
+        assert property (@(posedge clk) disable iff (!rst_n) !slot_push[c] || slot_count != 3'd4 || pop);
+        assert property (@(posedge clk) disable iff (!rst_n) slot_count <= 3'd4);
+    end
+
+    // Return grants to the ports
+    for (genvar i = 0; i < 8; i++) begin : g_port
+        for (genvar c = 0; c < 8; c++) begin : g_transpose
+            assign port_win[i][c] = win[c][i];
+        end
+
+        assign port_grant[i]      = |port_win[i];
+        assign port_grant_slot[i] = slot_head[cand_chan[i]];
+
+        assert property (@(posedge clk) disable iff (!rst_n) (port_win[i] & (port_win[i] - 8'd1)) == 8'd0);
+    end
+
+    // Lowest set bit
+    function automatic logic [7:0] lowest_one(input logic [7:0] bits);
+        return bits & (~bits + 8'd1);
+    endfunction
+
+endmodule
