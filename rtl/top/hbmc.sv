@@ -504,17 +504,17 @@ module hbmc (
     logic [7:0][2:0]   alloc_chan;
     logic [7:0][5:0]   alloc_slot;
 
-    logic [7:0]        cand_valid;
-    logic [7:0][2:0]   cand_chan;
-    logic [7:0]        cand_error;
-    logic [7:0][31:0]  cand_host;
-    logic [7:0]        cand_write;
-    logic [7:0][1:0]   cand_mask;
-    logic [7:0][4:0]   cand_bank;
-    logic [7:0][14:0]  cand_row;
-    logic [7:0][4:0]   cand_col;
-    logic [7:0]        port_grant;
-    logic [7:0][5:0]   port_grant_slot;
+    logic [7:0][1:0]       cand_valid;
+    logic [7:0][1:0][2:0]  cand_chan;
+    logic [7:0][1:0]       cand_error;
+    logic [7:0][1:0][31:0] cand_host;
+    logic [7:0][1:0]       cand_write;
+    logic [7:0][1:0][1:0]  cand_mask;
+    logic [7:0][1:0][4:0]  cand_bank;
+    logic [7:0][1:0][14:0] cand_row;
+    logic [7:0][1:0][4:0]  cand_col;
+    logic [7:0][1:0]       port_grant;
+    logic [7:0][1:0][5:0]  port_grant_slot;
     logic [7:0]        chan_avail;
 
     logic [7:0]        grant_valid;

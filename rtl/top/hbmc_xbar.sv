@@ -1,42 +1,42 @@
 // Request crossbar
 
 module hbmc_xbar (
-    input  logic             clk,
-    input  logic             rst_n,
-    input  logic             scan_en,
+    input  logic                  clk,
+    input  logic                  rst_n,
+    input  logic                  scan_en,
 
-    input  logic [7:0]       cand_valid,
-    input  logic [7:0][2:0]  cand_chan,
-    input  logic [7:0]       cand_error,
-    input  logic [7:0][31:0] cand_host,
-    input  logic [7:0]       cand_write,
-    input  logic [7:0][1:0]  cand_mask,
-    input  logic [7:0][4:0]  cand_bank,
-    input  logic [7:0][14:0] cand_row,
-    input  logic [7:0][4:0]  cand_col,
-    output logic [7:0]       port_grant,
-    output logic [7:0][5:0]  port_grant_slot,
-    output logic [7:0]       chan_avail,
+    input  logic [7:0][1:0]       cand_valid,
+    input  logic [7:0][1:0][2:0]  cand_chan,
+    input  logic [7:0][1:0]       cand_error,
+    input  logic [7:0][1:0][31:0] cand_host,
+    input  logic [7:0][1:0]       cand_write,
+    input  logic [7:0][1:0][1:0]  cand_mask,
+    input  logic [7:0][1:0][4:0]  cand_bank,
+    input  logic [7:0][1:0][14:0] cand_row,
+    input  logic [7:0][1:0][4:0]  cand_col,
+    output logic [7:0][1:0]       port_grant,
+    output logic [7:0][1:0][5:0]  port_grant_slot,
+    output logic [7:0]            chan_avail,
 
-    output logic [7:0]       grant_valid,
-    output logic [7:0][1:0]  grant_kind,
-    output logic [7:0][5:0]  grant_slot,
-    output logic [7:0][2:0]  grant_port,
-    output logic [7:0][31:0] grant_host,
-    output logic [7:0]       grant_write,
-    output logic [7:0][1:0]  grant_mask,
-    output logic [7:0][4:0]  grant_bank,
-    output logic [7:0][14:0] grant_row,
-    output logic [7:0][4:0]  grant_col,
+    output logic [7:0]            grant_valid,
+    output logic [7:0][1:0]       grant_kind,
+    output logic [7:0][5:0]       grant_slot,
+    output logic [7:0][2:0]       grant_port,
+    output logic [7:0][31:0]      grant_host,
+    output logic [7:0]            grant_write,
+    output logic [7:0][1:0]       grant_mask,
+    output logic [7:0][4:0]       grant_bank,
+    output logic [7:0][14:0]      grant_row,
+    output logic [7:0][4:0]       grant_col,
 
-    input  logic [7:0]       slot_push,
-    input  logic [7:0][5:0]  slot_push_id,
-    input  logic [7:0]       replay_req,
-    input  logic [7:0]       replay_cancel,
-    input  logic [7:0]       chan_open,
-    input  logic [7:0]       chan_reset,
+    input  logic [7:0]            slot_push,
+    input  logic [7:0][5:0]       slot_push_id,
+    input  logic [7:0]            replay_req,
+    input  logic [7:0]            replay_cancel,
+    input  logic [7:0]            chan_open,
+    input  logic [7:0]            chan_reset,
 
-    input  logic [7:0]       line_credit
+    input  logic [7:0]            line_credit
 );
 
     localparam logic [1:0] KIND_LINE    = 2'd0;
@@ -44,9 +44,9 @@ module hbmc_xbar (
     localparam logic [1:0] KIND_ABORTED = 2'd2;
     localparam logic [1:0] KIND_REPLAY  = 2'd3;
 
-    logic [7:0][7:0] win;
-    logic [7:0][7:0] port_win;
-    logic [7:0][5:0] slot_head;
+    logic [7:0][7:0][1:0] win;
+    logic [7:0][1:0][7:0] port_win;
+    logic [7:0][5:0]      slot_head;
 
     for (genvar c = 0; c < 8; c++) begin : g_chan
         logic [3:0][5:0] slot_list;
@@ -63,6 +63,9 @@ module hbmc_xbar (
         logic            slot_ready;
         logic            credit_ready;
         logic            replay_take;
+        logic [7:0][1:0] bid;
+        logic [7:0][1:0] entry_ready;
+        logic [7:0]      second;
         logic [7:0]      request;
         logic [7:0]      request_high;
         logic [7:0]      priority_mask;
@@ -99,22 +102,28 @@ module hbmc_xbar (
         // Take a replay first
         assign replay_take = replay_req[c] & credit_ready;
 
-        // Qualify port candidates
-        // A request error or a closed channel never reaches the partition,
-        // so either one needs a slot but no queue credit.
+        // Qualify port bids
+        // A port never bids both entries for one channel, so a port's bid
+        // names its entry. A request error or a closed channel never reaches
+        // the partition, so either one needs a slot but no queue credit.
         for (genvar i = 0; i < 8; i++) begin : g_request
-            assign request[i] = cand_valid[i]
-                              & (cand_chan[i] == c)
-                              & slot_ready
-                              & (cand_error[i] | ~chan_open[c] | credit_ready)
-                              & ~replay_take;
+            for (genvar k = 0; k < 2; k++) begin : g_entry
+                assign bid[i][k]         = cand_valid[i][k] & (cand_chan[i][k] == 3'(c));
+                assign entry_ready[i][k] = cand_error[i][k] | ~chan_open[c] | credit_ready;
+            end
+
+            assign second[i]  = bid[i][1];
+            assign request[i] = (|(bid[i] & entry_ready[i])) & slot_ready & ~replay_take;
         end
 
-        // Arbitrate round robin
+        // Arbitrate round robin over ports
         assign request_high = request & priority_mask;
         assign winner       = (request_high != 8'd0) ? lowest_one(request_high) : lowest_one(request);
         assign port_take    = (request != 8'd0);
-        assign win[c]       = winner;
+
+        for (genvar i = 0; i < 8; i++) begin : g_win
+            assign win[c][i] = {2{winner[i]}} & bid[i];
+        end
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
@@ -125,6 +134,8 @@ module hbmc_xbar (
         end
 
         // Select the winner's fields
+        // The entry of each port is chosen from its bid before the winner is
+        // known, which leaves one eight-way AND-OR after the arbiter.
         always_comb begin
             pick_port  = '0;
             pick_host  = '0;
@@ -136,13 +147,13 @@ module hbmc_xbar (
             pick_error = 1'b0;
             for (int i = 0; i < 8; i++) begin
                 pick_port  = pick_port  | ({3{winner[i]}} & 3'(i));
-                pick_host  = pick_host  | ({32{winner[i]}} & cand_host[i]);
-                pick_write = pick_write | (winner[i] & cand_write[i]);
-                pick_mask  = pick_mask  | ({2{winner[i]}} & cand_mask[i]);
-                pick_bank  = pick_bank  | ({5{winner[i]}} & cand_bank[i]);
-                pick_row   = pick_row   | ({15{winner[i]}} & cand_row[i]);
-                pick_col   = pick_col   | ({5{winner[i]}} & cand_col[i]);
-                pick_error = pick_error | (winner[i] & cand_error[i]);
+                pick_host  = pick_host  | ({32{winner[i]}} & cand_host[i][second[i]]);
+                pick_write = pick_write | (winner[i] & cand_write[i][second[i]]);
+                pick_mask  = pick_mask  | ({2{winner[i]}} & cand_mask[i][second[i]]);
+                pick_bank  = pick_bank  | ({5{winner[i]}} & cand_bank[i][second[i]]);
+                pick_row   = pick_row   | ({15{winner[i]}} & cand_row[i][second[i]]);
+                pick_col   = pick_col   | ({5{winner[i]}} & cand_col[i][second[i]]);
+                pick_error = pick_error | (winner[i] & cand_error[i][second[i]]);
             end
         end
 
@@ -290,18 +301,26 @@ module hbmc_xbar (
         assert property (@(posedge clk) disable iff (!rst_n) !pop || slot_ready);
         assert property (@(posedge clk) disable iff (!rst_n) !slot_push[c] || slot_count != 3'd4 || pop);
         assert property (@(posedge clk) disable iff (!rst_n) slot_count <= 3'd4);
+
+        for (genvar i = 0; i < 8; i++) begin : g_check
+            assert property (@(posedge clk) disable iff (!rst_n) !(bid[i][0] & bid[i][1]));
+        end
     end
 
     // Return grants to the ports
     for (genvar i = 0; i < 8; i++) begin : g_port
-        for (genvar c = 0; c < 8; c++) begin : g_transpose
-            assign port_win[i][c] = win[c][i];
+        for (genvar k = 0; k < 2; k++) begin : g_entry
+            for (genvar c = 0; c < 8; c++) begin : g_transpose
+                assign port_win[i][k][c] = win[c][i][k];
+            end
+
+            assign port_grant[i][k]      = |port_win[i][k];
+            assign port_grant_slot[i][k] = slot_head[cand_chan[i][k]];
+
+            assert property (@(posedge clk) disable iff (!rst_n) (port_win[i][k] & (port_win[i][k] - 8'd1)) == 8'd0);
         end
 
-        assign port_grant[i]      = |port_win[i];
-        assign port_grant_slot[i] = slot_head[cand_chan[i]];
-
-        assert property (@(posedge clk) disable iff (!rst_n) (port_win[i] & (port_win[i] - 8'd1)) == 8'd0);
+        assert property (@(posedge clk) disable iff (!rst_n) (port_win[i][0] & port_win[i][1]) == 8'd0);
     end
 
     // Lowest set bit
