@@ -440,7 +440,8 @@ Top registers (hop 0, fclk)
      - ``DRAIN_CYCLES``
      - 15:0
      - 64
-     - fclk cycles that a channel stays closed after its pclk reset ends
+     - fclk cycles that a channel stays closed after its pclk reset ends;
+       must be at least 16 (see Channel state)
    * - 0x005
      - ``STATUS``
      - 15:0
@@ -556,8 +557,8 @@ cycle ``m`` that the rule names must have ``m - n`` at least the field.
      -
      - 23:16
      - 64
-     - ``AGE_LIMIT``: cycles after which the oldest entry of a queue holds
-       back every younger one
+     - ``AGE_LIMIT``: cycles that an entry has been the oldest of its queue
+       after which it holds back every younger one
    * - 0x006
      - ``STATUS``
      - 5:0
@@ -694,6 +695,15 @@ queues empty and the top has no read of it outstanding, and after a pclk
 reset for ``DRAIN_CYCLES`` cycles after the reset ends. A channel that you
 disable by clearing a partition's ``ENABLE`` takes no new lines, but the lines
 it holds complete and are released as usual.
+
+The drain after a pclk reset protects new owners of the channel's slots from
+status that belongs to reads issued before the reset. The data path must
+therefore return or discard the ECC status of every read tagged before a pclk
+reset of channel ``c`` before ``DRAIN_CYCLES`` fclk cycles have passed after
+the reset ends. A status that arrives later would be taken for the slot's new
+owner. Values of ``DRAIN_CYCLES`` below 16 are not supported, because stale
+status can still be in the completion capture's queue (eight entries and
+its synchronizers) when a shorter drain ends.
 
 Resets
 ------
