@@ -143,9 +143,12 @@ Allocation notice
 
 A request is granted when the crossbar gives it a slot. The port raises
 ``alloc_valid`` for exactly one cycle with the channel and slot, from the edge
-of the grant. When both waiting requests of a port are granted at the same
-edge, the older one's notice comes at that edge and the younger one's at the
-next edge. Every accepted request gets exactly one notice, errors and
+of the grant or from the next edge. A port sends at most one notice per
+cycle, in grant order, and a notice waits one edge only when another notice
+of the port takes its edge. This happens when both waiting requests of a
+port are granted at the same edge (the older one goes first) and for a
+request granted at the edge at which such a younger request's notice goes
+out. Every accepted request gets exactly one notice, errors and
 aborted requests included.
 
 ``alloc_seq`` is the request's position among the port's requests that have
@@ -168,8 +171,8 @@ Latency
 
 A request accepted at edge ``n`` that is granted at once has its notice in
 the cycle after edge ``n+2`` (``alloc_valid`` is 1 between edges ``n+2`` and
-``n+3``), or one edge later when it is the younger of two requests granted
-at one edge. A request that loses arbitration or finds no free slot or queue
+``n+3``), or one edge later when its notice has to wait as described above.
+A request that loses arbitration or finds no free slot or queue
 space waits in the port, and its notice comes later. Whichever applies, the
 line is written into its partition's input queue three edges after the
 grant, so it is queued within five cycles of acceptance when granted at once
@@ -898,11 +901,11 @@ the test clock muxes.
      - fclk
      - the input queue and both command queues are empty
 
-The input queue holds 16 lines. The sender counts credits: it starts with
-16 after reset, spends one for each line it writes and gets one back for
+The input queue holds 32 lines. The sender counts credits: it starts with
+32 after reset, spends one for each line it writes and gets one back for
 each ``line_credit`` pulse, and writes only while it has a credit. The
 partition registers every input on its own side. ``line_open`` and
 ``line_idle`` are synchronized from pclk and lag it by two to three fclk
 cycles. A pclk reset empties the input queue; the sender must then set its
-credit count back to 16 and write nothing until ``line_open`` is 1 again.
+credit count back to 32 and write nothing until ``line_open`` is 1 again.
 Writes while the fclk side or the pclk side is in reset are dropped.

@@ -58,7 +58,7 @@ A line passes through the units below in order.
      - input queue
      - ``hbmc_chan``
      - fclk to pclk
-     - dual-clock FIFO of 16 lines
+     - dual-clock FIFO of 32 lines
    * - 6
      - splitter
      - ``hbmc_chan``
@@ -302,9 +302,9 @@ request has an error, the channel is closed, or the channel has queue credit.
 The granted request takes the slot at the head of the FIFO. The slice refills
 the FIFO, four deep, from its free slots.
 
-The queue credit of a channel starts at 16, the depth of the input queue. A
+The queue credit of a channel starts at 32, the depth of the input queue. A
 line or replay grant spends one, and each ``line_credit`` pulse from the
-partition returns one. The counter is set back to 16 while the channel's pclk
+partition returns one. The counter is set back to 32 while the channel's pclk
 reset is seen, because that reset empties the queue. Every line in flight
 between the grant and the queue is counted, so a granted line always finds
 space.
@@ -313,8 +313,12 @@ The credit round trip is about 14 fclk cycles (13 ns). It consists of three
 edges from the grant to the queue, two to three pclk edges for the write
 pointer, one for the splitter, and about six fclk edges for the read pointer,
 the freed pulse and its registers on both levels. At one line per pclk cycle
-a channel takes about 11 lines in that time, so 16 credits keep the queue
-from limiting the rate.
+a channel takes about 11 lines in that time. With 16 credits the crossbar
+reached 88.8% of channel capacity under uniform random traffic from eight
+saturated ports, and about 92% with deeper credit, in a cycle-level bench of
+the port stages and the crossbar. The queue therefore holds 32 lines, so
+that short bursts of grants to one channel are not cut off by the credit
+loop.
 
 Address map
 -----------
@@ -469,7 +473,7 @@ by one of the wrappers below, and no other signal crosses a domain.
    * - crossing
      - direction
      - wrapper
-   * - input queue, 16 lines of 35 bits, with its freed pulse
+   * - input queue, 32 lines of 34 bits, with its freed pulse
      - fclk to pclk\ *c*
      - ``hbmc_async_fifo`` in the partition
    * - completion events, 8 entries

@@ -1,7 +1,7 @@
 // Channel partition
 
 module hbmc_chan #(
-    parameter int QUEUE_DEPTH = 32
+    parameter int QUEUE_DEPTH = 24
 ) (
     input  logic        fclk,
     input  logic        pclk,
@@ -192,7 +192,7 @@ module hbmc_chan #(
     // Input queue
     hbmc_async_fifo #(
         .WIDTH      (LINE_WIDTH),
-        .DEPTH_LOG2 (4)
+        .DEPTH_LOG2 (5)
     ) u_queue (
         .wclk     (fclk),
         .wrst_n   (fclk_rst_n),

@@ -505,7 +505,7 @@ module hbmc (
     logic [7:0][5:0]   alloc_slot;
 
     logic [7:0][1:0]       cand_valid;
-    logic [7:0][1:0][2:0]  cand_chan;
+    logic [7:0][1:0][7:0]  cand_chan_onehot;
     logic [7:0][1:0]       cand_error;
     logic [7:0][1:0][31:0] cand_host;
     logic [7:0][1:0]       cand_write;
@@ -515,7 +515,6 @@ module hbmc (
     logic [7:0][1:0][4:0]  cand_col;
     logic [7:0][1:0]       port_grant;
     logic [7:0][1:0][5:0]  port_grant_slot;
-    logic [7:0]        chan_avail;
 
     logic [7:0]        grant_valid;
     logic [7:0][1:0]   grant_kind;
@@ -674,7 +673,7 @@ module hbmc (
             .region_base (region_base),
             .chan_fold   (chan_fold),
             .cand_valid  (cand_valid[i]),
-            .cand_chan   (cand_chan[i]),
+            .cand_chan_onehot (cand_chan_onehot[i]),
             .cand_error  (cand_error[i]),
             .cand_host   (cand_host[i]),
             .cand_write  (cand_write[i]),
@@ -683,8 +682,7 @@ module hbmc (
             .cand_row    (cand_row[i]),
             .cand_col    (cand_col[i]),
             .grant       (port_grant[i]),
-            .grant_slot  (port_grant_slot[i]),
-            .chan_avail  (chan_avail)
+            .grant_slot  (port_grant_slot[i])
         );
     end
 
@@ -694,7 +692,7 @@ module hbmc (
         .rst_n           (fclk_rst_n),
         .scan_en         (scan_en),
         .cand_valid      (cand_valid),
-        .cand_chan       (cand_chan),
+        .cand_chan_onehot (cand_chan_onehot),
         .cand_error      (cand_error),
         .cand_host       (cand_host),
         .cand_write      (cand_write),
@@ -704,7 +702,6 @@ module hbmc (
         .cand_col        (cand_col),
         .port_grant      (port_grant),
         .port_grant_slot (port_grant_slot),
-        .chan_avail      (chan_avail),
         .grant_valid     (grant_valid),
         .grant_kind      (grant_kind),
         .grant_slot      (grant_slot),

@@ -1,38 +1,37 @@
 // Request port stage
 
 module hbmc_port (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             scan_en,
 
-    input  logic        req_valid,
-    output logic        req_ready,
-    input  logic [57:0] req_addr,
-    input  logic [31:0] req_host,
-    input  logic        req_write,
-    input  logic [1:0]  req_mask,
-    input  logic [2:0]  req_parity,
-    output logic        alloc_valid,
-    output logic [1:0]  alloc_seq,
-    output logic [2:0]  alloc_chan,
-    output logic [5:0]  alloc_slot,
+    input  logic             req_valid,
+    output logic             req_ready,
+    input  logic [57:0]      req_addr,
+    input  logic [31:0]      req_host,
+    input  logic             req_write,
+    input  logic [1:0]       req_mask,
+    input  logic [2:0]       req_parity,
+    output logic             alloc_valid,
+    output logic [1:0]       alloc_seq,
+    output logic [2:0]       alloc_chan,
+    output logic [5:0]       alloc_slot,
 
-    input  logic        enable,
-    input  logic [29:0] region_base,
-    input  logic [4:0]  chan_fold,
+    input  logic             enable,
+    input  logic [29:0]      region_base,
+    input  logic [4:0]       chan_fold,
 
-    output logic        cand_valid,
-    output logic [2:0]  cand_chan,
-    output logic        cand_error,
-    output logic [31:0] cand_host,
-    output logic        cand_write,
-    output logic [1:0]  cand_mask,
-    output logic [4:0]  cand_bank,
-    output logic [14:0] cand_row,
-    output logic [4:0]  cand_col,
-    input  logic        grant,
-    input  logic [5:0]  grant_slot,
-    input  logic [7:0]  chan_avail
+    output logic [1:0]       cand_valid,
+    output logic [1:0][7:0]  cand_chan_onehot,
+    output logic [1:0]       cand_error,
+    output logic [1:0][31:0] cand_host,
+    output logic [1:0]       cand_write,
+    output logic [1:0][1:0]  cand_mask,
+    output logic [1:0][4:0]  cand_bank,
+    output logic [1:0][14:0] cand_row,
+    output logic [1:0][4:0]  cand_col,
+    input  logic [1:0]       grant,
+    input  logic [1:0][5:0]  grant_slot
 );
 
     logic        ready_q;
@@ -56,6 +55,7 @@ module hbmc_port (
     logic [1:0]        entry_valid;
     logic [1:0]        entry_valid_next;
     logic [1:0][2:0]   entry_chan;
+    logic [1:0][7:0]   entry_chan_onehot;
     logic [1:0]        entry_error;
     logic [1:0][31:0]  entry_host;
     logic [1:0]        entry_write;
@@ -66,18 +66,28 @@ module hbmc_port (
     logic [1:0]        clk_entry;
     logic              oldest;
     logic              youngest;
-    logic [1:0]        entry_avail;
-    logic              young_passes;
-    logic              pick;
-    logic [1:0]        leave;
     logic              both_held;
-    logic              move;
-    logic              oldest_turn;
-    logic [1:0]        held_count;
+    logic              same_chan;
+    logic              same_chan_next;
+    logic [1:0]        bid;
+    logic              grant_old;
+    logic              grant_young;
+    logic              grant_any;
+    logic              grant_both;
     logic [1:0]        load;
+    logic              move;
+    logic [1:0]        held_count;
 
     logic        clk_alloc;
     logic        alloc_valid_q;
+    logic        alloc_load;
+    logic        direct;
+    logic        buffer_valid;
+    logic        buffer_load;
+    logic        buffer_source;
+    logic        clk_buffer;
+    logic [2:0]  buffer_chan;
+    logic [5:0]  buffer_slot;
 
     // Open the port
     assign req_ready = ready_q & enable & rst_n;
@@ -131,49 +141,54 @@ module hbmc_port (
         end
     end
 
-    // Offer one entry
-    // The younger entry is offered only when the older one's channel shows
-    // no room and the two go to different channels, which keeps one port's
-    // requests to one channel in acceptance order.
-    assign youngest = ~oldest;
+    // Choose the bidding entries
+    // Both entries bid unless they go to one channel, where only the older
+    // bids to keep acceptance order. While a notice waits in the buffer the
+    // port holds one entry at most, because the input register refills one
+    // entry per edge. So the buffer needs no bid rule of its own.
+    assign youngest  = ~oldest;
+    assign both_held = entry_valid[0] & entry_valid[1];
 
-    for (genvar k = 0; k < 2; k++) begin : g_avail
-        assign entry_avail[k] = chan_avail[entry_chan[k]];
+    for (genvar k = 0; k < 2; k++) begin : g_bid
+        assign bid[k] = entry_valid[k] & ~((youngest == 1'(k)) & both_held & same_chan);
     end
 
-    assign young_passes = entry_valid[youngest]
-                        & entry_avail[youngest]
-                        & ~entry_avail[oldest]
-                        & (entry_chan[youngest] != entry_chan[oldest]);
-    assign pick         = young_passes ? youngest : oldest;
+    assign cand_valid       = bid;
+    assign cand_chan_onehot = entry_chan_onehot;
+    assign cand_error       = entry_error;
+    assign cand_host        = entry_host;
+    assign cand_write       = entry_write;
+    assign cand_mask        = entry_mask;
+    assign cand_bank        = entry_bank;
+    assign cand_row         = entry_row;
+    assign cand_col         = entry_col;
 
-    assign cand_valid = entry_valid[oldest];
-    assign cand_chan  = entry_chan[pick];
-    assign cand_error = entry_error[pick];
-    assign cand_host  = entry_host[pick];
-    assign cand_write = entry_write[pick];
-    assign cand_mask  = entry_mask[pick];
-    assign cand_bank  = entry_bank[pick];
-    assign cand_row   = entry_row[pick];
-    assign cand_col   = entry_col[pick];
-
-    // Release the granted entry
-    assign leave[0] = grant & (pick == 1'b0);
-    assign leave[1] = grant & (pick == 1'b1);
+    // Sort the grants by age
+    assign grant_old   = grant[oldest];
+    assign grant_young = grant[youngest];
+    assign grant_any   = grant[0] | grant[1];
+    assign grant_both  = grant[0] & grant[1];
 
     // Move the input register into a free entry
-    // With both entries held, the input register can only take the entry
-    // that the grant frees. Otherwise it takes the one after the oldest. The
-    // grant arrives late in the cycle, so it enters each term below last.
-    assign both_held = entry_valid[0] & entry_valid[1];
-    assign move      = input_valid & (~both_held | grant);
-
-    for (genvar k = 0; k < 2; k++) begin : g_load
-        assign load[k] = (input_valid & ~both_held & (youngest == 1'(k)))
-                       | (input_valid & both_held & (pick == 1'(k)) & grant);
+    // An empty port loads the older position. With both entries held, the
+    // input register takes a position that a grant frees, the older one when
+    // both leave. The grant arrives late, so it enters each term last.
+    always_comb begin
+        load = 2'b00;
+        if (input_valid) begin
+            if (!entry_valid[oldest]) begin
+                load[oldest] = 1'b1;
+            end else if (!both_held) begin
+                load[youngest] = 1'b1;
+            end else begin
+                load[oldest]   = grant_old;
+                load[youngest] = grant_young & ~grant_old;
+            end
+        end
     end
 
-    assign entry_valid_next = (entry_valid & ~leave) | load;
+    assign move             = load[0] | load[1];
+    assign entry_valid_next = (entry_valid & ~grant) | load;
 
     for (genvar k = 0; k < 2; k++) begin : g_entry
         hbmc_clock_gate u_gate_entry (
@@ -184,6 +199,7 @@ module hbmc_port (
         );
 
         logic [2:0]  chan;
+        logic [7:0]  chan_onehot;
         logic        error;
         logic [31:0] host;
         logic        write;
@@ -193,74 +209,127 @@ module hbmc_port (
         logic [4:0]  col;
 
         always_ff @(posedge clk_entry[k]) begin
-            chan  <= decode_chan;
-            error <= decode_error;
-            host  <= input_host;
-            write <= input_write;
-            mask  <= input_mask;
-            bank  <= {input_addr[10], input_addr[12:11], input_addr[4:3]};
-            row   <= input_addr[27:13];
-            col   <= input_addr[9:5];
+            chan        <= decode_chan;
+            chan_onehot <= 8'd1 << decode_chan;
+            error       <= decode_error;
+            host        <= input_host;
+            write       <= input_write;
+            mask        <= input_mask;
+            bank        <= {input_addr[10], input_addr[12:11], input_addr[4:3]};
+            row         <= input_addr[27:13];
+            col         <= input_addr[9:5];
         end
 
-        assign entry_chan[k]  = chan;
-        assign entry_error[k] = error;
-        assign entry_host[k]  = host;
-        assign entry_write[k] = write;
-        assign entry_mask[k]  = mask;
-        assign entry_bank[k]  = bank;
-        assign entry_row[k]   = row;
-        assign entry_col[k]   = col;
+        assign entry_chan[k]        = chan;
+        assign entry_chan_onehot[k] = chan_onehot;
+        assign entry_error[k]       = error;
+        assign entry_host[k]        = host;
+        assign entry_write[k]       = write;
+        assign entry_mask[k]        = mask;
+        assign entry_bank[k]        = bank;
+        assign entry_row[k]         = row;
+        assign entry_col[k]         = col;
+    end
+
+    // Compare the channels at load
+    // The comparison is registered when an entry loads, which keeps it out of
+    // the bid and arbitration path. Only one entry loads at an edge.
+    always_comb begin
+        same_chan_next = same_chan;
+        if (load[0]) begin
+            same_chan_next = (decode_chan == entry_chan[1]);
+        end else if (load[1]) begin
+            same_chan_next = (decode_chan == entry_chan[0]);
+        end
     end
 
     // Track the oldest entry
-    // The pointer turns when the oldest entry leaves while the other one is
-    // held or loaded, or when an empty port loads its first request.
-    assign oldest_turn = (grant & ~young_passes & (entry_valid[youngest] | input_valid))
-                       | (~entry_valid[oldest] & input_valid);
-
+    // The pointer turns only when the older entry leaves alone. Then the
+    // younger one, or the request loaded into the freed position, is oldest.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 2'b00;
             oldest      <= 1'b0;
+            same_chan   <= 1'b0;
         end else begin
             entry_valid <= entry_valid_next;
-            oldest      <= oldest ^ oldest_turn;
+            oldest      <= oldest ^ (grant_old & ~grant_young);
+            same_chan   <= same_chan_next;
         end
     end
 
     // Decide ready for the next cycle
     // Ready is registered one edge ahead, so that it never depends on valid.
-    // The port closes when it would hold three requests after the edge.
+    // The port closes when it would hold three requests after the edge. A
+    // request whose notice waits in the buffer has left its entry.
     assign held_count = 2'(input_valid) + 2'(entry_valid[0]) + 2'(entry_valid[1]);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ready_q <= 1'b0;
         end else begin
-            ready_q <= grant | ~((held_count == 2'd3) | ((held_count == 2'd2) & accept));
+            ready_q <= grant_any | ~((held_count == 2'd3) | ((held_count == 2'd2) & accept));
+        end
+    end
+
+    // Notice buffer
+    // It takes the younger of two grants, or the grant of the only entry
+    // while it already holds a notice, which is then the older position. No
+    // older request is waiting in either case, so its notice always goes out
+    // with alloc_seq 0.
+    assign buffer_load   = grant_both | (buffer_valid & grant_any);
+    assign buffer_source = buffer_valid ? oldest : youngest;
+
+    hbmc_clock_gate u_gate_buffer (
+        .clk         (clk),
+        .enable      (buffer_load),
+        .test_enable (scan_en),
+        .gclk        (clk_buffer)
+    );
+
+    always_ff @(posedge clk_buffer) begin
+        buffer_chan <= entry_chan[buffer_source];
+        buffer_slot <= grant_slot[buffer_source];
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            buffer_valid <= 1'b0;
+        end else begin
+            buffer_valid <= buffer_valid ? grant_any : grant_both;
         end
     end
 
     // Allocation notice
+    // A buffered notice goes out first. Otherwise the older granted entry
+    // goes out at its grant edge.
+    assign alloc_load = buffer_valid | grant_any;
+    assign direct     = grant_old ? oldest : youngest;
+
     hbmc_clock_gate u_gate_alloc (
         .clk         (clk),
-        .enable      (grant),
+        .enable      (alloc_load),
         .test_enable (scan_en),
         .gclk        (clk_alloc)
     );
 
     always_ff @(posedge clk_alloc) begin
-        alloc_seq  <= {1'b0, young_passes};
-        alloc_chan <= cand_chan;
-        alloc_slot <= grant_slot;
+        if (buffer_valid) begin
+            alloc_seq  <= 2'd0;
+            alloc_chan <= buffer_chan;
+            alloc_slot <= buffer_slot;
+        end else begin
+            alloc_seq  <= {1'b0, grant_young & ~grant_old};
+            alloc_chan <= entry_chan[direct];
+            alloc_slot <= grant_slot[direct];
+        end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             alloc_valid_q <= 1'b0;
         end else begin
-            alloc_valid_q <= grant;
+            alloc_valid_q <= alloc_load;
         end
     end
 
@@ -269,9 +338,18 @@ module hbmc_port (
     // Checks
     // Implications are written as plain expressions, because the synthesis
     // front end accepts no SVA operators.
-    assert property (@(posedge clk) disable iff (!rst_n) !grant || cand_valid);
+    assert property (@(posedge clk) disable iff (!rst_n) (grant & ~bid) == 2'b00);
+    assert property (@(posedge clk) disable iff (!rst_n) !buffer_valid || !both_held);
+    assert property (@(posedge clk) disable iff (!rst_n) !buffer_valid || !grant_both);
+    assert property (@(posedge clk) disable iff (!rst_n) !buffer_valid || !grant_young);
+    assert property (@(posedge clk) disable iff (!rst_n) !(bid[0] & bid[1]) || (entry_chan[0] != entry_chan[1]));
+    assert property (@(posedge clk) disable iff (!rst_n) !both_held || same_chan == (entry_chan[0] == entry_chan[1]));
     assert property (@(posedge clk) disable iff (!rst_n) !accept || !input_valid || move);
     assert property (@(posedge clk) disable iff (!rst_n) !entry_valid[youngest] || entry_valid[oldest]);
-    assert property (@(posedge clk) disable iff (!rst_n) (load & entry_valid & ~leave) == 2'b00);
+    assert property (@(posedge clk) disable iff (!rst_n) (load & entry_valid & ~grant) == 2'b00);
+
+    for (genvar k = 0; k < 2; k++) begin : g_check
+        assert property (@(posedge clk) disable iff (!rst_n) !entry_valid[k] || entry_chan_onehot[k] == (8'd1 << entry_chan[k]));
+    end
 
 endmodule

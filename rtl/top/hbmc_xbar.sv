@@ -6,7 +6,7 @@ module hbmc_xbar (
     input  logic                  scan_en,
 
     input  logic [7:0][1:0]       cand_valid,
-    input  logic [7:0][1:0][2:0]  cand_chan,
+    input  logic [7:0][1:0][7:0]  cand_chan_onehot,
     input  logic [7:0][1:0]       cand_error,
     input  logic [7:0][1:0][31:0] cand_host,
     input  logic [7:0][1:0]       cand_write,
@@ -16,7 +16,6 @@ module hbmc_xbar (
     input  logic [7:0][1:0][4:0]  cand_col,
     output logic [7:0][1:0]       port_grant,
     output logic [7:0][1:0][5:0]  port_grant_slot,
-    output logic [7:0]            chan_avail,
 
     output logic [7:0]            grant_valid,
     output logic [7:0][1:0]       grant_kind,
@@ -54,10 +53,10 @@ module hbmc_xbar (
         logic [2:0]      slot_count;
         logic [2:0]      slot_count_next;
         logic            clk_slot;
-        logic [4:0]      credit_held;
+        logic [5:0]      credit_held;
         logic            spent;
-        logic [4:0]      credit;
-        logic [4:0]      credit_after;
+        logic [5:0]      credit;
+        logic [5:0]      credit_after;
         logic            credit_in;
         logic            cancel_in;
         logic            slot_ready;
@@ -73,7 +72,6 @@ module hbmc_xbar (
         logic            port_take;
         logic            pop;
         logic            spend;
-        logic            spend_likely;
         logic            grant_any;
         logic [1:0]      pick_kind;
         logic [2:0]      pick_port;
@@ -96,7 +94,7 @@ module hbmc_xbar (
         logic [4:0]      grant_col_q;
 
         assign slot_ready   = (slot_count != 3'd0);
-        assign credit_ready = (credit_held > 5'd1) | ((credit_held == 5'd1) & ~spent);
+        assign credit_ready = (credit_held > 6'd1) | ((credit_held == 6'd1) & ~spent);
         assign slot_head[c] = slot_list[0];
 
         // Take a replay first
@@ -108,7 +106,7 @@ module hbmc_xbar (
         // the partition, so either one needs a slot but no queue credit.
         for (genvar i = 0; i < 8; i++) begin : g_request
             for (genvar k = 0; k < 2; k++) begin : g_entry
-                assign bid[i][k]         = cand_valid[i][k] & (cand_chan[i][k] == 3'(c));
+                assign bid[i][k]         = cand_valid[i][k] & cand_chan_onehot[i][k][c];
                 assign entry_ready[i][k] = cand_error[i][k] | ~chan_open[c] | credit_ready;
             end
 
@@ -254,20 +252,20 @@ module hbmc_xbar (
         // its credit comes back through replay_cancel. A pclk reset empties
         // the input queue, so the credit is held full while the slice sees
         // the channel in reset.
-        assign credit       = credit_held - 5'(spent);
-        assign credit_after = credit + 5'(credit_in) + 5'(cancel_in);
+        assign credit       = credit_held - 6'(spent);
+        assign credit_after = credit + 6'(credit_in) + 6'(cancel_in);
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 credit_in   <= 1'b0;
                 cancel_in   <= 1'b0;
-                credit_held <= 5'd16;
+                credit_held <= 6'd32;
                 spent       <= 1'b0;
             end else begin
                 credit_in <= line_credit[c];
                 cancel_in <= replay_cancel[c];
                 if (chan_reset[c]) begin
-                    credit_held <= 5'd16;
+                    credit_held <= 6'd32;
                     spent       <= 1'b0;
                 end else begin
                     credit_held <= credit_after;
@@ -276,27 +274,11 @@ module hbmc_xbar (
             end
         end
 
-        // Show room to the ports
-        // Availability is registered from the next state, so it matches this
-        // cycle's slot count and credit. It assumes that a port grant spends
-        // credit even when the winner turns out to be a request error, which
-        // keeps the arbiter out of this path.
-        assign spend_likely = replay_take | (port_take & chan_open[c]);
-
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                chan_avail[c] <= 1'b0;
-            end else begin
-                chan_avail[c] <= (slot_count_next != 3'd0)
-                               & (chan_reset[c] | (credit_after != 5'(spend_likely)) | ~chan_open[c]);
-            end
-        end
-
         // Checks
         // Implications are written as plain expressions, because the
         // synthesis front end accepts no SVA operators.
         assert property (@(posedge clk) disable iff (!rst_n) (winner & (winner - 8'd1)) == 8'd0);
-        assert property (@(posedge clk) disable iff (!rst_n) credit <= 5'd16);
+        assert property (@(posedge clk) disable iff (!rst_n) credit <= 6'd32);
         assert property (@(posedge clk) disable iff (!rst_n) !spend || credit_ready);
         assert property (@(posedge clk) disable iff (!rst_n) !pop || slot_ready);
         assert property (@(posedge clk) disable iff (!rst_n) !slot_push[c] || slot_count != 3'd4 || pop);
@@ -314,8 +296,14 @@ module hbmc_xbar (
                 assign port_win[i][k][c] = win[c][i][k];
             end
 
-            assign port_grant[i][k]      = |port_win[i][k];
-            assign port_grant_slot[i][k] = slot_head[cand_chan[i][k]];
+            assign port_grant[i][k] = |port_win[i][k];
+
+            always_comb begin
+                port_grant_slot[i][k] = '0;
+                for (int c = 0; c < 8; c++) begin
+                    port_grant_slot[i][k] = port_grant_slot[i][k] | ({6{cand_chan_onehot[i][k][c]}} & slot_head[c]);
+                end
+            end
 
             assert property (@(posedge clk) disable iff (!rst_n) (port_win[i][k] & (port_win[i][k] - 8'd1)) == 8'd0);
         end
