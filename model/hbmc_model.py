@@ -11,7 +11,7 @@ PORTS = 8
 CHANNELS = 8
 SLOTS = 64
 SLOT_FIFO_DEPTH = 4
-QUEUE_LINES = 16
+QUEUE_LINES = 32
 CREDIT_RETURN_FCLK = 6
 FIFO_SYNC_PCLK = 2
 COMPLETION_PCLK = 40
@@ -88,6 +88,14 @@ class Port:
             return younger
         return oldest
 
+    # Offer every waiting entry whose channel no older entry bids for
+    def bids(self):
+        offered = []
+        for entry in self.entries:
+            if all(entry["channel"] != other["channel"] for other in offered):
+                offered.append(entry)
+        return offered
+
     def grant(self, entry):
         position = self.unnotified.index(entry["id"])
         assert position in (0, 1), "alloc_seq out of range"
@@ -141,7 +149,8 @@ class Channel:
 
 
 class Model:
-    def __init__(self, entries, passing, workload, seed, chan_fold=0):
+    def __init__(self, entries, passing, workload, seed, chan_fold=0, both_bid=False):
+        self.both_bid = both_bid
         self.random = random.Random(seed)
         self.region_base = REGION_BASE
         self.chan_fold = chan_fold
@@ -176,6 +185,10 @@ class Model:
     def arbitrate(self):
         offers = collections.defaultdict(list)
         for port in self.ports:
+            if self.both_bid:
+                for entry in port.bids():
+                    offers[entry["channel"]].append((port, entry))
+                continue
             entry = port.candidate(self.chan_avail)
             if entry is not None:
                 offers[entry["channel"]].append((port, entry))
@@ -206,7 +219,9 @@ class Model:
                 channel.free_slots.append(slot)
 
         # Grant, allocate and send the line two edges later
-        for port, entry, channel in self.arbitrate():
+        grants = self.arbitrate()
+        grants.sort(key=lambda item: item[0].unnotified.index(item[1]["id"]))
+        for port, entry, channel in grants:
             port.grant(entry)
             slot = channel.slot_fifo.popleft()
             if entry["error"]:
@@ -268,16 +283,16 @@ def check_decode():
 def main():
     check_decode()
     cases = [
-        ("uniform", 1, False, "one entry"),
-        ("uniform", 2, False, "two entries, oldest only"),
-        ("uniform", 2, True, "two entries, passing"),
-        ("sequential", 1, False, "one entry"),
-        ("sequential", 2, False, "two entries, oldest only"),
-        ("sequential", 2, True, "two entries, passing"),
+        ("uniform", 1, False, False, "one entry"),
+        ("uniform", 2, False, False, "two entries, oldest only"),
+        ("uniform", 2, True, False, "two entries, one candidate with passing"),
+        ("uniform", 2, True, True, "two entries, both bid"),
+        ("sequential", 1, False, False, "one entry"),
+        ("sequential", 2, True, True, "two entries, both bid"),
     ]
-    for workload, entries, passing, label in cases:
+    for workload, entries, passing, both_bid, label in cases:
         print(f"{workload}, {label}: running {RUN_FCLK} fclk cycles", flush=True)
-        rate = Model(entries, passing, workload, seed=1).run(RUN_FCLK, WARMUP_FCLK)
+        rate = Model(entries, passing, workload, seed=1, both_bid=both_bid).run(RUN_FCLK, WARMUP_FCLK)
         print(f"{workload}, {label}: line_rate_pct {rate:.1f}", flush=True)
 
 
