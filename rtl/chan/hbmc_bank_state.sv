@@ -5,7 +5,6 @@ module hbmc_bank_state #(
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
-    input  logic                   scan_en,
 
     input  logic                   refresh_en,
     input  logic [5:0]             t_rcd,
@@ -119,18 +118,15 @@ module hbmc_bank_state #(
     assign column_value = {2'b00, col_write ? t_wr : t_rtp};
 
     for (genvar b = 0; b < 32; b++) begin : g_bank
-        logic        row_clk;
+        logic        row_load;
         logic [14:0] row;
 
-        hbmc_clock_gate u_row_gate (
-            .clk         (clk),
-            .enable      (act_out[b]),
-            .test_enable (scan_en),
-            .gclk        (row_clk)
-        );
+        assign row_load = act_out[b];
 
-        always_ff @(posedge row_clk) begin
-            row <= row_addr;
+        always_ff @(posedge clk) begin
+            if (row_load) begin
+                row <= row_addr;
+            end
         end
 
         assign bank_row[b] = row;

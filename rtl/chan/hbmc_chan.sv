@@ -10,7 +10,10 @@ module hbmc_chan #(
     input  logic        rst_pclk_n,
     input  logic        rst_rclk_n,
     input  logic        test_mode,
+    // scan_en only drives the clock gates that synthesis inserts.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic        scan_en,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Scan chains are stitched after placement, so the inputs stay open here.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -206,8 +209,7 @@ module hbmc_chan #(
         .ren      (queue_pop),
         .rdata    (queue_head),
         .rempty   (queue_empty),
-        .rreset_n (queue_rreset_n),
-        .scan_en  (scan_en)
+        .rreset_n (queue_rreset_n)
     );
 
     // Return credits
@@ -252,7 +254,6 @@ module hbmc_chan #(
         ) u_sched (
             .clk        (pclk),
             .rst_n      (pclk_rst_n),
-            .scan_en    (scan_en),
             .enq_ready  (enq_ready[p]),
             .enq_valid  (enq_valid[p]),
             .enq_write  (enq_write),
@@ -326,7 +327,6 @@ module hbmc_chan #(
     hbmc_chan_regs u_regs (
         .clk        (pclk),
         .rst_n      (pclk_rst_n),
-        .scan_en    (scan_en),
         .req        (reg_req),
         .write      (reg_write),
         .addr       (reg_addr),

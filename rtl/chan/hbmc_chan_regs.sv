@@ -3,7 +3,6 @@
 module hbmc_chan_regs (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
 
     input  logic        req,
     input  logic        write,
@@ -56,12 +55,12 @@ module hbmc_chan_regs (
     logic        write_timing2;
     logic        write_timing3;
     logic        write_refresh;
-    logic        clk_ctrl;
-    logic        clk_timing0;
-    logic        clk_timing1;
-    logic        clk_timing2;
-    logic        clk_timing3;
-    logic        clk_refresh;
+    logic        ctrl_load;
+    logic        timing0_load;
+    logic        timing1_load;
+    logic        timing2_load;
+    logic        timing3_load;
+    logic        refresh_load;
 
     hbmc_reg_handshake u_handshake (
         .clk          (clk),
@@ -87,128 +86,105 @@ module hbmc_chan_regs (
     assign write_timing3 = access & access_write & (access_addr == ADDR_TIMING3);
     assign write_refresh = access & access_write & (access_addr == ADDR_REFRESH);
 
-    // Gate one clock per register
-    // Each gate also opens in reset, because the flops behind it reset
-    // synchronously.
-    hbmc_clock_gate u_gate_ctrl (
-        .clk         (clk),
-        .enable      (write_ctrl | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (clk_ctrl)
-    );
-
-    hbmc_clock_gate u_gate_timing0 (
-        .clk         (clk),
-        .enable      (write_timing0 | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (clk_timing0)
-    );
-
-    hbmc_clock_gate u_gate_timing1 (
-        .clk         (clk),
-        .enable      (write_timing1 | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (clk_timing1)
-    );
-
-    hbmc_clock_gate u_gate_timing2 (
-        .clk         (clk),
-        .enable      (write_timing2 | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (clk_timing2)
-    );
-
-    hbmc_clock_gate u_gate_timing3 (
-        .clk         (clk),
-        .enable      (write_timing3 | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (clk_timing3)
-    );
-
-    hbmc_clock_gate u_gate_refresh (
-        .clk         (clk),
-        .enable      (write_refresh | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (clk_refresh)
-    );
+    // Load enables
+    // Each enable also holds in reset, so that synthesis places the
+    // synchronous reset behind the same clock gate as the write.
+    assign ctrl_load    = write_ctrl | ~rst_n;
+    assign timing0_load = write_timing0 | ~rst_n;
+    assign timing1_load = write_timing1 | ~rst_n;
+    assign timing2_load = write_timing2 | ~rst_n;
+    assign timing3_load = write_timing3 | ~rst_n;
+    assign refresh_load = write_refresh | ~rst_n;
 
     // CTRL
-    always_ff @(posedge clk_ctrl) begin
-        if (!rst_n) begin
-            enable     <= 1'b0;
-            refresh_en <= 1'b1;
-        end else begin
-            enable     <= access_wdata[0];
-            refresh_en <= access_wdata[1];
+    always_ff @(posedge clk) begin
+        if (ctrl_load) begin
+            if (!rst_n) begin
+                enable     <= 1'b0;
+                refresh_en <= 1'b1;
+            end else begin
+                enable     <= access_wdata[0];
+                refresh_en <= access_wdata[1];
+            end
         end
     end
 
     // TIMING0
-    always_ff @(posedge clk_timing0) begin
-        if (!rst_n) begin
-            t_rcd <= 6'd12;
-            t_rp  <= 6'd12;
-            t_ras <= 6'd27;
-            t_rtp <= 6'd4;
-        end else begin
-            t_rcd <= access_wdata[5:0];
-            t_rp  <= access_wdata[13:8];
-            t_ras <= access_wdata[21:16];
-            t_rtp <= access_wdata[29:24];
+    always_ff @(posedge clk) begin
+        if (timing0_load) begin
+            if (!rst_n) begin
+                t_rcd <= 6'd12;
+                t_rp  <= 6'd12;
+                t_ras <= 6'd27;
+                t_rtp <= 6'd4;
+            end else begin
+                t_rcd <= access_wdata[5:0];
+                t_rp  <= access_wdata[13:8];
+                t_ras <= access_wdata[21:16];
+                t_rtp <= access_wdata[29:24];
+            end
         end
     end
 
     // TIMING1
-    always_ff @(posedge clk_timing1) begin
-        if (!rst_n) begin
-            t_wr    <= 6'd16;
-            t_rrd_s <= 6'd2;
-            t_rrd_l <= 6'd3;
-            t_faw   <= 6'd13;
-        end else begin
-            t_wr    <= access_wdata[5:0];
-            t_rrd_s <= access_wdata[13:8];
-            t_rrd_l <= access_wdata[21:16];
-            t_faw   <= access_wdata[29:24];
+    always_ff @(posedge clk) begin
+        if (timing1_load) begin
+            if (!rst_n) begin
+                t_wr    <= 6'd16;
+                t_rrd_s <= 6'd2;
+                t_rrd_l <= 6'd3;
+                t_faw   <= 6'd13;
+            end else begin
+                t_wr    <= access_wdata[5:0];
+                t_rrd_s <= access_wdata[13:8];
+                t_rrd_l <= access_wdata[21:16];
+                t_faw   <= access_wdata[29:24];
+            end
         end
     end
 
     // TIMING2
-    always_ff @(posedge clk_timing2) begin
-        if (!rst_n) begin
-            t_ccd_s <= 6'd1;
-            t_ccd_l <= 6'd2;
-            t_wtr_s <= 6'd6;
-            t_wtr_l <= 6'd8;
-        end else begin
-            t_ccd_s <= access_wdata[5:0];
-            t_ccd_l <= access_wdata[13:8];
-            t_wtr_s <= access_wdata[21:16];
-            t_wtr_l <= access_wdata[29:24];
+    always_ff @(posedge clk) begin
+        if (timing2_load) begin
+            if (!rst_n) begin
+                t_ccd_s <= 6'd1;
+                t_ccd_l <= 6'd2;
+                t_wtr_s <= 6'd6;
+                t_wtr_l <= 6'd8;
+            end else begin
+                t_ccd_s <= access_wdata[5:0];
+                t_ccd_l <= access_wdata[13:8];
+                t_wtr_s <= access_wdata[21:16];
+                t_wtr_l <= access_wdata[29:24];
+            end
         end
     end
 
     // TIMING3
-    always_ff @(posedge clk_timing3) begin
-        if (!rst_n) begin
-            t_rtw    <= 6'd4;
-            t_rfc    <= 8'd128;
-            recovery <= 16'd400;
-        end else begin
-            t_rtw    <= access_wdata[5:0];
-            t_rfc    <= access_wdata[15:8];
-            recovery <= access_wdata[31:16];
+    always_ff @(posedge clk) begin
+        if (timing3_load) begin
+            if (!rst_n) begin
+                t_rtw    <= 6'd4;
+                t_rfc    <= 8'd128;
+                recovery <= 16'd400;
+            end else begin
+                t_rtw    <= access_wdata[5:0];
+                t_rfc    <= access_wdata[15:8];
+                recovery <= access_wdata[31:16];
+            end
         end
     end
 
     // REFRESH
-    always_ff @(posedge clk_refresh) begin
-        if (!rst_n) begin
-            t_refi    <= 12'd97;
-            age_limit <= 8'd64;
-        end else begin
-            t_refi    <= access_wdata[11:0];
-            age_limit <= access_wdata[23:16];
+    always_ff @(posedge clk) begin
+        if (refresh_load) begin
+            if (!rst_n) begin
+                t_refi    <= 12'd97;
+                age_limit <= 8'd64;
+            end else begin
+                t_refi    <= access_wdata[11:0];
+                age_limit <= access_wdata[23:16];
+            end
         end
     end
 

@@ -5,7 +5,6 @@ module hbmc_cmd_queue #(
 ) (
     input  logic                                   clk,
     input  logic                                   rst_n,
-    input  logic                                   scan_en,
 
     output logic                                   enq_ready,
     input  logic                                   enq_valid,
@@ -116,19 +115,14 @@ module hbmc_cmd_queue #(
 
     // Entries
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
-        logic       payload_clk;
+        logic       payload_load;
         logic       same_bank;
         logic       same_row;
         logic       opened;
         logic       closed;
         logic [2:0] group;
 
-        hbmc_clock_gate u_payload_gate (
-            .clk         (clk),
-            .enable      (enq_here[i]),
-            .test_enable (scan_en),
-            .gclk        (payload_clk)
-        );
+        assign payload_load = enq_here[i];
 
         logic        write;
         logic [5:0]  slot;
@@ -136,12 +130,14 @@ module hbmc_cmd_queue #(
         logic [14:0] row;
         logic [4:0]  col;
 
-        always_ff @(posedge payload_clk) begin
-            write <= enq_write;
-            slot  <= enq_slot;
-            bank  <= enq_bank;
-            row   <= enq_row;
-            col   <= enq_col;
+        always_ff @(posedge clk) begin
+            if (payload_load) begin
+                write <= enq_write;
+                slot  <= enq_slot;
+                bank  <= enq_bank;
+                row   <= enq_row;
+                col   <= enq_col;
+            end
         end
 
         assign entry_write[i] = write;

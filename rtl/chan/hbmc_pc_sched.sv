@@ -5,7 +5,6 @@ module hbmc_pc_sched #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
 
     output logic        enq_ready,
     input  logic        enq_valid,
@@ -75,7 +74,6 @@ module hbmc_pc_sched #(
     ) u_bank_state (
         .clk            (clk),
         .rst_n          (rst_n),
-        .scan_en        (scan_en),
         .refresh_en     (refresh_en),
         .t_rcd          (t_rcd),
         .t_rp           (t_rp),
@@ -143,7 +141,6 @@ module hbmc_pc_sched #(
     ) u_queue (
         .clk            (clk),
         .rst_n          (rst_n),
-        .scan_en        (scan_en),
         .enq_ready      (enq_ready),
         .enq_valid      (enq_valid),
         .enq_write      (enq_write),

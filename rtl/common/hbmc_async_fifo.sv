@@ -17,9 +17,7 @@ module hbmc_async_fifo #(
     input  logic             ren,
     output logic [WIDTH-1:0] rdata,
     output logic             rempty,
-    output logic             rreset_n,
-
-    input  logic             scan_en
+    output logic             rreset_n
 );
 
     localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -38,7 +36,6 @@ module hbmc_async_fifo #(
     logic             write_fire;
     logic             read_fire;
     logic [WIDTH-1:0] storage [DEPTH];
-    logic [DEPTH-1:0] entry_clk;
 
     // Clear each side when either side is in reset.
     hbmc_sync #(.WIDTH(1)) u_rrst_to_w (.clk(wclk), .d(rrst_n), .q(rrst_far_n));
@@ -76,19 +73,17 @@ module hbmc_async_fifo #(
         end
     end
 
-    // Storage, one clock gate per entry
+    // Storage, one enable per entry
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-        hbmc_clock_gate u_gate (
-            .clk         (wclk),
-            .enable      (write_fire && (wptr_bin[DEPTH_LOG2-1:0] == entry)),
-            .test_enable (scan_en),
-            .gclk        (entry_clk[entry])
-        );
-
+        logic             entry_load;
         logic [WIDTH-1:0] entry_data;
 
-        always_ff @(posedge entry_clk[entry]) begin
-            entry_data <= wdata;
+        assign entry_load = write_fire && (wptr_bin[DEPTH_LOG2-1:0] == entry);
+
+        always_ff @(posedge wclk) begin
+            if (entry_load) begin
+                entry_data <= wdata;
+            end
         end
 
         assign storage[entry] = entry_data;

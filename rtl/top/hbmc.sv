@@ -657,7 +657,6 @@ module hbmc (
         hbmc_port u_port (
             .clk         (fclk_root),
             .rst_n       (fclk_rst_n),
-            .scan_en     (scan_en),
             .req_valid   (req_valid[i]),
             .req_ready   (req_ready[i]),
             .req_addr    (req_addr[i]),
@@ -690,7 +689,6 @@ module hbmc (
     hbmc_xbar u_xbar (
         .clk             (fclk_root),
         .rst_n           (fclk_rst_n),
-        .scan_en         (scan_en),
         .cand_valid      (cand_valid),
         .cand_chan_onehot (cand_chan_onehot),
         .cand_error      (cand_error),
@@ -746,7 +744,6 @@ module hbmc (
     hbmc_top_regs u_top_regs (
         .clk          (fclk_root),
         .rst_n        (fclk_rst_n),
-        .scan_en      (scan_en),
         .req          (reg_req),
         .write        (reg_write),
         .addr         (reg_addr),
@@ -767,7 +764,6 @@ module hbmc (
         hbmc_slice u_slice (
             .clk               (fclk_root),
             .rst_n             (fclk_rst_n),
-            .scan_en           (scan_en),
             .pclk_reset_n_raw  (rst_pclk_pin_n[c]),
             .enable            (enable),
             .retry_limit       (retry_limit),
@@ -820,7 +816,6 @@ module hbmc (
             .pclk_rst_n        (pclk_rst_n[c]),
             .fclk              (fclk_root),
             .fclk_rst_n        (fclk_rst_n),
-            .scan_en           (scan_en),
             .tag_valid         (tag_valid[c]),
             .tag_write         (tag_write[c]),
             .tag_slot          (tag_slot[c]),

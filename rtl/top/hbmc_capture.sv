@@ -5,7 +5,6 @@ module hbmc_capture (
     input  logic        pclk_rst_n,
     input  logic        fclk,
     input  logic        fclk_rst_n,
-    input  logic        scan_en,
 
     // Issue tags from the partition
     input  logic [1:0]  tag_valid,
@@ -117,12 +116,11 @@ module hbmc_capture (
         .ren      (fifo_pop),
         .rdata    (fifo_out),
         .rempty   (fifo_empty),
-        .rreset_n (fifo_rreset_n),
-        .scan_en  (scan_en)
+        .rreset_n (fifo_rreset_n)
     );
 
     // Present one entry per fclk cycle
-    logic event_clk;
+    logic event_load;
 
     assign fifo_pop = ~fifo_empty;
 
@@ -138,17 +136,14 @@ module hbmc_capture (
         end
     end
 
-    hbmc_clock_gate u_gate_event (
-        .clk         (fclk),
-        .enable      (fifo_pop),
-        .test_enable (scan_en),
-        .gclk        (event_clk)
-    );
+    assign event_load = fifo_pop;
 
-    always_ff @(posedge event_clk) begin
-        event_write_slot <= fifo_out[27:16];
-        event_ecc_slot   <= fifo_out[13:2];
-        event_ecc_ok     <= fifo_out[1:0];
+    always_ff @(posedge fclk) begin
+        if (event_load) begin
+            event_write_slot <= fifo_out[27:16];
+            event_ecc_slot   <= fifo_out[13:2];
+            event_ecc_ok     <= fifo_out[1:0];
+        end
     end
 
     // Check the FIFO

@@ -3,7 +3,6 @@
 module hbmc_port (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic             scan_en,
 
     input  logic             req_valid,
     output logic             req_ready,
@@ -36,7 +35,7 @@ module hbmc_port (
 
     logic        ready_q;
     logic        accept;
-    logic        clk_input;
+    logic        input_load;
     logic        input_valid;
     logic        input_valid_next;
     logic [57:0] input_addr;
@@ -63,7 +62,6 @@ module hbmc_port (
     logic [1:0][4:0]   entry_bank;
     logic [1:0][14:0]  entry_row;
     logic [1:0][4:0]   entry_col;
-    logic [1:0]        clk_entry;
     logic              oldest;
     logic              youngest;
     logic              both_held;
@@ -78,14 +76,12 @@ module hbmc_port (
     logic              move;
     logic [1:0]        held_count;
 
-    logic        clk_alloc;
     logic        alloc_valid_q;
     logic        alloc_load;
     logic        direct;
     logic        buffer_valid;
     logic        buffer_load;
     logic        buffer_source;
-    logic        clk_buffer;
     logic [2:0]  buffer_chan;
     logic [5:0]  buffer_slot;
 
@@ -94,19 +90,16 @@ module hbmc_port (
     assign accept    = req_valid & req_ready;
 
     // Input register
-    hbmc_clock_gate u_gate_input (
-        .clk         (clk),
-        .enable      (accept),
-        .test_enable (scan_en),
-        .gclk        (clk_input)
-    );
+    assign input_load = accept;
 
-    always_ff @(posedge clk_input) begin
-        input_addr   <= req_addr;
-        input_host   <= req_host;
-        input_write  <= req_write;
-        input_mask   <= req_mask;
-        input_parity <= req_parity;
+    always_ff @(posedge clk) begin
+        if (input_load) begin
+            input_addr   <= req_addr;
+            input_host   <= req_host;
+            input_write  <= req_write;
+            input_mask   <= req_mask;
+            input_parity <= req_parity;
+        end
     end
 
     assign input_valid_next = accept | (input_valid & ~move);
@@ -191,13 +184,7 @@ module hbmc_port (
     assign entry_valid_next = (entry_valid & ~grant) | load;
 
     for (genvar k = 0; k < 2; k++) begin : g_entry
-        hbmc_clock_gate u_gate_entry (
-            .clk         (clk),
-            .enable      (load[k]),
-            .test_enable (scan_en),
-            .gclk        (clk_entry[k])
-        );
-
+        logic        entry_load;
         logic [2:0]  chan;
         logic [7:0]  chan_onehot;
         logic        error;
@@ -208,16 +195,20 @@ module hbmc_port (
         logic [14:0] row;
         logic [4:0]  col;
 
-        always_ff @(posedge clk_entry[k]) begin
-            chan        <= decode_chan;
-            chan_onehot <= 8'd1 << decode_chan;
-            error       <= decode_error;
-            host        <= input_host;
-            write       <= input_write;
-            mask        <= input_mask;
-            bank        <= {input_addr[10], input_addr[12:11], input_addr[4:3]};
-            row         <= input_addr[27:13];
-            col         <= input_addr[9:5];
+        assign entry_load = load[k];
+
+        always_ff @(posedge clk) begin
+            if (entry_load) begin
+                chan        <= decode_chan;
+                chan_onehot <= 8'd1 << decode_chan;
+                error       <= decode_error;
+                host        <= input_host;
+                write       <= input_write;
+                mask        <= input_mask;
+                bank        <= {input_addr[10], input_addr[12:11], input_addr[4:3]};
+                row         <= input_addr[27:13];
+                col         <= input_addr[9:5];
+            end
         end
 
         assign entry_chan[k]        = chan;
@@ -280,16 +271,11 @@ module hbmc_port (
     assign buffer_load   = grant_both | (buffer_valid & grant_any);
     assign buffer_source = buffer_valid ? oldest : youngest;
 
-    hbmc_clock_gate u_gate_buffer (
-        .clk         (clk),
-        .enable      (buffer_load),
-        .test_enable (scan_en),
-        .gclk        (clk_buffer)
-    );
-
-    always_ff @(posedge clk_buffer) begin
-        buffer_chan <= entry_chan[buffer_source];
-        buffer_slot <= grant_slot[buffer_source];
+    always_ff @(posedge clk) begin
+        if (buffer_load) begin
+            buffer_chan <= entry_chan[buffer_source];
+            buffer_slot <= grant_slot[buffer_source];
+        end
     end
 
     always_ff @(posedge clk) begin
@@ -306,22 +292,17 @@ module hbmc_port (
     assign alloc_load = buffer_valid | grant_any;
     assign direct     = grant_old ? oldest : youngest;
 
-    hbmc_clock_gate u_gate_alloc (
-        .clk         (clk),
-        .enable      (alloc_load),
-        .test_enable (scan_en),
-        .gclk        (clk_alloc)
-    );
-
-    always_ff @(posedge clk_alloc) begin
-        if (buffer_valid) begin
-            alloc_seq  <= 2'd0;
-            alloc_chan <= buffer_chan;
-            alloc_slot <= buffer_slot;
-        end else begin
-            alloc_seq  <= {1'b0, grant_young & ~grant_old};
-            alloc_chan <= entry_chan[direct];
-            alloc_slot <= grant_slot[direct];
+    always_ff @(posedge clk) begin
+        if (alloc_load) begin
+            if (buffer_valid) begin
+                alloc_seq  <= 2'd0;
+                alloc_chan <= buffer_chan;
+                alloc_slot <= buffer_slot;
+            end else begin
+                alloc_seq  <= {1'b0, grant_young & ~grant_old};
+                alloc_chan <= entry_chan[direct];
+                alloc_slot <= grant_slot[direct];
+            end
         end
     end
 

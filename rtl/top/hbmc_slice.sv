@@ -3,7 +3,6 @@
 module hbmc_slice (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
     input  logic        pclk_reset_n_raw,
 
     // Configuration
@@ -110,24 +109,21 @@ module hbmc_slice (
     logic [15:0] drain_count;
     logic [15:0] drain_count_next;
     logic        drain_active;
-    logic        drain_clk;
+    logic        drain_load;
 
     assign drain_count_next = chan_reset ? drain_cycles : drain_count - 16'(drain_active);
 
-    hbmc_clock_gate u_gate_drain (
-        .clk         (clk),
-        .enable      (~rst_n | chan_reset | drain_active),
-        .test_enable (scan_en),
-        .gclk        (drain_clk)
-    );
+    assign drain_load = ~rst_n | chan_reset | drain_active;
 
-    always_ff @(posedge drain_clk) begin
-        if (!rst_n) begin
-            drain_count  <= 16'd0;
-            drain_active <= 1'b0;
-        end else begin
-            drain_count  <= drain_count_next;
-            drain_active <= (drain_count_next != 16'd0);
+    always_ff @(posedge clk) begin
+        if (drain_load) begin
+            if (!rst_n) begin
+                drain_count  <= 16'd0;
+                drain_active <= 1'b0;
+            end else begin
+                drain_count  <= drain_count_next;
+                drain_active <= (drain_count_next != 16'd0);
+            end
         end
     end
 
@@ -201,7 +197,7 @@ module hbmc_slice (
     logic [5:0] free_found_index;
     logic [2:0] pool_count;
     logic       push_now;
-    logic       push_clk;
+    logic       push_id_load;
 
     hbmc_slice_find u_free_find (
         .clk         (clk),
@@ -223,15 +219,12 @@ module hbmc_slice (
         end
     end
 
-    hbmc_clock_gate u_gate_push (
-        .clk         (clk),
-        .enable      (push_now),
-        .test_enable (scan_en),
-        .gclk        (push_clk)
-    );
+    assign push_id_load = push_now;
 
-    always_ff @(posedge push_clk) begin
-        slot_push_id <= free_found_index;
+    always_ff @(posedge clk) begin
+        if (push_id_load) begin
+            slot_push_id <= free_found_index;
+        end
     end
 
     // Match completion events to slots
@@ -283,8 +276,8 @@ module hbmc_slice (
     logic        replay_live;
     logic        replay_send;
     logic        replay_drop;
-    logic        replay_pick_clk;
-    logic        replay_hold_clk;
+    logic        replay_slot_load;
+    logic        replay_address_load;
 
     assign replay_busy = replay_reading | replay_waiting;
 
@@ -316,16 +309,13 @@ module hbmc_slice (
         end
     end
 
-    hbmc_clock_gate u_gate_replay_pick (
-        .clk         (clk),
-        .enable      (replay_pick),
-        .test_enable (scan_en),
-        .gclk        (replay_pick_clk)
-    );
+    assign replay_slot_load = replay_pick;
 
-    always_ff @(posedge replay_pick_clk) begin
-        replay_slot <= replay_found_index;
-        replay_half <= ~pending_vec[replay_found_index][0];
+    always_ff @(posedge clk) begin
+        if (replay_slot_load) begin
+            replay_slot <= replay_found_index;
+            replay_half <= ~pending_vec[replay_found_index][0];
+        end
     end
 
     // Track writes granted while the replay waits
@@ -337,17 +327,14 @@ module hbmc_slice (
         end
     end
 
-    hbmc_clock_gate u_gate_replay_hold (
-        .clk         (clk),
-        .enable      (replay_reading),
-        .test_enable (scan_en),
-        .gclk        (replay_hold_clk)
-    );
+    assign replay_address_load = replay_reading;
 
-    always_ff @(posedge replay_hold_clk) begin
-        replay_bank <= sram_read_data[40:36];
-        replay_row  <= sram_read_data[55:41];
-        replay_col  <= sram_read_data[60:56];
+    always_ff @(posedge clk) begin
+        if (replay_address_load) begin
+            replay_bank <= sram_read_data[40:36];
+            replay_row  <= sram_read_data[55:41];
+            replay_col  <= sram_read_data[60:56];
+        end
     end
 
     // Send or cancel the granted replay
@@ -376,8 +363,8 @@ module hbmc_slice (
     logic       release_data_valid;
     logic [5:0] release_data_slot;
     logic       rel_valid_q;
-    logic       release_data_clk;
-    logic       release_out_clk;
+    logic       release_data_load;
+    logic       release_out_load;
 
     hbmc_slice_find u_release_find (
         .clk         (clk),
@@ -411,31 +398,25 @@ module hbmc_slice (
         end
     end
 
-    hbmc_clock_gate u_gate_release_data (
-        .clk         (clk),
-        .enable      (release_issue),
-        .test_enable (scan_en),
-        .gclk        (release_data_clk)
-    );
+    assign release_data_load = release_issue;
 
-    always_ff @(posedge release_data_clk) begin
-        release_data_slot <= release_found_index;
+    always_ff @(posedge clk) begin
+        if (release_data_load) begin
+            release_data_slot <= release_found_index;
+        end
     end
 
-    hbmc_clock_gate u_gate_release_out (
-        .clk         (clk),
-        .enable      (release_move),
-        .test_enable (scan_en),
-        .gclk        (release_out_clk)
-    );
+    assign release_out_load = release_move;
 
-    always_ff @(posedge release_out_clk) begin
-        rel_slot   <= release_data_slot;
-        rel_host   <= sram_read_data[31:0];
-        rel_port   <= sram_read_data[34:32];
-        rel_write  <= sram_read_data[35];
-        rel_mask   <= mask_vec[release_data_slot];
-        rel_status <= status_vec[release_data_slot];
+    always_ff @(posedge clk) begin
+        if (release_out_load) begin
+            rel_slot   <= release_data_slot;
+            rel_host   <= sram_read_data[31:0];
+            rel_port   <= sram_read_data[34:32];
+            rel_write  <= sram_read_data[35];
+            rel_mask   <= mask_vec[release_data_slot];
+            rel_status <= status_vec[release_data_slot];
+        end
     end
 
     assign rel_valid = rel_valid_q & rst_n;
@@ -457,7 +438,6 @@ module hbmc_slice (
         hbmc_slice_slot u_slot (
             .clk              (clk),
             .rst_n            (rst_n),
-            .scan_en          (scan_en),
             .push             (push_hits[s]),
             .allocate         (allocate_hits[s]),
             .allocate_line    (allocate_line),
@@ -489,7 +469,6 @@ module hbmc_slice (
     // Load the line register
     logic line_load;
     logic line_valid_q;
-    logic line_clk;
 
     assign line_load = allocate_line | replay_send;
 
@@ -501,28 +480,23 @@ module hbmc_slice (
         end
     end
 
-    hbmc_clock_gate u_gate_line (
-        .clk         (clk),
-        .enable      (line_load),
-        .test_enable (scan_en),
-        .gclk        (line_clk)
-    );
-
-    always_ff @(posedge line_clk) begin
-        if (allocate_line) begin
-            line_write <= grant_write;
-            line_mask  <= grant_mask;
-            line_slot  <= grant_slot;
-            line_bank  <= grant_bank;
-            line_row   <= grant_row;
-            line_col   <= grant_col;
-        end else begin
-            line_write <= 1'b0;
-            line_mask  <= {replay_half, ~replay_half};
-            line_slot  <= replay_slot;
-            line_bank  <= replay_bank;
-            line_row   <= replay_row;
-            line_col   <= replay_col;
+    always_ff @(posedge clk) begin
+        if (line_load) begin
+            if (allocate_line) begin
+                line_write <= grant_write;
+                line_mask  <= grant_mask;
+                line_slot  <= grant_slot;
+                line_bank  <= grant_bank;
+                line_row   <= grant_row;
+                line_col   <= grant_col;
+            end else begin
+                line_write <= 1'b0;
+                line_mask  <= {replay_half, ~replay_half};
+                line_slot  <= replay_slot;
+                line_bank  <= replay_bank;
+                line_row   <= replay_row;
+                line_col   <= replay_col;
+            end
         end
     end
 

@@ -3,7 +3,6 @@
 module hbmc_slice_slot (
     input  logic       clk,
     input  logic       rst_n,
-    input  logic       scan_en,
 
     // Pool and allocation
     input  logic       push,
@@ -55,8 +54,7 @@ module hbmc_slice_slot (
     logic       poison;
     logic       abort_slot;
     logic       update;
-    logic       slot_clk;
-    logic       record_clk;
+    logic       record_load;
 
     // Match events against the halves still outstanding
     assign outstanding = ~done & ~replay_pending;
@@ -69,63 +67,57 @@ module hbmc_slice_slot (
     assign poison     = (|read_fail & give_up) | (replay_hit & replay_cancel);
     assign abort_slot = chan_abort & busy & ~complete;
 
-    // Gate the slot's flops
+    // Enable the slot's flops
     assign update = ~rst_n | push | allocate | release_done | chan_abort | write_granted
                   | (|write_tag) | (|ecc_hit) | replay_hit;
 
-    hbmc_clock_gate u_gate_slot (
-        .clk         (clk),
-        .enable      (update),
-        .test_enable (scan_en),
-        .gclk        (slot_clk)
-    );
-
-    hbmc_clock_gate u_gate_record (
-        .clk         (clk),
-        .enable      (allocate),
-        .test_enable (scan_en),
-        .gclk        (record_clk)
-    );
+    assign record_load = allocate;
 
     // Update the control flops
-    always_ff @(posedge slot_clk) begin
-        if (!rst_n) begin
-            busy           <= 1'b0;
-            done           <= 2'b11;
-            replay_pending <= 2'b00;
-        end else if (allocate) begin
-            busy           <= 1'b1;
-            done           <= ~allocate_mask | {2{~allocate_line}};
-            replay_pending <= 2'b00;
-        end else begin
-            busy           <= busy & ~release_done;
-            done           <= done | (write_tag & outstanding) | (read_event & ecc_ok)
-                            | (read_fail & {2{give_up}}) | ({2{replay_hit & replay_cancel}} & replay_clear)
-                            | {2{abort_slot}};
-            replay_pending <= (replay_pending & ~({2{replay_hit}} & replay_clear) & ~{2{abort_slot}})
-                            | replay_now | {1'b0, push};
+    always_ff @(posedge clk) begin
+        if (update) begin
+            if (!rst_n) begin
+                busy           <= 1'b0;
+                done           <= 2'b11;
+                replay_pending <= 2'b00;
+            end else if (allocate) begin
+                busy           <= 1'b1;
+                done           <= ~allocate_mask | {2{~allocate_line}};
+                replay_pending <= 2'b00;
+            end else begin
+                busy           <= busy & ~release_done;
+                done           <= done | (write_tag & outstanding) | (read_event & ecc_ok)
+                                | (read_fail & {2{give_up}}) | ({2{replay_hit & replay_cancel}} & replay_clear)
+                                | {2{abort_slot}};
+                replay_pending <= (replay_pending & ~({2{replay_hit}} & replay_clear) & ~{2{abort_slot}})
+                                | replay_now | {1'b0, push};
+            end
         end
     end
 
     // Update the line record
     // These flops have no reset, because allocation sets every one of them
     // before it is read.
-    always_ff @(posedge slot_clk) begin
-        if (allocate) begin
-            retries_left <= retry_limit;
-            write_seen   <= 1'b0;
-            status       <= allocate_status;
-        end else begin
-            retries_left <= retries_left - 2'(|replay_now);
-            write_seen   <= write_seen | write_granted;
-            status       <= status | {abort_slot, abort_slot | poison};
+    always_ff @(posedge clk) begin
+        if (update) begin
+            if (allocate) begin
+                retries_left <= retry_limit;
+                write_seen   <= 1'b0;
+                status       <= allocate_status;
+            end else begin
+                retries_left <= retries_left - 2'(|replay_now);
+                write_seen   <= write_seen | write_granted;
+                status       <= status | {abort_slot, abort_slot | poison};
+            end
         end
     end
 
     // Capture the write bit and mask
-    always_ff @(posedge record_clk) begin
-        write <= allocate_write;
-        mask  <= allocate_mask;
+    always_ff @(posedge clk) begin
+        if (record_load) begin
+            write <= allocate_write;
+            mask  <= allocate_mask;
+        end
     end
 
     assign complete         = busy & (done == 2'b11);

@@ -3,7 +3,6 @@
 module hbmc_top_regs (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_en,
 
     input  logic        req,
     input  logic        write,
@@ -42,11 +41,11 @@ module hbmc_top_regs (
     logic        write_chan_fold;
     logic        write_retry_limit;
     logic        write_drain_cycles;
-    logic        clk_ctrl;
-    logic        clk_region_base;
-    logic        clk_chan_fold;
-    logic        clk_retry_limit;
-    logic        clk_drain_cycles;
+    logic        ctrl_load;
+    logic        region_base_load;
+    logic        chan_fold_load;
+    logic        retry_limit_load;
+    logic        drain_cycles_load;
 
     hbmc_reg_handshake u_handshake (
         .clk          (clk),
@@ -71,86 +70,67 @@ module hbmc_top_regs (
     assign write_retry_limit  = access & access_write & (access_addr == ADDR_RETRY_LIMIT);
     assign write_drain_cycles = access & access_write & (access_addr == ADDR_DRAIN_CYCLES);
 
-    // Gate one clock per register
-    // Each gate also opens in reset, because the flops behind it reset
-    // synchronously.
-    hbmc_clock_gate u_gate_ctrl (
-        .clk         (clk),
-        .enable      (write_ctrl | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (clk_ctrl)
-    );
-
-    hbmc_clock_gate u_gate_region_base (
-        .clk         (clk),
-        .enable      (write_region_base | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (clk_region_base)
-    );
-
-    hbmc_clock_gate u_gate_chan_fold (
-        .clk         (clk),
-        .enable      (write_chan_fold | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (clk_chan_fold)
-    );
-
-    hbmc_clock_gate u_gate_retry_limit (
-        .clk         (clk),
-        .enable      (write_retry_limit | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (clk_retry_limit)
-    );
-
-    hbmc_clock_gate u_gate_drain_cycles (
-        .clk         (clk),
-        .enable      (write_drain_cycles | ~rst_n),
-        .test_enable (scan_en),
-        .gclk        (clk_drain_cycles)
-    );
+    // Load enables
+    // Each enable also holds in reset, so that synthesis places the
+    // synchronous reset behind the same clock gate as the write.
+    assign ctrl_load         = write_ctrl | ~rst_n;
+    assign region_base_load  = write_region_base | ~rst_n;
+    assign chan_fold_load    = write_chan_fold | ~rst_n;
+    assign retry_limit_load  = write_retry_limit | ~rst_n;
+    assign drain_cycles_load = write_drain_cycles | ~rst_n;
 
     // CTRL
-    always_ff @(posedge clk_ctrl) begin
-        if (!rst_n) begin
-            enable <= 1'b0;
-        end else begin
-            enable <= access_wdata[0];
+    always_ff @(posedge clk) begin
+        if (ctrl_load) begin
+            if (!rst_n) begin
+                enable <= 1'b0;
+            end else begin
+                enable <= access_wdata[0];
+            end
         end
     end
 
     // REGION_BASE
-    always_ff @(posedge clk_region_base) begin
-        if (!rst_n) begin
-            region_base <= '0;
-        end else begin
-            region_base <= access_wdata[29:0];
+    always_ff @(posedge clk) begin
+        if (region_base_load) begin
+            if (!rst_n) begin
+                region_base <= '0;
+            end else begin
+                region_base <= access_wdata[29:0];
+            end
         end
     end
 
     // CHAN_FOLD
-    always_ff @(posedge clk_chan_fold) begin
-        if (!rst_n) begin
-            chan_fold <= '0;
-        end else begin
-            chan_fold <= access_wdata[4:0];
+    always_ff @(posedge clk) begin
+        if (chan_fold_load) begin
+            if (!rst_n) begin
+                chan_fold <= '0;
+            end else begin
+                chan_fold <= access_wdata[4:0];
+            end
         end
     end
 
     // RETRY_LIMIT
-    always_ff @(posedge clk_retry_limit) begin
-        if (!rst_n) begin
-            retry_limit <= 2'd2;
-        end else begin
-            retry_limit <= access_wdata[1:0];
+    always_ff @(posedge clk) begin
+        if (retry_limit_load) begin
+            if (!rst_n) begin
+                retry_limit <= 2'd2;
+            end else begin
+                retry_limit <= access_wdata[1:0];
+            end
         end
     end
 
     // DRAIN_CYCLES
-    always_ff @(posedge clk_drain_cycles) begin
-        if (!rst_n) begin
-            drain_cycles <= 16'd64;
-        end else begin
-            drain_cycles <= access_wdata[15:0];
+    always_ff @(posedge clk) begin
+        if (drain_cycles_load) begin
+            if (!rst_n) begin
+                drain_cycles <= 16'd64;
+            end else begin
+                drain_cycles <= access_wdata[15:0];
+            end
         end
     end
 

@@ -3,7 +3,6 @@
 module hbmc_xbar (
     input  logic                  clk,
     input  logic                  rst_n,
-    input  logic                  scan_en,
 
     input  logic [7:0][1:0]       cand_valid,
     input  logic [7:0][1:0][7:0]  cand_chan_onehot,
@@ -52,7 +51,7 @@ module hbmc_xbar (
         logic [3:0][5:0] slot_list_next;
         logic [2:0]      slot_count;
         logic [2:0]      slot_count_next;
-        logic            clk_slot;
+        logic            slot_list_load;
         logic [5:0]      credit_held;
         logic            spent;
         logic [5:0]      credit;
@@ -82,7 +81,7 @@ module hbmc_xbar (
         logic [14:0]     pick_row;
         logic [4:0]      pick_col;
         logic            pick_error;
-        logic            clk_grant;
+        logic            grant_load;
         logic [1:0]      grant_kind_q;
         logic [5:0]      grant_slot_q;
         logic [2:0]      grant_port_q;
@@ -172,23 +171,20 @@ module hbmc_xbar (
         assign spend     = replay_take | (port_take & ~pick_error & chan_open[c]);
 
         // Grant register
-        hbmc_clock_gate u_gate_grant (
-            .clk         (clk),
-            .enable      (grant_any),
-            .test_enable (scan_en),
-            .gclk        (clk_grant)
-        );
+        assign grant_load = grant_any;
 
-        always_ff @(posedge clk_grant) begin
-            grant_kind_q  <= pick_kind;
-            grant_slot_q  <= slot_list[0];
-            grant_port_q  <= pick_port;
-            grant_host_q  <= pick_host;
-            grant_write_q <= pick_write;
-            grant_mask_q  <= pick_mask;
-            grant_bank_q  <= pick_bank;
-            grant_row_q   <= pick_row;
-            grant_col_q   <= pick_col;
+        always_ff @(posedge clk) begin
+            if (grant_load) begin
+                grant_kind_q  <= pick_kind;
+                grant_slot_q  <= slot_list[0];
+                grant_port_q  <= pick_port;
+                grant_host_q  <= pick_host;
+                grant_write_q <= pick_write;
+                grant_mask_q  <= pick_mask;
+                grant_bank_q  <= pick_bank;
+                grant_row_q   <= pick_row;
+                grant_col_q   <= pick_col;
+            end
         end
 
         assign grant_kind[c]  = grant_kind_q;
@@ -226,15 +222,12 @@ module hbmc_xbar (
 
         assign slot_count_next = slot_count + 3'(slot_push[c]) - 3'(pop);
 
-        hbmc_clock_gate u_gate_slot (
-            .clk         (clk),
-            .enable      (pop | slot_push[c]),
-            .test_enable (scan_en),
-            .gclk        (clk_slot)
-        );
+        assign slot_list_load = pop | slot_push[c];
 
-        always_ff @(posedge clk_slot) begin
-            slot_list <= slot_list_next;
+        always_ff @(posedge clk) begin
+            if (slot_list_load) begin
+                slot_list <= slot_list_next;
+            end
         end
 
         always_ff @(posedge clk) begin

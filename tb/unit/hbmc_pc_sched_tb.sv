@@ -122,7 +122,6 @@ module hbmc_pc_sched_tb;
     ) dut (
         .clk        (clk),
         .rst_n      (rst_n),
-        .scan_en    (1'b0),
         .enq_ready  (enq_ready),
         .enq_valid  (enq_valid),
         .enq_write  (enq_write),

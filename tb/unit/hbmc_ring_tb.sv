@@ -95,7 +95,6 @@ module hbmc_ring_tb;
         hbmc_chan_regs u_regs (
             .clk        (regclk),
             .rst_n      (reg_rst_n),
-            .scan_en    (1'b0),
             .req        (req),
             .write      (write),
             .addr       (addr),
