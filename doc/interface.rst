@@ -54,8 +54,10 @@ Clocks and resets
      - scan chain outputs
 
 Each reset can be asserted at any time, with its clock running, and must be
-held low for at least four cycles of its clock. Its effect on the ports is
-described under Resets. Keep ``test_mode`` and ``scan_en`` at 0 in
+held low for at least four cycles of its clock. It takes effect at once and
+ends at the second edge of its clock after the pin rises, when the block's
+reset synchronizer releases. The first cycle after a reset is the cycle
+that follows that edge. Its effect on the ports is described under Resets. Keep ``test_mode`` and ``scan_en`` at 0 in
 functional mode.
 
 Request ports
@@ -348,8 +350,13 @@ Write-issue tags and ECC status
 
 ``tag<c>_`` is driven in the same cycle as the column command it belongs to.
 The data path returns one ECC status for every read tag, on the same
-pseudo-channel, in order or not, at any later cycle. An ECC status for a
-slot and pseudo-channel that has no read outstanding is dropped. The top
+pseudo-channel, in order or not, at any later cycle, and never for a read
+whose tag it has not seen. The top does not track which reads have been
+issued. It drops an ECC status for a slot and pseudo-channel whose half it
+does not await (the slot is free, is a write, did not request that half, or
+that half has already reported or is being replayed), but it takes a status
+for a requested half whose read has not been issued yet as that read's
+status. The top
 ignores ECC status and tags of channel ``c`` while the channel is in pclk
 reset or draining (see Channel state).
 
@@ -775,7 +782,8 @@ Requests that meet
        once its other half has reported
    * - slot reuse
      - a slot is given again only after its release transfer. An ECC status
-       for a slot with no read outstanding on that pseudo-channel is dropped
+       for a slot whose half on that pseudo-channel is not awaited (no read
+       of that half, or its status already taken) is dropped
    * - one bank, a row hit and an older miss
      - hits to an open row issue oldest first. Once the oldest entry of a
        queue has waited ``AGE_LIMIT`` cycles, the queue issues commands only

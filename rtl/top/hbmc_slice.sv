@@ -366,13 +366,25 @@ module hbmc_slice (
     logic       release_data_load;
     logic       release_out_load;
 
+    logic [63:0] release_waiting;
+    logic [63:0] release_above;
+    logic [63:0] release_candidates;
+    logic [5:0]  release_last;
+
+    assign release_waiting = complete_vec
+                           & ~(one_hot(release_found_index) & {64{release_found_valid}})
+                           & ~(one_hot(release_data_slot) & {64{release_data_valid}})
+                           & ~(one_hot(rel_slot) & {64{rel_valid_q}});
+
+    // Search above the slot read last, then wrap. A plain find-first lets
+    // low slots that are aborted and refilled at once starve the high ones.
+    assign release_above      = release_waiting & ({64{1'b1}} << (release_last + 7'd1));
+    assign release_candidates = (|release_above) ? release_above : release_waiting;
+
     hbmc_slice_find u_release_find (
         .clk         (clk),
         .rst_n       (rst_n),
-        .candidates  (complete_vec
-                      & ~(one_hot(release_found_index) & {64{release_found_valid}})
-                      & ~(one_hot(release_data_slot) & {64{release_data_valid}})
-                      & ~(one_hot(rel_slot) & {64{rel_valid_q}})),
+        .candidates  (release_candidates),
         .found_valid (release_found_valid),
         .found_index (release_found_index)
     );
@@ -403,6 +415,14 @@ module hbmc_slice (
     always_ff @(posedge clk) begin
         if (release_data_load) begin
             release_data_slot <= release_found_index;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            release_last <= 6'd63;
+        end else if (release_data_load) begin
+            release_last <= release_found_index;
         end
     end
 
