@@ -13,7 +13,7 @@ verilator --binary --timing --assert --timescale 1ps/1ps -j 4 -Wno-fatal \
     "$repo/rtl/common/hbmc_reset_sync.sv" \
     "$repo/rtl/common/hbmc_clock_gate.sv" \
     "$repo/rtl/common/hbmc_async_fifo.sv" \
-    "$repo/rtl/common/hbmc_sram_64x64.sv" \
+    "$repo/rtl/top/hbmc_sram_64x64.sv" \
     "$repo/rtl/macros/fakeregfile_64x64.sv" \
     "$repo/rtl/top/hbmc_slice_find.sv" \
     "$repo/rtl/top/hbmc_slice_slot.sv" \
