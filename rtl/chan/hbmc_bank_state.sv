@@ -48,6 +48,7 @@ module hbmc_bank_state #(
     output logic [7:0]             group_write_ok,
     output logic [31:0]            bank_row_ok,
     output logic [31:0]            bank_pre_ok,
+    output logic [31:0]            bank_refresh_block,
 
     // Refresh candidate, recovery
     output logic                   refresh_valid,
@@ -153,6 +154,25 @@ module hbmc_bank_state #(
             .ready (row_wait_ok[b])
         );
     end
+
+    // Banks waiting for a refresh or in tRFC
+    logic [31:0] refreshing;
+
+    for (genvar b = 0; b < 32; b++) begin : g_refreshing
+        logic ref_out;
+
+        assign ref_out = row_valid & (row_op == OP_REF) & (row_bank == 5'(b));
+
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                refreshing[b] <= 1'b0;
+            end else begin
+                refreshing[b] <= ref_out | (refreshing[b] & ~row_wait_ok[b]);
+            end
+        end
+    end
+
+    assign bank_refresh_block = due_next | refreshing;
 
     // Bank group timers
     logic [7:0] ccd_ok;

@@ -30,6 +30,7 @@ module hbmc_cmd_queue #(
     input  logic [7:0]                             group_write_ok,
     input  logic [31:0]                            bank_row_ok,
     input  logic [31:0]                            bank_pre_ok,
+    input  logic [31:0]                            bank_refresh_block,
 
     // Column pick
     input  logic [QUEUE_DEPTH-1:0]                 leave,
@@ -221,8 +222,13 @@ module hbmc_cmd_queue #(
         end
     end
 
+    // Stop the count while the oldest entry's bank is being refreshed. The
+    // hold could not speed up a refresh, and would stall the whole queue.
+    logic oldest_refresh;
+
     assign oldest_moved = (oldest_next != oldest) | ~|oldest_next;
-    assign wait_next    = oldest_moved ? '0 : wait_count + {7'd0, wait_count != 8'hff};
+    assign wait_next    = oldest_moved ? '0
+                        : wait_count + {7'd0, (wait_count != 8'hff) & ~oldest_refresh};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -230,11 +236,13 @@ module hbmc_cmd_queue #(
             wait_count    <= '0;
             hold          <= 1'b0;
             oldest_pre_ok <= 1'b0;
+            oldest_refresh <= 1'b0;
         end else begin
             oldest        <= oldest_next;
             wait_count    <= wait_next;
             hold          <= (wait_next >= age_limit);
             oldest_pre_ok <= bank_pre_ok[oldest_bank];
+            oldest_refresh <= bank_refresh_block[oldest_bank];
         end
     end
 

@@ -61,6 +61,7 @@ module hbmc_pc_sched #(
     logic [7:0]             group_write_ok;
     logic [31:0]            bank_row_ok;
     logic [31:0]            bank_pre_ok;
+    logic [31:0]            bank_refresh_block;
     logic                   refresh_valid;
     logic                   refresh_pre;
     logic [4:0]             refresh_bank;
@@ -110,6 +111,7 @@ module hbmc_pc_sched #(
         .group_write_ok (group_write_ok),
         .bank_row_ok    (bank_row_ok),
         .bank_pre_ok    (bank_pre_ok),
+        .bank_refresh_block (bank_refresh_block),
         .refresh_valid  (refresh_valid),
         .refresh_pre    (refresh_pre),
         .refresh_bank   (refresh_bank),
@@ -161,6 +163,7 @@ module hbmc_pc_sched #(
         .group_write_ok (group_write_ok),
         .bank_row_ok    (bank_row_ok),
         .bank_pre_ok    (bank_pre_ok),
+        .bank_refresh_block (bank_refresh_block),
         .leave          (leave),
         .column_fire    (column_fire),
         .entry_valid    (entry_valid),

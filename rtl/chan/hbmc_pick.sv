@@ -65,8 +65,8 @@ module hbmc_pick #(
     logic       pick_open;
 
     assign row_act         = row_valid & (row_op == OP_ACT);
-    assign row_one_bank    = row_valid & ((row_op == OP_ACT) | (row_op == OP_PRE));
-    assign row_every_bank  = row_valid & ((row_op == OP_PREA) | (row_op == OP_REF));
+    assign row_one_bank    = row_valid & (row_op != OP_PREA);
+    assign row_every_bank  = row_valid & (row_op == OP_PREA);
     assign col_group       = {col_bank[4], col_bank[1:0]};
     assign pick_open       = ~recovering & ~row_every_bank;
 
