@@ -1,0 +1,2415 @@
+// Komatiite-HBMC top-level testbench
+`timescale 1ns/1ps
+
+module hbmc_tb;
+
+  localparam int MAX_REQUESTS = 65536;
+  localparam int ERROR_LIMIT = 30;
+
+  // top registers, hop 0
+  localparam logic [11:0] TOP_CTRL = 12'h000;
+  localparam logic [11:0] TOP_REGION_BASE = 12'h001;
+  localparam logic [11:0] TOP_CHAN_FOLD = 12'h002;
+  localparam logic [11:0] TOP_RETRY_LIMIT = 12'h003;
+  localparam logic [11:0] TOP_DRAIN_CYCLES = 12'h004;
+  localparam logic [11:0] TOP_STATUS = 12'h005;
+
+  // partition registers, hop c+1
+  localparam logic [11:0] PART_CTRL = 12'h000;
+  localparam logic [11:0] PART_TIMING0 = 12'h001;
+  localparam logic [11:0] PART_TIMING1 = 12'h002;
+  localparam logic [11:0] PART_TIMING2 = 12'h003;
+  localparam logic [11:0] PART_TIMING3 = 12'h004;
+  localparam logic [11:0] PART_REFRESH = 12'h005;
+  localparam logic [11:0] PART_STATUS = 12'h006;
+
+  // register defaults and implemented bits
+  localparam logic [31:0] TOP_DEFAULT [6] = '{32'h0, 32'h0, 32'h0, 32'h2, 32'd64, 32'h0};
+  localparam logic [31:0] TOP_MASK [6] = '{32'h1, 32'h3fff_ffff, 32'h1f, 32'h3, 32'hffff, 32'h0};
+  localparam logic [31:0] PART_DEFAULT [6] = '{32'h2, 32'h041b_0c0c, 32'h0d03_0210, 32'h0806_0201,
+                                                32'h0190_8004, 32'h0040_0061};
+  localparam logic [31:0] PART_MASK [6] = '{32'h3, 32'h3f3f_3f3f, 32'h3f3f_3f3f, 32'h3f3f_3f3f,
+                                             32'hffff_ff3f, 32'h00ff_0fff};
+
+  // release status
+  localparam int STATUS_OK = 0;
+  localparam int STATUS_POISONED = 1;
+  localparam int STATUS_ERROR = 2;
+  localparam int STATUS_ABORTED = 3;
+
+  // certainty of a bench-side condition
+  localparam int NO = 0;
+  localparam int YES = 1;
+  localparam int UNSURE = 2;
+
+  // request life
+  localparam int REQ_OFFERED = 0;
+  localparam int REQ_WAITING = 1;
+  localparam int REQ_BUSY = 2;
+  localparam int REQ_RELEASED = 3;
+  localparam int REQ_LOST = 4;
+
+  localparam int GEN_OFF = 0;
+  localparam int GEN_STREAM = 1;
+  localparam int GEN_RANDOM = 2;
+  localparam int GEN_HOT = 3;
+
+  localparam int TRIGGER_NONE = 0;
+  localparam int TRIGGER_REF = 1;
+  localparam int TRIGGER_WR = 2;
+
+  localparam int ERROR_PARITY0 = 0;
+  localparam int ERROR_PARITY1 = 1;
+  localparam int ERROR_PARITY2 = 2;
+  localparam int ERROR_REGION = 3;
+  localparam int ERROR_MASK = 4;
+
+  typedef struct {
+    int          port;
+    logic [57:0] addr;
+    logic [31:0] host;
+    logic        write;
+    logic [1:0]  mask;
+    logic [2:0]  parity;
+    int          state;
+    int          label;
+    int          accept_edge;
+    real         accept_time;
+    int          notice_edge;
+    real         grant_time;
+    int          chan;
+    int          slot;
+    int          grant_state;
+    int          error_state;
+    int          issues [2];
+    int          outstanding [2];
+    bit          last_ok [2];
+    real         fail_time [2];
+    int          fail_plan [2];
+    bit          hold_ecc [2];
+    int          version [2];
+    real         first_column_time [2];
+    real         complete_time;
+    bit          pclk_hit;
+    real         pclk_hit_time;
+    int          release_edge;
+    int          status;
+  } request_t;
+
+  typedef struct {
+    int  slot;
+    int  id;
+    bit  ok;
+    int  due;
+    real issued;
+  } ecc_entry_t;
+
+  typedef struct {
+    logic [57:0] addr;
+    logic        write;
+    logic [1:0]  mask;
+    logic [2:0]  parity_flip;
+    int          fail_plan [2];
+    bit          hold_ecc [2];
+    int          label;
+  } spec_t;
+
+  typedef struct {
+    real         start;
+    real         done;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+  } change_t;
+
+  // error report
+  int error_count = 0;
+  int ring_errors;
+  int dram_errors [8];
+
+  function automatic void report_error(string message);
+    $display("ERROR %0.3f ns: %s", $realtime, message);
+    error_count++;
+  endfunction
+
+  function automatic int total_errors();
+    return error_count + ring_errors + dram_errors.sum();
+  endfunction
+
+  function automatic logic [2:0] request_parity(logic [57:0] addr, logic [31:0] host, logic write,
+                                                logic [1:0] mask);
+    logic [95:0] vector;
+    vector = {3'b000, mask, write, host, addr};
+    return {^vector[95:64], ^vector[63:32], ^vector[31:0]};
+  endfunction
+
+  // address map
+  function automatic logic [4:0] line_bank(logic [57:0] addr);
+    return {addr[10], addr[12:11], addr[4:3]};
+  endfunction
+
+  function automatic logic [14:0] line_row(logic [57:0] addr);
+    return addr[27:13];
+  endfunction
+
+  function automatic logic [4:0] line_column(logic [57:0] addr);
+    return addr[9:5];
+  endfunction
+
+  function automatic logic [2:0] fold_bits(logic [14:0] row, logic [4:0] fold);
+    logic [2:0] bits;
+    bits = 3'd0;
+    for (int g = 0; g < 5; g++) begin
+      if (fold[g]) bits ^= row[3 * g +: 3];
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [2:0] line_channel(logic [57:0] addr, logic [4:0] fold);
+    return addr[2:0] ^ fold_bits(line_row(addr), fold);
+  endfunction
+
+  function automatic logic [57:0] line_address(logic [29:0] region, int chan, logic [4:0] bank,
+                                               logic [14:0] row, logic [4:0] column, logic [4:0] fold);
+    logic [2:0] low;
+    low = 3'(chan) ^ fold_bits(row, fold);
+    return {region, row, bank[3:2], bank[4], column, bank[1:0], low};
+  endfunction
+
+  // Merge two images of a partition register field by field, taking the smaller or larger value.
+  function automatic logic [31:0] merge_register(int register, logic [31:0] a, logic [31:0] b, bit take_larger);
+    int positions [$];
+    int widths [$];
+    logic [31:0] merged;
+    case (register)
+      0: begin
+        positions = '{0, 1};
+        widths = '{1, 1};
+      end
+      4: begin
+        positions = '{0, 8, 16};
+        widths = '{6, 8, 16};
+      end
+      5: begin
+        positions = '{0, 16};
+        widths = '{12, 8};
+      end
+      default: begin
+        positions = '{0, 8, 16, 24};
+        widths = '{6, 6, 6, 6};
+      end
+    endcase
+    merged = '0;
+    foreach (positions[k]) begin
+      logic [31:0] field_a;
+      logic [31:0] field_b;
+      logic [31:0] ones;
+      ones = (32'd1 << widths[k]) - 32'd1;
+      field_a = (a >> positions[k]) & ones;
+      field_b = (b >> positions[k]) & ones;
+      merged |= (((field_a > field_b) == take_larger) ? field_a : field_b) << positions[k];
+    end
+    return merged;
+  endfunction
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  real fclk_period = 0.943;
+  real fclk_high = 0.472;
+  real fclk_low = 0.471;
+  real watchdog_ns = 40000.0;
+  bit options_ready = 0;
+  bit checks_on = 0;
+
+  // clocks and resets
+  logic fclk = 1'b0;
+  logic rclk = 1'b0;
+  logic sclk = 1'b0;
+  logic pclk [8];
+  logic rst_fclk_n = 1'b0;
+  logic rst_rclk_n = 1'b0;
+  logic rst_pclk_n [8];
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_out [65];
+
+  // request and release ports
+  logic        req_valid [8];
+  logic        req_ready [8];
+  logic [57:0] req_addr [8];
+  logic [31:0] req_host [8];
+  logic        req_write [8];
+  logic [1:0]  req_mask [8];
+  logic [2:0]  req_parity [8];
+  logic        alloc_valid [8];
+  logic [1:0]  alloc_seq [8];
+  logic [2:0]  alloc_chan [8];
+  logic [5:0]  alloc_slot [8];
+  logic        rel_valid [8];
+  logic        rel_ready [8];
+  logic [5:0]  rel_slot [8];
+  logic [2:0]  rel_port [8];
+  logic [31:0] rel_host [8];
+  logic        rel_write [8];
+  logic [1:0]  rel_mask [8];
+  logic [1:0]  rel_status [8];
+
+  // command slots, tags and ECC status
+  logic [1:0]  row_valid [8];
+  logic [3:0]  row_op [8];
+  logic [9:0]  row_bank [8];
+  logic [29:0] row_addr [8];
+  logic [1:0]  col_valid [8];
+  logic [1:0]  col_write [8];
+  logic [9:0]  col_bank [8];
+  logic [9:0]  col_addr [8];
+  logic [1:0]  col_ap [8];
+  logic [1:0]  tag_valid [8];
+  logic [1:0]  tag_write [8];
+  logic [11:0] tag_slot [8];
+  logic [1:0]  ecc_valid [8];
+  logic [11:0] ecc_slot [8];
+  logic [1:0]  ecc_ok [8];
+
+  // register ring
+  logic        ring_in_valid;
+  logic        ring_in_write;
+  logic        ring_in_ack;
+  logic [15:0] ring_in_addr;
+  logic [31:0] ring_in_data;
+  logic        ring_out_valid;
+  logic        ring_out_write;
+  logic        ring_out_ack;
+  logic [15:0] ring_out_addr;
+  logic [31:0] ring_out_data;
+
+  hbmc dut (
+    .fclk(fclk), .rclk(rclk), .sclk(sclk), .test_mode(test_mode), .scan_en(scan_en),
+    .pclk0(pclk[0]), .pclk1(pclk[1]), .pclk2(pclk[2]), .pclk3(pclk[3]),
+    .pclk4(pclk[4]), .pclk5(pclk[5]), .pclk6(pclk[6]), .pclk7(pclk[7]),
+    .rst_fclk_n(rst_fclk_n), .rst_rclk_n(rst_rclk_n),
+    .rst_pclk0_n(rst_pclk_n[0]), .rst_pclk1_n(rst_pclk_n[1]), .rst_pclk2_n(rst_pclk_n[2]), .rst_pclk3_n(rst_pclk_n[3]),
+    .rst_pclk4_n(rst_pclk_n[4]), .rst_pclk5_n(rst_pclk_n[5]), .rst_pclk6_n(rst_pclk_n[6]), .rst_pclk7_n(rst_pclk_n[7]),
+    .req0_valid(req_valid[0]), .req0_ready(req_ready[0]), .req0_addr(req_addr[0]), .req0_host(req_host[0]),
+    .req0_write(req_write[0]), .req0_mask(req_mask[0]), .req0_parity(req_parity[0]),
+    .req0_alloc_valid(alloc_valid[0]), .req0_alloc_seq(alloc_seq[0]), .req0_alloc_chan(alloc_chan[0]),
+    .req0_alloc_slot(alloc_slot[0]),
+    .req1_valid(req_valid[1]), .req1_ready(req_ready[1]), .req1_addr(req_addr[1]), .req1_host(req_host[1]),
+    .req1_write(req_write[1]), .req1_mask(req_mask[1]), .req1_parity(req_parity[1]),
+    .req1_alloc_valid(alloc_valid[1]), .req1_alloc_seq(alloc_seq[1]), .req1_alloc_chan(alloc_chan[1]),
+    .req1_alloc_slot(alloc_slot[1]),
+    .req2_valid(req_valid[2]), .req2_ready(req_ready[2]), .req2_addr(req_addr[2]), .req2_host(req_host[2]),
+    .req2_write(req_write[2]), .req2_mask(req_mask[2]), .req2_parity(req_parity[2]),
+    .req2_alloc_valid(alloc_valid[2]), .req2_alloc_seq(alloc_seq[2]), .req2_alloc_chan(alloc_chan[2]),
+    .req2_alloc_slot(alloc_slot[2]),
+    .req3_valid(req_valid[3]), .req3_ready(req_ready[3]), .req3_addr(req_addr[3]), .req3_host(req_host[3]),
+    .req3_write(req_write[3]), .req3_mask(req_mask[3]), .req3_parity(req_parity[3]),
+    .req3_alloc_valid(alloc_valid[3]), .req3_alloc_seq(alloc_seq[3]), .req3_alloc_chan(alloc_chan[3]),
+    .req3_alloc_slot(alloc_slot[3]),
+    .req4_valid(req_valid[4]), .req4_ready(req_ready[4]), .req4_addr(req_addr[4]), .req4_host(req_host[4]),
+    .req4_write(req_write[4]), .req4_mask(req_mask[4]), .req4_parity(req_parity[4]),
+    .req4_alloc_valid(alloc_valid[4]), .req4_alloc_seq(alloc_seq[4]), .req4_alloc_chan(alloc_chan[4]),
+    .req4_alloc_slot(alloc_slot[4]),
+    .req5_valid(req_valid[5]), .req5_ready(req_ready[5]), .req5_addr(req_addr[5]), .req5_host(req_host[5]),
+    .req5_write(req_write[5]), .req5_mask(req_mask[5]), .req5_parity(req_parity[5]),
+    .req5_alloc_valid(alloc_valid[5]), .req5_alloc_seq(alloc_seq[5]), .req5_alloc_chan(alloc_chan[5]),
+    .req5_alloc_slot(alloc_slot[5]),
+    .req6_valid(req_valid[6]), .req6_ready(req_ready[6]), .req6_addr(req_addr[6]), .req6_host(req_host[6]),
+    .req6_write(req_write[6]), .req6_mask(req_mask[6]), .req6_parity(req_parity[6]),
+    .req6_alloc_valid(alloc_valid[6]), .req6_alloc_seq(alloc_seq[6]), .req6_alloc_chan(alloc_chan[6]),
+    .req6_alloc_slot(alloc_slot[6]),
+    .req7_valid(req_valid[7]), .req7_ready(req_ready[7]), .req7_addr(req_addr[7]), .req7_host(req_host[7]),
+    .req7_write(req_write[7]), .req7_mask(req_mask[7]), .req7_parity(req_parity[7]),
+    .req7_alloc_valid(alloc_valid[7]), .req7_alloc_seq(alloc_seq[7]), .req7_alloc_chan(alloc_chan[7]),
+    .req7_alloc_slot(alloc_slot[7]),
+    .rel0_valid(rel_valid[0]), .rel0_ready(rel_ready[0]), .rel0_slot(rel_slot[0]), .rel0_port(rel_port[0]),
+    .rel0_host(rel_host[0]), .rel0_write(rel_write[0]), .rel0_mask(rel_mask[0]), .rel0_status(rel_status[0]),
+    .cmd0_row_valid(row_valid[0]), .cmd0_row_op(row_op[0]), .cmd0_row_bank(row_bank[0]), .cmd0_row_addr(row_addr[0]),
+    .cmd0_col_valid(col_valid[0]), .cmd0_col_write(col_write[0]), .cmd0_col_bank(col_bank[0]),
+    .cmd0_col_addr(col_addr[0]), .cmd0_col_ap(col_ap[0]),
+    .tag0_valid(tag_valid[0]), .tag0_write(tag_write[0]), .tag0_slot(tag_slot[0]),
+    .ecc0_valid(ecc_valid[0]), .ecc0_slot(ecc_slot[0]), .ecc0_ok(ecc_ok[0]),
+    .rel1_valid(rel_valid[1]), .rel1_ready(rel_ready[1]), .rel1_slot(rel_slot[1]), .rel1_port(rel_port[1]),
+    .rel1_host(rel_host[1]), .rel1_write(rel_write[1]), .rel1_mask(rel_mask[1]), .rel1_status(rel_status[1]),
+    .cmd1_row_valid(row_valid[1]), .cmd1_row_op(row_op[1]), .cmd1_row_bank(row_bank[1]), .cmd1_row_addr(row_addr[1]),
+    .cmd1_col_valid(col_valid[1]), .cmd1_col_write(col_write[1]), .cmd1_col_bank(col_bank[1]),
+    .cmd1_col_addr(col_addr[1]), .cmd1_col_ap(col_ap[1]),
+    .tag1_valid(tag_valid[1]), .tag1_write(tag_write[1]), .tag1_slot(tag_slot[1]),
+    .ecc1_valid(ecc_valid[1]), .ecc1_slot(ecc_slot[1]), .ecc1_ok(ecc_ok[1]),
+    .rel2_valid(rel_valid[2]), .rel2_ready(rel_ready[2]), .rel2_slot(rel_slot[2]), .rel2_port(rel_port[2]),
+    .rel2_host(rel_host[2]), .rel2_write(rel_write[2]), .rel2_mask(rel_mask[2]), .rel2_status(rel_status[2]),
+    .cmd2_row_valid(row_valid[2]), .cmd2_row_op(row_op[2]), .cmd2_row_bank(row_bank[2]), .cmd2_row_addr(row_addr[2]),
+    .cmd2_col_valid(col_valid[2]), .cmd2_col_write(col_write[2]), .cmd2_col_bank(col_bank[2]),
+    .cmd2_col_addr(col_addr[2]), .cmd2_col_ap(col_ap[2]),
+    .tag2_valid(tag_valid[2]), .tag2_write(tag_write[2]), .tag2_slot(tag_slot[2]),
+    .ecc2_valid(ecc_valid[2]), .ecc2_slot(ecc_slot[2]), .ecc2_ok(ecc_ok[2]),
+    .rel3_valid(rel_valid[3]), .rel3_ready(rel_ready[3]), .rel3_slot(rel_slot[3]), .rel3_port(rel_port[3]),
+    .rel3_host(rel_host[3]), .rel3_write(rel_write[3]), .rel3_mask(rel_mask[3]), .rel3_status(rel_status[3]),
+    .cmd3_row_valid(row_valid[3]), .cmd3_row_op(row_op[3]), .cmd3_row_bank(row_bank[3]), .cmd3_row_addr(row_addr[3]),
+    .cmd3_col_valid(col_valid[3]), .cmd3_col_write(col_write[3]), .cmd3_col_bank(col_bank[3]),
+    .cmd3_col_addr(col_addr[3]), .cmd3_col_ap(col_ap[3]),
+    .tag3_valid(tag_valid[3]), .tag3_write(tag_write[3]), .tag3_slot(tag_slot[3]),
+    .ecc3_valid(ecc_valid[3]), .ecc3_slot(ecc_slot[3]), .ecc3_ok(ecc_ok[3]),
+    .rel4_valid(rel_valid[4]), .rel4_ready(rel_ready[4]), .rel4_slot(rel_slot[4]), .rel4_port(rel_port[4]),
+    .rel4_host(rel_host[4]), .rel4_write(rel_write[4]), .rel4_mask(rel_mask[4]), .rel4_status(rel_status[4]),
+    .cmd4_row_valid(row_valid[4]), .cmd4_row_op(row_op[4]), .cmd4_row_bank(row_bank[4]), .cmd4_row_addr(row_addr[4]),
+    .cmd4_col_valid(col_valid[4]), .cmd4_col_write(col_write[4]), .cmd4_col_bank(col_bank[4]),
+    .cmd4_col_addr(col_addr[4]), .cmd4_col_ap(col_ap[4]),
+    .tag4_valid(tag_valid[4]), .tag4_write(tag_write[4]), .tag4_slot(tag_slot[4]),
+    .ecc4_valid(ecc_valid[4]), .ecc4_slot(ecc_slot[4]), .ecc4_ok(ecc_ok[4]),
+    .rel5_valid(rel_valid[5]), .rel5_ready(rel_ready[5]), .rel5_slot(rel_slot[5]), .rel5_port(rel_port[5]),
+    .rel5_host(rel_host[5]), .rel5_write(rel_write[5]), .rel5_mask(rel_mask[5]), .rel5_status(rel_status[5]),
+    .cmd5_row_valid(row_valid[5]), .cmd5_row_op(row_op[5]), .cmd5_row_bank(row_bank[5]), .cmd5_row_addr(row_addr[5]),
+    .cmd5_col_valid(col_valid[5]), .cmd5_col_write(col_write[5]), .cmd5_col_bank(col_bank[5]),
+    .cmd5_col_addr(col_addr[5]), .cmd5_col_ap(col_ap[5]),
+    .tag5_valid(tag_valid[5]), .tag5_write(tag_write[5]), .tag5_slot(tag_slot[5]),
+    .ecc5_valid(ecc_valid[5]), .ecc5_slot(ecc_slot[5]), .ecc5_ok(ecc_ok[5]),
+    .rel6_valid(rel_valid[6]), .rel6_ready(rel_ready[6]), .rel6_slot(rel_slot[6]), .rel6_port(rel_port[6]),
+    .rel6_host(rel_host[6]), .rel6_write(rel_write[6]), .rel6_mask(rel_mask[6]), .rel6_status(rel_status[6]),
+    .cmd6_row_valid(row_valid[6]), .cmd6_row_op(row_op[6]), .cmd6_row_bank(row_bank[6]), .cmd6_row_addr(row_addr[6]),
+    .cmd6_col_valid(col_valid[6]), .cmd6_col_write(col_write[6]), .cmd6_col_bank(col_bank[6]),
+    .cmd6_col_addr(col_addr[6]), .cmd6_col_ap(col_ap[6]),
+    .tag6_valid(tag_valid[6]), .tag6_write(tag_write[6]), .tag6_slot(tag_slot[6]),
+    .ecc6_valid(ecc_valid[6]), .ecc6_slot(ecc_slot[6]), .ecc6_ok(ecc_ok[6]),
+    .rel7_valid(rel_valid[7]), .rel7_ready(rel_ready[7]), .rel7_slot(rel_slot[7]), .rel7_port(rel_port[7]),
+    .rel7_host(rel_host[7]), .rel7_write(rel_write[7]), .rel7_mask(rel_mask[7]), .rel7_status(rel_status[7]),
+    .cmd7_row_valid(row_valid[7]), .cmd7_row_op(row_op[7]), .cmd7_row_bank(row_bank[7]), .cmd7_row_addr(row_addr[7]),
+    .cmd7_col_valid(col_valid[7]), .cmd7_col_write(col_write[7]), .cmd7_col_bank(col_bank[7]),
+    .cmd7_col_addr(col_addr[7]), .cmd7_col_ap(col_ap[7]),
+    .tag7_valid(tag_valid[7]), .tag7_write(tag_write[7]), .tag7_slot(tag_slot[7]),
+    .ecc7_valid(ecc_valid[7]), .ecc7_slot(ecc_slot[7]), .ecc7_ok(ecc_ok[7]),
+    .ring_in_valid(ring_in_valid), .ring_in_write(ring_in_write), .ring_in_ack(ring_in_ack),
+    .ring_in_addr(ring_in_addr), .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid), .ring_out_write(ring_out_write), .ring_out_ack(ring_out_ack),
+    .ring_out_addr(ring_out_addr), .ring_out_data(ring_out_data),
+    .scan_in0(1'b0), .scan_in1(1'b0), .scan_in2(1'b0), .scan_in3(1'b0), .scan_in4(1'b0), .scan_in5(1'b0),
+    .scan_in6(1'b0), .scan_in7(1'b0), .scan_in8(1'b0), .scan_in9(1'b0), .scan_in10(1'b0), .scan_in11(1'b0),
+    .scan_in12(1'b0), .scan_in13(1'b0), .scan_in14(1'b0), .scan_in15(1'b0), .scan_in16(1'b0), .scan_in17(1'b0),
+    .scan_in18(1'b0), .scan_in19(1'b0), .scan_in20(1'b0), .scan_in21(1'b0), .scan_in22(1'b0), .scan_in23(1'b0),
+    .scan_in24(1'b0), .scan_in25(1'b0), .scan_in26(1'b0), .scan_in27(1'b0), .scan_in28(1'b0), .scan_in29(1'b0),
+    .scan_in30(1'b0), .scan_in31(1'b0), .scan_in32(1'b0), .scan_in33(1'b0), .scan_in34(1'b0), .scan_in35(1'b0),
+    .scan_in36(1'b0), .scan_in37(1'b0), .scan_in38(1'b0), .scan_in39(1'b0), .scan_in40(1'b0), .scan_in41(1'b0),
+    .scan_in42(1'b0), .scan_in43(1'b0), .scan_in44(1'b0), .scan_in45(1'b0), .scan_in46(1'b0), .scan_in47(1'b0),
+    .scan_in48(1'b0), .scan_in49(1'b0), .scan_in50(1'b0), .scan_in51(1'b0), .scan_in52(1'b0), .scan_in53(1'b0),
+    .scan_in54(1'b0), .scan_in55(1'b0), .scan_in56(1'b0), .scan_in57(1'b0), .scan_in58(1'b0), .scan_in59(1'b0),
+    .scan_in60(1'b0), .scan_in61(1'b0), .scan_in62(1'b0), .scan_in63(1'b0), .scan_in64(1'b0),
+    .scan_out0(scan_out[0]), .scan_out1(scan_out[1]), .scan_out2(scan_out[2]), .scan_out3(scan_out[3]),
+    .scan_out4(scan_out[4]), .scan_out5(scan_out[5]), .scan_out6(scan_out[6]), .scan_out7(scan_out[7]),
+    .scan_out8(scan_out[8]), .scan_out9(scan_out[9]), .scan_out10(scan_out[10]), .scan_out11(scan_out[11]),
+    .scan_out12(scan_out[12]), .scan_out13(scan_out[13]), .scan_out14(scan_out[14]), .scan_out15(scan_out[15]),
+    .scan_out16(scan_out[16]), .scan_out17(scan_out[17]), .scan_out18(scan_out[18]), .scan_out19(scan_out[19]),
+    .scan_out20(scan_out[20]), .scan_out21(scan_out[21]), .scan_out22(scan_out[22]), .scan_out23(scan_out[23]),
+    .scan_out24(scan_out[24]), .scan_out25(scan_out[25]), .scan_out26(scan_out[26]), .scan_out27(scan_out[27]),
+    .scan_out28(scan_out[28]), .scan_out29(scan_out[29]), .scan_out30(scan_out[30]), .scan_out31(scan_out[31]),
+    .scan_out32(scan_out[32]), .scan_out33(scan_out[33]), .scan_out34(scan_out[34]), .scan_out35(scan_out[35]),
+    .scan_out36(scan_out[36]), .scan_out37(scan_out[37]), .scan_out38(scan_out[38]), .scan_out39(scan_out[39]),
+    .scan_out40(scan_out[40]), .scan_out41(scan_out[41]), .scan_out42(scan_out[42]), .scan_out43(scan_out[43]),
+    .scan_out44(scan_out[44]), .scan_out45(scan_out[45]), .scan_out46(scan_out[46]), .scan_out47(scan_out[47]),
+    .scan_out48(scan_out[48]), .scan_out49(scan_out[49]), .scan_out50(scan_out[50]), .scan_out51(scan_out[51]),
+    .scan_out52(scan_out[52]), .scan_out53(scan_out[53]), .scan_out54(scan_out[54]), .scan_out55(scan_out[55]),
+    .scan_out56(scan_out[56]), .scan_out57(scan_out[57]), .scan_out58(scan_out[58]), .scan_out59(scan_out[59]),
+    .scan_out60(scan_out[60]), .scan_out61(scan_out[61]), .scan_out62(scan_out[62]), .scan_out63(scan_out[63]),
+    .scan_out64(scan_out[64])
+  );
+
+  hbmc_tb_ring u_ring (
+    .rclk(rclk), .rst_n(rst_rclk_n), .active(checks_on),
+    .in_valid(ring_in_valid), .in_write(ring_in_write), .in_ack(ring_in_ack), .in_addr(ring_in_addr),
+    .in_data(ring_in_data),
+    .out_valid(ring_out_valid), .out_write(ring_out_write), .out_ack(ring_out_ack), .out_addr(ring_out_addr),
+    .out_data(ring_out_data), .errors(ring_errors)
+  );
+
+  // request table
+  request_t requests [MAX_REQUESTS];
+  int request_count = 0;
+  int label_id [int];
+  int live_count = 0;
+
+  // ports
+  bit offer_valid [8];
+  int offer_id [8];
+  int pending [8][$];
+  spec_t directed [8][$];
+  bit gate_on_notice [8];
+
+  // traffic generators
+  int gen_mode [8];
+  int idle_pct [8];
+  logic [7:0] gen_channels [8];
+  logic [27:0] stream_line [8];
+  int stream_count [8];
+  int stream_chunk = 64;
+  int gen_write_pct = 40;
+  logic [1:0] gen_mask = 2'b00;
+  int gen_error_pct = 0;
+  int gen_error_kind = 0;
+  logic [4:0] hot_banks [$];
+  logic [14:0] hot_rows [$];
+  int hot_columns = 8;
+
+  // channels
+  int slot_owner [8][64];
+  int stale_owner [8][64];
+  int busy_count [8];
+  int busy_trace [8][64];
+  int rel_ready_pct [8];
+  bit rel_ready_drive [8];
+  bit rel_stalled [8];
+  logic [47:0] rel_stalled_fields [8];
+  int grant_edges [8][$];
+  int grant_ports [8][$];
+  real write_grant_time [8][$];
+  int write_grant_kind [8][$];
+  int notices_per_channel [8];
+
+  // open state of each channel and its parts
+  int chan_state [8];
+  int top_enable_state = NO;
+  int part_enable_state [8];
+  int pclk_reset_state [8];
+  int drain_state [8];
+  real pclk_reset_time [8];
+  real pclk_reset_end [8];
+
+  // register model
+  logic [31:0] top_reg [6];
+  logic [31:0] part_reg [8][6];
+  logic [31:0] part_lo [8][6];
+  logic [31:0] part_hi [8][6];
+  int timing_pending [8];
+  int timing_settle_at [8][$];
+  change_t fold_changes [$];
+  change_t region_changes [$];
+  int retry_limit = 2;
+
+  // state changes that land a few cycles after a ring write or a reset
+  int top_enable_at = -1;
+  bit top_enable_next = 0;
+  int part_enable_at [8];
+  bit part_enable_next [8];
+  int pclk_reset_at [8];
+
+  // data path model
+  ecc_entry_t ecc_queue [8][2][$];
+  int ecc_latency_min = 4;
+  int ecc_latency_max = 24;
+  int ecc_fail_pct = 0;
+  int spurious_pct = 0;
+  bit ecc_hold_channel [8];
+  bit ecc_drive_valid [8][2];
+  int ecc_drive_id [8][2];
+  bit ecc_drive_ok [8][2];
+
+  // memory versions, keyed by channel, pseudo-channel, bank, row and column
+  int last_write_gid [int];
+  int max_column_gid [int];
+
+  // DRAM models
+  logic [63:0] dram_open [8];
+  logic [959:0] dram_row [8];
+  int dram_refreshes [8];
+
+  // time and counters
+  int fclk_edge = 0;
+  real fclk_time = 0.0;
+  int pclk_edge [8];
+  int reset_trigger [8];
+  bit trigger_hit [8];
+  bit measure_on = 0;
+  int measure_columns [8];
+  int measure_cycles [8];
+  int status_count [4];
+  int accepted = 0;
+  int notices = 0;
+  int replays = 0;
+  int spurious_sent = 0;
+  int fclk_resets = 0;
+  int run_start_edge = 0;
+
+  // contention measurements
+  bit contention_on = 0;
+  int worst_wait = 0;
+  int worst_latency = 0;
+  int contended = 0;
+  int latency_count [8];
+
+  // clocks
+  initial begin
+    wait (options_ready);
+    forever begin
+      #(fclk_low) fclk = 1'b1;
+      #(fclk_high) fclk = 1'b0;
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : pclk_source
+    initial begin
+      pclk[c] = 1'b0;
+      #(0.05 + 0.151 * c);
+      forever begin
+        pclk[c] = 1'b1;
+        #0.625;
+        pclk[c] = 1'b0;
+        #0.625;
+      end
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      rclk = 1'b1;
+      #2.5;
+      rclk = 1'b0;
+      #2.5;
+    end
+  end
+
+  // initial state
+  initial begin
+    for (int i = 0; i < 8; i++) begin
+      req_valid[i] = 1'b0;
+      req_addr[i] = '0;
+      req_host[i] = '0;
+      req_write[i] = 1'b0;
+      req_mask[i] = 2'b00;
+      req_parity[i] = 3'b000;
+      rel_ready[i] = 1'b0;
+      ecc_valid[i] = 2'b00;
+      ecc_slot[i] = '0;
+      ecc_ok[i] = 2'b00;
+      rst_pclk_n[i] = 1'b0;
+      offer_valid[i] = 0;
+      offer_id[i] = -1;
+      gate_on_notice[i] = 0;
+      gen_mode[i] = GEN_OFF;
+      idle_pct[i] = 0;
+      gen_channels[i] = 8'hff;
+      stream_line[i] = '0;
+      stream_count[i] = 0;
+      busy_count[i] = 0;
+      rel_ready_pct[i] = 100;
+      rel_ready_drive[i] = 0;
+      rel_stalled[i] = 0;
+      rel_stalled_fields[i] = '0;
+      notices_per_channel[i] = 0;
+      chan_state[i] = NO;
+      part_enable_state[i] = NO;
+      pclk_reset_state[i] = NO;
+      drain_state[i] = NO;
+      pclk_reset_time[i] = -1.0e9;
+      pclk_reset_end[i] = -1.0e9;
+      timing_pending[i] = 0;
+      part_enable_at[i] = -1;
+      part_enable_next[i] = 0;
+      pclk_reset_at[i] = -1;
+      ecc_hold_channel[i] = 0;
+      pclk_edge[i] = 0;
+      reset_trigger[i] = TRIGGER_NONE;
+      trigger_hit[i] = 0;
+      measure_columns[i] = 0;
+      measure_cycles[i] = 0;
+      dram_refreshes[i] = 0;
+      for (int s = 0; s < 64; s++) begin
+        slot_owner[i][s] = -1;
+        stale_owner[i][s] = -1;
+        busy_trace[i][s] = 0;
+      end
+      for (int p = 0; p < 2; p++) begin
+        ecc_drive_valid[i][p] = 0;
+        ecc_drive_id[i][p] = -1;
+        ecc_drive_ok[i][p] = 0;
+      end
+      for (int r = 0; r < 6; r++) begin
+        part_reg[i][r] = PART_DEFAULT[r];
+        part_lo[i][r] = PART_DEFAULT[r];
+        part_hi[i][r] = PART_DEFAULT[r];
+      end
+    end
+    for (int r = 0; r < 6; r++) top_reg[r] = TOP_DEFAULT[r];
+    for (int k = 0; k < 4; k++) status_count[k] = 0;
+    for (int k = 0; k < 8; k++) latency_count[k] = 0;
+  end
+
+  function automatic string request_name(int id);
+    return $sformatf("request %0d (port %0d, %s, addr %h, mask %0d, channel %0d, slot %0d)", id,
+                     requests[id].port, requests[id].write ? "write" : "read", requests[id].addr,
+                     requests[id].mask, requests[id].chan, requests[id].slot);
+  endfunction
+
+  // channel open state from its parts
+  function automatic void update_channel_state(int c);
+    bit closed;
+    bit open;
+    closed = top_enable_state == NO || part_enable_state[c] == NO || pclk_reset_state[c] == YES
+             || drain_state[c] == YES;
+    open = top_enable_state == YES && part_enable_state[c] == YES && pclk_reset_state[c] == NO && drain_state[c] == NO;
+    chan_state[c] = closed ? NO : (open ? YES : UNSURE);
+  endfunction
+
+  function automatic void update_all_channel_states();
+    for (int c = 0; c < 8; c++) update_channel_state(c);
+  endfunction
+
+  // Collect every value a top register may have had between two times.
+  function automatic void possible_values(ref change_t changes [$], input logic [31:0] initial_value, input real t0,
+                                          input real t1, ref logic [31:0] values [$]);
+    logic [31:0] base;
+    values.delete();
+    base = initial_value;
+    foreach (changes[k]) begin
+      if (changes[k].done <= t0) base = changes[k].new_value;
+    end
+    values.push_back(base);
+    foreach (changes[k]) begin
+      if (changes[k].start <= t1 && changes[k].done >= t0) begin
+        values.push_back(changes[k].old_value);
+        values.push_back(changes[k].new_value);
+      end
+    end
+  endfunction
+
+  function automatic logic [7:0] allowed_channels(int id, real until_time);
+    logic [31:0] folds [$];
+    logic [7:0] allowed;
+    possible_values(fold_changes, 32'd0, requests[id].accept_time, until_time, folds);
+    allowed = 8'd0;
+    foreach (folds[k]) allowed[line_channel(requests[id].addr, folds[k][4:0])] = 1'b1;
+    return allowed;
+  endfunction
+
+  function automatic int error_expectation(int id);
+    logic [31:0] bases [$];
+    int hits;
+    request_t r;
+    r = requests[id];
+    if (r.parity != request_parity(r.addr, r.host, r.write, r.mask) || r.mask == 2'b00) return YES;
+    possible_values(region_changes, 32'd0, r.accept_time, fclk_time, bases);
+    hits = 0;
+    foreach (bases[k]) if (r.addr[57:28] == bases[k][29:0]) hits++;
+    if (hits == bases.size()) return NO;
+    if (hits == 0) return YES;
+    return UNSURE;
+  endfunction
+
+  // Tell whether a write sent to the partition was granted after the read and before its failed status arrived.
+  function automatic int write_seen(int id, real fail_time);
+    int c;
+    bit certain;
+    bit any;
+    c = requests[id].chan;
+    certain = 0;
+    any = 0;
+    for (int k = write_grant_time[c].size() - 1; k >= 0; k--) begin
+      if (write_grant_time[c][k] <= requests[id].grant_time) break;
+      if (write_grant_kind[c][k] == NO) continue;
+      if (write_grant_time[c][k] < fail_time - fclk_period && write_grant_kind[c][k] == YES) certain = 1;
+      if (write_grant_time[c][k] < fail_time + 16.0 * fclk_period) any = 1;
+    end
+    return certain ? YES : (any ? UNSURE : NO);
+  endfunction
+
+  // Tell whether a read half has its final outcome: passed, or failed with no replay allowed.
+  function automatic bit half_final(int id, int p);
+    request_t r;
+    r = requests[id];
+    if (!r.mask[p]) return 1;
+    if (r.issues[p] == 0) return 0;
+    if (r.write) return 1;
+    if (r.outstanding[p] != 0) return 0;
+    if (r.last_ok[p]) return 1;
+    return r.issues[p] - 1 >= retry_limit || write_seen(id, r.fail_time[p]) == YES;
+  endfunction
+
+  function automatic void update_complete(int id);
+    if (requests[id].complete_time >= 0.0) return;
+    if (half_final(id, 0) && half_final(id, 1)) requests[id].complete_time = $realtime;
+  endfunction
+
+  // Outcome of a line that reached its partition, or -1 while it cannot be released.
+  function automatic int normal_status(int id, output string reason);
+    request_t r;
+    bit poisoned;
+    r = requests[id];
+    reason = "";
+    poisoned = 0;
+    for (int p = 0; p < 2; p++) begin
+      if (!r.mask[p]) continue;
+      if (r.issues[p] == 0) begin
+        reason = $sformatf("half %0d never issued", p);
+        return -1;
+      end
+      if (r.write) continue;
+      if (r.outstanding[p] != 0) begin
+        reason = $sformatf("half %0d still has its ECC status outstanding", p);
+        return -1;
+      end
+      if (!r.last_ok[p]) begin
+        if (r.issues[p] - 1 >= retry_limit || write_seen(id, r.fail_time[p]) != NO) begin
+          poisoned = 1;
+        end else begin
+          reason = $sformatf("half %0d failed after %0d reads and should be replayed", p, r.issues[p]);
+          return -1;
+        end
+      end
+    end
+    return poisoned ? STATUS_POISONED : STATUS_OK;
+  endfunction
+
+  function automatic logic [3:0] allowed_status(int id, output string reason);
+    request_t r;
+    logic [3:0] allowed;
+    bit reached;
+    int normal;
+    real margin;
+    r = requests[id];
+    margin = 10.0 * fclk_period;
+    allowed = 4'b0000;
+    reason = "";
+    reached = r.issues[0] != 0 || r.issues[1] != 0;
+    if (r.error_state == YES) begin
+      allowed[STATUS_ERROR] = 1'b1;
+      if (r.grant_state != YES) allowed[STATUS_ABORTED] = 1'b1;
+      return allowed;
+    end
+    if (r.error_state == UNSURE && !reached) allowed[STATUS_ERROR] = 1'b1;
+    if (r.grant_state != YES && !reached) allowed[STATUS_ABORTED] = 1'b1;
+    if (r.grant_state == NO) return allowed;
+    normal = normal_status(id, reason);
+    if (r.pclk_hit) begin
+      if (r.complete_time < 0.0 || r.complete_time > r.pclk_hit_time - margin) allowed[STATUS_ABORTED] = 1'b1;
+      if (normal >= 0 && r.complete_time >= 0.0 && r.complete_time < r.pclk_hit_time + margin) allowed[normal] = 1'b1;
+    end else if (normal >= 0) begin
+      allowed[normal] = 1'b1;
+    end
+    return allowed;
+  endfunction
+
+  // request generation
+  function automatic spec_t plain_spec(logic [57:0] addr, logic write, logic [1:0] mask);
+    spec_t spec;
+    spec.addr = addr;
+    spec.write = write;
+    spec.mask = mask;
+    spec.parity_flip = 3'b000;
+    spec.fail_plan[0] = 0;
+    spec.fail_plan[1] = 0;
+    spec.hold_ecc[0] = 0;
+    spec.hold_ecc[1] = 0;
+    spec.label = 0;
+    return spec;
+  endfunction
+
+  function automatic int pick_channel(logic [7:0] channels);
+    int choice;
+    do choice = $urandom_range(7); while (!channels[choice]);
+    return choice;
+  endfunction
+
+  function automatic logic [1:0] pick_mask();
+    if (gen_mask != 2'b00) return gen_mask;
+    return 2'($urandom_range(3, 1));
+  endfunction
+
+  function automatic spec_t generate_request(int port);
+    spec_t spec;
+    logic [29:0] region;
+    logic [4:0] fold;
+    int chan;
+    region = top_reg[1][29:0];
+    fold = top_reg[2][4:0];
+    case (gen_mode[port])
+      GEN_STREAM: begin
+        logic write;
+        write = ((stream_count[port] / stream_chunk) + port) % 4 == 3;
+        spec = plain_spec({region, stream_line[port]}, write, 2'b11);
+        stream_line[port]++;
+        stream_count[port]++;
+      end
+      GEN_HOT: begin
+        chan = pick_channel(gen_channels[port]);
+        spec = plain_spec(line_address(region, chan, hot_banks[$urandom_range(hot_banks.size() - 1)],
+                                       hot_rows[$urandom_range(hot_rows.size() - 1)],
+                                       5'($urandom_range(hot_columns - 1)), fold),
+                          $urandom_range(99) < gen_write_pct, pick_mask());
+      end
+      default: begin
+        chan = pick_channel(gen_channels[port]);
+        spec = plain_spec(line_address(region, chan, 5'($urandom), 15'($urandom), 5'($urandom), fold),
+                          $urandom_range(99) < gen_write_pct, pick_mask());
+      end
+    endcase
+
+    // request errors, one kind after another
+    if (gen_error_pct > 0 && $urandom_range(99) < gen_error_pct) begin
+      case (gen_error_kind)
+        ERROR_PARITY0: spec.parity_flip = 3'b001;
+        ERROR_PARITY1: spec.parity_flip = 3'b010;
+        ERROR_PARITY2: spec.parity_flip = 3'b100;
+        ERROR_REGION: spec.addr[57:28] = region ^ 30'($urandom_range(32'h3fff_ffff, 1));
+        default: spec.mask = 2'b00;
+      endcase
+      gen_error_kind = (gen_error_kind + 1) % 5;
+    end
+    return spec;
+  endfunction
+
+  function automatic void offer(int port, spec_t spec);
+    int id;
+    if (request_count >= MAX_REQUESTS) begin
+      report_error("request table full");
+      return;
+    end
+    id = request_count++;
+    requests[id].port = port;
+    requests[id].addr = spec.addr;
+    requests[id].host = $urandom;
+    requests[id].write = spec.write;
+    requests[id].mask = spec.mask;
+    requests[id].parity = request_parity(spec.addr, requests[id].host, spec.write, spec.mask) ^ spec.parity_flip;
+    requests[id].state = REQ_OFFERED;
+    requests[id].label = spec.label;
+    requests[id].accept_edge = -1;
+    requests[id].accept_time = -1.0;
+    requests[id].notice_edge = -1;
+    requests[id].grant_time = -1.0;
+    requests[id].chan = -1;
+    requests[id].slot = -1;
+    requests[id].grant_state = UNSURE;
+    requests[id].error_state = UNSURE;
+    for (int p = 0; p < 2; p++) begin
+      requests[id].issues[p] = 0;
+      requests[id].outstanding[p] = 0;
+      requests[id].last_ok[p] = 0;
+      requests[id].fail_time[p] = -1.0;
+      requests[id].fail_plan[p] = spec.fail_plan[p];
+      requests[id].hold_ecc[p] = spec.hold_ecc[p];
+      requests[id].version[p] = -1;
+      requests[id].first_column_time[p] = -1.0;
+    end
+    requests[id].complete_time = -1.0;
+    requests[id].pclk_hit = 0;
+    requests[id].pclk_hit_time = -1.0;
+    requests[id].release_edge = -1;
+    requests[id].status = -1;
+    if (spec.label != 0) label_id[spec.label] = id;
+    offer_id[port] = id;
+    offer_valid[port] = 1;
+  endfunction
+
+  // allocation notices
+  function automatic void contention_check(int id);
+    int c;
+    int wait_cycles;
+    int first;
+    int busy_peak;
+    int granted_by [8];
+    bit granted_at [$];
+    c = requests[id].chan;
+    first = requests[id].accept_edge + 3;
+    wait_cycles = requests[id].notice_edge - first;
+    if (wait_cycles > worst_wait) worst_wait = wait_cycles;
+    if (requests[id].notice_edge - requests[id].accept_edge > worst_latency) begin
+      worst_latency = requests[id].notice_edge - requests[id].accept_edge;
+    end
+    latency_count[(wait_cycles < 4) ? wait_cycles + 3 : 7]++;
+    if (wait_cycles > 0) contended++;
+    if (wait_cycles <= 0 || wait_cycles >= 64) return;
+
+    // grants that the channel gave while the request waited
+    for (int k = 0; k < 8; k++) granted_by[k] = 0;
+    for (int k = 0; k < wait_cycles; k++) granted_at.push_back(0);
+    for (int k = grant_edges[c].size() - 1; k >= 0; k--) begin
+      if (grant_edges[c][k] < first) break;
+      if (grant_edges[c][k] >= requests[id].notice_edge) continue;
+      granted_by[grant_ports[c][k]]++;
+      granted_at[grant_edges[c][k] - first] = 1;
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (k != requests[id].port && granted_by[k] > 1) begin
+        report_error($sformatf("%s waited %0d cycles while port %0d was granted channel %0d %0d times",
+                               request_name(id), wait_cycles, k, c, granted_by[k]));
+      end
+    end
+
+    // with few busy slots the input queue has room, so every waiting cycle must grant another port
+    busy_peak = 0;
+    for (int e = requests[id].accept_edge; e <= requests[id].notice_edge; e++) begin
+      if (busy_trace[c][e % 64] > busy_peak) busy_peak = busy_trace[c][e % 64];
+    end
+    if (busy_peak < 12) begin
+      foreach (granted_at[k]) begin
+        if (!granted_at[k]) begin
+          report_error($sformatf("%s not granted at edge %0d although channel %0d granted nobody else",
+                                 request_name(id), first + k - 1, c));
+          break;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void grant(int id, int port, int chan, int slot);
+    logic [7:0] allowed;
+    requests[id].notice_edge = fclk_edge;
+    requests[id].grant_time = fclk_time - fclk_period;
+    requests[id].chan = chan;
+    requests[id].slot = slot;
+    requests[id].grant_state = chan_state[chan];
+    requests[id].error_state = error_expectation(id);
+    requests[id].state = REQ_BUSY;
+    if (pclk_reset_state[chan] != NO && requests[id].grant_time < pclk_reset_time[chan] + 10.0 * fclk_period) begin
+      requests[id].pclk_hit = 1;
+      requests[id].pclk_hit_time = pclk_reset_time[chan];
+    end
+    notices_per_channel[chan]++;
+
+    allowed = allowed_channels(id, fclk_time);
+    if (!allowed[chan]) begin
+      report_error($sformatf("%s steered to channel %0d, address map gives %b", request_name(id), chan, allowed));
+    end
+    if (fclk_edge - requests[id].accept_edge < 3) begin
+      report_error($sformatf("%s noticed %0d edges after acceptance", request_name(id),
+                             fclk_edge - requests[id].accept_edge));
+    end
+    if (slot_owner[chan][slot] >= 0) begin
+      report_error($sformatf("%s given slot %0d of channel %0d, still busy with request %0d", request_name(id), slot,
+                             chan, slot_owner[chan][slot]));
+      busy_count[chan]--;
+    end
+    slot_owner[chan][slot] = id;
+    busy_count[chan]++;
+
+    if (requests[id].write) begin
+      write_grant_time[chan].push_back(requests[id].grant_time);
+      if (requests[id].error_state == YES || requests[id].grant_state == NO) write_grant_kind[chan].push_back(NO);
+      else if (requests[id].error_state == NO && requests[id].grant_state == YES) write_grant_kind[chan].push_back(YES);
+      else write_grant_kind[chan].push_back(UNSURE);
+    end
+    grant_edges[chan].push_back(fclk_edge);
+    grant_ports[chan].push_back(port);
+    if (grant_edges[chan].size() > 256) begin
+      void'(grant_edges[chan].pop_front());
+      void'(grant_ports[chan].pop_front());
+    end
+    if (contention_on && gate_on_notice[port]) contention_check(id);
+  endfunction
+
+  function automatic void sample_notices();
+    for (int i = 0; i < 8; i++) begin
+      int seq;
+      int id;
+      logic [7:0] older;
+      if (!alloc_valid[i]) continue;
+      notices++;
+      seq = alloc_seq[i];
+      if (seq > 1 || seq >= pending[i].size()) begin
+        report_error($sformatf("port %0d notice with alloc_seq %0d and %0d requests waiting", i, seq,
+                               pending[i].size()));
+        continue;
+      end
+      id = pending[i][seq];
+      pending[i].delete(seq);
+
+      // one port, one channel: acceptance order
+      for (int k = 0; k < seq; k++) begin
+        older = allowed_channels(pending[i][k], fclk_time);
+        if (older == (8'b1 << alloc_chan[i])) begin
+          report_error($sformatf("port %0d granted a younger request to channel %0d before an older one", i,
+                                 alloc_chan[i]));
+        end
+      end
+      grant(id, i, alloc_chan[i], alloc_slot[i]);
+    end
+  endfunction
+
+  // releases
+  function automatic void release_line(int c);
+    int slot;
+    int id;
+    int status;
+    logic [3:0] allowed;
+    string reason;
+    slot = rel_slot[c];
+    status = rel_status[c];
+    id = slot_owner[c][slot];
+    if (id < 0) begin
+      report_error($sformatf("release on channel %0d of slot %0d, which is not busy (status %0d)", c, slot, status));
+      return;
+    end
+    if (rel_port[c] != 3'(requests[id].port) || rel_host[c] != requests[id].host || rel_write[c] != requests[id].write
+        || rel_mask[c] != requests[id].mask) begin
+      report_error($sformatf("release of %s carries port %0d host %h write %0b mask %0d", request_name(id), rel_port[c],
+                             rel_host[c], rel_write[c], rel_mask[c]));
+    end
+    allowed = allowed_status(id, reason);
+    if (!allowed[status]) begin
+      string state;
+      state = requests[id].grant_state == YES ? "open" : "closed or changing";
+      report_error($sformatf("%s released with status %0d, allowed %b (status 3 to 0), granted %0d edges ago, %s %s",
+                             request_name(id), status, allowed, fclk_edge - requests[id].notice_edge,
+                             {"channel ", state}, reason));
+    end
+    requests[id].state = REQ_RELEASED;
+    requests[id].status = status;
+    requests[id].release_edge = fclk_edge;
+    slot_owner[c][slot] = -1;
+    busy_count[c]--;
+    live_count--;
+    status_count[status]++;
+  endfunction
+
+  function automatic void sample_releases();
+    for (int c = 0; c < 8; c++) begin
+      logic [47:0] fields;
+      fields = {rel_slot[c], rel_port[c], rel_host[c], rel_write[c], rel_mask[c], rel_status[c]};
+      if (rel_stalled[c] && (!rel_valid[c] || fields != rel_stalled_fields[c])) begin
+        report_error($sformatf("release port %0d dropped or changed its release before the transfer", c));
+      end
+      rel_stalled[c] = 0;
+      if (!rel_valid[c]) continue;
+      if (!rel_ready_drive[c]) begin
+        rel_stalled[c] = 1;
+        rel_stalled_fields[c] = fields;
+        continue;
+      end
+      release_line(c);
+    end
+  endfunction
+
+  // acceptances
+  function automatic void sample_acceptances();
+    for (int i = 0; i < 8; i++) begin
+      int id;
+      if (top_enable_state == NO && req_ready[i]) report_error($sformatf("port %0d ready while ENABLE is 0", i));
+      if (!(offer_valid[i] && req_ready[i])) continue;
+      if (pending[i].size() >= 3) report_error($sformatf("port %0d took a fourth request without a notice", i));
+      id = offer_id[i];
+      requests[id].state = REQ_WAITING;
+      requests[id].accept_edge = fclk_edge;
+      requests[id].accept_time = fclk_time;
+      pending[i].push_back(id);
+      offer_valid[i] = 0;
+      live_count++;
+      accepted++;
+    end
+  endfunction
+
+  function automatic void plan_offers();
+    for (int i = 0; i < 8; i++) begin
+      if (offer_valid[i]) continue;
+      if (gate_on_notice[i] && pending[i].size() > 0) continue;
+      if (directed[i].size() > 0) offer(i, directed[i].pop_front());
+      else if (gen_mode[i] != GEN_OFF && $urandom_range(99) >= idle_pct[i]) offer(i, generate_request(i));
+    end
+  endfunction
+
+  always @(posedge fclk) begin
+    fclk_edge++;
+    fclk_time = $realtime;
+    apply_deferred_states();
+    if (checks_on) begin
+      if (!rst_fclk_n) begin
+        for (int i = 0; i < 8; i++) begin
+          if (req_ready[i] || alloc_valid[i] || rel_valid[i]) begin
+            report_error($sformatf("port %0d ready or valid while rst_fclk_n is low", i));
+          end
+        end
+      end else begin
+        sample_notices();
+        sample_releases();
+        sample_acceptances();
+      end
+      for (int c = 0; c < 8; c++) busy_trace[c][fclk_edge % 64] = busy_count[c];
+    end
+    plan_offers();
+    for (int c = 0; c < 8; c++) rel_ready_drive[c] = $urandom_range(99) < rel_ready_pct[c];
+    if (total_errors() >= ERROR_LIMIT) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Drive inputs on the falling edge, so that no clock inside the design sees them change at its own edge.
+  always @(negedge fclk) begin
+    for (int i = 0; i < 8; i++) begin
+      req_valid[i] <= offer_valid[i];
+      if (offer_valid[i]) begin
+        req_addr[i] <= requests[offer_id[i]].addr;
+        req_host[i] <= requests[offer_id[i]].host;
+        req_write[i] <= requests[offer_id[i]].write;
+        req_mask[i] <= requests[offer_id[i]].mask;
+        req_parity[i] <= requests[offer_id[i]].parity;
+      end
+    end
+    for (int c = 0; c < 8; c++) rel_ready[c] <= rel_ready_drive[c];
+  end
+
+  // column commands against the line in the tag's slot
+  function automatic bit line_matches(int id, int c, int p, logic [4:0] bank, logic [4:0] column, logic write);
+    if (id < 0) return 0;
+    return requests[id].chan == c && requests[id].mask[p] && requests[id].write == write
+           && line_bank(requests[id].addr) == bank && line_column(requests[id].addr) == column;
+  endfunction
+
+  function automatic int address_key(int c, int p, logic [4:0] bank, logic [14:0] row, logic [4:0] column);
+    return {c[2:0], p[0], bank, row, column};
+  endfunction
+
+  function automatic void check_column(int c, int p);
+    int slot;
+    int id;
+    int key;
+    int gid;
+    logic [4:0] bank;
+    logic [4:0] column;
+    logic [14:0] row;
+    logic write;
+    if (!col_valid[c][p]) begin
+      if (tag_valid[c][p]) report_error($sformatf("channel %0d pseudo-channel %0d tag without a column command", c, p));
+      return;
+    end
+    if (!tag_valid[c][p]) begin
+      report_error($sformatf("channel %0d pseudo-channel %0d column command without a tag", c, p));
+      return;
+    end
+    write = col_write[c][p];
+    if (tag_write[c][p] != write) report_error($sformatf("channel %0d tag_write differs from col_write", c));
+    measure_columns[c] += measure_on ? 1 : 0;
+    slot = tag_slot[c][p * 6 +: 6];
+    bank = col_bank[c][p * 5 +: 5];
+    column = col_addr[c][p * 5 +: 5];
+
+    // find the line: the slot's request, or one lost to an fclk reset whose commands still drain
+    id = slot_owner[c][slot];
+    if (!line_matches(id, c, p, bank, column, write)) begin
+      if (line_matches(stale_owner[c][slot], c, p, bank, column, write)) begin
+        id = stale_owner[c][slot];
+      end else begin
+        report_error($sformatf("channel %0d pseudo-channel %0d %s bank %0d column %0d for slot %0d, which holds %s",
+                               c, p, write ? "WR" : "RD", bank, column, slot, id >= 0 ? request_name(id) : "nothing"));
+        return;
+      end
+    end
+    row = line_row(requests[id].addr);
+    if (!dram_open[c][p * 32 + bank] || dram_row[c][(p * 32 + bank) * 15 +: 15] != row) begin
+      report_error($sformatf("%s issued to bank %0d while row %0d is %s, line row %0d", request_name(id), bank,
+                             dram_row[c][(p * 32 + bank) * 15 +: 15], dram_open[c][p * 32 + bank] ? "open" : "closed",
+                             row));
+    end
+    if (requests[id].error_state == YES) report_error($sformatf("%s in error reached the partition", request_name(id)));
+    if (requests[id].grant_state == NO) begin
+      report_error($sformatf("%s granted to a closed channel reached the partition", request_name(id)));
+    end
+
+    // data order: first commands in grant order, no read overtaken by a later write
+    key = address_key(c, p, bank, row, column);
+    gid = requests[id].notice_edge;
+    if (requests[id].issues[p] == 0) begin
+      if (max_column_gid.exists(key) && max_column_gid[key] > gid) begin
+        report_error($sformatf("%s issued after a line to the same address granted later", request_name(id)));
+      end
+      if (!max_column_gid.exists(key) || max_column_gid[key] < gid) max_column_gid[key] = gid;
+      requests[id].first_column_time[p] = $realtime;
+    end else if (write) begin
+      report_error($sformatf("%s issued a second WR on pseudo-channel %0d", request_name(id), p));
+    end else begin
+      if (requests[id].outstanding[p] != 0) begin
+        report_error($sformatf("%s read again before its ECC status", request_name(id)));
+      end
+      if (requests[id].last_ok[p]) report_error($sformatf("%s read again after passing ECC", request_name(id)));
+      if (requests[id].issues[p] - 1 >= retry_limit) begin
+        report_error($sformatf("%s replayed beyond RETRY_LIMIT %0d", request_name(id), retry_limit));
+      end
+      if (write_seen(id, requests[id].fail_time[p]) == YES) begin
+        report_error($sformatf("%s replayed after a write to its channel was granted", request_name(id)));
+      end
+      replays++;
+    end
+    if (!write && last_write_gid.exists(key) && last_write_gid[key] > gid) begin
+      report_error($sformatf("%s reads the data of a write granted after it", request_name(id)));
+    end
+    requests[id].issues[p]++;
+
+    // writes complete at their tag, reads get an ECC status later
+    if (write) begin
+      last_write_gid[key] = gid;
+      update_complete(id);
+    end else begin
+      ecc_entry_t entry;
+      requests[id].version[p] = last_write_gid.exists(key) ? last_write_gid[key] : -1;
+      requests[id].outstanding[p]++;
+      entry.slot = slot;
+      entry.id = id;
+      entry.ok = requests[id].issues[p] > requests[id].fail_plan[p];
+      if (entry.ok && ecc_fail_pct > 0 && requests[id].label == 0 && $urandom_range(99) < ecc_fail_pct) entry.ok = 0;
+      entry.due = pclk_edge[c] + $urandom_range(ecc_latency_max, ecc_latency_min);
+      entry.issued = $realtime;
+      ecc_queue[c][p].push_back(entry);
+    end
+  endfunction
+
+  function automatic void record_ecc(int c, int p);
+    int id;
+    id = ecc_drive_id[c][p];
+    if (id < 0) return;
+    if (requests[id].state != REQ_BUSY) return;
+    requests[id].outstanding[p]--;
+    requests[id].last_ok[p] = ecc_drive_ok[c][p];
+    if (!ecc_drive_ok[c][p]) requests[id].fail_time[p] = $realtime;
+    update_complete(id);
+  endfunction
+
+  // Pick a slot with no read outstanding on this pseudo-channel, and no tag for it on the pins now.
+  function automatic int quiet_slot(int c, int p);
+    for (int tries = 0; tries < 8; tries++) begin
+      int slot;
+      int id;
+      slot = $urandom_range(63);
+      id = slot_owner[c][slot];
+      if (tag_valid[c][p] && tag_slot[c][p * 6 +: 6] == 6'(slot)) continue;
+      if (id < 0) return slot;
+      if (requests[id].write || !requests[id].mask[p]) return slot;
+      if (requests[id].outstanding[p] == 0 && (requests[id].issues[p] == 0 || requests[id].last_ok[p])) return slot;
+    end
+    return -1;
+  endfunction
+
+  function automatic void sample_pclk(int c);
+    pclk_edge[c]++;
+    settle_timing(c);
+    if (!checks_on) return;
+    if (!rst_pclk_n[c]) begin
+      if (tag_valid[c] != 2'b00) report_error($sformatf("channel %0d tag valid in pclk reset", c));
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        check_column(c, p);
+        if (reset_trigger[c] == TRIGGER_REF && row_valid[c][p] && row_op[c][p * 2 +: 2] == 2'd3) trigger_hit[c] = 1;
+        if (reset_trigger[c] == TRIGGER_WR && col_valid[c][p] && col_write[c][p]) trigger_hit[c] = 1;
+        if (row_valid[c][p] && row_op[c][p * 2 +: 2] == 2'd3) dram_refreshes[c]++;
+      end
+      if (measure_on) measure_cycles[c]++;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (ecc_drive_valid[c][p]) record_ecc(c, p);
+    end
+  endfunction
+
+  // ECC status of one read per pseudo-channel and cycle, in any order
+  function automatic void drive_ecc(int c);
+    logic [1:0] valid;
+    logic [11:0] slot;
+    logic [1:0] ok;
+    valid = 2'b00;
+    slot = '0;
+    ok = 2'b00;
+    for (int p = 0; p < 2; p++) begin
+      int ready [$];
+      real drain_end;
+      ecc_drive_valid[c][p] = 0;
+      ecc_drive_id[c][p] = -1;
+
+      // discard status of reads from before a pclk reset that the drain did not cover
+      drain_end = pclk_reset_end[c] + (top_reg[4][15:0] - 8) * fclk_period;
+      if (pclk_reset_end[c] > pclk_reset_time[c] && $realtime > drain_end) begin
+        for (int k = ecc_queue[c][p].size() - 1; k >= 0; k--) begin
+          if (ecc_queue[c][p][k].issued < pclk_reset_time[c]) ecc_queue[c][p].delete(k);
+        end
+      end
+
+      foreach (ecc_queue[c][p][k]) begin
+        int id;
+        bit before_reset;
+        id = ecc_queue[c][p][k].id;
+        before_reset = ecc_queue[c][p][k].issued < pclk_reset_time[c];
+        if (ecc_queue[c][p][k].due > pclk_edge[c]) continue;
+        if (!before_reset && requests[id].hold_ecc[p]) continue;
+        if (!before_reset && ecc_hold_channel[c] && requests[id].state == REQ_BUSY) continue;
+        ready.push_back(k);
+      end
+      if (ready.size() > 0) begin
+        int k;
+        k = ready[$urandom_range(ready.size() - 1)];
+        valid[p] = 1'b1;
+        slot[p * 6 +: 6] = 6'(ecc_queue[c][p][k].slot);
+        ok[p] = ecc_queue[c][p][k].ok;
+        ecc_drive_valid[c][p] = 1;
+        ecc_drive_id[c][p] = ecc_queue[c][p][k].id;
+        ecc_drive_ok[c][p] = ecc_queue[c][p][k].ok;
+        ecc_queue[c][p].delete(k);
+      end else if (spurious_pct > 0 && $urandom_range(99) < spurious_pct) begin
+        int quiet;
+        quiet = quiet_slot(c, p);
+        if (quiet >= 0) begin
+          valid[p] = 1'b1;
+          slot[p * 6 +: 6] = 6'(quiet);
+          ok[p] = 1'($urandom);
+          spurious_sent++;
+        end
+      end
+    end
+    ecc_valid[c] = valid;
+    ecc_slot[c] = slot;
+    ecc_ok[c] = ok;
+  endfunction
+
+  for (genvar c = 0; c < 8; c++) begin : channel
+    hbmc_tb_dram u_dram (
+      .pclk(pclk[c]), .rst_n(rst_pclk_n[c]), .active(checks_on), .channel(c),
+      .registers_lo({part_lo[c][5], part_lo[c][4], part_lo[c][3], part_lo[c][2], part_lo[c][1], part_lo[c][0]}),
+      .registers_hi({part_hi[c][5], part_hi[c][4], part_hi[c][3], part_hi[c][2], part_hi[c][1], part_hi[c][0]}),
+      .row_valid(row_valid[c]), .row_op(row_op[c]), .row_bank(row_bank[c]), .row_addr(row_addr[c]),
+      .col_valid(col_valid[c]), .col_write(col_write[c]), .col_bank(col_bank[c]), .col_addr(col_addr[c]),
+      .col_ap(col_ap[c]),
+      .bank_open(dram_open[c]), .bank_row(dram_row[c]), .errors(dram_errors[c])
+    );
+
+    always @(posedge pclk[c]) sample_pclk(c);
+    always @(negedge pclk[c]) drive_ecc(c);
+  end
+
+  // progress report
+  function automatic void progress(string message);
+    $display("[%0.1f ns, fclk %0d] %s", $realtime, fclk_edge, message);
+  endfunction
+
+  task automatic wait_fclk(int cycles);
+    repeat (cycles) @(posedge fclk);
+  endtask
+
+  // timing parameters while a change may or may not have reached the partition
+  function automatic void timing_change_begin(int c, logic [31:0] next [6]);
+    timing_pending[c]++;
+    for (int r = 0; r < 6; r++) begin
+      part_lo[c][r] = merge_register(r, part_lo[c][r], next[r], 0);
+      part_hi[c][r] = merge_register(r, part_hi[c][r], next[r], 1);
+    end
+  endfunction
+
+  function automatic void timing_change_settle(int c);
+    timing_settle_at[c].push_back(pclk_edge[c] + 300);
+  endfunction
+
+  function automatic void settle_timing(int c);
+    while (timing_settle_at[c].size() > 0 && timing_settle_at[c][0] <= pclk_edge[c]) begin
+      void'(timing_settle_at[c].pop_front());
+      timing_pending[c]--;
+      if (timing_pending[c] == 0) begin
+        part_lo[c] = part_reg[c];
+        part_hi[c] = part_reg[c];
+      end
+    end
+  endfunction
+
+  function automatic void apply_deferred_states();
+    if (fclk_edge == top_enable_at) begin
+      top_enable_state = top_enable_next ? YES : NO;
+      update_all_channel_states();
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (fclk_edge == part_enable_at[c]) begin
+        part_enable_state[c] = part_enable_next[c] ? YES : NO;
+        update_channel_state(c);
+      end
+      if (fclk_edge == pclk_reset_at[c] && !rst_pclk_n[c]) begin
+        pclk_reset_state[c] = YES;
+        update_channel_state(c);
+      end
+    end
+  endfunction
+
+  // register model around a ring write
+  function automatic void begin_write(int hop, logic [11:0] register, logic [31:0] value);
+    change_t change;
+    change.start = $realtime;
+    change.done = 1.0e12;
+    if (hop == 0) begin
+      if (register == TOP_CTRL) begin
+        top_enable_state = UNSURE;
+        update_all_channel_states();
+      end
+      if (register == TOP_REGION_BASE) begin
+        change.old_value = top_reg[1];
+        change.new_value = value & TOP_MASK[1];
+        region_changes.push_back(change);
+      end
+      if (register == TOP_CHAN_FOLD) begin
+        change.old_value = top_reg[2];
+        change.new_value = value & TOP_MASK[2];
+        fold_changes.push_back(change);
+      end
+    end else if (hop <= 8 && register <= PART_REFRESH) begin
+      logic [31:0] next [6];
+      int c;
+      c = hop - 1;
+      next = part_reg[c];
+      next[register] = value & PART_MASK[register];
+      if (register == PART_CTRL) begin
+        part_enable_state[c] = UNSURE;
+        update_channel_state(c);
+      end
+      timing_change_begin(c, next);
+    end
+  endfunction
+
+  function automatic void end_write(int hop, logic [11:0] register, logic [31:0] value);
+    if (hop == 0 && register <= TOP_DRAIN_CYCLES) begin
+      top_reg[register] = value & TOP_MASK[register];
+      if (register == TOP_REGION_BASE) region_changes[region_changes.size() - 1].done = $realtime + 2.0 * fclk_period;
+      if (register == TOP_CHAN_FOLD) fold_changes[fold_changes.size() - 1].done = $realtime + 2.0 * fclk_period;
+      if (register == TOP_RETRY_LIMIT) retry_limit = value[1:0];
+      if (register == TOP_CTRL) begin
+        top_enable_at = fclk_edge + 4;
+        top_enable_next = value[0];
+      end
+    end else if (hop >= 1 && hop <= 8 && register <= PART_REFRESH) begin
+      int c;
+      c = hop - 1;
+      part_reg[c][register] = value & PART_MASK[register];
+      if (register == PART_CTRL) begin
+        part_enable_at[c] = fclk_edge + 8;
+        part_enable_next[c] = value[0];
+      end
+      timing_change_settle(c);
+    end
+  endfunction
+
+  // ring accesses, served one at a time by one process
+  typedef struct {
+    bit          write;
+    int          hop;
+    logic [11:0] register;
+    logic [31:0] data;
+    bit          modeled;
+  } ring_request_t;
+
+  ring_request_t ring_requests [$];
+  int ring_posted = 0;
+  int ring_served = 0;
+  logic [31:0] ring_read_data = '0;
+  int ring_result = 0;
+
+  initial begin
+    forever begin
+      ring_request_t request;
+      logic [31:0] data;
+      int result;
+      int latency;
+      wait (ring_requests.size() > 0);
+      request = ring_requests.pop_front();
+      if (request.modeled && request.write) begin_write(request.hop, request.register, request.data);
+      u_ring.access(request.write, request.hop, request.register, request.data, 100, data, result, latency);
+      if (request.modeled && request.write && result == 0) end_write(request.hop, request.register, request.data);
+      ring_read_data = data;
+      ring_result = result;
+      ring_served++;
+    end
+  end
+
+  task automatic ring_access(bit write, int hop, logic [11:0] register, logic [31:0] data, bit modeled,
+                             output logic [31:0] read_data, output int result);
+    ring_request_t request;
+    int ticket;
+    request.write = write;
+    request.hop = hop;
+    request.register = register;
+    request.data = data;
+    request.modeled = modeled;
+    ring_requests.push_back(request);
+    ring_posted++;
+    ticket = ring_posted;
+    wait (ring_served >= ticket);
+    read_data = ring_read_data;
+    result = ring_result;
+  endtask
+
+  task automatic ring_write(int hop, logic [11:0] register, logic [31:0] value);
+    logic [31:0] ignored;
+    int result;
+    ring_access(1, hop, register, value, 1, ignored, result);
+  endtask
+
+  task automatic ring_read(int hop, logic [11:0] register, output logic [31:0] value);
+    int result;
+    ring_access(0, hop, register, 32'd0, 0, value, result);
+    if (result != 0) report_error($sformatf("ring read hop %0d register %03h not completed", hop, register));
+  endtask
+
+  task automatic ring_check(int hop, logic [11:0] register, logic [31:0] expected, logic [31:0] mask);
+    logic [31:0] value;
+    ring_read(hop, register, value);
+    if ((value & mask) != (expected & mask)) begin
+      report_error($sformatf("ring read hop %0d register %03h gave %h, expected %h under mask %h", hop, register, value,
+                             expected, mask));
+    end
+  endtask
+
+  // Poll the top STATUS until the channels are open and not draining.
+  task automatic wait_open(logic [7:0] channels);
+    logic [31:0] status;
+    for (int tries = 0; tries < 60; tries++) begin
+      ring_read(0, TOP_STATUS, status);
+      if ((status[7:0] & channels) == channels && (status[15:8] & channels) == 8'd0) begin
+        for (int c = 0; c < 8; c++) begin
+          if (!channels[c]) continue;
+          drain_state[c] = NO;
+          if (rst_pclk_n[c]) pclk_reset_state[c] = NO;
+          update_channel_state(c);
+        end
+        return;
+      end
+    end
+    report_error($sformatf("channels %b still not open, STATUS %h", channels, status));
+  endtask
+
+  // resets
+  function automatic void fclk_reset_event();
+    change_t change;
+    fclk_resets++;
+    for (int i = 0; i < 8; i++) begin
+      foreach (pending[i][k]) begin
+        requests[pending[i][k]].state = REQ_LOST;
+        live_count--;
+      end
+      pending[i].delete();
+    end
+    for (int c = 0; c < 8; c++) begin
+      for (int s = 0; s < 64; s++) begin
+        int id;
+        id = slot_owner[c][s];
+        stale_owner[c][s] = id;
+        if (id >= 0) begin
+          requests[id].state = REQ_LOST;
+          live_count--;
+        end
+        slot_owner[c][s] = -1;
+      end
+      busy_count[c] = 0;
+      rel_stalled[c] = 0;
+      drain_state[c] = UNSURE;
+    end
+
+    // top registers return to their defaults
+    change.start = $realtime;
+    change.done = $realtime;
+    change.old_value = top_reg[1];
+    change.new_value = TOP_DEFAULT[1];
+    region_changes.push_back(change);
+    change.old_value = top_reg[2];
+    change.new_value = TOP_DEFAULT[2];
+    fold_changes.push_back(change);
+    for (int r = 0; r < 6; r++) top_reg[r] = TOP_DEFAULT[r];
+    retry_limit = int'(TOP_DEFAULT[3]);
+    top_enable_state = NO;
+    update_all_channel_states();
+  endfunction
+
+  task automatic fclk_reset(int hold_cycles, real offset);
+    @(posedge fclk);
+    #(offset);
+    rst_fclk_n = 1'b0;
+    fclk_reset_event();
+    repeat (hold_cycles) @(posedge fclk);
+    #(offset);
+    rst_fclk_n = 1'b1;
+  endtask
+
+  function automatic void pclk_reset_event(int c);
+    pclk_reset_time[c] = $realtime;
+
+    // the data path returns what it holds for the channel at once
+    for (int p = 0; p < 2; p++) begin
+      foreach (ecc_queue[c][p][k]) ecc_queue[c][p][k].due = pclk_edge[c];
+    end
+    for (int s = 0; s < 64; s++) begin
+      int id;
+      id = slot_owner[c][s];
+      if (id < 0) continue;
+      requests[id].pclk_hit = 1;
+      requests[id].pclk_hit_time = $realtime;
+    end
+    pclk_reset_state[c] = UNSURE;
+    part_enable_state[c] = UNSURE;
+    update_channel_state(c);
+    for (int r = 0; r < 6; r++) part_reg[c][r] = PART_DEFAULT[r];
+    timing_change_begin(c, PART_DEFAULT);
+  endfunction
+
+  int busy_at_reset [$];
+  int pclk_reset_edge = 0;
+  int pclk_reset_end_edge = 0;
+
+  task automatic pclk_reset(int c, int hold_cycles);
+    busy_at_reset.delete();
+    pclk_reset_edge = fclk_edge;
+    for (int s = 0; s < 64; s++) if (slot_owner[c][s] >= 0) busy_at_reset.push_back(slot_owner[c][s]);
+    rst_pclk_n[c] = 1'b0;
+    pclk_reset_event(c);
+    pclk_reset_at[c] = fclk_edge + 6;
+    part_enable_at[c] = fclk_edge + 6;
+    part_enable_next[c] = 0;
+    repeat (hold_cycles) @(posedge pclk[c]);
+
+    // with the release ready high, busy slots come back during a long enough reset
+    if (rel_ready_pct[c] == 100 && hold_cycles * 1.25 > (busy_at_reset.size() + 16) * fclk_period) begin
+      int still_busy;
+      still_busy = 0;
+      foreach (busy_at_reset[k]) if (requests[busy_at_reset[k]].state == REQ_BUSY) still_busy++;
+      if (still_busy != 0) begin
+        report_error($sformatf("%0d of %0d busy slots of channel %0d not released when its pclk reset ends", still_busy,
+                               busy_at_reset.size(), c));
+      end
+    end
+    @(negedge pclk[c]);
+    rst_pclk_n[c] = 1'b1;
+    pclk_reset_end[c] = $realtime;
+    pclk_reset_end_edge = fclk_edge;
+    pclk_reset_state[c] = UNSURE;
+    drain_state[c] = UNSURE;
+    update_channel_state(c);
+    timing_change_settle(c);
+  endtask
+
+  // directed lines
+  function automatic void directed_line(int port, int label, logic [57:0] addr, logic write, logic [1:0] mask,
+                                        int fail0, int fail1, bit hold0, bit hold1);
+    spec_t spec;
+    spec = plain_spec(addr, write, mask);
+    spec.fail_plan[0] = fail0;
+    spec.fail_plan[1] = fail1;
+    spec.hold_ecc[0] = hold0;
+    spec.hold_ecc[1] = hold1;
+    spec.label = label;
+    directed[port].push_back(spec);
+  endfunction
+
+  function automatic logic [57:0] address_in(int chan, logic [4:0] bank, logic [14:0] row, logic [4:0] column);
+    return line_address(top_reg[1][29:0], chan, bank, row, column, top_reg[2][4:0]);
+  endfunction
+
+  task automatic wait_label_state(int label, int state, int timeout, output int id);
+    id = -1;
+    for (int k = 0; k < timeout; k++) begin
+      if (label_id.exists(label) && requests[label_id[label]].state >= state) begin
+        id = label_id[label];
+        return;
+      end
+      @(posedge fclk);
+    end
+    report_error($sformatf("line %0d did not reach state %0d within %0d cycles", label, state, timeout));
+  endtask
+
+  task automatic wait_ports_quiet(logic [7:0] ports, int timeout);
+    for (int k = 0; k < timeout; k++) begin
+      bit quiet;
+      quiet = 1;
+      for (int i = 0; i < 8; i++) begin
+        if (ports[i] && (offer_valid[i] || pending[i].size() != 0 || directed[i].size() != 0)) quiet = 0;
+      end
+      if (quiet) return;
+      @(posedge fclk);
+    end
+    report_error($sformatf("ports %b still busy after %0d cycles", ports, timeout));
+  endtask
+
+  function automatic void traffic(logic [7:0] ports, int mode, logic [7:0] channels, int idle);
+    for (int i = 0; i < 8; i++) begin
+      if (!ports[i]) continue;
+      gen_mode[i] = mode;
+      gen_channels[i] = channels;
+      idle_pct[i] = idle;
+    end
+  endfunction
+
+  // Stop traffic, let every line come back and give the verdict.
+  task automatic finish_run();
+    int waited;
+    progress("draining");
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    for (int c = 0; c < 8; c++) begin
+      rel_ready_pct[c] = 100;
+      ecc_hold_channel[c] = 0;
+    end
+    spurious_pct = 0;
+    for (int id = 0; id < request_count; id++) begin
+      requests[id].hold_ecc[0] = 0;
+      requests[id].hold_ecc[1] = 0;
+    end
+    waited = 0;
+    while (waited < 6000) begin
+      bit busy;
+      busy = live_count != 0;
+      for (int i = 0; i < 8; i++) if (offer_valid[i] || directed[i].size() != 0) busy = 1;
+      for (int c = 0; c < 8; c++) if (ecc_queue[c][0].size() != 0 || ecc_queue[c][1].size() != 0) busy = 1;
+      if (!busy) break;
+      @(posedge fclk);
+      waited++;
+    end
+    if (waited >= 6000) begin
+      int shown;
+      shown = 0;
+      report_error($sformatf("%0d accepted requests never released", live_count));
+      for (int id = 0; id < request_count && shown < 8; id++) begin
+        if (requests[id].state == REQ_WAITING || requests[id].state == REQ_BUSY) begin
+          $display("  stuck: %s state %0d issues %0d/%0d outstanding %0d/%0d", request_name(id), requests[id].state,
+                   requests[id].issues[0], requests[id].issues[1], requests[id].outstanding[0],
+                   requests[id].outstanding[1]);
+          shown++;
+        end
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (pending[i].size() != 0) report_error($sformatf("port %0d has requests without a notice", i));
+    end
+    $display("summary: %0d accepted, %0d notices, released ok %0d poisoned %0d error %0d aborted %0d", accepted,
+             notices, status_count[0], status_count[1], status_count[2], status_count[3]);
+    $display("summary: %0d replays, %0d spurious ECC statuses, %0d refreshes, %0d fclk resets", replays, spurious_sent,
+             dram_refreshes.sum(), fclk_resets);
+    print_result();
+  endtask
+
+  function automatic void print_result();
+    $display("FIGURE cycles %0d", fclk_edge - run_start_edge);
+    if (total_errors() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // bring-up as a user would do it
+  task automatic bring_up(logic [4:0] fold);
+    logic [29:0] region;
+    region = 30'($urandom_range(32'h3fff_ffff, 1));
+    progress("enabling partitions and ports");
+    for (int c = 0; c < 8; c++) ring_write(c + 1, PART_CTRL, 32'h3);
+    ring_write(0, TOP_REGION_BASE, {2'b00, region});
+    ring_write(0, TOP_CHAN_FOLD, {27'd0, fold});
+    ring_write(0, TOP_CTRL, 32'h1);
+    wait_open(8'hff);
+    progress($sformatf("ports open, region %h, fold %b", region, fold));
+  endtask
+
+  task automatic test_workload();
+    real rate;
+    int columns;
+    int cycles;
+    bring_up(5'd0);
+    progress("sequential streams on all eight ports, one write chunk in four");
+    for (int i = 0; i < 8; i++) stream_line[i] = 28'(i) << 10;
+    traffic(8'hff, GEN_STREAM, 8'hff, 0);
+    wait_fclk(400);
+    measure_on = 1;
+    wait_fclk(2000);
+    measure_on = 0;
+    columns = measure_columns.sum();
+    cycles = measure_cycles.sum();
+    rate = 100.0 * (columns / 2.0) / cycles;
+    progress($sformatf("%0d column commands in %0d channel pclk cycles", columns, cycles));
+    $display("FIGURE line_rate_pct %0.1f", rate);
+  endtask
+
+  task automatic test_random();
+    bring_up(5'($urandom_range(31, 1)));
+    progress("uniform random lines, random release ready, 3% ECC failures");
+    ecc_fail_pct = 3;
+    ecc_latency_min = 2;
+    ecc_latency_max = 40;
+    gen_write_pct = 40;
+    for (int c = 0; c < 8; c++) rel_ready_pct[c] = 60;
+    traffic(8'hff, GEN_RANDOM, 8'hff, 25);
+    wait_fclk(2000);
+  endtask
+
+  task automatic test_contention();
+    bring_up(5'd0);
+    contention_on = 1;
+    for (int i = 0; i < 8; i++) gate_on_notice[i] = 1;
+
+    // three ports on one channel at one edge
+    progress("ports 0, 1 and 2 to channel 3 at the same edge");
+    for (int k = 0; k < 8; k++) latency_count[k] = 0;
+    for (int round = 0; round < 30; round++) begin
+      wait_ports_quiet(8'h07, 400);
+      wait_fclk($urandom_range(12, 1));
+      for (int i = 0; i < 3; i++) begin
+        directed_line(i, 0, address_in(3, 5'($urandom), 15'($urandom), 5'($urandom)), 1'($urandom),
+                      2'($urandom_range(3, 1)), 0, 0, 0, 0);
+      end
+    end
+    wait_ports_quiet(8'h07, 400);
+    progress($sformatf("notice latency 3, 4, 5, 6 and more: %0d %0d %0d %0d %0d", latency_count[3], latency_count[4],
+                       latency_count[5], latency_count[6], latency_count[7]));
+
+    // every port on one channel
+    progress("all eight ports to channel 5");
+    hot_banks = '{5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7};
+    hot_rows = '{15'd21};
+    hot_columns = 32;
+    traffic(8'hff, GEN_HOT, 8'b0010_0000, 0);
+    wait_fclk(800);
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 2000);
+
+    // two channels shared by all ports
+    progress("all eight ports to channels 0 and 1");
+    traffic(8'hff, GEN_RANDOM, 8'b0000_0011, 10);
+    wait_fclk(500);
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 2000);
+    progress($sformatf("contention: %0d requests waited, worst wait %0d cycles after the first possible grant",
+                       contended, worst_wait));
+    progress($sformatf("contention: worst notice latency %0d cycles after acceptance", worst_latency));
+  endtask
+
+  task automatic test_pick();
+    ring_write(0, TOP_DRAIN_CYCLES, 32'd16);
+    for (int c = 0; c < 8; c++) ring_write(c + 1, PART_REFRESH, {8'd0, 8'd64, 4'd0, 12'd24});
+    bring_up(5'd0);
+    progress("row conflicts, bank-group turnarounds and frequent refresh on every channel");
+    hot_banks = '{5'd0, 5'd4, 5'd1, 5'd5, 5'd16, 5'd2, 5'd3};
+    hot_rows = '{15'd100, 15'd101};
+    hot_columns = 4;
+    gen_write_pct = 50;
+    traffic(8'b1111_1100, GEN_HOT, 8'hff, 30);
+
+    // oldest wants another row while younger lines hit the open one
+    for (int rep = 0; rep < 20; rep++) begin
+      logic [4:0] bank;
+      bank = 5'(8 + rep % 8);
+      directed_line(0, 0, address_in(0, bank, 15'd5, 5'd0), 0, 2'b11, 0, 0, 0, 0);
+      directed_line(0, 0, address_in(0, bank, 15'd7, 5'd1), 0, 2'b11, 0, 0, 0, 0);
+      directed_line(0, 0, address_in(0, bank, 15'd5, 5'd2), 0, 2'b11, 0, 0, 0, 0);
+      directed_line(1, 0, address_in(0, bank, 15'd5, 5'd3), 1, 2'b11, 0, 0, 0, 0);
+      directed_line(1, 0, address_in(0, bank, 15'd5, 5'd4), 0, 2'b01, 0, 0, 0, 0);
+      wait_fclk($urandom_range(40, 10));
+    end
+    wait_fclk(200);
+
+    // commands straight after PREA: lines wait in the queue through RECOVERY
+    progress("pclk reset of channel 2, lines queued before its PREA");
+    @(negedge pclk[2]);
+    pclk_reset(2, 8);
+    ring_write(3, PART_CTRL, 32'h3);
+    wait_open(8'b0000_0100);
+    wait_fclk(700);
+  endtask
+
+  task automatic test_full();
+    int granted_before;
+    int others;
+    int peak [2];
+    logic [31:0] status;
+    ring_write(2, PART_TIMING0, {2'b0, 6'd4, 2'b0, 6'd63, 2'b0, 6'd40, 2'b0, 6'd40});
+    ring_write(2, PART_TIMING1, {2'b0, 6'd63, 2'b0, 6'd30, 2'b0, 6'd20, 2'b0, 6'd16});
+    bring_up(5'd0);
+
+    // slot pool
+    progress("release ready of channel 6 held low until its 64 slots are busy");
+    rel_ready_pct[6] = 0;
+    traffic(8'h0f, GEN_RANDOM, 8'b0100_0000, 0);
+    traffic(8'hf0, GEN_RANDOM, 8'b1011_1101, 20);
+    for (int k = 0; k < 3000 && busy_count[6] < 64; k++) wait_fclk(1);
+    if (busy_count[6] != 64) report_error($sformatf("channel 6 reached only %0d busy slots", busy_count[6]));
+    granted_before = notices_per_channel[6];
+    others = notices - granted_before;
+    wait_fclk(400);
+    if (notices_per_channel[6] != granted_before) report_error("channel 6 granted with every slot busy");
+    if (notices - notices_per_channel[6] <= others) report_error("other channels stalled behind the full channel");
+    for (int s = 0; s < 64; s++) begin
+      int id;
+      id = slot_owner[6][s];
+      if (id >= 0 && requests[id].complete_time < 0.0) begin
+        report_error($sformatf("%s not complete after 400 cycles with its release held", request_name(id)));
+      end
+    end
+    rel_ready_pct[6] = 100;
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 3000);
+
+    // input queue: slow timings, row misses and replays on channel 1
+    progress("channel 1 with slow timings, row misses and 20% ECC failures");
+    hot_banks = '{5'd0, 5'd1, 5'd2, 5'd3, 5'd8, 5'd9};
+    hot_rows = '{15'd1, 15'd2, 15'd3, 15'd4, 15'd5, 15'd6, 15'd7, 15'd8};
+    hot_columns = 32;
+    gen_write_pct = 30;
+    ecc_fail_pct = 20;
+    traffic(8'hff, GEN_HOT, 8'b0000_0010, 0);
+    peak[0] = 0;
+    peak[1] = 0;
+    for (int k = 0; k < 12; k++) begin
+      wait_fclk(100);
+      ring_read(2, PART_STATUS, status);
+      if (status[5:0] > peak[0]) peak[0] = status[5:0];
+      if (status[13:8] > peak[1]) peak[1] = status[13:8];
+    end
+    ecc_fail_pct = 0;
+    progress($sformatf("channel 1 queues peaked at %0d and %0d entries, %0d busy slots now", peak[0], peak[1],
+                       busy_count[1]));
+  endtask
+
+  task automatic test_ecc();
+    int id;
+    int write_id;
+    int replayed;
+    int poisoned;
+    int limits [4] = '{2, 0, 3, 1};
+    bring_up(5'd0);
+    traffic(8'hf0, GEN_RANDOM, 8'hf0, 50);
+
+    // replay that passes
+    progress("read failing once on pseudo-channel 0");
+    directed_line(0, 1, address_in(0, 5'd3, 15'd40, 5'd1), 0, 2'b11, 1, 0, 0, 0);
+    wait_label_state(1, REQ_RELEASED, 3000, id);
+    if (id >= 0 && (requests[id].status != STATUS_OK || requests[id].issues[0] != 2
+                    || requests[id].issues[1] != 1)) begin
+      report_error($sformatf("replayed read: status %0d after %0d and %0d reads", requests[id].status,
+                             requests[id].issues[0], requests[id].issues[1]));
+    end
+
+    // retry limit
+    foreach (limits[k]) begin
+      int limit;
+      limit = limits[k];
+      progress($sformatf("read failing every time with RETRY_LIMIT %0d", limit));
+      ring_write(0, TOP_RETRY_LIMIT, limit);
+      directed_line(0, 10 + limit, address_in(0, 5'd6, 15'd41, 5'(limit)), 0, 2'b10, 0, 99, 0, 0);
+      wait_label_state(10 + limit, REQ_RELEASED, 3000, id);
+      if (id >= 0 && (requests[id].status != STATUS_POISONED || requests[id].issues[1] != limit + 1)) begin
+        report_error($sformatf("retry limit %0d: status %0d after %0d reads", limit, requests[id].status,
+                               requests[id].issues[1]));
+      end
+    end
+    ring_write(0, TOP_RETRY_LIMIT, 2);
+
+    // write granted between the read and its failure
+    progress("read fails after a write to the same line was granted");
+    directed_line(0, 20, address_in(1, 5'd9, 15'd42, 5'd2), 0, 2'b11, 1, 0, 1, 1);
+    wait_label_state(20, REQ_BUSY, 2000, id);
+    while (id >= 0 && (requests[id].issues[0] == 0 || requests[id].issues[1] == 0)) wait_fclk(1);
+    directed_line(1, 21, address_in(1, 5'd9, 15'd42, 5'd2), 1, 2'b11, 0, 0, 0, 0);
+    wait_label_state(21, REQ_BUSY, 2000, write_id);
+    wait_fclk(20);
+    if (id >= 0) begin
+      requests[id].hold_ecc[0] = 0;
+      requests[id].hold_ecc[1] = 0;
+    end
+    wait_label_state(20, REQ_RELEASED, 3000, id);
+    if (id >= 0 && (requests[id].status != STATUS_POISONED || requests[id].issues[0] != 1)) begin
+      report_error($sformatf("read behind a granted write: status %0d after %0d reads", requests[id].status,
+                             requests[id].issues[0]));
+    end
+    wait_label_state(21, REQ_RELEASED, 3000, write_id);
+    if (id >= 0 && write_id >= 0) begin
+      progress($sformatf("read returned data of grant %0d, the write was grant %0d", requests[id].version[0],
+                         requests[write_id].notice_edge));
+    end
+
+    // one half failed while the other is still out
+    progress("one half failed, the other half held back");
+    ring_write(0, TOP_RETRY_LIMIT, 0);
+    directed_line(0, 30, address_in(2, 5'd12, 15'd43, 5'd3), 0, 2'b11, 1, 0, 0, 1);
+    wait_label_state(30, REQ_BUSY, 2000, id);
+    while (id >= 0 && (requests[id].issues[0] == 0 || requests[id].outstanding[0] != 0)) wait_fclk(1);
+    wait_fclk(150);
+    if (id >= 0 && requests[id].state == REQ_RELEASED) report_error("line released before its second half reported");
+    if (id >= 0) requests[id].hold_ecc[1] = 0;
+    wait_label_state(30, REQ_RELEASED, 3000, id);
+    if (id >= 0 && requests[id].status != STATUS_POISONED) report_error("half-failed line not poisoned");
+    ring_write(0, TOP_RETRY_LIMIT, 2);
+
+    // replay racing a write grant to the same line
+    progress("failure returned around the grant of a write to the same line");
+    replayed = 0;
+    poisoned = 0;
+    for (int d = 0; d < 15; d++) begin
+      logic [57:0] line;
+      line = address_in(3, 5'(d), 15'd44, 5'd4);
+      directed_line(2, 40 + d, line, 0, 2'b01, 1, 0, 1, 0);
+      wait_label_state(40 + d, REQ_BUSY, 2000, id);
+      while (id >= 0 && requests[id].issues[0] == 0) wait_fclk(1);
+      wait_fclk(40);
+
+      // offer the write 24 cycles in, return the failure 2d cycles in
+      for (int step = 0; step < 32; step++) begin
+        if (step == 2 * d && id >= 0) requests[id].hold_ecc[0] = 0;
+        if (step == 24) directed_line(3, 60 + d, line, 1, 2'b01, 0, 0, 0, 0);
+        wait_fclk(1);
+      end
+      wait_label_state(40 + d, REQ_RELEASED, 3000, id);
+      wait_label_state(60 + d, REQ_RELEASED, 3000, write_id);
+      if (id >= 0 && requests[id].status == STATUS_POISONED) poisoned++;
+      else replayed++;
+    end
+    progress($sformatf("race: %0d replayed, %0d poisoned", replayed, poisoned));
+
+    // background with failures and statuses for slots with no read outstanding
+    progress("random traffic with ECC failures and spurious ECC statuses");
+    ecc_fail_pct = 5;
+    spurious_pct = 20;
+    traffic(8'hff, GEN_RANDOM, 8'hff, 30);
+    wait_fclk(700);
+    spurious_pct = 0;
+    ecc_fail_pct = 0;
+  endtask
+
+  task automatic test_errors();
+    bring_up(5'($urandom_range(31, 1)));
+    progress("parity errors in each word, region errors and empty masks among good lines");
+    gen_error_pct = 30;
+    for (int c = 0; c < 8; c++) rel_ready_pct[c] = 80;
+    traffic(8'hff, GEN_RANDOM, 8'hff, 10);
+    wait_fclk(1500);
+    gen_error_pct = 0;
+  endtask
+
+  task automatic reprogram_after_fclk_reset(logic [4:0] fold);
+    logic [29:0] region;
+    region = 30'($urandom_range(32'h3fff_ffff, 1));
+    ring_write(0, TOP_REGION_BASE, {2'b00, region});
+    ring_write(0, TOP_CHAN_FOLD, {27'd0, fold});
+    ring_check(0, TOP_REGION_BASE, {2'b00, region}, 32'hffff_ffff);
+    ring_check(0, TOP_CHAN_FOLD, {27'd0, fold}, 32'hffff_ffff);
+    ring_check(4, PART_REFRESH, part_reg[3][5], PART_MASK[5]);
+    ring_check(1, PART_CTRL, 32'h3, PART_MASK[0]);
+    ring_write(0, TOP_CTRL, 32'h1);
+    wait_open(8'hff);
+    progress($sformatf("ports open again, region %h, fold %b", region, fold));
+  endtask
+
+  task automatic test_reset_fclk();
+    bring_up(5'd9);
+    ring_write(4, PART_REFRESH, {8'd0, 8'd60, 4'd0, 12'd97});
+    for (int c = 0; c < 8; c++) rel_ready_pct[c] = 80;
+    traffic(8'hff, GEN_RANDOM, 8'hff, 20);
+    wait_fclk(600);
+
+    progress("fclk reset just after an edge, ring read of REGION_BASE held by it");
+    fork
+      fclk_reset(20, 0.05);
+      begin
+        #3;
+        ring_check(0, TOP_REGION_BASE, 32'd0, 32'hffff_ffff);
+      end
+    join
+    reprogram_after_fclk_reset(5'd22);
+    wait_fclk(500);
+
+    progress("fclk reset in mid-cycle");
+    fclk_reset(5, 0.3);
+    reprogram_after_fclk_reset(5'd3);
+    wait_fclk(400);
+  endtask
+
+  function automatic void report_reset_releases();
+    int released;
+    int last;
+    released = 0;
+    last = pclk_reset_edge;
+    foreach (busy_at_reset[k]) begin
+      if (requests[busy_at_reset[k]].state != REQ_RELEASED) continue;
+      released++;
+      if (requests[busy_at_reset[k]].release_edge > last) last = requests[busy_at_reset[k]].release_edge;
+    end
+    progress($sformatf("%0d of the %0d slots busy at the reset released, the last at fclk %0d (reset from %0d to %0d)",
+                       released, busy_at_reset.size(), last, pclk_reset_edge, pclk_reset_end_edge));
+  endfunction
+
+  task automatic test_reset_pclk();
+    int c;
+    c = 4;
+    bring_up(5'd0);
+    traffic(8'hf0, GEN_RANDOM, ~(8'b1 << c), 10);
+    traffic(8'h0f, GEN_RANDOM, 8'b1 << c, 0);
+    rel_ready_pct[c] = 0;
+    ecc_hold_channel[c] = 1;
+    for (int k = 0; k < 3000 && busy_count[c] < 64; k++) wait_fclk(1);
+    if (busy_count[c] != 64) report_error($sformatf("channel %0d reached only %0d busy slots", c, busy_count[c]));
+
+    progress("all 64 slots of channel 4 busy, pclk reset right after a REF");
+    trigger_hit[c] = 0;
+    reset_trigger[c] = TRIGGER_REF;
+    while (!trigger_hit[c]) @(posedge pclk[c]);
+    reset_trigger[c] = TRIGGER_NONE;
+    @(negedge pclk[c]);
+    rel_ready_pct[c] = 100;
+    ecc_hold_channel[c] = 0;
+    fork
+      pclk_reset(c, 120);
+      begin
+        #10;
+        ring_check(c + 1, PART_CTRL, PART_DEFAULT[0], PART_MASK[0]);
+      end
+    join
+
+    // closed and recovering right after the reset
+    ring_check(0, TOP_STATUS, 32'd0, 32'b1 << c);
+    ring_check(c + 1, PART_STATUS, 32'h0001_0000, 32'h0001_0000);
+    ring_check(c + 1, PART_TIMING0, PART_DEFAULT[1], PART_MASK[1]);
+    ring_write(c + 1, PART_CTRL, 32'h3);
+    wait_open(8'b1 << c);
+    progress("channel 4 open again");
+    report_reset_releases();
+    wait_fclk(500);
+
+    progress("pclk reset right after a WR");
+    trigger_hit[c] = 0;
+    reset_trigger[c] = TRIGGER_WR;
+    while (!trigger_hit[c]) @(posedge pclk[c]);
+    reset_trigger[c] = TRIGGER_NONE;
+    @(negedge pclk[c]);
+    pclk_reset(c, 6);
+    ring_write(c + 1, PART_CTRL, 32'h3);
+    wait_open(8'b1 << c);
+    progress("channel 4 open again");
+    wait_fclk(500);
+  endtask
+
+  task automatic test_reset_rclk();
+    logic [31:0] value;
+    logic [31:0] old_refresh;
+    logic [31:0] new_refresh;
+    int result;
+    bring_up(5'd5);
+    for (int c = 0; c < 8; c++) rel_ready_pct[c] = 80;
+    traffic(8'hff, GEN_RANDOM, 8'hff, 20);
+    wait_fclk(500);
+
+    progress("rclk reset with a partition write in flight");
+    old_refresh = part_reg[5][5];
+    new_refresh = {8'd0, 8'd50, 4'd0, 12'd97};
+    begin_write(6, PART_REFRESH, new_refresh);
+    fork
+      ring_access(1, 6, PART_REFRESH, new_refresh, 0, value, result);
+      begin
+        repeat (4) @(posedge rclk);
+        #1;
+        rst_rclk_n = 1'b0;
+        repeat (6) @(posedge rclk);
+      end
+    join
+    if (result != 1) report_error("ring write survived the rclk reset");
+
+    // first cycle after the reset
+    @(posedge rclk);
+    #0.5;
+    rst_rclk_n = 1'b1;
+    ring_check(0, TOP_STATUS, 32'h0000_00ff, 32'h0000_ffff);
+    ring_read(6, PART_REFRESH, value);
+    if ((value & PART_MASK[5]) != old_refresh && (value & PART_MASK[5]) != new_refresh) begin
+      report_error($sformatf("partition 5 REFRESH reads %h after the lost write, neither %h nor %h", value, old_refresh,
+                             new_refresh));
+    end
+    part_reg[5][5] = value & PART_MASK[5];
+    timing_change_settle(5);
+    ring_check(0, TOP_REGION_BASE, top_reg[1], 32'hffff_ffff);
+    ring_check(0, TOP_CHAN_FOLD, top_reg[2], 32'hffff_ffff);
+
+    progress("address map reprogrammed during traffic");
+    ring_write(0, TOP_CHAN_FOLD, 32'd17);
+    ring_check(0, TOP_CHAN_FOLD, 32'd17, 32'hffff_ffff);
+    wait_fclk(300);
+
+    progress("rclk reset with the ring idle");
+    @(posedge rclk);
+    #1;
+    rst_rclk_n = 1'b0;
+    repeat (5) @(posedge rclk);
+    #0.5;
+    rst_rclk_n = 1'b1;
+    ring_check(1, PART_CTRL, 32'h3, PART_MASK[0]);
+    wait_fclk(400);
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] ignored;
+    int result;
+    logic [31:0] status;
+    logic [31:0] value;
+
+    progress("register defaults");
+    for (int r = 0; r < 5; r++) ring_check(0, 12'(r), TOP_DEFAULT[r], TOP_MASK[r]);
+    ring_check(0, TOP_STATUS, 32'd0, 32'h0000_00ff);
+    for (int r = 0; r < 6; r++) ring_check(1, 12'(r), PART_DEFAULT[r], PART_MASK[r]);
+    ring_check(1, PART_STATUS, 32'd0, 32'h0000_3f3f);
+    for (int hop = 2; hop <= 8; hop++) ring_check(hop, PART_CTRL, PART_DEFAULT[0], PART_MASK[0]);
+
+    progress("unimplemented registers and hop counts past the last node");
+    ring_check(0, 12'h010, 32'd0, 32'hffff_ffff);
+    ring_access(1, 0, 12'h010, 32'hdead_beef, 0, ignored, result);
+    ring_check(0, 12'h010, 32'd0, 32'hffff_ffff);
+    ring_access(1, 3, 12'h0ff, 32'hdead_beef, 0, ignored, result);
+    ring_check(3, 12'h0ff, 32'd0, 32'hffff_ffff);
+    ring_access(0, 9, TOP_CTRL, 32'd0, 0, ignored, result);
+    ring_access(1, 15, TOP_CTRL, 32'd1, 0, ignored, result);
+    ring_check(0, TOP_CTRL, 32'd0, 32'hffff_ffff);
+
+    bring_up(5'd0);
+    for (int c = 0; c < 8; c++) rel_ready_pct[c] = 80;
+    traffic(8'hff, GEN_RANDOM, 8'hff, 20);
+    wait_fclk(300);
+
+    progress("top registers written and read back during traffic");
+    ring_write(0, TOP_CHAN_FOLD, 32'd13);
+    ring_check(0, TOP_CHAN_FOLD, 32'd13, 32'hffff_ffff);
+    wait_fclk(200);
+    ring_write(0, TOP_REGION_BASE, {2'b00, 30'($urandom)});
+    ring_check(0, TOP_REGION_BASE, top_reg[1], 32'hffff_ffff);
+    wait_fclk(100);
+    ring_write(0, TOP_RETRY_LIMIT, 32'd1);
+    ring_check(0, TOP_RETRY_LIMIT, 32'd1, 32'hffff_ffff);
+    ring_write(0, TOP_RETRY_LIMIT, 32'd2);
+    ring_write(0, TOP_DRAIN_CYCLES, 32'd100);
+    ring_check(0, TOP_DRAIN_CYCLES, 32'd100, 32'hffff_ffff);
+    ring_write(0, TOP_DRAIN_CYCLES, 32'd64);
+    ring_write(0, TOP_CTRL, 32'd0);
+    wait_fclk(60);
+    ring_check(0, TOP_CTRL, 32'd0, 32'hffff_ffff);
+    ring_write(0, TOP_CTRL, 32'd1);
+    ring_write(0, TOP_CHAN_FOLD, 32'd2);
+    ring_check(0, TOP_CHAN_FOLD, 32'd2, 32'hffff_ffff);
+
+    progress("partition registers written and read back during traffic");
+    for (int r = 1; r <= 4; r++) begin
+      value = PART_DEFAULT[r] + (r == 4 ? 32'h0014_0101 : 32'h0101_0101);
+      ring_write(1, 12'(r), value);
+      ring_check(1, 12'(r), value, PART_MASK[r]);
+    end
+    value = {8'd0, 8'd48, 4'd0, 12'd90};
+    ring_write(1, PART_REFRESH, value);
+    ring_check(1, PART_REFRESH, value, PART_MASK[5]);
+    ring_write(1, PART_CTRL, 32'h1);
+    ring_check(1, PART_CTRL, 32'h1, PART_MASK[0]);
+    ring_write(1, PART_CTRL, 32'h2);
+    wait_fclk(100);
+    ring_check(1, PART_CTRL, 32'h2, PART_MASK[0]);
+    ring_write(1, PART_CTRL, 32'h3);
+    ring_read(1, PART_STATUS, status);
+    progress($sformatf("partition 0 STATUS %h", status));
+    value = PART_DEFAULT[4] + 32'h0014_0101;
+    ring_write(8, PART_TIMING3, value);
+    ring_check(8, PART_TIMING3, value, PART_MASK[4]);
+    ring_write(8, PART_REFRESH, {8'd0, 8'd56, 4'd0, 12'd97});
+    ring_check(8, PART_REFRESH, {8'd0, 8'd56, 4'd0, 12'd97}, PART_MASK[5]);
+    wait_open(8'hff);
+    wait_fclk(300);
+  endtask
+
+  // An entry that has been the oldest for AGE_LIMIT cycles gets its queue to itself. It
+  // therefore issues within the lines ahead of it (32 in the input queue, at most 40 in
+  // the command queue, each at most T_CCD_L apart), AGE_LIMIT, one full close, refresh
+  // and reopen of its bank, and a margin for the crossings.
+  function automatic int starve_bound(int c);
+    logic [31:0] timing0;
+    logic [31:0] timing1;
+    logic [31:0] timing2;
+    logic [31:0] timing3;
+    logic [31:0] refresh;
+    timing0 = part_hi[c][1];
+    timing1 = part_hi[c][2];
+    timing2 = part_hi[c][3];
+    timing3 = part_hi[c][4];
+    refresh = part_hi[c][5];
+    return int'(refresh[23:16]) + 72 * int'(timing2[13:8]) + int'(timing0[21:16]) + int'(timing1[5:0])
+           + int'(timing0[29:24]) + int'(timing0[13:8]) + int'(timing0[5:0]) + int'(timing3[15:8])
+           + int'(timing1[29:24]) + int'(timing2[29:24]) + 16;
+  endfunction
+
+  task automatic starve_case(int label, logic [4:0] victim_bank, logic [14:0] victim_row);
+    int id;
+    int waited;
+    wait_fclk(300);
+    directed_line(0, label, address_in(0, victim_bank, victim_row, 5'd0), 0, 2'b01, 0, 0, 0, 0);
+    wait_label_state(label, REQ_RELEASED, 4000, id);
+    if (id >= 0) begin
+      waited = int'((requests[id].first_column_time[0] - requests[id].grant_time) / 1.25);
+      progress($sformatf("victim read issued %0d pclk cycles after its grant, bound %0d", waited, starve_bound(0)));
+      if (waited > starve_bound(0)) report_error($sformatf("%s starved for %0d pclk cycles", request_name(id), waited));
+    end
+    wait_fclk(200);
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 4000);
+  endtask
+
+  task automatic test_starve();
+    bring_up(5'd0);
+    gen_mask = 2'b01;
+
+    // open bank 0 so that the victim is a hit held back only by T_WTR
+    progress("read to bank group 0 behind writes to bank groups 1 to 3");
+    directed_line(0, 0, address_in(0, 5'd0, 15'd30, 5'd1), 0, 2'b01, 0, 0, 0, 0);
+    wait_ports_quiet(8'h01, 1000);
+    hot_banks = '{5'd1, 5'd2, 5'd3};
+    hot_rows = '{15'd30};
+    hot_columns = 32;
+    gen_write_pct = 100;
+    traffic(8'hff, GEN_HOT, 8'b0000_0001, 0);
+    starve_case(100, 5'd0, 15'd30);
+
+    progress("row miss behind a stream of hits to its bank");
+    hot_banks = '{5'd5};
+    hot_rows = '{15'd31};
+    gen_write_pct = 0;
+    traffic(8'hff, GEN_HOT, 8'b0000_0001, 0);
+    starve_case(101, 5'd5, 15'd32);
+    gen_mask = 2'b00;
+  endtask
+
+  // run
+  initial begin
+    int period_ps;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", fclk_period));
+    period_ps = $rtoi(fclk_period * 1000.0 + 0.5);
+    fclk_high = (period_ps / 2) / 1000.0;
+    fclk_low = (period_ps - period_ps / 2) / 1000.0;
+    fclk_period = period_ps / 1000.0;
+    void'($urandom(seed));
+    options_ready = 1;
+    $display("test %s, seed %0d, fclk period %0.3f ns", test_name, seed, fclk_period);
+
+    // hold every reset for several cycles of its clock
+    #10;
+    checks_on = 1;
+    #30;
+    rst_rclk_n = 1'b1;
+    #1.1;
+    rst_fclk_n = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      #0.3;
+      rst_pclk_n[c] = 1'b1;
+    end
+    run_start_edge = fclk_edge;
+    drain_state = '{default: UNSURE};
+    update_all_channel_states();
+
+    // Start a few rclk cycles after power-on. The first cycle after a ring reset is covered by reset_rclk.
+    repeat (10) @(posedge rclk);
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "contention": test_contention();
+      "pick": test_pick();
+      "full": test_full();
+      "ecc": test_ecc();
+      "errors": test_errors();
+      "reset_fclk": test_reset_fclk();
+      "reset_pclk": test_reset_pclk();
+      "reset_rclk": test_reset_rclk();
+      "ring": test_ring();
+      "starve": test_starve();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    wait (options_ready);
+    #(watchdog_ns);
+    report_error("watchdog expired");
+    print_result();
+  end
+
+endmodule
