@@ -60,6 +60,7 @@ module hbmc_xbar (
         logic            cancel_in;
         logic            slot_ready;
         logic            credit_ready;
+        logic            open_here;
         logic            replay_take;
         logic [7:0][1:0] bid;
         logic [7:0][1:0] entry_ready;
@@ -106,7 +107,7 @@ module hbmc_xbar (
         for (genvar i = 0; i < 8; i++) begin : g_request
             for (genvar k = 0; k < 2; k++) begin : g_entry
                 assign bid[i][k]         = cand_valid[i][k] & cand_chan_onehot[i][k][c];
-                assign entry_ready[i][k] = cand_error[i][k] | ~chan_open[c] | credit_ready;
+                assign entry_ready[i][k] = cand_error[i][k] | ~open_here | credit_ready;
             end
 
             assign second[i]  = bid[i][1];
@@ -159,7 +160,7 @@ module hbmc_xbar (
                 pick_kind = KIND_REPLAY;
             end else if (pick_error) begin
                 pick_kind = KIND_ERROR;
-            end else if (!chan_open[c]) begin
+            end else if (!open_here) begin
                 pick_kind = KIND_ABORTED;
             end else begin
                 pick_kind = KIND_LINE;
@@ -168,7 +169,7 @@ module hbmc_xbar (
 
         assign grant_any = port_take | replay_take;
         assign pop       = port_take;
-        assign spend     = replay_take | (port_take & ~pick_error & chan_open[c]);
+        assign spend     = replay_take | (port_take & ~pick_error & open_here);
 
         // Grant register
         assign grant_load = grant_any;
@@ -247,6 +248,18 @@ module hbmc_xbar (
         // the channel in reset.
         assign credit       = credit_held - 6'(spent);
         assign credit_after = credit + 6'(credit_in) + 6'(cancel_in);
+
+        // Register the slice's channel state here at the centre, because the
+        // slice can sit 270 um away. A channel then opens and closes one
+        // cycle later at the crossbar, and the slice aborts a line that meets
+        // a pclk reset on its own.
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                open_here <= 1'b0;
+            end else begin
+                open_here <= chan_open[c];
+            end
+        end
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
