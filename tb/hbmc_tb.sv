@@ -6,6 +6,9 @@ module hbmc_tb;
   localparam int MAX_REQUESTS = 65536;
   localparam int ERROR_LIMIT = 30;
 
+  // fclk cycles to hold a channel's releases after a stray ECC status, longer than the capture path
+  localparam int STRAY_HOLD = 24;
+
   // top registers, hop 0
   localparam logic [11:0] TOP_CTRL = 12'h000;
   localparam logic [11:0] TOP_REGION_BASE = 12'h001;
@@ -77,6 +80,7 @@ module hbmc_tb;
     real         accept_time;
     int          notice_edge;
     real         grant_time;
+    real         grant_early;
     int          chan;
     int          slot;
     int          grant_state;
@@ -432,6 +436,7 @@ module hbmc_tb;
   int pending [8][$];
   spec_t directed [8][$];
   bit gate_on_notice [8];
+  int last_notice_edge [8];
 
   // traffic generators
   int gen_mode [8];
@@ -460,6 +465,7 @@ module hbmc_tb;
   int grant_edges [8][$];
   int grant_ports [8][$];
   real write_grant_time [8][$];
+  real write_grant_early [8][$];
   int write_grant_kind [8][$];
   int notices_per_channel [8];
 
@@ -496,6 +502,8 @@ module hbmc_tb;
   int ecc_latency_max = 24;
   int ecc_fail_pct = 0;
   int spurious_pct = 0;
+  int stray_free_channel = -1;
+  int rel_hold_until [8];
   bit ecc_hold_channel [8];
   bit ecc_drive_valid [8][2];
   int ecc_drive_id [8][2];
@@ -583,6 +591,7 @@ module hbmc_tb;
       offer_valid[i] = 0;
       offer_id[i] = -1;
       gate_on_notice[i] = 0;
+      last_notice_edge[i] = -10;
       gen_mode[i] = GEN_OFF;
       idle_pct[i] = 0;
       gen_channels[i] = 8'hff;
@@ -593,6 +602,7 @@ module hbmc_tb;
       rel_ready_drive[i] = 0;
       rel_stalled[i] = 0;
       rel_stalled_fields[i] = '0;
+      rel_hold_until[i] = 0;
       notices_per_channel[i] = 0;
       chan_state[i] = NO;
       part_enable_state[i] = NO;
@@ -694,6 +704,8 @@ module hbmc_tb;
   endfunction
 
   // Tell whether a write sent to the partition was granted after the read and before its failed status arrived.
+  // A grant is known only to within its notice's possible wait, so a write whose grant may fall on
+  // either side of the read's counts as possible, never as certain.
   function automatic int write_seen(int id, real fail_time);
     int c;
     bit certain;
@@ -702,10 +714,13 @@ module hbmc_tb;
     certain = 0;
     any = 0;
     for (int k = write_grant_time[c].size() - 1; k >= 0; k--) begin
-      if (write_grant_time[c][k] <= requests[id].grant_time) break;
+      if (write_grant_time[c][k] <= requests[id].grant_early) break;
       if (write_grant_kind[c][k] == NO) continue;
-      if (write_grant_time[c][k] < fail_time - fclk_period && write_grant_kind[c][k] == YES) certain = 1;
-      if (write_grant_time[c][k] < fail_time + 16.0 * fclk_period) any = 1;
+      if (write_grant_early[c][k] > requests[id].grant_time && write_grant_time[c][k] < fail_time - fclk_period
+          && write_grant_kind[c][k] == YES) begin
+        certain = 1;
+      end
+      if (write_grant_early[c][k] < fail_time + 16.0 * fclk_period) any = 1;
     end
     return certain ? YES : (any ? UNSURE : NO);
   endfunction
@@ -874,6 +889,7 @@ module hbmc_tb;
     requests[id].accept_time = -1.0;
     requests[id].notice_edge = -1;
     requests[id].grant_time = -1.0;
+    requests[id].grant_early = -1.0;
     requests[id].chan = -1;
     requests[id].slot = -1;
     requests[id].grant_state = UNSURE;
@@ -953,6 +969,9 @@ module hbmc_tb;
     logic [7:0] allowed;
     requests[id].notice_edge = fclk_edge;
     requests[id].grant_time = fclk_time - fclk_period;
+    requests[id].grant_early = requests[id].grant_time;
+    if (last_notice_edge[port] == fclk_edge - 1) requests[id].grant_early = fclk_time - 2.0 * fclk_period;
+    last_notice_edge[port] = fclk_edge;
     requests[id].chan = chan;
     requests[id].slot = slot;
     requests[id].grant_state = chan_state[chan];
@@ -982,6 +1001,7 @@ module hbmc_tb;
 
     if (requests[id].write) begin
       write_grant_time[chan].push_back(requests[id].grant_time);
+      write_grant_early[chan].push_back(requests[id].grant_early);
       if (requests[id].error_state == YES || requests[id].grant_state == NO) write_grant_kind[chan].push_back(NO);
       else if (requests[id].error_state == NO && requests[id].grant_state == YES) write_grant_kind[chan].push_back(YES);
       else write_grant_kind[chan].push_back(UNSURE);
@@ -1123,7 +1143,9 @@ module hbmc_tb;
       for (int c = 0; c < 8; c++) busy_trace[c][fclk_edge % 64] = busy_count[c];
     end
     plan_offers();
-    for (int c = 0; c < 8; c++) rel_ready_drive[c] = $urandom_range(99) < rel_ready_pct[c];
+    for (int c = 0; c < 8; c++) begin
+      rel_ready_drive[c] = $urandom_range(99) < rel_ready_pct[c] && fclk_edge >= rel_hold_until[c];
+    end
     if (total_errors() >= ERROR_LIMIT) begin
       $display("too many errors, stopping");
       $display("BENCH FAIL");
@@ -1261,7 +1283,9 @@ module hbmc_tb;
     update_complete(id);
   endfunction
 
-  // Pick a slot with no read outstanding on this pseudo-channel, and no tag for it on the pins now.
+  // Pick a slot whose half on this pseudo-channel is not awaited, never a requested read half still
+  // waiting for its RD. A slot that changes hands before the status reaches the top passes the
+  // status to its new owner, so free slots come only from a channel without traffic.
   function automatic int quiet_slot(int c, int p);
     for (int tries = 0; tries < 8; tries++) begin
       int slot;
@@ -1269,9 +1293,13 @@ module hbmc_tb;
       slot = $urandom_range(63);
       id = slot_owner[c][slot];
       if (tag_valid[c][p] && tag_slot[c][p * 6 +: 6] == 6'(slot)) continue;
-      if (id < 0) return slot;
+      if (c == stray_free_channel) begin
+        if (id < 0) return slot;
+        continue;
+      end
+      if (id < 0 || (rel_valid[c] && rel_slot[c] == 6'(slot))) continue;
       if (requests[id].write || !requests[id].mask[p]) return slot;
-      if (requests[id].outstanding[p] == 0 && (requests[id].issues[p] == 0 || requests[id].last_ok[p])) return slot;
+      if (requests[id].issues[p] > 0 && requests[id].outstanding[p] == 0 && half_final(id, p)) return slot;
     end
     return -1;
   endfunction
@@ -1346,6 +1374,7 @@ module hbmc_tb;
           slot[p * 6 +: 6] = 6'(quiet);
           ok[p] = 1'($urandom);
           spurious_sent++;
+          rel_hold_until[c] = fclk_edge + STRAY_HOLD;
         end
       end
     end
@@ -1613,6 +1642,9 @@ module hbmc_tb;
     repeat (hold_cycles) @(posedge fclk);
     #(offset);
     rst_fclk_n = 1'b1;
+
+    // the reset ends at the second edge after the pin rises
+    repeat (2) @(posedge fclk);
   endtask
 
   function automatic void pclk_reset_event(int c);
@@ -1669,6 +1701,9 @@ module hbmc_tb;
     drain_state[c] = UNSURE;
     update_channel_state(c);
     timing_change_settle(c);
+
+    // the reset ends at the second edge after the pin rises
+    repeat (2) @(posedge pclk[c]);
   endtask
 
   // directed lines
@@ -2042,13 +2077,21 @@ module hbmc_tb;
     end
     progress($sformatf("race: %0d replayed, %0d poisoned", replayed, poisoned));
 
-    // background with failures and statuses for slots with no read outstanding
-    progress("random traffic with ECC failures and spurious ECC statuses");
+    // background with failures and statuses for halves that are not awaited
+    progress("random traffic with ECC failures, stray ECC statuses, free slots on channel 3 only");
     ecc_fail_pct = 5;
-    spurious_pct = 20;
-    traffic(8'hff, GEN_RANDOM, 8'hff, 30);
-    wait_fclk(700);
+    spurious_pct = 2;
+    stray_free_channel = 3;
+    traffic(8'hff, GEN_RANDOM, 8'b1111_0111, 30);
+    wait_fclk(900);
     spurious_pct = 0;
+    wait_fclk(STRAY_HOLD);
+    stray_free_channel = -1;
+
+    // reuse the slots of channel 3, which must have kept none of the strays
+    progress($sformatf("%0d stray statuses sent, traffic on channel 3 again", spurious_sent));
+    traffic(8'hff, GEN_RANDOM, 8'hff, 30);
+    wait_fclk(500);
     ecc_fail_pct = 0;
   endtask
 
@@ -2094,7 +2137,7 @@ module hbmc_tb;
     reprogram_after_fclk_reset(5'd22);
     wait_fclk(500);
 
-    progress("fclk reset in mid-cycle");
+    progress("fclk reset in mid-cycle, map written in the first rclk cycle after it ends");
     fclk_reset(5, 0.3);
     reprogram_after_fclk_reset(5'd3);
     wait_fclk(400);
@@ -2151,13 +2194,14 @@ module hbmc_tb;
     report_reset_releases();
     wait_fclk(500);
 
-    progress("pclk reset right after a WR");
+    progress("pclk reset right after a WR, partition read in the first rclk cycle after it ends");
     trigger_hit[c] = 0;
     reset_trigger[c] = TRIGGER_WR;
     while (!trigger_hit[c]) @(posedge pclk[c]);
     reset_trigger[c] = TRIGGER_NONE;
     @(negedge pclk[c]);
     pclk_reset(c, 6);
+    ring_check(c + 1, PART_STATUS, 32'h0001_0000, 32'h0001_0000);
     ring_write(c + 1, PART_CTRL, 32'h3);
     wait_open(8'b1 << c);
     progress("channel 4 open again");
@@ -2189,10 +2233,11 @@ module hbmc_tb;
     join
     if (result != 1) report_error("ring write survived the rclk reset");
 
-    // first cycle after the reset
+    // send in the first cycle after the reset ends, two edges after the pin rises
     @(posedge rclk);
     #0.5;
     rst_rclk_n = 1'b1;
+    repeat (2) @(posedge rclk);
     ring_check(0, TOP_STATUS, 32'h0000_00ff, 32'h0000_ffff);
     ring_read(6, PART_REFRESH, value);
     if ((value & PART_MASK[5]) != old_refresh && (value & PART_MASK[5]) != new_refresh) begin
@@ -2209,14 +2254,18 @@ module hbmc_tb;
     ring_check(0, TOP_CHAN_FOLD, 32'd17, 32'hffff_ffff);
     wait_fclk(300);
 
-    progress("rclk reset with the ring idle");
+    progress("rclk reset with a write of CHAN_FOLD sent while it is asserted");
     @(posedge rclk);
     #1;
     rst_rclk_n = 1'b0;
-    repeat (5) @(posedge rclk);
+    ring_access(1, 0, TOP_CHAN_FOLD, 32'd6, 0, value, result);
+    if (result != 1) report_error("ring took a packet while rst_rclk_n was low");
+    repeat (3) @(posedge rclk);
     #0.5;
     rst_rclk_n = 1'b1;
+    repeat (2) @(posedge rclk);
     ring_check(1, PART_CTRL, 32'h3, PART_MASK[0]);
+    ring_check(0, TOP_CHAN_FOLD, 32'd17, 32'hffff_ffff);
     wait_fclk(400);
   endtask
 
@@ -2294,10 +2343,10 @@ module hbmc_tb;
     wait_fclk(300);
   endtask
 
-  // An entry that has been the oldest for AGE_LIMIT cycles gets its queue to itself. It
-  // therefore issues within the lines ahead of it (32 in the input queue, at most 40 in
-  // the command queue, each at most T_CCD_L apart), AGE_LIMIT, one full close, refresh
-  // and reopen of its bank, and a margin for the crossings.
+  // An entry that has been the oldest of its queue for AGE_LIMIT cycles gets the queue to
+  // itself. It therefore issues within the lines ahead of it (32 in the input queue, 24 in
+  // the command queue, each at most T_CCD_L apart), AGE_LIMIT, one full close, refresh and
+  // reopen of its bank, and a margin for the crossings.
   function automatic int starve_bound(int c);
     logic [31:0] timing0;
     logic [31:0] timing1;
@@ -2309,7 +2358,7 @@ module hbmc_tb;
     timing2 = part_hi[c][3];
     timing3 = part_hi[c][4];
     refresh = part_hi[c][5];
-    return int'(refresh[23:16]) + 72 * int'(timing2[13:8]) + int'(timing0[21:16]) + int'(timing1[5:0])
+    return int'(refresh[23:16]) + 56 * int'(timing2[13:8]) + int'(timing0[21:16]) + int'(timing1[5:0])
            + int'(timing0[29:24]) + int'(timing0[13:8]) + int'(timing0[5:0]) + int'(timing3[15:8])
            + int'(timing1[29:24]) + int'(timing2[29:24]) + 16;
   endfunction
@@ -2321,7 +2370,7 @@ module hbmc_tb;
     directed_line(0, label, address_in(0, victim_bank, victim_row, 5'd0), 0, 2'b01, 0, 0, 0, 0);
     wait_label_state(label, REQ_RELEASED, 4000, id);
     if (id >= 0) begin
-      waited = int'((requests[id].first_column_time[0] - requests[id].grant_time) / 1.25);
+      waited = int'((requests[id].first_column_time[0] - requests[id].grant_early) / 1.25);
       progress($sformatf("victim read issued %0d pclk cycles after its grant, bound %0d", waited, starve_bound(0)));
       if (waited > starve_bound(0)) report_error($sformatf("%s starved for %0d pclk cycles", request_name(id), waited));
     end

@@ -147,7 +147,10 @@ module hbmc_capture (
     end
 
     // Check the FIFO
-    assert property (@(posedge pclk) disable iff (!pclk_rst_n) !(fifo_write && fifo_full))
+    // An fclk reset clears the read pointer at once, and the write side sees
+    // it two pclk edges later, so the full flag means nothing until then. The
+    // events written in that window are dropped with the rest.
+    assert property (@(posedge pclk) disable iff (!pclk_rst_n || !fclk_rst_n) !(fifo_write && fifo_full))
         else $error("capture: event FIFO full");
 
 endmodule
