@@ -507,6 +507,62 @@ each partition. Each pclk\ *c* tree starts at its own pin group and feeds
 partition *c* and capture *c*. The partition's clock latency is known to the
 top's tree, so the two levels are balanced as one tree per domain.
 
+Partition port budgets
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every partition port is registered on the partition's side, so a port budget
+decides how much of the period the top keeps for its own wire and logic. The
+budgets below are derived from the top's and count from the mean clock
+arrival at the partition's registers. Hold counts from 0 ps on every port, as
+at the top. Drivers and loads are the top's (``BUFx2_ASAP7_75t_R``, 5 fF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay, each way
+     - derivation
+   * - ``line_*`` inputs and outputs
+     - fclk
+     - 470 ps
+     - the join slice's registers lie right below the partition. About
+       60 ps of clock-to-output, 60 ps for a buffer and 30 um of wire and up
+       to 100 ps of skew between the levels' fclk trees need about 220 ps,
+       and half the period is given to the top. ``line_credit`` travels to
+       the crossbar at the centre, up to 230 um, in the same half
+   * - ``cmd_*`` outputs
+     - pclk
+     - 700 ps
+     - 625 ps outside the top's pins, plus about 50 ps of wire across the
+       band with its port buffer and 25 ps of skew between the partition's
+       registers and the top's pins
+   * - ``tag_*`` outputs
+     - pclk
+     - 575 ps
+     - 500 ps outside, plus the same 75 ps
+   * - ``ring_*``
+     - rclk
+     - 2500 ps
+     - one hop to the neighbouring node over a channel of 2 to 4 um, the
+       period split evenly as at the top
+   * - scan ports in functional mode
+     - their chain's clock
+     - 470 ps
+     - only used once the chains are stitched
+   * - every data port in shift mode
+     - sclk
+     - 3500 ps
+     - the top's 3 ns plus about 500 ps of wire from the centre of the band
+       to the farthest partition
+
+The resets are asynchronous inputs, bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``. So are the crossings
+inside the partition (the input queue's pointers and storage, the line
+status synchronizers and the register handshake). The input queue's storage
+is bounded at one pclk period, because an entry is read only after its write
+pointer has passed the two-flop synchronizer.
+
 Resets
 ------
 

@@ -15,6 +15,57 @@ sdc = ["constraints/hbmc_chan.func.sdc"]
 name = "shift"
 sdc = ["constraints/hbmc_chan.shift.sdc"]
 
+# partition port budgets, derived from the top's in the specification,
+# section Partition port budgets
+[[timing.port]]
+name = "line_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+output_ns = [0.0, 0.7]
+load_ff = 5
+
+[[timing.port]]
+name = "tag_*"
+modes = ["func"]
+output_ns = [0.0, 0.575]
+load_ff = 5
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
 # models of the RTL's wrappers and macro, for the bench at this level
 [[macro]]
 name = "fakeregfile_64x64"
