@@ -16,6 +16,30 @@ sdc = ["constraints/hbmc.func.sdc"]
 name = "shift"
 sdc = ["constraints/hbmc.shift.sdc"]
 
+# Port budgets that the specification's limits leave to the implementation.
+# Scan ports in functional mode carry 30% of fclk outside, as the SDC says;
+# in shift mode every data port has the scan ports' 3 ns.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.28]
+output_ns = [0.0, 0.28]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]

@@ -1,0 +1,44 @@
+# Channel partition, scan shift mode
+
+# Clock, sclk on every clock root
+create_clock -name sclk -period 10000 [get_ports {fclk pclk rclk}]
+set_clock_uncertainty -setup 300 [get_clocks sclk]
+set_clock_uncertainty -hold 10 [get_clocks sclk]
+
+# Shift mode: the top muxes sclk into every clock root and the resets bypass their synchronizers
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode: scan flops take SI and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# Port budgets: the top gives its scan pins 3 ns each way, and the wire from
+# the centre of the band to the farthest partition adds about 500 ps.
+set sclk_outside [at_mean_arrival sclk]
+set data_inputs [get_ports -filter "direction == input" {scan_in* line_* ring_in_*}]
+set data_outputs [all_outputs]
+
+# Scan chains and the other data ports, sclk
+set_input_delay {*}$sclk_outside -max 3500 $data_inputs
+set_input_delay {*}$sclk_outside -min 0 $data_inputs
+set_output_delay {*}$sclk_outside -max 3500 $data_outputs
+set_output_delay {*}$sclk_outside -min 0 $data_outputs
+
+# Resets
+set_input_delay {*}$sclk_outside 0 [get_ports {rst_fclk_n rst_pclk_n rst_rclk_n}]
+# With test_mode at 1 each reset pin reaches its flops and the gated valid
+# outputs directly and may change at any time, so only its delay is held, to
+# half the shift period, which leaves 1.5 ns after the outputs' own budget
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_fclk_n rst_pclk_n rst_rclk_n}]
+# An asynchronous reset has no hold relation to the shift clock
+set_false_path -hold -from [get_ports {rst_fclk_n rst_pclk_n rst_rclk_n}]
