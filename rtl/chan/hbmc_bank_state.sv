@@ -172,8 +172,6 @@ module hbmc_bank_state #(
         end
     end
 
-    assign bank_refresh_block = due_next | refreshing;
-
     // Bank group timers
     logic [7:0] ccd_ok;
     logic [7:0] wtr_ok;
@@ -374,5 +372,8 @@ module hbmc_bank_state #(
     assign bank_pre_ok    = pre_ok;
     assign group_read_ok  = ccd_ok & wtr_ok;
     assign group_write_ok = ccd_ok & {8{rtw_ok}};
+
+    // Banks that a refresh holds
+    assign bank_refresh_block = due_next | refreshing;
 
 endmodule
