@@ -6,7 +6,8 @@ concrete cases through it: ordinary traffic, limits, errors, resets and the
 budgets of area, pins and timing. The table keeps the findings of the design
 review of the architecture plan, each with the fix that the design carries or
 the reason for none, and the test or run that covers it. Bench runs are named
-by their ``+test`` argument. A test marked planned has not yet been run.
+by their ``+test`` argument. The state is that of the twelve bench runs
+and the two Murphi models at the commit of the README's figures.
 Later changes to the architecture are reviewed in the same way.
 
 Findings
@@ -35,7 +36,7 @@ Findings
        notice is sent at the grant and carries ``alloc_seq``.
      - ``+test=contention`` checks the latency of every request from
        acceptance and from its grant and prints the worst wait.
-     - planned
+     - passes
    * - R2
      - high
      - A bank is open on row 5, the oldest entry wants row 7 and a younger
@@ -50,7 +51,7 @@ Findings
        slot's bank in the same cycle.
      - ``+test=pick`` with the bench's DRAM model checking every timing rule,
        and ``model/pick.m``.
-     - planned
+     - passes (bench and model)
    * - R3
      - high
      - Eight saturated ports send to uniformly random channels with one
@@ -63,7 +64,7 @@ Findings
        closed channel.
      - ``+test=workload`` prints ``FIGURE line_rate_pct`` with refresh on,
        goal at least 90. ``+test=random`` covers uniform traffic.
-     - planned
+     - fails: 84.5%, see the table of runs
    * - R4
      - high
      - Every port sends its 66 bits to every slice. About 530 wires then
@@ -75,7 +76,7 @@ Findings
        its own slice, and at most three buses pass any SRAM.
      - The top's placement and global-route runs, with no overflow and the
        placed SS timing of the arbitration path.
-     - planned
+     - placed (run 4); global route not run
    * - R5
      - medium
      - The top's 53% has no definition. The sign-off command counts the
@@ -89,7 +90,7 @@ Findings
        its cause.
      - ``scripts/check_floorplan`` on every placed and routed database, in
        CI at placement.
-     - planned
+     - passes at placement (runs 4 and 5)
    * - R6
      - medium
      - Port 0 reads line X in slot 5 and then writes X in slot 6. The write
@@ -100,7 +101,7 @@ Findings
        poisoned and not replayed.
      - ``+test=ecc`` injects an ECC failure after a write to the same line.
        ``model/join.m``.
-     - planned
+     - passes (bench and model)
    * - R7
      - medium
      - ``rst_fclk_n`` falls just after an edge. ``req0_ready``, a flop with
@@ -110,7 +111,7 @@ Findings
        the asynchronously asserted reset.
      - ``+test=reset_fclk``, ``+test=reset_pclk`` and ``+test=reset_rclk``,
        in which the scoreboard answers every accepted request.
-     - planned
+     - passes
    * - R8
      - high
      - After an fclk reset alone, the first request is decoded with the
@@ -124,7 +125,7 @@ Findings
      - ``+test=reset_fclk``, ``+test=reset_pclk`` and ``+test=reset_rclk``
        with an access in the first cycle after the reset and the map
        programmed again and checked, and ``+test=ring``.
-     - planned
+     - passes
    * - R9
      - medium
      - A REF issues at pclk edge *n* and ``rst_pclk0_n`` is low for two
@@ -134,7 +135,7 @@ Findings
        ``T_RFC``, before its PREA.
      - ``+test=reset_pclk`` resets the channel right after a REF and right
        after a WR, with the DRAM model checking timing across the reset.
-     - planned
+     - passes
    * - R10
      - medium
      - A replay or a full slot pool makes a granted request wait. A reset of
@@ -144,7 +145,7 @@ Findings
        released aborted (further case 5 below).
      - ``+test=full`` with the slot pool and the input queue full, and
        ``+test=reset_pclk`` in mid-traffic.
-     - planned
+     - passes
    * - R11
      - low
      - The locked cell counts, 48,000 and 34,000, are twice the estimates,
@@ -155,7 +156,7 @@ Findings
        held by the cell count of each run, and ``QUEUE_DEPTH`` is set to
        come nearest 24,000 cells.
      - The cell count per level in the table of runs.
-     - planned
+     - recorded
 
 Further cases
 -------------
@@ -182,7 +183,7 @@ each as below.
        however long an older one waits.
      - ``+test=contention`` and ``+test=random``, whose allocation tracker
        checks every notice.
-     - planned
+     - passes
    * - 2
      - A read half fails and is poisoned at once. The slot is freed while
        the line's other half is still outstanding, and that half's status
@@ -190,7 +191,7 @@ each as below.
      - A line is released only after every requested half has reported,
        failed halves and replays in flight included.
      - ``+test=ecc`` and ``model/join.m``.
-     - planned
+     - passes (bench and model)
    * - 3
      - The lag mask covers banks and bank groups only. From stale bits a
        read follows a write in another bank group inside ``T_WTR_S``, a
@@ -200,7 +201,7 @@ each as below.
        opposite direction is masked. For one cycle after an ACT, every other
        ACT is masked.
      - ``+test=pick`` and ``model/pick.m``.
-     - planned
+     - passes (bench and model)
    * - 4
      - Oldest-first selection of issuable entries lets a read wait for ever
        behind a stream of writes to other bank groups, and a row miss wait
@@ -209,7 +210,7 @@ each as below.
        queue issues commands only for that entry until it has issued.
      - ``+test=starve`` with a bound derived from ``AGE_LIMIT`` and the
        timing rules, and ``model/pick.m``.
-     - planned
+     - passes
    * - 5
      - A pclk reset comes while all 64 slots of the channel are busy. The
        slots are held until the drain interval ends, so no request for the
@@ -218,7 +219,7 @@ each as below.
      - The busy slots are released aborted as soon as the fclk side sees the
        reset. The drain interval only delays the reopening of the channel.
      - ``+test=reset_pclk`` with all 64 slots busy.
-     - planned
+     - passes
    * - 6
      - A replay starts while a write to the same line is being granted. The
        write reaches the DRAM ahead of the replay, and the replay returns the
@@ -230,4 +231,4 @@ each as below.
        line poisoned.
      - ``+test=ecc``, with a replay racing a write grant, and
        ``model/join.m``.
-     - planned
+     - passes (bench and model)

@@ -1,0 +1,106 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. Timing
+is at the SS corner (0.63 V, 100 C) with ideal clocks before the clock tree,
+5% OCV derates, the specification's setup uncertainty, scan-ready flops and
+clock gates in the netlist, and placement parasitics. WNS and TNS are per
+capturing clock. No run has reached clock-tree synthesis or routing yet, so
+hold, overflow and DRC counts are not measured (marked n/a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS fclk / pclk (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - ``hbmc_chan``
+     - placement, 52 x 317 um
+     - 0 / -696.6
+     - -602,430
+     - n/a
+     - n/a
+     - n/a
+     - 8,500
+     - partition_placement
+   * - 2
+     - ``hbmc_chan``
+     - placement, 73.5 x 205.7 um
+     - 0 / -73.5
+     - -23,589
+     - n/a
+     - n/a
+     - n/a
+     - 7,633
+     - partition_placement
+   * - 3
+     - ``hbmc_chan``
+     - placement, 70.3 x 196.6 um
+     - 0 / -5.0
+     - -27.2
+     - n/a
+     - n/a
+     - n/a
+     - 7,617
+     - partition_placement
+   * - 4
+     - ``hbmc``
+     - placement, 593.0 x 241.9 um
+     - -140.7 / 0
+     - -49,534
+     - n/a
+     - n/a
+     - n/a
+     - 12,864
+     - top_placement
+   * - 5
+     - ``hbmc_chan``
+     - placement, 68.8 x 192.2 um, ``QUEUE_DEPTH`` 24
+     - +209.8 / +4.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 7,181
+     - partition_placement
+   * - B1
+     - ``hbmc``
+     - bench, clock gates in the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_speed
+   * - B2
+     - ``hbmc``
+     - bench, twelve runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - line_rate
+   * - F1
+     - ``hbmc_chan``
+     - flow check on run 5's placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - flow_check
+
+Runs 1 to 3 had ``QUEUE_DEPTH`` 32 and a 16-line input queue; run 5 has 24
+and 32 lines. Sizes per run are in the size table of the README.

@@ -1,0 +1,43 @@
+Top placement, run 4
+====================
+
+The first placement of ``hbmc`` used the partition's abstract from run 3,
+ideal clocks and a die of 593.0 x 241.9 um (2.45:1), scaled from the plan's
+455 x 185 um because both levels came out about twice the planned area. Every
+pclk and rclk path was met. fclk missed by 140.7 ps with 835 failing
+endpoints. The floorplan check passed (55.0% of the area beside the
+partitions, channels of 3.13 um, every pin on the south edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - arrival (ps)
+     - from
+     - to
+   * - -140.7
+     - 1031.6
+     - ``g_slice[0].u_slice.chan_open_reg/QN``
+     - ``u_xbar.g_chan[0].spent_reg/D``
+   * - -136.3
+     - 1026.9
+     - ``g_slice[7].u_slice.chan_open_reg/QN``
+     - ``u_xbar.g_chan[7].grant_kind_q[2]_reg/D``
+   * - -21.4
+     - 516.1
+     - ``u_reset_fclk.stage2_reg/QN``
+     - ``rel7_valid`` (output)
+
+All but four of the 93 kinds of failing path started at a join slice's
+``chan_open`` register, under its partition, and ended in the crossbar's
+grant logic at the centre, about 270 um away: the signal crossed the band and
+then fed the grant decision in the same cycle. The crossbar now registers
+each slice's channel state at the centre. A channel then opens and closes one
+cycle later at the crossbar, which the slice covers, because it aborts a line
+that meets a pclk reset on its own and the partition takes lines while it is
+merely disabled.
+
+The second kind is the fclk reset synchronizer at the centre gating
+``rel7_valid`` 270 um away (-21.4 ps, inside the 5% goal of -47 ps). The top
+has not been placed again since the change; its figures in the README are
+those of run 4.
