@@ -12,7 +12,7 @@ include tb/tests.mk
 # functional mode only: with scan_en held at 1, OpenSTA passes no clock
 # through an ICG, so shift mode is judged by the early sign-off instead.
 .PHONY: ci-flow
-ci-flow: place-hbmc_chan synth-hbmc
+ci-flow: place-hbmc_chan abstract-hbmc_chan synth-hbmc
 	LEVEL=hbmc_chan MODE=func $(OPENROAD) scripts/check_flow.tcl
 	@echo "ci-flow: the flow check must fail on a constraint that matches nothing"
 	@if LEVEL=hbmc_chan SDC=tests/cases/unmatched_port.sdc $(OPENROAD) scripts/check_flow.tcl > build/hbmc_chan/check_flow_bad.log 2>&1; then \

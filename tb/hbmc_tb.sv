@@ -1875,15 +1875,17 @@ module hbmc_tb;
     progress($sformatf("notice latency 3, 4, 5, 6 and more: %0d %0d %0d %0d %0d", latency_count[3], latency_count[4],
                        latency_count[5], latency_count[6], latency_count[7]));
 
-    // every port on one channel
-    progress("all eight ports to channel 5");
+    // every port on one channel, each channel in turn
     hot_banks = '{5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7};
     hot_rows = '{15'd21};
     hot_columns = 32;
-    traffic(8'hff, GEN_HOT, 8'b0010_0000, 0);
-    wait_fclk(800);
-    traffic(8'hff, GEN_OFF, 8'hff, 0);
-    wait_ports_quiet(8'hff, 2000);
+    for (int c = 0; c < 8; c++) begin
+      progress($sformatf("all eight ports to channel %0d", c));
+      traffic(8'hff, GEN_HOT, 8'b1 << c, 0);
+      wait_fclk(c == 5 ? 800 : 150);
+      traffic(8'hff, GEN_OFF, 8'hff, 0);
+      wait_ports_quiet(8'hff, 2000);
+    end
 
     // two channels shared by all ports
     progress("all eight ports to channels 0 and 1");
@@ -1899,6 +1901,12 @@ module hbmc_tb;
   task automatic test_pick();
     ring_write(0, TOP_DRAIN_CYCLES, 32'd16);
     for (int c = 0; c < 8; c++) ring_write(c + 1, PART_REFRESH, {8'd0, 8'd64, 4'd0, 12'd24});
+
+    // Shorten T_RAS to one cycle past T_RCD, so that T_RTP and T_WR alone hold back the PRE after a column.
+    for (int c = 0; c < 8; c++) begin
+      ring_write(c + 1, PART_TIMING0, {2'd0, 6'(19 + 3 * c), 2'd0, 6'd13, 2'd0, 6'd12, 2'd0, 6'd12});
+      ring_write(c + 1, PART_TIMING1, {2'd0, 6'd13, 2'd0, 6'd3, 2'd0, 6'd2, 2'd0, 6'(45 - 3 * c)});
+    end
     bring_up(5'd0);
     progress("row conflicts, bank-group turnarounds and frequent refresh on every channel");
     hot_banks = '{5'd0, 5'd4, 5'd1, 5'd5, 5'd16, 5'd2, 5'd3};
@@ -1919,6 +1927,23 @@ module hbmc_tb;
       wait_fclk($urandom_range(40, 10));
     end
     wait_fclk(200);
+
+    // a column to a bank, then a miss to another row of it
+    progress("PRE right behind RD and WR on every channel and pseudo-channel");
+    for (int round = 0; round < 3; round++) begin
+      logic [1:0] mask;
+      mask = 2'(round + 1);
+      for (int c = 0; c < 8; c++) begin
+        logic [14:0] row;
+        row = 15'(200 + 2 * round);
+        directed_line(0, 0, address_in(c, 5'(8 + c), row, 5'd0), 1, mask, 0, 0, 0, 0);
+        directed_line(0, 0, address_in(c, 5'(8 + c), row + 15'd1, 5'd1), 0, mask, 0, 0, 0, 0);
+        directed_line(1, 0, address_in(c, 5'(24 + c), row, 5'd2), 0, mask, 0, 0, 0, 0);
+        directed_line(1, 0, address_in(c, 5'(24 + c), row + 15'd1, 5'd3), 1, mask, 0, 0, 0, 0);
+      end
+      wait_ports_quiet(8'h03, 2000);
+      wait_fclk(100);
+    end
 
     // commands straight after PREA: lines wait in the queue through RECOVERY
     progress("pclk reset of channel 2, lines queued before its PREA");
@@ -2206,6 +2231,76 @@ module hbmc_tb;
     wait_open(8'b1 << c);
     progress("channel 4 open again");
     wait_fclk(500);
+
+    reset_and_reopen(3, 200);
+    reset_and_reopen(0, 120);
+  endtask
+
+  // Reset a channel that is full of slow lines, then reopen it under traffic and time the drain.
+  task automatic reset_and_reopen(int c, int drain);
+    int first_id;
+    int aborted;
+    real reset_end;
+    real last_closed;
+    real first_open;
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 2000);
+    progress($sformatf("channel %0d slowed to one column in 40 cycles, drain set to %0d", c, drain));
+    ring_write(0, TOP_DRAIN_CYCLES, 32'(drain));
+    ring_write(c + 1, PART_TIMING2, {2'd0, 6'd8, 2'd0, 6'd6, 2'd0, 6'd40, 2'd0, 6'd40});
+    wait_fclk(400);
+
+    // fill every slot, so that lines also wait in the input queue
+    traffic(8'h0f, GEN_RANDOM, 8'b1 << c, 0);
+    traffic(8'hf0, GEN_RANDOM, ~(8'b1 << c), 10);
+    rel_ready_pct[c] = 0;
+    ecc_hold_channel[c] = 1;
+    for (int k = 0; k < 3000 && busy_count[c] < 64; k++) wait_fclk(1);
+    if (busy_count[c] != 64) report_error($sformatf("channel %0d reached only %0d busy slots", c, busy_count[c]));
+    rel_ready_pct[c] = 100;
+    ecc_hold_channel[c] = 0;
+
+    progress($sformatf("all 64 slots of channel %0d busy, pclk reset", c));
+    @(negedge pclk[c]);
+    pclk_reset(c, 120);
+    reset_end = $realtime;
+    first_id = request_count;
+    aborted = 0;
+    foreach (busy_at_reset[k]) begin
+      int id;
+      id = busy_at_reset[k];
+      if (requests[id].state != REQ_RELEASED) continue;
+      if (requests[id].status == STATUS_ABORTED) aborted++;
+      else if (requests[id].complete_time < 0.0) begin
+        report_error($sformatf("%s incomplete at the pclk reset but released with status %0d", request_name(id),
+                               requests[id].status));
+      end
+    end
+    progress($sformatf("%0d of the %0d busy slots released aborted during the reset", aborted, busy_at_reset.size()));
+
+    // reopen while lines for the channel keep coming
+    ring_write(c + 1, PART_CTRL, 32'h3);
+    wait_open(8'b1 << c);
+    progress($sformatf("channel %0d open again", c));
+    wait_fclk(400);
+
+    // Only the earliest end of the drain is given, because the delay of the reset's crossing into fclk is not.
+    last_closed = reset_end;
+    first_open = 1.0e12;
+    for (int id = first_id; id < request_count; id++) begin
+      if (requests[id].chan != c || requests[id].state < REQ_BUSY || requests[id].state == REQ_LOST) continue;
+      if (requests[id].state == REQ_RELEASED && requests[id].status == STATUS_ABORTED) begin
+        if (requests[id].grant_time > last_closed) last_closed = requests[id].grant_time;
+        continue;
+      end
+      if (requests[id].grant_early < first_open) first_open = requests[id].grant_early;
+      if (requests[id].grant_time < reset_end + (drain - 1) * fclk_period) begin
+        report_error($sformatf("%s reached channel %0d %0.0f cycles after its reset, inside a drain of %0d",
+                               request_name(id), c, (requests[id].grant_time - reset_end) / fclk_period, drain));
+      end
+    end
+    progress($sformatf("channel %0d reopened between %0.0f and %0.0f fclk cycles after its reset ended, drain %0d", c,
+                       (last_closed - reset_end) / fclk_period, (first_open - reset_end) / fclk_period, drain));
   endtask
 
   task automatic test_reset_rclk();
@@ -2269,6 +2364,27 @@ module hbmc_tb;
     wait_fclk(400);
   endtask
 
+  // writable registers of a ring node
+  function automatic int register_count(int hop);
+    return hop == 0 ? 5 : 6;
+  endfunction
+
+  // Give each node and register its own value. Only the low three bits of each byte differ from the
+  // default, which keeps every timing field in a range that traffic can run on.
+  function automatic logic [31:0] ring_pattern(int hop, int register);
+    logic [11:0] code;
+    logic [31:0] spread;
+    code = 12'((hop * 6 + register + 1) * 157);
+    spread = {5'd0, code[11:9], 5'd0, code[8:6], 5'd0, code[5:3], 5'd0, code[2:0]};
+    return (hop == 0 ? TOP_DEFAULT[register] : PART_DEFAULT[register]) ^ spread;
+  endfunction
+
+  task automatic check_pattern(int hop, int register);
+    logic [31:0] mask;
+    mask = hop == 0 ? TOP_MASK[register] : PART_MASK[register];
+    ring_check(hop, 12'(register), ring_pattern(hop, register), mask);
+  endtask
+
   task automatic test_ring();
     logic [31:0] ignored;
     int result;
@@ -2291,6 +2407,13 @@ module hbmc_tb;
     ring_access(0, 9, TOP_CTRL, 32'd0, 0, ignored, result);
     ring_access(1, 15, TOP_CTRL, 32'd1, 0, ignored, result);
     ring_check(0, TOP_CTRL, 32'd0, 32'hffff_ffff);
+
+    // the traffic below runs on these values, so the partitions get timings of their own
+    progress("distinct values in every writable register, written and read back node by node");
+    for (int hop = 0; hop <= 8; hop++) begin
+      for (int r = 0; r < register_count(hop); r++) ring_write(hop, 12'(r), ring_pattern(hop, r));
+      for (int r = 0; r < register_count(hop); r++) check_pattern(hop, r);
+    end
 
     bring_up(5'd0);
     for (int c = 0; c < 8; c++) rel_ready_pct[c] = 80;
