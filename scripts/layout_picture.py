@@ -15,7 +15,7 @@ platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 lefs = [os.path.join(platform, "lef/asap7_tech_1x_201209.lef")]
 lefs += sorted(glob.glob(os.path.join(platform, "lef/asap7sc7p5t_28_*_1x_220121a.lef")))
 lefs += sorted(glob.glob(os.path.join(platform, "lef/fakeregfile_64x64.lef")))
-lefs += [path for path in extra_lefs.split(",") if path] if "extra_lefs" in globals() else []
+lefs += [os.path.abspath(path) for path in extra_lefs.split(",") if path] if "extra_lefs" in globals() else []
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
@@ -28,6 +28,15 @@ view = lay.LayoutView()
 view.load_layout(source, options, True)
 view.max_hier()
 view.zoom_fit()
+
+# Hide the upper metals, so that the straps do not hide the placement
+hidden = ("M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8", "Pad")
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    if properties.source_name.split(".")[0] in hidden or properties.source.split(".")[0].split("/")[0] in hidden:
+        properties.visible = False
+    layer.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-text-transform", "false")
