@@ -761,8 +761,8 @@ figures are at the SS corner with ideal clocks, before the clock tree.
      - CI flow
    * - top cells, partitions apart
      - about 17,000
-     - about 102,000 synthesized (91,880 logic cells)
-     - size check on the synthesized top
+     - 95,366 synthesized (86,936 without buffers and ties)
+     - CI flow and size check
    * - partition utilization
      - 58%
      - 57.2% at placement

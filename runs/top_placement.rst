@@ -41,3 +41,23 @@ The second kind is the fclk reset synchronizer at the centre gating
 ``rel7_valid`` 270 um away (-21.4 ps, inside the 5% goal of -47 ps). The top
 has not been placed again since the change; its figures in the README are
 those of run 4.
+
+Top, runs 5 to 7 (failed)
+-------------------------
+
+Run 5 placed the top's RTL of that time (102,037 synthesized cells).
+``repair_timing`` brought fclk to +0.04 ps, but detailed placement failed on
+one flop::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1 instances:
+    [INFO DPL-0035]  event_write_slot\[4\]_reg
+    [ERROR DPL-0036] Detailed placement failed.
+
+Global placement had left it in the strips beside or between the
+partitions, whose rows the 2 um halos cut away, and no row lay within the
+legalizer's reach. A placement blockage over everything above the band fixed
+that, but in run 6 ``check_placement`` failed on 2,896 taps and end caps that
+``tapcell`` had put in the blocked strips, and in run 7 on four cells
+(``DPL-0004 Placed in rows check failed (4)``). Removing the rows above the
+band before ``tapcell`` is the fix being tried. None of these runs produced a
+database, so the top's placed figures in the README are still those of run 4.
