@@ -630,27 +630,35 @@ unresolved value straight to the scan output.
 Floorplan
 ---------
 
-The die is about 455 x 185 um, close to 2.5:1 with its long edge south. The
-eight partitions stand in one row, channel 0 west, above a band of top logic
-that runs the full width of the south edge. Every pin is on the south edge.
+The die is close to 2.5:1 with its long edge south. The eight partitions
+stand in one row, channel 0 west, above a band of top logic that runs the
+full width of the south edge. Every pin is on the south edge. The table gives
+the first cut from the estimates and the outline that the floorplan scripts
+derive from the synthesized area, which came out about twice the estimate at
+both levels.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - size
+     - first cut
+     - as placed
      - placement
    * - die
      - 455 x 185 um
+     - 593.0 x 241.9 um
      - long edge south
    * - band
      - 455 x 30 um
-     - along the south edge, height set by the 28 um SRAM
+     - 593.0 x 41.0 um
+     - along the south edge, at least 32.4 um for the 28 um SRAM
    * - partition
      - 52 x 148 um
+     - 68.8 x 192.2 um
      - eight in one row above the band, R0, channel 0 west
    * - channel between partitions
      - 2 to 4 um wide
+     - 3.13 um
      - ring hops and the top's grid
 
 Partition
@@ -665,6 +673,13 @@ that range, about 4,400 um\ :sup:`2`, at 58%, which is about
 die height less the band and the margins. Eight partitions of 52 um and seven
 channels of 3 um take 437 um of the die width, and the rest is margin.
 
+The first synthesis gave 46,715 cells and 6,008 um\ :sup:`2` at
+``QUEUE_DEPTH`` 24. Placement and repair add only about 2% to the area after
+the scan swap, because the placer removes the synthesis buffers and repair
+puts back about as many, so ``flow/floorplan.tcl`` sizes the core at 58% of the
+synthesized area plus 2%, in the plan's proportions. That gives 68.8 x
+192.2 um and 57.2% at placement.
+
 The partition's pins sit on its south edge in the order of the top's pins
 below it, with ``ring_in_`` on the west edge and ``ring_out_`` on the east
 edge near the south corners, next to the neighbouring partitions. Every
@@ -677,7 +692,10 @@ Top
 The top's own logic is estimated at 17,000 cells. Its 6,900 or more state
 flops alone take about 2,500 um\ :sup:`2`, so it needs at least
 2,600 um\ :sup:`2`. The eight SRAMs take 8 x 8.36 x 28 um =
-1,873 um\ :sup:`2`.
+1,873 um\ :sup:`2`. The first synthesis gave about 90,000 cells and
+11,500 um\ :sup:`2`, so the band is sized for the synthesized area plus 2%
+and the SRAMs at 53% of the area beside the partitions, which gives a band of
+41.0 um and a die of 593.0 x 241.9 um (2.45:1).
 
 The port stages and the crossbar sit together at the centre of the band,
 above the request pins, so the arbitration path from any port to any
@@ -705,15 +723,10 @@ these definitions:
 * at the top, the top's standard cells and SRAMs over the core less the
   partition outlines and the channels between them.
 
-The band alone is 455 x 30 um = 13,650 um\ :sup:`2`. The top's cells and
-SRAMs fill about 34% of it when the logic is 2,600 um\ :sup:`2` and grows by
-8%, and about 47% when it is 3,700 um\ :sup:`2` and grows by 24%. The area
-left to the top also includes the margins around the partition row, so the
-figure by the definition above is lower still. The band height is set by the
-SRAM height and not by the logic, so the top is expected to fall short of its
-53% target. The first
-floorplan computes the figure from the synthesized area, and the shortfall is
-reported with this cause.
+With the estimates the band alone would have been 455 x 30 um, filled to
+only 34 to 47%, because its height is set by the SRAM. With the measured
+area the band is sized from the logic instead, and the top reached 55.0% by
+the definition above at placement (run 4).
 
 Power grid
 ----------
