@@ -291,10 +291,9 @@ module hbmc_slice (
 
     assign replay_pick = replay_found_valid & ~replay_busy & ~chan_reset;
 
-    // Ask on every other cycle
-    // The grant reaches the slice one cycle after the crossbar saw
-    // replay_req, so a request held through that cycle would be granted
-    // twice.
+    // Ask until the grant arrives
+    // The crossbar registers the request and ignores it for two cycles after
+    // a grant, so holding it until the grant is seen is safe.
     assign replay_waiting_next = (replay_reading | (replay_waiting & ~grant_replay)) & ~chan_reset;
 
     always_ff @(posedge clk) begin
@@ -305,7 +304,7 @@ module hbmc_slice (
         end else begin
             replay_reading <= replay_pick;
             replay_waiting <= replay_waiting_next;
-            replay_req     <= replay_waiting_next & ~replay_req;
+            replay_req     <= replay_waiting_next;
         end
     end
 
@@ -541,7 +540,7 @@ module hbmc_slice (
                      || (sram_read_data[63:61] == context_parity(sram_read_data[60:0])))
         else $error("slice: SRAM parity error");
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !grant_replay || chan_reset || (replay_waiting && !replay_req))
+                     !grant_replay || chan_reset || replay_waiting)
         else $error("slice: replay grant without a replay request");
 
 endmodule

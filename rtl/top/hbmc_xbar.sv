@@ -61,6 +61,8 @@ module hbmc_xbar (
         logic            slot_ready;
         logic            credit_ready;
         logic            open_here;
+        logic            replay_here;
+        logic [1:0]      replay_mute;
         logic            replay_take;
         logic [7:0][1:0] bid;
         logic [7:0][1:0] entry_ready;
@@ -98,7 +100,7 @@ module hbmc_xbar (
         assign slot_head[c] = slot_list[0];
 
         // Take a replay first
-        assign replay_take = replay_req[c] & credit_ready;
+        assign replay_take = replay_here & (replay_mute == 2'd0) & credit_ready;
 
         // Qualify port bids
         // A port never bids both entries for one channel, so a port's bid
@@ -258,6 +260,19 @@ module hbmc_xbar (
                 open_here <= 1'b0;
             end else begin
                 open_here <= chan_open[c];
+            end
+        end
+
+        // Register the replay request too. The slice holds it until it sees
+        // the grant, two edges after the grant here, so a granted request
+        // is ignored for two cycles.
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                replay_here <= 1'b0;
+                replay_mute <= 2'd0;
+            end else begin
+                replay_here <= replay_req[c];
+                replay_mute <= replay_take ? 2'd2 : replay_mute - 2'(replay_mute != 2'd0);
             end
         end
 

@@ -248,7 +248,20 @@ module hbmc_slice_tb;
     endfunction
 
     // Crossbar model
-    // One grant per cycle, replay first, registered toward the slice.
+    // One grant per cycle, replay first, registered toward the slice. The
+    // replay request is registered here and ignored for two cycles after a
+    // replay grant, as the crossbar does.
+    logic replay_seen;
+    int   replay_mute;
+
+    always @(posedge fclk) begin : replay_register
+        if (!fclk_rst_n) begin
+            replay_seen <= 1'b0;
+        end else begin
+            replay_seen <= replay_req;
+        end
+    end
+
     always @(posedge fclk) begin : crossbar_model
         request_t head;
         int       kind;
@@ -262,8 +275,13 @@ module hbmc_slice_tb;
             slot_list.delete();
             credit         = 16;
             credit_returns = 0;
+            replay_mute    = 0;
         end else begin
-            if (replay_req && credit > 0 && !hold_replay) begin
+            if (replay_mute > 0) begin
+                replay_mute--;
+            end
+            if (replay_seen && replay_mute == 0 && credit > 0 && !hold_replay) begin
+                replay_mute = 3;
                 grant_valid <= 1'b1;
                 grant_kind  <= 2'd3;
                 grant_slot  <= 6'd0;
@@ -280,7 +298,7 @@ module hbmc_slice_tb;
                 take = (kind != 0) || (credit > 0);
 
                 // Grant the racing write in a cycle where the replay is not asked
-                if (write_then_replay && head.write && replay_req) begin
+                if (write_then_replay && head.write && replay_seen) begin
                     take = 1'b0;
                 end
 
