@@ -646,15 +646,16 @@ both levels.
      - placement
    * - die
      - 455 x 185 um
-     - 593.0 x 241.9 um
+     - 555.0 x 232.7 um (top run 8)
      - long edge south
    * - band
      - 455 x 30 um
-     - 593.0 x 41.0 um
+     - 555.0 x 47.5 um (top run 8)
      - along the south edge, at least 32.4 um for the 28 um SRAM
    * - partition
      - 52 x 148 um
-     - 68.8 x 192.2 um
+     - 68.8 x 192.2 um (CI flow); top run 8 placed an earlier abstract of
+       65.6 x 183.1 um
      - eight in one row above the band, R0, channel 0 west
    * - channel between partitions
      - 2 to 4 um wide
@@ -694,8 +695,9 @@ flops alone take about 2,500 um\ :sup:`2`, so it needs at least
 2,600 um\ :sup:`2`. The eight SRAMs take 8 x 8.36 x 28 um =
 1,873 um\ :sup:`2`. The first synthesis gave about 90,000 cells and
 11,500 um\ :sup:`2`, so the band is sized for the synthesized area plus 2%
-and the SRAMs at 53% of the area beside the partitions, which gives a band of
-41.0 um and a die of 593.0 x 241.9 um (2.45:1).
+and the SRAMs at 53% of the area beside the partitions. In top run 8 that
+gave a die of 555.0 x 232.7 um (2.38:1) with the partitions' row starting
+47.5 um above the south edge.
 
 The port stages and the crossbar sit together at the centre of the band,
 above the request pins, so the arbitration path from any port to any
@@ -725,8 +727,8 @@ these definitions:
 
 With the estimates the band alone would have been 455 x 30 um, filled to
 only 34 to 47%, because its height is set by the SRAM. With the measured
-area the band is sized from the logic instead, and the top reached 55.0% by
-the definition above at placement (run 4).
+area the band is sized from the logic instead, and the top reached 55.1% by
+the definition above at placement (run 8).
 
 Power grid
 ----------
@@ -774,7 +776,7 @@ figures are at the SS corner with ideal clocks, before the clock tree.
      - CI flow
    * - top cells, partitions apart
      - about 17,000
-     - 95,366 synthesized (86,936 without buffers and ties)
+     - 95,785 synthesized (87,296 without buffers and ties)
      - CI flow and size check
    * - partition utilization
      - 58%
@@ -782,28 +784,28 @@ figures are at the SS corner with ideal clocks, before the clock tree.
      - CI flow
    * - top utilization
      - 53%
-     - 55.0% at placement
-     - placement run 4
+     - 55.1% at placement
+     - placement run 8
    * - partition WNS at SS, fclk and pclk
      - within 5% at placement
      - 0 and -1.5 ps
      - CI flow
    * - top WNS at SS, fclk and pclk
      - within 5% at placement
-     - -140.7 ps and 0 ps, before the crossbar registered the channel state
-     - placement run 4
+     - -1.3 ps and 0 ps
+     - placement run 8
    * - top global-route overflow
      - 0
-     - not run
-     -
+     - 9,844
+     - global route of placement run 8
    * - hold-buffer area, partition and top
      - under 8% of cell area
      - not run
      -
    * - SLVT share, partition and top
      - at most 35%
-     - 0.0% and 0.8%
-     - CI flow, placement run 4
+     - 0.0% and 0.5%
+     - CI flow, placement run 8
    * - static IR drop, partition and top
      - 0.5% and 2.0%
      - not run

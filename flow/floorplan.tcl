@@ -177,7 +177,7 @@ if {$level eq "hbmc"} {
     # a blockage keeps global placement from leaving cells there
     set row_limit [expr {round(($band - 2.0) * 1000)}]
     foreach row [$block getRows] {
-        if {[lindex [$row getOrigin] 1] >= $row_limit} {
+        if {[[$row getBBox] yMax] > $row_limit} {
             odb::dbRow_destroy $row
         }
     }

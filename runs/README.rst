@@ -5,8 +5,8 @@ Each row is one run of the flow or of a check that decided something. Timing
 is at the SS corner (0.63 V, 100 C) with ideal clocks before the clock tree,
 5% OCV derates, the specification's setup uncertainty, scan-ready flops and
 clock gates in the netlist, and placement parasitics. WNS and TNS are per
-capturing clock. No run has reached clock-tree synthesis or routing yet, so
-hold, overflow and DRC counts are not measured (marked n/a).
+capturing clock. No run has reached clock-tree synthesis or detailed
+routing yet, so hold and DRC counts are not measured (marked n/a).
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +71,16 @@ hold, overflow and DRC counts are not measured (marked n/a).
      - n/a
      - 7,181
      - partition_placement
+   * - 8
+     - ``hbmc``
+     - global route, 555.0 x 232.7 um
+     - -1.3 / 0 (placed)
+     - -2.4
+     - n/a
+     - 9,844
+     - n/a
+     - 13,262
+     - top_placement
    * - B1
      - ``hbmc``
      - bench, clock gates in the RTL

@@ -35,7 +35,10 @@ then fed the grant decision in the same cycle. The crossbar now registers
 each slice's channel state at the centre. A channel then opens and closes one
 cycle later at the crossbar, which the slice covers, because it aborts a line
 that meets a pclk reset on its own and the partition takes lines while it is
-merely disabled.
+merely disabled. The slice's replay request reaches the same grant decision
+from as far away, so it is registered at the centre too. The slice now holds
+the request until it sees the grant, and the crossbar ignores it for the two
+cycles in which it is still up after a replay grant.
 
 The second kind is the fclk reset synchronizer at the centre gating
 ``rel7_valid`` 270 um away (-21.4 ps, inside the 5% goal of -47 ps). The top
@@ -59,5 +62,56 @@ legalizer's reach. A placement blockage over everything above the band fixed
 that, but in run 6 ``check_placement`` failed on 2,896 taps and end caps that
 ``tapcell`` had put in the blocked strips, and in run 7 on four cells
 (``DPL-0004 Placed in rows check failed (4)``). Removing the rows above the
-band before ``tapcell`` is the fix being tried. None of these runs produced a
-database, so the top's placed figures in the README are still those of run 4.
+band before ``tapcell`` is the fix. None of these runs produced a database.
+
+Top, run 8
+----------
+
+Run 8 placed the top with the channel state registered at the crossbar and
+the rows above the band removed before ``tapcell``. It is the first top
+placement within the 5% goal, and the floorplan check passes on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4
+     - run 8
+   * - fclk WNS / TNS
+     - -140.7 / -49,534 ps
+     - -1.3 / -2.4 ps
+   * - pclk0 to pclk7, rclk
+     - met
+     - met
+   * - placed cells
+     - 97,749
+     - 101,179
+   * - cell area
+     - 12,864 um2
+     - 13,262 um2
+   * - die
+     - 593.0 x 241.9 um
+     - 555.0 x 232.7 um
+   * - utilization beside the partitions
+     - 55.0%
+     - 55.1%
+   * - SLVT
+     - 0.8%
+     - 0.5%
+
+Run 8 predates the registered replay request; a placement with it is
+running.
+
+A first global route of run 8 (M1 to M7 for signals) finished with
+congestion, against the plan's finding R4, which asks for none::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              830060        396457           47.76%             5 /  1 / 1695
+    M4              845155        372630           44.09%             7 /  0 / 5962
+    M6              556449        197089           35.42%             5 /  0 / 2132
+    Total          4695618       1608507           34.26%            18 /  7 / 9844
+
+Usage is only 34% overall, so the overflow sits in hot spots. M4 and M6 run
+along the band, which points at the granted lines running from the centre to
+the slices and across the SRAMs, as the plan's review foresaw. The congestion
+map has not been read yet.

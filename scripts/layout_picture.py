@@ -30,7 +30,7 @@ view.max_hier()
 view.zoom_fit()
 
 # Hide the upper metals, so that the straps do not hide the placement
-hidden = ("M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8", "Pad")
+hidden = ("M4", "M5", "M6", "M7", "M8", "M9", "V3", "V4", "V5", "V6", "V7", "V8", "PLACEMENT_BLK", "REGIONS")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()

@@ -13,9 +13,9 @@ completion captures and the eight SRAMs, and eight copies `u_chan0` to
 
 ![Placed top level](doc/hbmc_place.png)
 
-The picture is the top level after placement (run 4 of [runs](runs/README.rst)):
-the eight partitions in one row above the band of top logic along the south
-edge, the SRAMs as dark blocks in the band, upper metals hidden. It is made by
+The picture is the top level after placement (run 8 of [runs](runs/README.rst)):
+the eight partitions in one row (hatched) above the band of top logic along
+the south edge, the SRAMs as dark blocks in the band, upper metals hidden. It is made by
 `scripts/layout_picture.py` from the placed database's DEF.
 
 **Status: not signed off.** The design is placed at both levels with its
@@ -27,22 +27,22 @@ been done. Misses against the targets are listed below and in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained line rate (`bench_line_rate_pct`) | at least 90% | 84.5% | bench `+test=workload`, commit fd3c026 |
-| partition cells | about 24,000 (`cells` 48,000, size check 72,000) | 46,715 synthesized, 47,856 placed, at `QUEUE_DEPTH` 24 | CI flow, commit fd3c026 |
-| top cells (partitions apart) | about 17,000 (`cells` 34,000, size check 51,000) | 95,366 synthesized, 86,936 without buffers and ties | CI flow and size check, commit fd3c026 |
-| partition placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | 0 / -1.5 ps | CI flow, commit fd3c026 |
-| top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -140.7 / met (before the crossbar fix) | run 4 |
-| partition utilization | 58% | 57.2% | CI flow, commit fd3c026 |
-| top utilization (cells and SRAMs over the area beside the partitions) | 53% | 55.0% | run 4 |
-| outline | about 2.5:1, long edge south | 593.0 x 241.9 um, 2.45:1 | run 4 |
-| SLVT share | at most 35% | 0.0% (partition), 0.8% (top) | CI flow; run 4 |
-| top global-route overflow | 0 | not run | |
+| sustained line rate (`bench_line_rate_pct`) | at least 90% | 84.5% | bench `+test=workload`, commit dcd3377 |
+| partition cells | about 24,000 (`cells` 48,000, size check 72,000) | 46,715 synthesized, 47,856 placed, at `QUEUE_DEPTH` 24 | CI flow, commit dcd3377 |
+| top cells (partitions apart) | about 17,000 (`cells` 34,000, size check 51,000) | 95,785 synthesized, 87,296 without buffers and ties | CI flow and size check, commit dcd3377 |
+| partition placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | 0 / -1.5 ps | CI flow, commit dcd3377 |
+| top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -1.3 / met | run 8 |
+| partition utilization | 58% | 57.2% | CI flow, commit dcd3377 |
+| top utilization (cells and SRAMs over the area beside the partitions) | 53% | 55.1% | run 8 |
+| outline | about 2.5:1, long edge south | 555.0 x 232.7 um, 2.38:1 | run 8 |
+| SLVT share | at most 35% | 0.0% (partition), 0.5% (top) | CI flow; run 8 |
+| top global-route overflow | 0 | 9,844 (M4 5,962, M6 2,132, M2 1,695) | run 8, first global route |
 | setup and hold in both modes, SS/TT/FF | no violation | not run (no clock tree) | |
 | hold buffers and delay cells | under 8% of cell area | not run | |
 | skew, insertion | 80 / 100 ps, 600 ps | not run | |
 | static IR drop | 0.5% partition, 2.0% top | not run | |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 70.0% (21 of 30), 85% (17 of 20) | CI, commit fd3c026 |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | passes | CI, commit fd3c026 |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 70.0% (21 of 30), 85% (17 of 20) | CI, commit dcd3377 |
+| mutants caught, partition | 85% of 30, 70% of 20 in control | passes | CI, commit dcd3377 |
 
 The partition came out about twice its estimate and the top about five
 times. The estimates assumed about 2.5 cells per state flop; the scheduler's
@@ -87,7 +87,7 @@ levels, the unit benches, and the partition's flow through placement with
 nothing, illegal macros, open supply pins, in both modes, and a negative case
 that must fail), `scripts/check_floorplan.tcl`, and `signoff run --early` on
 the placed partition and on the top's synthesized netlist. It ends with a
-line `N passed, N failed`. On commit fd3c026 it took 19.5 minutes on this
+line `N passed, N failed`. On commit dcd3377 it took 21.8 minutes on this
 machine (15 cores) and ended with `4 passed, 0 failed`.
 
 Other targets: `make place` (both levels through placement),
@@ -100,6 +100,8 @@ minutes each).
 - Line rate 84.5% against 90%: refresh of busy banks and bank conflicts
   between streams (see `runs/line_rate.rst`).
 - Top size: over the size check's 51,000 cells.
+- Top global route: 9,844 overflows on run 8, mostly M4 and M6 along the
+  band (finding R4).
 - Mutants of the top's draw: 70.0% against 85%; the survivors are listed in
   the pending file, each still to be answered by a directed test.
 - Clock trees, scan stitching, routing, GDS, hand-off views and the whole
