@@ -232,3 +232,68 @@ each as below.
      - ``+test=ecc``, with a replay racing a write grant, and
        ``model/join.m``.
      - passes (bench and model)
+
+Later findings
+--------------
+
+Faults found by the models, the benches and the placement runs after the
+design work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 20 10
+
+   * - case
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - state
+   * - L1
+     - An ECC status for a read issued before a pclk reset arrives after the
+       drain and is taken for the slot's next owner (Murphi join model).
+     - The data path must return or discard such status before
+       ``DRAIN_CYCLES`` have passed after the reset, and ``DRAIN_CYCLES``
+       must be at least 16 (Interface, section Channel state).
+     - ``model/join.m``
+     - passes
+   * - L2
+     - A stray ECC status for a requested read half whose RD has not issued
+       completes that half, because the top does not track issue.
+     - None in the design: tracking issue would cost two flops per slot. The
+       interface forbids the data path to send such a status.
+     - not tested, by design
+     - open, listed
+   * - L3
+     - After a pclk reset with all slots busy, new aborted requests took the
+       freed slots at once, and a find-first release starved the old slots.
+     - Releases are served round-robin over the slots.
+     - ``+test=reset_pclk`` on channels 4, 3 and 0
+     - passes
+   * - L4
+     - An entry whose bank is refreshed waits about 152 cycles, past
+       ``AGE_LIMIT``, and the age hold then stalled the whole queue.
+     - The age count stops while the oldest entry's bank waits for or is in
+       a refresh.
+     - ``+test=workload`` (75.3 to 84.5%)
+     - passes, goal of 90% still missed
+   * - L5
+     - The slices' channel state and replay request, driven 270 um from the
+       crossbar, fed its grant decision in the same cycle (-141 ps at SS).
+     - Both are registered at the centre; the crossbar ignores a replay
+       request for two cycles after its grant.
+     - top placement run 8 (fclk -1.3 ps), ``+test=ecc``
+     - passes
+   * - L6
+     - The top's first global route overflows 9,844 times, mostly on M4 and
+       M6 along the band.
+     - Not yet fixed. The granted lines from the centre to the slices are
+       the likely cause, as finding R4 foresaw.
+     - top global route of run 8
+     - open
+   * - L7
+     - ``cmd<c>_col_ap`` is tied to 0, so the timer sees those outputs as
+       unconstrained endpoints.
+     - None: auto-precharge is not used. The item stands in the pending
+       list.
+     - early sign-off of the top
+     - open, listed
