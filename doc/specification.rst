@@ -784,16 +784,16 @@ figures are at the SS corner with ideal clocks, before the clock tree.
      - CI flow
    * - top utilization
      - 53%
-     - 55.1% at placement
-     - placement run 8
+     - 55.5% at placement
+     - placement run 9
    * - partition WNS at SS, fclk and pclk
      - within 5% at placement
      - 0 and -1.5 ps
      - CI flow
    * - top WNS at SS, fclk and pclk
      - within 5% at placement
-     - -1.3 ps and 0 ps
-     - placement run 8
+     - -3.1 ps and 0 ps
+     - placement run 9
    * - top global-route overflow
      - 0
      - 9,844
@@ -804,8 +804,8 @@ figures are at the SS corner with ideal clocks, before the clock tree.
      -
    * - SLVT share, partition and top
      - at most 35%
-     - 0.0% and 0.5%
-     - CI flow, placement run 8
+     - 0.0% and 0.4%
+     - CI flow, placement run 9
    * - static IR drop, partition and top
      - 0.5% and 2.0%
      - not run

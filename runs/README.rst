@@ -81,6 +81,16 @@ routing yet, so hold and DRC counts are not measured (marked n/a).
      - n/a
      - 13,262
      - top_placement
+   * - 9
+     - ``hbmc``
+     - placement, 555.0 x 232.7 um
+     - -3.1 / 0
+     - -12.7
+     - n/a
+     - n/a
+     - n/a
+     - 13,369
+     - top_placement
    * - B1
      - ``hbmc``
      - bench, clock gates in the RTL

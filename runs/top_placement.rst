@@ -99,8 +99,11 @@ placement within the 5% goal, and the floorplan check passes on it.
      - 0.8%
      - 0.5%
 
-Run 8 predates the registered replay request; a placement with it is
-running.
+Run 9 repeated run 8 on the RTL with the registered replay request (commit
+dcd3377) and the same flow: fclk -3.1 ps (TNS -12.7 ps, 10 endpoints), every
+pclk and rclk met, 102,342 placed cells, 13,369 um2, 55.5% beside the
+partitions, SLVT 0.4%. The floorplan check passes on it. Its global route has
+not been run.
 
 A first global route of run 8 (M1 to M7 for signals) finished with
 congestion, against the plan's finding R4, which asks for none::

@@ -31,11 +31,11 @@ been done. Misses against the targets are listed below and in
 | partition cells | about 24,000 (`cells` 48,000, size check 72,000) | 46,715 synthesized, 47,856 placed, at `QUEUE_DEPTH` 24 | CI flow, commit dcd3377 |
 | top cells (partitions apart) | about 17,000 (`cells` 34,000, size check 51,000) | 95,785 synthesized, 87,296 without buffers and ties | CI flow and size check, commit dcd3377 |
 | partition placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | 0 / -1.5 ps | CI flow, commit dcd3377 |
-| top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -1.3 / met | run 8 |
+| top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -3.1 / met | run 9, RTL of dcd3377 |
 | partition utilization | 58% | 57.2% | CI flow, commit dcd3377 |
-| top utilization (cells and SRAMs over the area beside the partitions) | 53% | 55.1% | run 8 |
-| outline | about 2.5:1, long edge south | 555.0 x 232.7 um, 2.38:1 | run 8 |
-| SLVT share | at most 35% | 0.0% (partition), 0.5% (top) | CI flow; run 8 |
+| top utilization (cells and SRAMs over the area beside the partitions) | 53% | 55.5% | run 9 |
+| outline | about 2.5:1, long edge south | 555.0 x 232.7 um, 2.38:1 | run 9 |
+| SLVT share | at most 35% | 0.0% (partition), 0.4% (top) | CI flow; run 9 |
 | top global-route overflow | 0 | 9,844 (M4 5,962, M6 2,132, M2 1,695) | run 8, first global route |
 | setup and hold in both modes, SS/TT/FF | no violation | not run (no clock tree) | |
 | hold buffers and delay cells | under 8% of cell area | not run | |
