@@ -654,8 +654,7 @@ both levels.
      - along the south edge, at least 32.4 um for the 28 um SRAM
    * - partition
      - 52 x 148 um
-     - 68.8 x 192.2 um (CI flow); top run 8 placed an earlier abstract of
-       65.6 x 183.1 um
+     - 65.6 x 183.1 um (CI flow, and the abstract of top runs 8 and 9)
      - eight in one row above the band, R0, channel 0 west
    * - channel between partitions
      - 2 to 4 um wide
@@ -678,8 +677,8 @@ The first synthesis gave 46,715 cells and 6,008 um\ :sup:`2` at
 ``QUEUE_DEPTH`` 24. Placement and repair add only about 2% to the area after
 the scan swap, because the placer removes the synthesis buffers and repair
 puts back about as many, so ``flow/floorplan.tcl`` sizes the core at 58% of the
-synthesized area plus 2%, in the plan's proportions. That gives 68.8 x
-192.2 um and 57.2% at placement.
+synthesized area plus 2%, in the plan's proportions. That gives 65.6 x
+183.1 um and 57.2% at placement.
 
 The partition's pins sit on its south edge in the order of the top's pins
 below it, with ``ring_in_`` on the west edge and ``ring_out_`` on the east

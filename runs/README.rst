@@ -51,6 +51,16 @@ routing yet, so hold and DRC counts are not measured (marked n/a).
      - n/a
      - 7,617
      - partition_placement
+   * - 6
+     - ``hbmc_chan``
+     - placement, 65.6 x 183.1 um, the landed RTL (as in CI)
+     - +198.1 / -1.5
+     - -3.1
+     - n/a
+     - n/a
+     - n/a
+     - 6,556
+     - partition_placement
    * - 4
      - ``hbmc``
      - placement, 593.0 x 241.9 um

@@ -71,3 +71,8 @@ The worst pclk path of run 5 has +4.2 ps (``u_queue.rptr_bin[0]_reg`` to
 margin for the clock tree. A register between the queue head and the
 scheduler's enqueue would take the read mux and the splitter out of it; that
 change is not made yet. The clock tree, hold and routing were not run.
+
+Run 6 is the landed RTL, as CI builds it: 46,715 synthesized cells with the
+clock gates inserted by synthesis, a 65.6 x 183.1 um die, 57.2%, fclk
++198.1 ps and pclk -1.5 ps (``u_queue.rptr_bin[0]_reg`` to
+``g_pc[0].u_sched.u_bank_state.hits[19]_reg``, 1,190 ps), SLVT 0.0%.

@@ -103,7 +103,11 @@ Run 9 repeated run 8 on the RTL with the registered replay request (commit
 dcd3377) and the same flow: fclk -3.1 ps (TNS -12.7 ps, 10 endpoints), every
 pclk and rclk met, 102,342 placed cells, 13,369 um2, 55.5% beside the
 partitions, SLVT 0.4%. The floorplan check passes on it. Its global route has
-not been run.
+not been run. Its failing paths are no longer in the crossbar but in the
+slices' release search, whose round-robin start was added for the pclk reset
+case::
+
+    -3.1  894  g_slice[4].u_slice.release_last[1]_reg -> release_found_index[2]_reg
 
 A first global route of run 8 (M1 to M7 for signals) finished with
 congestion, against the plan's finding R4, which asks for none::
@@ -114,7 +118,8 @@ congestion, against the plan's finding R4, which asks for none::
     M6              556449        197089           35.42%             5 /  0 / 2132
     Total          4695618       1608507           34.26%            18 /  7 / 9844
 
-Usage is only 34% overall, so the overflow sits in hot spots. M4 and M6 run
-along the band, which points at the granted lines running from the centre to
-the slices and across the SRAMs, as the plan's review foresaw. The congestion
-map has not been read yet.
+Usage is only 34% overall, so the overflow sits in hot spots: all of it lies
+in the band between x = 100 and 300 um, where the granted lines run west from
+the crossbar to the slices. The band's horizontal tracks run out while
+vertical M7 is almost unused, as the plan's review foresaw for the buses
+across the SRAMs. Nothing beyond this first look has been tried.
