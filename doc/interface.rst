@@ -907,7 +907,7 @@ the test clock muxes.
      - out
      - 1
      - fclk
-     - the input queue and both command queues are empty
+     - the input queue, the splitter and both command queues are empty
 
 The input queue holds 32 lines. The sender counts credits: it starts with
 32 after reset, spends one for each line it writes and gets one back for

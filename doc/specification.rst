@@ -63,8 +63,8 @@ A line passes through the units below in order.
      - splitter
      - ``hbmc_chan``
      - pclk
-     - writes one half per set mask bit into the queue of its
-       pseudo-channel
+     - registers the head line and writes one half per set mask bit into
+       the queue of its pseudo-channel
    * - 7
      - command queue (two)
      - ``hbmc_chan``
@@ -153,9 +153,15 @@ Partition pipeline
 
 On the pclk side, the input queue's write pointer passes a two-flop
 synchronizer, so the splitter sees a line two to three pclk edges after it was
-written. The splitter takes the line when every pseudo-channel that its mask
-names has a free queue entry, and writes one half into each of those queues at
-the same edge.
+written. The splitter holds one line in a register, with one pending bit per
+pseudo-channel that the mask names. At each edge, each pending half is written
+into its queue if that queue has a free entry, and its bit is cleared. The
+splitter takes the next line from the input queue at the edge where no half of
+the held line is left over, so a line leaves the input queue one edge before
+its halves enter the command queues, and one line per cycle passes while both
+queues have room. The register keeps the input queue's read mux out of the
+enqueue look-ups of the bank state and the queue, which were the worst pclk
+path of the partition.
 
 Each queue entry carries registered row-hit and bank-ready bits. The row
 compare and every timer check are made in the cycle before, so the pick has

@@ -104,6 +104,7 @@ module hbmc_chan #(
     logic [14:0]           head_row;
     logic [4:0]            head_col;
 
+    logic                  split_busy;
     logic [1:0]            enq_ready;
     logic [1:0]            enq_valid;
     logic                  enq_write;
@@ -227,9 +228,14 @@ module hbmc_chan #(
     assign flush = ~queue_rreset_n;
 
     // Split the head line
+    // The splitter registers the line, so the queue read and the enqueue
+    // look-ups in the schedulers fall in separate pclk cycles.
     assign {head_write, head_mask, head_slot, head_bank, head_row, head_col} = queue_head;
 
     hbmc_split u_split (
+        .clk        (pclk),
+        .rst_n      (pclk_rst_n),
+        .flush      (flush),
         .head_valid (~queue_empty),
         .head_write (head_write),
         .head_mask  (head_mask),
@@ -244,7 +250,8 @@ module hbmc_chan #(
         .enq_slot   (enq_slot),
         .enq_bank   (enq_bank),
         .enq_row    (enq_row),
-        .enq_col    (enq_col)
+        .enq_col    (enq_col),
+        .busy       (split_busy)
     );
 
     // Pseudo-channel schedulers
@@ -367,7 +374,7 @@ module hbmc_chan #(
     end
 
     always_ff @(posedge pclk) begin
-        idle_q <= queue_empty & (&sched_empty);
+        idle_q <= queue_empty & ~split_busy & (&sched_empty);
     end
 
     hbmc_sync #(.WIDTH(2)) u_state_sync (

@@ -1,6 +1,10 @@
 // Line splitter
 
 module hbmc_split (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        flush,
+
     input  logic        head_valid,
     input  logic        head_write,
     input  logic [1:0]  head_mask,
@@ -16,18 +20,40 @@ module hbmc_split (
     output logic [5:0]  enq_slot,
     output logic [4:0]  enq_bank,
     output logic [14:0] enq_row,
-    output logic [4:0]  enq_col
+    output logic [4:0]  enq_col,
+    output logic        busy
 );
 
-    // Wait for every named pseudo-channel
-    assign head_pop = head_valid & &(~head_mask | enq_ready);
+    // Halves still owed to each pseudo-channel queue
+    logic [1:0] pending;
+    logic [1:0] pending_left;
 
-    // Enqueue one half per mask bit
-    assign enq_valid = {2{head_pop}} & head_mask;
-    assign enq_write = head_write;
-    assign enq_slot  = head_slot;
-    assign enq_bank  = head_bank;
-    assign enq_row   = head_row;
-    assign enq_col   = head_col;
+    assign enq_valid    = pending;
+    assign pending_left = pending & ~enq_ready;
+
+    // Take the next line once no half of this one is left over
+    assign head_pop = head_valid & ~|pending_left & ~flush;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || flush) begin
+            pending <= '0;
+        end else if (head_pop) begin
+            pending <= head_mask;
+        end else begin
+            pending <= pending_left;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (head_pop) begin
+            enq_write <= head_write;
+            enq_slot  <= head_slot;
+            enq_bank  <= head_bank;
+            enq_row   <= head_row;
+            enq_col   <= head_col;
+        end
+    end
+
+    assign busy = |pending;
 
 endmodule
