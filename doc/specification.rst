@@ -442,7 +442,13 @@ pclk cycles. Program the values of the device that you use.
 
 ``T_REFI`` shares a refresh interval of 3.9 us out over the 32 banks of a
 pseudo-channel. The quotient, 121.9 ns or 97.5 cycles, is rounded down
-because it is a maximum. ``RECOVERY`` must be at least ``T_RFC``, because a
+because it is a maximum. A bank is out of use for about ``T_RP + T_RFC +
+T_RCD`` = 152 cycles per refresh, so two refreshes overlap. The turn steps
+through stack ID and bank before bank group (0, 4, 8 to 28, then 1, 5 and so
+on), so a sequential stream, which uses the four bank groups of one stack ID
+and bank, loses only one of its banks at a time. In bank order it lost two,
+and the entries for them filled the command queue (``+test=workload`` 84.6%
+in bank order, 85.1% in this order). ``RECOVERY`` must be at least ``T_RFC``, because a
 pclk reset can come while a refresh is under way in the DRAM, which does not
 see the reset. The default leaves margin for a write recovery and a slower
 device.

@@ -262,12 +262,17 @@ module hbmc_bank_state #(
 
     // Refresh schedule
     // Banks fall due in turn on a free-running interval and are refreshed in
-    // the same order, so a late refresh does not shift the next one.
+    // the same order, so a late refresh does not shift the next one. The turn
+    // steps through sid and ba before bg, so that a sequential stream, which
+    // keeps one {sid, ba} busy across its four bank groups, loses only one of
+    // its banks at a time to a refresh.
     logic        running;
     logic        falls_due;
     logic [11:0] interval_count;
-    logic [4:0]  due_next_bank;
-    logic [4:0]  refresh_next_bank;
+    logic [4:0]  due_turn;
+    logic [4:0]  due_bank;
+    logic [4:0]  refresh_turn;
+    logic [4:0]  refresh_next_turn;
     logic [4:0]  refresh_target;
     logic [31:0] due;
     logic [31:0] due_next;
@@ -278,29 +283,31 @@ module hbmc_bank_state #(
     assign falls_due = running & (interval_count == '0);
 
     for (genvar b = 0; b < 32; b++) begin : g_due
-        assign due_set[b]   = falls_due & (due_next_bank == 5'(b));
+        assign due_set[b]   = falls_due & (due_bank == 5'(b));
         assign due_clear[b] = row_ref & (row_bank == 5'(b));
     end
 
     assign due_next       = running ? ((due | due_set) & ~due_clear) : '0;
-    assign refresh_target = refresh_next_bank + {4'd0, row_ref};
+    assign due_bank       = {due_turn[2:0], due_turn[4:3]};
+    assign refresh_turn   = refresh_next_turn + {4'd0, row_ref};
+    assign refresh_target = {refresh_turn[2:0], refresh_turn[4:3]};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             interval_count    <= '0;
-            due_next_bank     <= '0;
-            refresh_next_bank <= '0;
+            due_turn          <= '0;
+            refresh_next_turn <= '0;
             due               <= '0;
         end else begin
             due <= due_next;
             if (!running) begin
                 interval_count    <= t_refi - 12'd1;
-                due_next_bank     <= '0;
-                refresh_next_bank <= '0;
+                due_turn          <= '0;
+                refresh_next_turn <= '0;
             end else begin
                 interval_count    <= falls_due ? t_refi - 12'd1 : interval_count - 12'd1;
-                due_next_bank     <= due_next_bank + {4'd0, falls_due};
-                refresh_next_bank <= refresh_target;
+                due_turn          <= due_turn + {4'd0, falls_due};
+                refresh_next_turn <= refresh_turn;
             end
         end
     end
