@@ -9,7 +9,7 @@ foreach vt {R L SL} {
 }
 if {$level eq "hbmc"} {
     read_lef $platform/lef/fakeregfile_64x64.lef
-    read_lef build/hbmc_chan/abstract/hbmc_chan.lef
+    read_lef $chan_views/hbmc_chan.lef
 }
 read_verilog $out/1_synth.v
 link_design $level

@@ -12,8 +12,11 @@ RTL_hbmc_chan = $(wildcard rtl/common/*.sv rtl/chan/*.sv)
 RTL_hbmc = $(RTL_hbmc_chan) $(wildcard rtl/top/*.sv)
 SDC_hbmc_chan = constraints/hbmc_chan.func.sdc
 SDC_hbmc = constraints/hbmc.func.sdc
-ABSTRACT = build/hbmc_chan/abstract
-ABSTRACT_VIEWS = $(ABSTRACT)/hbmc_chan.lef $(ABSTRACT)/hbmc_chan_SS.lib
+# The top places with the partition's views: the abstract from its placement
+# (CI) or the views of its routed layout (CHAN_VIEWS=build/hbmc_chan/views)
+CHAN_VIEWS ?= build/hbmc_chan/abstract
+export CHAN_VIEWS
+ABSTRACT_VIEWS = $(CHAN_VIEWS)/hbmc_chan.lef $(CHAN_VIEWS)/hbmc_chan_SS.lib $(CHAN_VIEWS)/hbmc_chan_FF.lib
 FLOOR_hbmc_chan =
 FLOOR_hbmc = $(ABSTRACT_VIEWS)
 
@@ -48,7 +51,7 @@ synth-hbmc_chan synth-hbmc: synth-%:
 
 .PHONY: floorplan-hbmc_chan floorplan-hbmc
 floorplan-hbmc_chan: synth-hbmc_chan
-floorplan-hbmc: synth-hbmc abstract-hbmc_chan
+floorplan-hbmc: synth-hbmc $(if $(findstring views,$(CHAN_VIEWS)),views-hbmc_chan,abstract-hbmc_chan)
 floorplan-hbmc_chan floorplan-hbmc: floorplan-%:
 	$(call stage,$*,floorplan,2_1_floorplan.odb,build/$*/1_synth.v $(SDC_$*) $(FLOOR_$*) flow/views.tcl flow/floorplan.tcl,$(OPENROAD) flow/floorplan.tcl)
 
@@ -71,3 +74,34 @@ abstract-hbmc_chan: place-hbmc_chan
 check-floorplan: place
 	LEVEL=hbmc_chan $(OPENROAD) scripts/check_floorplan.tcl
 	LEVEL=hbmc $(OPENROAD) scripts/check_floorplan.tcl
+
+# Scan stitching, clock trees, routing and the final database
+STAGE_TCL = flow/views.tcl flow/report.tcl
+
+.PHONY: scan-hbmc_chan scan-hbmc
+scan-hbmc_chan scan-hbmc: scan-%: place-%
+	$(call stage,$*,scan,4_1_scan.odb,build/$*/3_place.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/scan.tcl,$(OPENROAD) flow/scan.tcl)
+
+.PHONY: cts-hbmc_chan cts-hbmc
+cts-hbmc_chan cts-hbmc: cts-%: scan-%
+	$(call stage,$*,cts,4_cts.odb,build/$*/4_1_scan.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/cts.tcl,CORNERS="SS FF" $(OPENROAD) flow/cts.tcl)
+
+.PHONY: grt-hbmc_chan grt-hbmc
+grt-hbmc_chan grt-hbmc: grt-%: cts-%
+	$(call stage,$*,grt,5_1_grt.odb,build/$*/4_cts.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/grt.tcl,CORNERS="SS FF" $(OPENROAD) flow/grt.tcl)
+
+.PHONY: route-hbmc_chan route-hbmc
+route-hbmc_chan route-hbmc: route-%: grt-%
+	$(call stage,$*,route,5_3_fill.odb,build/$*/5_1_grt.odb $(FLOOR_$*) $(STAGE_TCL) flow/droute.tcl,$(OPENROAD) flow/droute.tcl)
+
+.PHONY: final-hbmc_chan final-hbmc
+final-hbmc_chan final-hbmc: final-%: route-%
+	$(call stage,$*,final,6_final.gds,build/$*/5_3_fill.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/final.tcl flow/gds.py $(GDS_$*),\
+		$(OPENROAD) flow/final.tcl && klayout -zz -r flow/gds.py)
+GDS_hbmc = build/hbmc_chan/6_final.gds
+
+# Hand-off views of each routed level, one session per corner
+.PHONY: views-hbmc_chan views-hbmc
+views-hbmc_chan views-hbmc: views-%: final-%
+	$(call stage,$*,views,views/$*_SS.lib,build/$*/6_final.odb build/$*/6_final.spef build/$*/6_final.gds constraints/$*.func.sdc constraints/$*.shift.sdc $(FLOOR_$*) flow/views.tcl flow/handoff.tcl,\
+		for corner in SS TT FF; do CORNER=$$corner $(OPENROAD) flow/handoff.tcl || exit 1; done)

@@ -212,10 +212,91 @@ foreach inst $cells {
 }
 verdict [expr {![llength $plain]}] "$scan scan flops, [llength $plain] flops of other types[expr {[llength $plain] ? ": [lrange $plain 0 4]" : ""}]"
 puts "  note  $synchronizers reset synchronizer flops stay out of the chains"
+set require_chains [expr {[info exists ::env(REQUIRE_CHAINS)] && $::env(REQUIRE_CHAINS)}]
 if {$unstitched} {
-    puts "  NOT STITCHED  $unstitched of $scan scan flops take SI from their own D; chains are not judged"
+    if {$require_chains} {
+        verdict 0 "$unstitched of $scan scan flops take SI from their own D, so the chains are not stitched"
+    } else {
+        puts "  NOT STITCHED  $unstitched of $scan scan flops take SI from their own D; chains are not judged"
+    }
 } else {
     puts "  pass  no scan flop takes SI from its own D"
+
+    # Trace a clock net back to the clock port that feeds it
+    proc clock_port {net} {
+        set seen {}
+        set front [list $net]
+        while {[llength $front]} {
+            set next {}
+            foreach net $front {
+                if {[dict exists $seen [$net getId]]} {
+                    continue
+                }
+                dict set seen [$net getId] 1
+                foreach bterm [$net getBTerms] {
+                    if {[regexp {^(fclk|pclk[0-7]?|rclk)$} [$bterm getName]]} {
+                        return [$bterm getName]
+                    }
+                }
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        foreach input [[$iterm getInst] getITerms] {
+                            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                                lappend next [$input getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set front $next
+        }
+        return ""
+    }
+
+    # Walk each chain back from its scan output to its scan input
+    set chains [expr {$level eq "hbmc" ? 17 : 6}]
+    set on_chains 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set net [source_net [[$block findBTerm scan_out$chain] getNet]]
+        set length 0
+        set roots {}
+        set last ""
+        set problem ""
+        while {1} {
+            if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_in$chain"} {
+                break
+            }
+            set flop ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [regexp {^SDF} [[[$iterm getInst] getMaster] getName]]} {
+                    set flop [$iterm getInst]
+                }
+            }
+            if {$flop eq ""} {
+                set problem "breaks at net [$net getName]"
+                break
+            }
+            if {$last eq ""} {
+                set last [$flop getName]
+            }
+            dict set roots [clock_port [[$flop findITerm CLK] getNet]] 1
+            incr length
+            if {$length > $scan} {
+                set problem "loops"
+                break
+            }
+            set net [source_net [[$flop findITerm SI] getNet]]
+        }
+        incr on_chains $length
+        if {$problem eq "" && [dict size $roots] != 1} {
+            set problem "crosses the clock trees [dict keys $roots]"
+        }
+        if {$problem eq "" && [string match *stage1* $last]} {
+            set problem "ends on the synchronizer stage $last"
+        }
+        verdict [expr {$problem eq ""}] "chain $chain, $length flops on [dict keys $roots][expr {$problem eq "" ? "" : ", $problem"}]"
+    }
+    verdict [expr {$on_chains == $scan}] "$on_chains of $scan scan flops on the $chains chains"
 }
 
 if {$misses} {

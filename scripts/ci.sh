@@ -43,8 +43,8 @@ signoff_run() {
 rm -f "$logs"/*.rc
 
 # Group 1: function checks of both levels
-start function_hbmc_chan signoff_run signoff/hbmc_chan.toml --only lock,design,bench,mutants
-start function_hbmc signoff_run signoff/hbmc.toml --only lock,design,bench,mutants
+start function_hbmc_chan signoff_run signoff/hbmc_chan.toml --only lock,design,bench,mutants,coverage
+start function_hbmc signoff_run signoff/hbmc.toml --only lock,design,bench,mutants,coverage
 
 # Group 2: unit benches
 start unit_benches make -s unit

@@ -3,6 +3,9 @@ include = "signoff/hbmc.limits.toml"
 design = "designs/hbmc.json"
 patience = 4
 
+[vars]
+chan_views = "build/hbmc_chan/views"
+
 [files]
 synth = "build/hbmc/1_synth.v"
 odb = "build/hbmc/6_final.odb"
@@ -44,7 +47,10 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# the partition's views: from its routed layout, or from its placement
+# (-D chan_views=build/hbmc_chan/abstract, as CI builds it)
 [[macro]]
 name = "hbmc_chan"
-lef = "build/hbmc_chan/abstract/hbmc_chan.lef"
-lib = { slow = "build/hbmc_chan/abstract/hbmc_chan_SS.lib", typical = "build/hbmc_chan/abstract/hbmc_chan_TT.lib", fast = "build/hbmc_chan/abstract/hbmc_chan_FF.lib" }
+lef = "$chan_views/hbmc_chan.lef"
+gds = "build/hbmc_chan/6_final.gds"
+lib = { slow = "$chan_views/hbmc_chan_SS.lib", typical = "$chan_views/hbmc_chan_TT.lib", fast = "$chan_views/hbmc_chan_FF.lib" }

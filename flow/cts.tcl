@@ -1,0 +1,103 @@
+# Clock trees
+
+set start [clock seconds]
+source flow/views.tcl
+read_db $out/4_1_scan.odb
+read_sdc constraints/$level.func.sdc
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5, where the trees run, not at the platform's
+# average of 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# Keep the repairs to plain cells, but let hold repair use the delay cells
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+
+# Free the test pins, so that repair sees the shift paths as well
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# Take the SRAM clock pins off the tree builder's macro tree. Each goes back
+# after the tree onto the leaf of the nearest ungated flop of its own net, so
+# that it is clocked with the slice's registers.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+        continue
+    }
+    foreach pin_name {wclk rclk} {
+        set iterm [$inst findITerm $pin_name]
+        set net [$iterm getNet]
+        set best ""
+        set best_distance 1e12
+        lassign [$inst getLocation] sram_x sram_y
+        foreach sink [$net getITerms] {
+            set sink_inst [$sink getInst]
+            if {![string match SDFH* [[$sink_inst getMaster] getName]]} {
+                continue
+            }
+            lassign [$sink_inst getLocation] x y
+            set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+            if {$distance < $best_distance} {
+                set best $sink_inst
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts "cts: ERROR no ungated flop shares the clock of [$inst getName]/$pin_name"
+            exit 1
+        }
+        $iterm disconnect
+        lappend sram_pins [list $iterm $best]
+    }
+}
+
+# Build the trees from LVT buffers, the root and trunk of BUFx12. The
+# partitions' insertion delays are left out: read from their views, they put
+# strings of over 90 delay buffers into the top's pclk trees.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -no_insertion_delay -repair_clock_nets
+
+# Hang each SRAM clock pin on its flop's leaf
+foreach entry $sram_pins {
+    lassign $entry iterm flop
+    $iterm connect [[$flop findITerm CLK] getNet]
+}
+puts "cts: [llength $sram_pins] SRAM clock pins on the register tree"
+
+# Legalize the tree's buffers
+set_propagated_clock [all_clocks]
+detailed_placement
+write_db $out/4_cts_tree.odb
+
+# Count the port budgets from the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup at SS with a margin for the routed wires, which cost up to
+# 70 ps on the partition's first global route, then hold at SS and FF
+repair_design
+repair_timing -setup -setup_margin 40
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+# Report skew and timing in functional mode
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+source flow/report.tcl
+report_clock_slacks cts
+report_checks -path_delay max -group_path_count 5 -digits 1 > $out/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/4_cts_hold.rpt
+
+write_db $out/4_cts.odb
+puts "cts: [expr {[clock seconds] - $start}] s"

@@ -1,0 +1,35 @@
+# Detailed routing and fill
+
+set start [clock seconds]
+source flow/views.tcl
+read_db $out/5_1_grt.odb
+read_guides $out/5_1_grt.guide
+set block [ord::get_db_block]
+set top_layer [expr {$level eq "hbmc" ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+
+# Route with a fixed seed, so that a run at a fixed thread count repeats
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+    -output_drc $out/5_2_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+write_db $out/5_2_route.odb
+
+# Fill the empty sites, decoupling cells first
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement
+
+# Count the router's remaining violations
+set violations 0
+if {[file exists $out/5_2_route_drc.rpt]} {
+    set report [open $out/5_2_route_drc.rpt]
+    foreach line [split [read $report] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+    }
+    close $report
+}
+puts "droute: $violations routing violations"
+
+write_db $out/5_3_fill.odb
+puts "droute: [expr {[clock seconds] - $start}] s"

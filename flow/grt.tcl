@@ -1,0 +1,41 @@
+# Global routing
+
+set start [clock seconds]
+source flow/views.tcl
+read_db $out/4_cts.odb
+read_sdc constraints/$level.func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}]
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_propagated_clock [all_clocks]
+
+# Route signals from M2 up to the level's top layer
+set top_layer [expr {$level eq "hbmc" ? "M7" : "M6"}]
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+
+# Keep a quarter of each layer's tracks for the detailed router
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair at this stage took over twenty minutes a pass on the partition, so
+# timing is only reported here; the clock tree stage repairs with a margin
+# for the routed wires, and the ECO stage repairs on the extracted layout
+
+# Report functional timing
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+source flow/report.tcl
+report_clock_slacks grt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -digits 1 > $out/5_1_grt_setup.rpt
+
+write_db $out/5_1_grt.odb
+write_guides $out/5_1_grt.guide
+puts "grt: [expr {[clock seconds] - $start}] s"
