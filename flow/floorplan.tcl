@@ -86,6 +86,15 @@ proc place_south_pins {names die_width} {
     puts [format "floorplan: %d south pins at %.3f um" [llength $names] $pitch]
 }
 
+# Place pins on M5 along the south edge from x = west, in the order given
+proc place_pin_row {names west pitch} {
+    set x $west
+    foreach name $names {
+        place_pin -pin_name $name -layer M5 -location [list $x 0.096] -pin_size {0.024 0.192}
+        set x [expr {$x + $pitch}]
+    }
+}
+
 if {$level eq "hbmc_chan"} {
     # Size the core to hold the placed and repaired cells at 58%. Placement
     # removes the synthesis buffers and repair puts back a little more, so the
@@ -161,15 +170,27 @@ if {$level eq "hbmc"} {
         place_macro -macro_name u_chan$c -location [list [expr {$edge + $c * $step}] $band] -orientation R0
     }
 
-    # Place each SRAM under its partition at the east end, pins facing west to the slice
+    # Place each SRAM under its partition at the end away from the centre,
+    # pins facing the slice's logic and the crossbar. A channel's grant bus
+    # then reaches its slice without crossing its own SRAM, where only M6 and
+    # the strip above the SRAM carry wires along the band, and SRAMs 3 and 4
+    # stay out of the crossbar's region.
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
             continue
         }
         regexp {g_slice\\?\[([0-9])} [$inst getName] -> c
         set sram_width [expr {[[$inst getMaster] getWidth] / 1000.0}]
-        set x [expr {floor(($edge + $c * $step + $chan_width - $sram_width - 2.0) / 0.432) * 0.432}]
-        place_macro -macro_name [$inst getName] -location [list $x 2.16] -orientation R0
+        if {$c < 4} {
+            set x [expr {ceil(($edge + $c * $step + 2.0) / 0.432) * 0.432}]
+            set orientation MY
+        } else {
+            set x [expr {floor(($edge + $c * $step + $chan_width - $sram_width - 2.0) / 0.432) * 0.432}]
+            set orientation R0
+        }
+        place_macro -macro_name [$inst getName] -location [list $x 2.16] -orientation $orientation
+        set sram_west($c) [expr {$x - 2.0}]
+        set sram_east($c) [expr {$x + $sram_width + 2.0}]
     }
 
     # Keep cells out of the channels and the strips beside and above the
@@ -190,7 +211,7 @@ if {$level eq "hbmc"} {
         }
     }
 
-    # Place the pins: channel groups west to east, the centre group between 3 and 4
+    # Gather the pin groups: channel groups west to east, the centre group between 3 and 4
     set centre {}
     foreach i {0 1 2 3 4 5 6 7} {
         lappend centre req${i}_valid req${i}_ready req${i}_addr req${i}_host req${i}_write req${i}_mask req${i}_parity \
@@ -204,52 +225,68 @@ if {$level eq "hbmc"} {
             }
         }
     }
-    set south {}
-    foreach c {0 1 2 3 centre 4 5 6 7} {
-        if {$c eq "centre"} {
-            lappend south {*}[ordered_pins $block $centre]
-            continue
-        }
-        lappend south {*}[ordered_pins $block [list \
+    set centre [ordered_pins $block $centre]
+    foreach c {0 1 2 3 4 5 6 7} {
+        set group($c) [ordered_pins $block [list \
             rel${c}_valid rel${c}_ready rel${c}_slot rel${c}_port rel${c}_host rel${c}_write rel${c}_mask rel${c}_status \
             ecc${c}_valid ecc${c}_slot ecc${c}_ok tag${c}_valid tag${c}_write tag${c}_slot \
             cmd${c}_row_valid cmd${c}_row_op cmd${c}_row_bank cmd${c}_row_addr \
             cmd${c}_col_valid cmd${c}_col_write cmd${c}_col_bank cmd${c}_col_addr cmd${c}_col_ap \
             rst_pclk${c}_n pclk$c]]
     }
-    place_south_pins $south $die_width
+
+    # Place the centre group at the middle of the south edge. Every second M5
+    # track, the densest pitch that leaves a free track between pins, keeps it
+    # to about 107 um, so that it fits between channel groups 3 and 4.
+    set centre_width [expr {[llength $centre] * 0.096}]
+    set centre_west [expr {floor(($die_width - $centre_width) / 2 / 0.048) * 0.048 + 0.012}]
+    set centre_east [expr {$centre_west + $centre_width}]
+    place_pin_row $centre $centre_west 0.096
+
+    # Place each channel group under its own partition, spread over the width
+    # beside its SRAM. That gives about the partition's own pin pitch, so the
+    # command and tag pins come out close below the partition's. Groups 3 and
+    # 4 are squeezed beside the centre group, under their SRAMs, and pushed
+    # outward if that is still too narrow.
+    foreach c {0 1 2 3 4 5 6 7} {
+        set west [expr {$edge + $c * $step}]
+        set east [expr {$west + $chan_width}]
+        if {$c == 3} {
+            set east [expr {min($east, $centre_west - 0.096)}]
+        } elseif {$c == 4} {
+            set west [expr {max($west, $centre_east)}]
+        } elseif {$c < 3} {
+            set west $sram_east($c)
+        } else {
+            set east $sram_west($c)
+        }
+        set count [llength $group($c)]
+        set pitch [expr {max(0.096, floor(($east - $west) / $count / 0.048) * 0.048)}]
+        if {$c == 3} {
+            set west [expr {$east - $count * $pitch}]
+        }
+        place_pin_row $group($c) [expr {ceil(($west - 0.012) / 0.048) * 0.048 + 0.012}] $pitch
+    }
+    puts [format "floorplan: centre group of %d pins from %.3f to %.3f um" [llength $centre] $centre_west $centre_east]
 
     # Keep the port stages and the crossbar at the centre of the band, above
-    # the request pins. After flat synthesis only their flops keep the units'
-    # names, so the region holds the flops and is sized by the level's ratio
-    # of all cell area to flop area.
-    set flop_area 0.0
-    set cluster_area 0.0
+    # the centre group, so that each port stage can sit over its own pins.
+    # After flat synthesis only their flops keep the units' names, so the
+    # region holds the flops.
     set cluster {}
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![string match SDF* [$master getName]]} {
-            continue
-        }
-        set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-        set flop_area [expr {$flop_area + $area}]
-        if {[regexp {^(g_port|u_xbar)} [$inst getName]]} {
+        if {[string match SDF* [[$inst getMaster] getName]] && [regexp {^(g_port|u_xbar)} [$inst getName]]} {
             lappend cluster $inst
-            set cluster_area [expr {$cluster_area + $area}]
         }
     }
-    set cluster_area [expr {$cluster_area * $cell_area / $flop_area}]
-    set cluster_width [expr {ceil($cluster_area / 0.6 / ($band - 4.32) / 0.432) * 0.432}]
-    set centre_x [expr {$die_width / 2.0}]
     set region [odb::dbRegion_create $block crossbar]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round(($centre_x - $cluster_width / 2) * 1000)}] [expr {round($margin * 1000)}] \
-        [expr {round(($centre_x + $cluster_width / 2) * 1000)}] [expr {round(($band - 2.16) * 1000)}]
+    odb::dbBox_create $region [expr {round($centre_west * 1000)}] [expr {round($margin * 1000)}] \
+        [expr {round($centre_east * 1000)}] [expr {round(($band - 2.16) * 1000)}]
     foreach inst $cluster {
         $region addInst $inst
     }
-    puts [format "floorplan: %d port and crossbar flops, about %.0f um2 with their logic, in a %.1f um wide region" \
-        [llength $cluster] $cluster_area $cluster_width]
+    puts [format "floorplan: %d port and crossbar flops in a %.1f um wide region" [llength $cluster] $centre_width]
 
     # Route signals on M2 to M7, M8 and M9 carry only power
     set_routing_layers -signal M2-M7 -clock M2-M7
