@@ -153,10 +153,18 @@ if {$level eq "hbmc"} {
     set die_width [expr {2 * $edge + 7 * $step + $chan_width}]
 
     # Make the band tall enough for the SRAMs and for the top's placed and
-    # repaired cells at 53% of the area left beside the partitions
+    # repaired cells at 53% of the free core, which is the core less the
+    # partitions and the channels between them: the band and the two strips
+    # beside the row, each inside the core margin.
     set needed [expr {($cell_area * 1.02 + $sram_area) / 0.53}]
-    set beside [expr {2 * $edge * $chan_height + 2.16 * $die_width}]
-    set band [expr {max(32.4, ceil(($needed - $beside) / $die_width / 2.16) * 2.16)}]
+    set beside [expr {(2 * $edge - 2 * $margin) * $chan_height}]
+    set band [expr {max(32.4, ceil(($needed - $beside) / ($die_width - 2 * $margin) / 2.16) * 2.16)}]
+
+    # The wires along the band need no more height. Over an SRAM only M6, and
+    # M4 above the SRAM, run east to west, and the busiest SRAM (channel 3's)
+    # is crossed by the grant and return wires of channels 0 to 2, 3 x 84. At
+    # the 32.4 um minimum M6 alone gives about 330 tracks after its straps and
+    # the router's 0.25 derating.
     set die_height [expr {$band + $chan_height + 2.16}]
     initialize_floorplan -site asap7sc7p5t \
         -die_area [list 0 0 $die_width $die_height] \
