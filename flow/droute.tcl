@@ -9,7 +9,7 @@ set top_layer [expr {$level eq "hbmc" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
 # Route with a fixed seed, so that a run at a fixed thread count repeats
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+detailed_route \
     -output_drc $out/5_2_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 write_db $out/5_2_route.odb
 

@@ -1,7 +1,7 @@
 # Final database, netlist, parasitics and DEF
 
 source flow/views.tcl
-read_db $out/5_3_fill.odb
+read_db $out/5_4_eco.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 

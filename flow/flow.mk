@@ -94,9 +94,13 @@ grt-hbmc_chan grt-hbmc: grt-%: cts-%
 route-hbmc_chan route-hbmc: route-%: grt-%
 	$(call stage,$*,route,5_3_fill.odb,build/$*/5_1_grt.odb $(FLOOR_$*) $(STAGE_TCL) flow/droute.tcl,$(OPENROAD) flow/droute.tcl)
 
+.PHONY: eco-hbmc_chan eco-hbmc
+eco-hbmc_chan eco-hbmc: eco-%: route-%
+	$(call stage,$*,eco,5_4_eco.odb,build/$*/5_3_fill.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/eco.tcl,CORNERS="SS FF" $(OPENROAD) flow/eco.tcl)
+
 .PHONY: final-hbmc_chan final-hbmc
-final-hbmc_chan final-hbmc: final-%: route-%
-	$(call stage,$*,final,6_final.gds,build/$*/5_3_fill.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/final.tcl flow/gds.py $(GDS_$*),\
+final-hbmc_chan final-hbmc: final-%: eco-%
+	$(call stage,$*,final,6_final.gds,build/$*/5_4_eco.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/final.tcl flow/gds.py $(GDS_$*),\
 		$(OPENROAD) flow/final.tcl && klayout -zz -r flow/gds.py)
 GDS_hbmc = build/hbmc_chan/6_final.gds
 
