@@ -286,10 +286,13 @@ design work began.
    * - L6
      - The top's first global route overflows 9,844 times, mostly on M4 and
        M6 along the band.
-     - Not yet fixed. The granted lines from the centre to the slices are
-       the likely cause, as finding R4 foresaw.
-     - top global route of run 8
-     - open
+     - The pins had been packed into the west 452 um, up to 140 um from
+       their partitions. Each channel's pin group now sits under its own
+       partition and the centre group under the crossbar, and the SRAMs
+       stand at the end of their partition away from the centre, so that no
+       granted line crosses its own SRAM.
+     - top global route of runs 10 and 11, no overflow
+     - passes
    * - L7
      - ``cmd<c>_col_ap`` is tied to 0, so the timer sees those outputs as
        unconstrained endpoints.
@@ -297,3 +300,21 @@ design work began.
        list.
      - early sign-off of the top
      - open, listed
+   * - L8
+     - An entry queued behind an older entry to the same bank, row and
+       column issues only once it is the oldest of its queue, not as soon as
+       the older entry has issued, so younger hits go ahead of it for up to
+       190 pclk cycles.
+     - Not yet fixed. Each entry must keep its ordered flag only while an
+       older entry to its address is queued. The change waits for the next
+       RTL change of the partition, after the first layout pass.
+     - the bench's pick model, figure ``pick_order_late_cycles`` of
+       ``+test=contention`` and ``+test=errors``, held to 0 by a goal
+     - open, listed
+   * - L9
+     - A crossbar assertion fires at time 0 when the simulator starts every
+       flop at a random value, because it is not qualified by reset.
+     - Not yet fixed. It does not touch the logic, and the bench's own runs
+       start from zeros.
+     - seen in a bench build with random initial values
+     - open

@@ -54,3 +54,9 @@ name = "hbmc_chan"
 lef = "$chan_views/hbmc_chan.lef"
 gds = "build/hbmc_chan/6_final.gds"
 lib = { slow = "$chan_views/hbmc_chan_SS.lib", typical = "$chan_views/hbmc_chan_TT.lib", fast = "$chan_views/hbmc_chan_FF.lib" }
+
+# Hits to an open row issue oldest first (Specification, Partition pipeline), so an entry that waited
+# behind a same-address half may not lag once it is the oldest that can issue.
+[[goal]]
+figure = "bench_max_pick_order_late_cycles"
+max = 0

@@ -70,3 +70,9 @@ driver = "BUFx2_ASAP7_75t_R"
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# Hits to an open row issue oldest first (Specification, Partition pipeline), so an entry that waited
+# behind a same-address half may not lag once it is the oldest that can issue.
+[[goal]]
+figure = "bench_max_pick_order_late_cycles"
+max = 0

@@ -98,6 +98,9 @@ module hbmc_tb;
     real         pclk_hit_time;
     int          release_edge;
     int          status;
+    real         visible_time;
+    bit          behind_same [2];
+    real         order_due [2];
   } request_t;
 
   typedef struct {
@@ -535,6 +538,34 @@ module hbmc_tb;
   int fclk_resets = 0;
   int run_start_edge = 0;
 
+  // pick model: lines of each channel in grant order and the halves of each command queue
+  localparam int QUEUE_ENTRIES = 24;
+  bit pick_model_on [8];
+  int pick_lines [8][$];
+  int pick_pointer [8];
+  real pick_last_taken [8];
+  bit pick_queue_full [8];
+  real pick_last_visible [8];
+  int pick_queue [8][2][$];
+  real pick_head_since [8][2];
+  real pick_hold_end [8][2];
+  int pick_checked [8];
+  int pick_suspended [8];
+  real pick_fastest = 1.0e9;
+  bit pick_used = 0;
+  int pick_order_late = 0;
+  logic [1:0] prev_row_valid [8];
+  logic [3:0] prev_row_op [8];
+  logic [9:0] prev_row_bank [8];
+  logic [1:0] prev_col_valid [8];
+  logic [1:0] prev_col_write [8];
+  logic [9:0] prev_col_bank [8];
+
+  // round-robin order under saturation
+  bit rotation_on = 0;
+  int rotation_window [8][$];
+  int rotation_checked = 0;
+
   // contention measurements
   bit contention_on = 0;
   int worst_wait = 0;
@@ -616,6 +647,17 @@ module hbmc_tb;
       pclk_reset_at[i] = -1;
       ecc_hold_channel[i] = 0;
       pclk_edge[i] = 0;
+      pick_model_on[i] = 0;
+      pick_pointer[i] = 0;
+      pick_last_taken[i] = -1.0e9;
+      pick_checked[i] = 0;
+      pick_suspended[i] = 0;
+      prev_row_valid[i] = 2'b00;
+      prev_row_op[i] = '0;
+      prev_row_bank[i] = '0;
+      prev_col_valid[i] = 2'b00;
+      prev_col_write[i] = 2'b00;
+      prev_col_bank[i] = '0;
       reset_trigger[i] = TRIGGER_NONE;
       trigger_hit[i] = 0;
       measure_columns[i] = 0;
@@ -909,6 +951,9 @@ module hbmc_tb;
     requests[id].pclk_hit_time = -1.0;
     requests[id].release_edge = -1;
     requests[id].status = -1;
+    requests[id].visible_time = 1.0e12;
+    requests[id].behind_same = '{0, 0};
+    requests[id].order_due = '{-1.0, -1.0};
     if (spec.label != 0) label_id[spec.label] = id;
     offer_id[port] = id;
     offer_valid[port] = 1;
@@ -982,6 +1027,7 @@ module hbmc_tb;
       requests[id].pclk_hit_time = pclk_reset_time[chan];
     end
     notices_per_channel[chan]++;
+    pick_track(id);
 
     allowed = allowed_channels(id, fclk_time);
     if (!allowed[chan]) begin
@@ -1015,12 +1061,47 @@ module hbmc_tb;
     if (contention_on && gate_on_notice[port]) contention_check(id);
   endfunction
 
+  // With every port holding two older requests for the channel, each run of eight grants covers every port.
+  function automatic void check_rotation(int port, int chan);
+    bit saturated;
+    bit seen [8];
+    saturated = 1;
+    for (int i = 0; i < 8; i++) begin
+      int ready;
+      ready = 0;
+      foreach (pending[i][k]) begin
+        if (requests[pending[i][k]].accept_edge <= fclk_edge - 4
+            && allowed_channels(pending[i][k], fclk_time) == (8'b1 << chan)) ready++;
+      end
+      if (ready < 2) saturated = 0;
+    end
+    if (!saturated) begin
+      rotation_window[chan].delete();
+      return;
+    end
+    rotation_window[chan].push_back(port);
+    if (rotation_window[chan].size() > 8) void'(rotation_window[chan].pop_front());
+    if (rotation_window[chan].size() < 8) return;
+    rotation_checked++;
+    foreach (seen[i]) seen[i] = 0;
+    foreach (rotation_window[chan][k]) seen[rotation_window[chan][k]] = 1;
+    foreach (seen[i]) begin
+      if (!seen[i]) begin
+        report_error($sformatf("channel %0d granted ports %p with every port waiting, port %0d left out", chan,
+                               rotation_window[chan], i));
+        rotation_window[chan].delete();
+        break;
+      end
+    end
+  endfunction
+
   function automatic void sample_notices();
     for (int i = 0; i < 8; i++) begin
       int seq;
       int id;
       logic [7:0] older;
       if (!alloc_valid[i]) continue;
+      if (rotation_on) check_rotation(i, alloc_chan[i]);
       notices++;
       seq = alloc_seq[i];
       if (seq > 1 || seq >= pending[i].size()) begin
@@ -1168,6 +1249,86 @@ module hbmc_tb;
     for (int c = 0; c < 8; c++) rel_ready[c] <= rel_ready_drive[c];
   end
 
+  // pick model bookkeeping
+  function automatic void pick_stop(int c, string reason);
+    if (!pick_model_on[c]) return;
+    pick_model_on[c] = 0;
+    $display("[%0.1f ns] pick model of channel %0d stopped: %s", $realtime, c, reason);
+  endfunction
+
+  function automatic void pick_start(logic [7:0] channels);
+    pick_used = 1;
+    for (int c = 0; c < 8; c++) begin
+      if (!channels[c]) continue;
+      pick_model_on[c] = 1;
+      pick_lines[c].delete();
+      pick_pointer[c] = 0;
+      pick_last_taken[c] = -1.0e9;
+      pick_queue_full[c] = 0;
+      pick_last_visible[c] = -1.0e9;
+      pick_hold_end[c] = '{-1.0, -1.0};
+      pick_queue[c][0].delete();
+      pick_queue[c][1].delete();
+    end
+  endfunction
+
+  // Earliest pick edge for a half: input queue three fclk edges after the grant, then two pclk edges
+  // to the splitter and one for the entry's registered bits.
+  function automatic real pick_earliest(int id);
+    return requests[id].grant_early + 3.0 * fclk_period + 2.0 * 1.25 - 0.05;
+  endfunction
+
+  function automatic void pick_track(int id);
+    int c;
+    c = requests[id].chan;
+    if (!pick_model_on[c] || requests[id].grant_state == NO || requests[id].error_state == YES) return;
+    if (requests[id].grant_state != YES || requests[id].error_state != NO) begin
+      pick_stop(c, $sformatf("%s may or may not reach the partition", request_name(id)));
+      return;
+    end
+    pick_lines[c].push_back(id);
+    for (int p = 0; p < 2; p++) begin
+      if (!requests[id].mask[p]) continue;
+      if (pick_queue[c][p].size() == 0) pick_head_since[c][p] = pick_earliest(id);
+      foreach (pick_queue[c][p][k]) begin
+        if (requests[pick_queue[c][p][k]].addr[27:3] == requests[id].addr[27:3]) requests[id].behind_same[p] = 1;
+      end
+      pick_queue[c][p].push_back(id);
+    end
+  endfunction
+
+  function automatic void pick_retire(int c, int p, int id);
+    real issued;
+    issued = $realtime - 1.25;
+
+    // measure how late an entry that was due issues, even once the model has stopped
+    if (requests[id].order_due[p] >= 0.0) begin
+      int late;
+      late = int'((issued - requests[id].order_due[p]) / 1.25);
+      if (late > pick_order_late) pick_order_late = late;
+    end
+    if (!pick_model_on[c]) return;
+    if (issued - (requests[id].grant_early + 3.0 * fclk_period) < pick_fastest) begin
+      pick_fastest = issued - (requests[id].grant_early + 3.0 * fclk_period);
+    end
+    foreach (pick_queue[c][p][k]) begin
+      if (pick_queue[c][p][k] != id) continue;
+      pick_queue[c][p].delete(k);
+
+      // A hold may outlast its entry by a cycle.
+      if (k == 0 && (issued - pick_head_since[c][p]) / 1.25 >= real'(part_hi[c][5][23:16]) - 3.0) begin
+        pick_hold_end[c][p] = issued + 2.0 * 1.25;
+      end
+      if (k == 0 && pick_queue[c][p].size() > 0) begin
+        real arrival;
+        arrival = pick_earliest(pick_queue[c][p][0]);
+        pick_head_since[c][p] = issued > arrival ? issued : arrival;
+      end
+      return;
+    end
+    pick_stop(c, $sformatf("column command for %s, which the model does not hold", request_name(id)));
+  endfunction
+
   // column commands against the line in the tag's slot
   function automatic bit line_matches(int id, int c, int p, logic [4:0] bank, logic [4:0] column, logic write);
     if (id < 0) return 0;
@@ -1249,6 +1410,8 @@ module hbmc_tb;
       end
       replays++;
     end
+    if (requests[id].issues[p] == 0) pick_retire(c, p, id);
+    else pick_stop(c, "replay");
     if (!write && last_write_gid.exists(key) && last_write_gid[key] > gid) begin
       report_error($sformatf("%s reads the data of a write granted after it", request_name(id)));
     end
@@ -1394,8 +1557,223 @@ module hbmc_tb;
       .bank_open(dram_open[c]), .bank_row(dram_row[c]), .errors(dram_errors[c])
     );
 
+    function automatic bit row_hit(int p, int id);
+      logic [4:0] bank;
+      bank = line_bank(requests[id].addr);
+      return dram_open[c][p * 32 + bank] && dram_row[c][(p * 32 + bank) * 15 +: 15] == line_row(requests[id].addr);
+    endfunction
+
+    // Halves that may be in the command queue: 0 not yet, 1 perhaps, 2 surely.
+    function automatic int visibility(int id, real issued);
+      if (issued >= requests[id].visible_time) return 2;
+      return issued >= pick_earliest(id) ? 1 : 0;
+    endfunction
+
+    // Move lines through the splitter model: one per cycle, once written and with room in each queue they name.
+    function automatic void advance_splitter(real issued);
+      while (pick_pointer[c] < pick_lines[c].size()) begin
+        int id;
+        bit room;
+        real taken;
+        id = pick_lines[c][pick_pointer[c]];
+        if (issued < requests[id].grant_time + 3.0 * fclk_period + 3.0 * 1.25) break;
+        room = 1;
+        for (int p = 0; p < 2; p++) begin
+          if (!requests[id].mask[p]) continue;
+          foreach (pick_queue[c][p][k]) begin
+            if (pick_queue[c][p][k] != id) continue;
+            if (k >= QUEUE_ENTRIES) room = 0;
+            break;
+          end
+        end
+        if (!room) begin
+          pick_queue_full[c] = 1;
+          break;
+        end
+        taken = pick_last_taken[c] + 1.25 > issued + 1.25 ? pick_last_taken[c] + 1.25 : issued + 1.25;
+        pick_last_taken[c] = taken;
+
+        // How soon a freed entry is refilled is not given, so a line that waited for room gets a margin.
+        requests[id].visible_time = taken + (pick_queue_full[c] ? 10.0 : 2.5);
+        if (requests[id].visible_time < pick_last_visible[c] + 1.25) begin
+          requests[id].visible_time = pick_last_visible[c] + 1.25;
+        end
+        pick_last_visible[c] = requests[id].visible_time;
+        pick_queue_full[c] = 0;
+        pick_pointer[c]++;
+      end
+    endfunction
+
+    // Each slot takes the oldest entry that may issue; it may stay idle only when no entry surely can.
+    function automatic void check_pick();
+      real issued;
+      int at;
+      issued = $realtime - 0.625;
+      at = channel[c].u_dram.cycle + 1;
+      advance_splitter(issued);
+      for (int p = 0; p < 2; p++) begin
+        bit prev_act;
+        bit prev_every;
+        bit prev_bank_row;
+        logic [4:0] prev_rbank;
+        logic [4:0] prev_cbank;
+        logic [31:0] hit_banks;
+        int column_allowed [$];
+        logic [21:0] row_allowed [$];
+        bit column_sure;
+        bit row_sure;
+        int age;
+        int last_edge;
+        int column_due;
+        logic [21:0] row_due;
+        column_allowed.delete();
+        row_allowed.delete();
+
+        // masks from the commands of the previous edge
+        prev_rbank = prev_row_bank[c][p * 5 +: 5];
+        prev_cbank = prev_col_bank[c][p * 5 +: 5];
+        prev_act = prev_row_valid[c][p] && prev_row_op[c][p * 2 +: 2] == 2'd0;
+        prev_bank_row = prev_row_valid[c][p] && prev_row_op[c][p * 2 +: 2] <= 2'd1;
+        prev_every = prev_row_valid[c][p] && prev_row_op[c][p * 2 +: 2] >= 2'd2;
+
+        age = pick_queue[c][p].size() == 0 ? 0 : int'((issued - pick_head_since[c][p]) / 1.25);
+        if (channel[c].u_dram.awaiting_prea[p] || age >= int'(part_hi[c][5][23:16]) - 3
+            || issued <= pick_hold_end[c][p]) begin
+          pick_suspended[c]++;
+          continue;
+        end
+        pick_checked[c]++;
+
+        hit_banks = '0;
+        foreach (pick_queue[c][p][k]) begin
+          int id;
+          id = pick_queue[c][p][k];
+          if (visibility(id, issued) == 0) break;
+          if (row_hit(p, id)) hit_banks[line_bank(requests[id].addr)] = 1'b1;
+        end
+
+        // column slot
+        column_sure = 0;
+        foreach (pick_queue[c][p][k]) begin
+          int id;
+          int seen;
+          bit write;
+          bit blocked;
+          logic [4:0] bank;
+          id = pick_queue[c][p][k];
+          seen = visibility(id, issued);
+          if (seen == 0 || (column_sure && requests[id].notice_edge != last_edge)) break;
+          bank = line_bank(requests[id].addr);
+          write = requests[id].write;
+          if (!row_hit(p, id)) continue;
+          if (prev_every || (prev_bank_row && prev_rbank == bank)) continue;
+          if (prev_col_valid[c][p] && ({prev_cbank[4], prev_cbank[1:0]} == {bank[4], bank[1:0]}
+                                        || prev_col_write[c][p] != write)) continue;
+          if (!channel[c].u_dram.column_allowed(p, write, bank, at)) continue;
+          blocked = 0;
+          for (int j = 0; j < k; j++) begin
+            if (requests[pick_queue[c][p][j]].addr[27:3] == requests[id].addr[27:3]) blocked = 1;
+          end
+          if (blocked) continue;
+          column_allowed.push_back(id);
+
+          // The order block of an entry behind a same-address half may outlast that half, so such an
+          // entry is not required to issue. The first edge at which it is the oldest entry that may issue
+          // is kept, and how late it issues after that edge is reported as a figure.
+          if (seen == 2 && column_allowed.size() == 1 && requests[id].behind_same[p]
+              && requests[id].order_due[p] < 0.0) begin
+            requests[id].order_due[p] = issued;
+          end
+          if (seen == 2 && !column_sure && !requests[id].behind_same[p]) begin
+            column_sure = 1;
+            column_due = id;
+            last_edge = requests[id].notice_edge;
+          end
+        end
+
+        // row slot
+        row_sure = 0;
+        foreach (pick_queue[c][p][k]) begin
+          int id;
+          int seen;
+          bit open;
+          bit maybe;
+          logic [4:0] bank;
+          logic [14:0] row;
+          id = pick_queue[c][p][k];
+          seen = visibility(id, issued);
+          if (seen == 0 || (row_sure && requests[id].notice_edge != last_edge)) break;
+          bank = line_bank(requests[id].addr);
+          row = line_row(requests[id].addr);
+          open = dram_open[c][p * 32 + bank];
+          if (open && dram_row[c][(p * 32 + bank) * 15 +: 15] == row) continue;
+          if (col_valid[c][p] && col_bank[c][p * 5 +: 5] == bank) continue;
+          if (prev_every || (prev_bank_row && prev_rbank == bank)) continue;
+          if (prev_col_valid[c][p] && prev_cbank == bank) continue;
+          if (open) begin
+            if (!channel[c].u_dram.pre_allowed(p, bank, at)) continue;
+            row_allowed.push_back({2'd1, bank, 15'd0});
+            maybe = hit_banks[bank];
+          end else begin
+            if (prev_act || !channel[c].u_dram.act_allowed(p, bank, at)) continue;
+            row_allowed.push_back({2'd0, bank, row});
+            maybe = 0;
+          end
+
+          // the bank-group mask of a column command may or may not cover the row slot
+          if (prev_col_valid[c][p] && {prev_cbank[4], prev_cbank[1:0]} == {bank[4], bank[1:0]}) maybe = 1;
+          if (seen == 2 && !maybe && !row_sure) begin
+            row_sure = 1;
+            row_due = row_allowed[row_allowed.size() - 1];
+            last_edge = requests[id].notice_edge;
+          end
+        end
+
+        if (col_valid[c][p]) begin
+          int id;
+          bit found;
+          id = slot_owner[c][tag_slot[c][p * 6 +: 6]];
+          found = 0;
+          foreach (column_allowed[k]) if (column_allowed[k] == id) found = 1;
+          if (!found) begin
+            report_error($sformatf("channel %0d pseudo-channel %0d column for %s, not the oldest entry that may issue",
+                                   c, p, id >= 0 ? request_name(id) : "no line"));
+          end
+        end else if (column_sure) begin
+          report_error($sformatf("channel %0d pseudo-channel %0d column slot idle while %s can issue", c, p,
+                                 request_name(column_due)));
+        end
+
+        if (row_valid[c][p] && row_op[c][p * 2 +: 2] <= 2'd1) begin
+          logic [21:0] command;
+          bit found;
+          command = {row_op[c][p * 2 +: 2], row_bank[c][p * 5 +: 5], 15'd0};
+          if (row_op[c][p * 2 +: 2] == 2'd0) command[14:0] = row_addr[c][p * 15 +: 15];
+          found = 0;
+          foreach (row_allowed[k]) if (row_allowed[k] == command) found = 1;
+          if (!found) begin
+            report_error($sformatf("channel %0d pseudo-channel %0d %s bank %0d row %0d serves no entry that may issue",
+                                   c, p, command[21:20] == 2'd0 ? "ACT" : "PRE", command[19:15], command[14:0]));
+          end
+        end else if (!row_valid[c][p] && row_sure) begin
+          report_error($sformatf("channel %0d pseudo-channel %0d row slot idle while %s bank %0d row %0d can issue", c,
+                                 p, row_due[21:20] == 2'd0 ? "ACT" : "PRE", row_due[19:15], row_due[14:0]));
+        end
+      end
+    endfunction
+
     always @(posedge pclk[c]) sample_pclk(c);
-    always @(negedge pclk[c]) drive_ecc(c);
+
+    always @(negedge pclk[c]) begin
+      drive_ecc(c);
+      if (checks_on && pick_model_on[c] && rst_pclk_n[c] && timing_pending[c] == 0 && !part_hi[c][0][1]) check_pick();
+      prev_row_valid[c] = row_valid[c];
+      prev_row_op[c] = row_op[c];
+      prev_row_bank[c] = row_bank[c];
+      prev_col_valid[c] = col_valid[c];
+      prev_col_write[c] = col_write[c];
+      prev_col_bank[c] = col_bank[c];
+    end
   end
 
   // progress report
@@ -1617,6 +1995,7 @@ module hbmc_tb;
       busy_count[c] = 0;
       rel_stalled[c] = 0;
       drain_state[c] = UNSURE;
+      pick_stop(c, "fclk reset");
     end
 
     // top registers return to their defaults
@@ -1649,6 +2028,7 @@ module hbmc_tb;
 
   function automatic void pclk_reset_event(int c);
     pclk_reset_time[c] = $realtime;
+    pick_stop(c, "pclk reset");
 
     // the data path returns what it holds for the channel at once
     for (int p = 0; p < 2; p++) begin
@@ -1801,22 +2181,33 @@ module hbmc_tb;
              notices, status_count[0], status_count[1], status_count[2], status_count[3]);
     $display("summary: %0d replays, %0d spurious ECC statuses, %0d refreshes, %0d fclk resets", replays, spurious_sent,
              dram_refreshes.sum(), fclk_resets);
+    if (pick_checked.sum() > 0) begin
+      $display("summary: pick model checked %0d pseudo-channel cycles, skipped %0d under an age hold",
+               pick_checked.sum(), pick_suspended.sum());
+      $display("summary: fastest column %0.2f ns after the input queue write", pick_fastest);
+    end
+    if (pick_order_late > 0) begin
+      $display("summary: an entry behind a same-address half issued up to %0d cycles after it could",
+               pick_order_late);
+    end
+    if (rotation_checked > 0) $display("summary: %0d round-robin windows checked", rotation_checked);
     print_result();
   endtask
 
   function automatic void print_result();
     $display("FIGURE cycles %0d", fclk_edge - run_start_edge);
+    if (pick_used) $display("FIGURE pick_order_late_cycles %0d", pick_order_late);
     if (total_errors() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   endfunction
 
   // bring-up as a user would do it
-  task automatic bring_up(logic [4:0] fold);
+  task automatic bring_up(logic [4:0] fold, logic [31:0] part_ctrl = 32'h3);
     logic [29:0] region;
     region = 30'($urandom_range(32'h3fff_ffff, 1));
     progress("enabling partitions and ports");
-    for (int c = 0; c < 8; c++) ring_write(c + 1, PART_CTRL, 32'h3);
+    for (int c = 0; c < 8; c++) ring_write(c + 1, PART_CTRL, part_ctrl);
     ring_write(0, TOP_REGION_BASE, {2'b00, region});
     ring_write(0, TOP_CHAN_FOLD, {27'd0, fold});
     ring_write(0, TOP_CTRL, 32'h1);
@@ -1856,7 +2247,8 @@ module hbmc_tb;
   endtask
 
   task automatic test_contention();
-    bring_up(5'd0);
+    bring_up(5'd0, 32'h1);
+    pick_start(8'hff);
     contention_on = 1;
     for (int i = 0; i < 8; i++) gate_on_notice[i] = 1;
 
@@ -1886,6 +2278,21 @@ module hbmc_tb;
       traffic(8'hff, GEN_OFF, 8'hff, 0);
       wait_ports_quiet(8'hff, 2000);
     end
+
+    // saturated ports: grants go round every port
+    progress("every port saturating each channel in turn, round-robin order");
+    for (int i = 0; i < 8; i++) gate_on_notice[i] = 0;
+    rotation_on = 1;
+    hot_banks = '{5'd0, 5'd1, 5'd2, 5'd3};
+    hot_rows = '{15'd22};
+    for (int c = 0; c < 8; c++) begin
+      traffic(8'hff, GEN_HOT, 8'b1 << c, 0);
+      wait_fclk(60);
+      traffic(8'hff, GEN_OFF, 8'hff, 0);
+      wait_ports_quiet(8'hff, 2000);
+    end
+    rotation_on = 0;
+    for (int i = 0; i < 8; i++) gate_on_notice[i] = 1;
 
     // two channels shared by all ports
     progress("all eight ports to channels 0 and 1");
@@ -1941,7 +2348,9 @@ module hbmc_tb;
         directed_line(1, 0, address_in(c, 5'(24 + c), row, 5'd2), 0, mask, 0, 0, 0, 0);
         directed_line(1, 0, address_in(c, 5'(24 + c), row + 15'd1, 5'd3), 1, mask, 0, 0, 0, 0);
       end
-      wait_ports_quiet(8'h03, 2000);
+
+      // These lines queue behind the hot traffic, which channel 0 serves slowest with T_WR at 45.
+      wait_ports_quiet(8'h03, 6000);
       wait_fclk(100);
     end
 
@@ -2121,12 +2530,22 @@ module hbmc_tb;
   endtask
 
   task automatic test_errors();
-    bring_up(5'($urandom_range(31, 1)));
-    progress("parity errors in each word, region errors and empty masks among good lines");
+    bring_up(5'($urandom_range(31, 1)), 32'h1);
+    pick_start(8'hff);
+    progress("parity errors in each word, region errors and empty masks among good lines, refresh off");
     gen_error_pct = 30;
     for (int c = 0; c < 8; c++) rel_ready_pct[c] = 80;
     traffic(8'hff, GEN_RANDOM, 8'hff, 10);
     wait_fclk(1500);
+
+    // rows of all ones and all zeros in every bank, so that each row bit is compared both ways
+    progress("hits and misses to rows 0 and 32767 of every bank");
+    hot_banks.delete();
+    for (int b = 0; b < 32; b++) hot_banks.push_back(5'(b));
+    hot_rows = '{15'h0000, 15'h7fff};
+    hot_columns = 32;
+    traffic(8'hff, GEN_HOT, 8'hff, 10);
+    wait_fclk(800);
     gen_error_pct = 0;
   endtask
 
@@ -2277,6 +2696,9 @@ module hbmc_tb;
       end
     end
     progress($sformatf("%0d of the %0d busy slots released aborted during the reset", aborted, busy_at_reset.size()));
+
+    // the reset puts back the timing written before it
+    ring_check(c + 1, PART_TIMING2, PART_DEFAULT[3], PART_MASK[3]);
 
     // reopen while lines for the channel keep coming
     ring_write(c + 1, PART_CTRL, 32'h3);

@@ -214,6 +214,35 @@ module hbmc_tb_dram (
     t_col_group[p][group] = cycle;
   endfunction
 
+  // rules that a command at cycle `at` must meet, for the bench's pick model
+  function automatic bit column_allowed(int p, bit write, logic [4:0] bank, int at);
+    int group;
+    group = bank_group(bank);
+    if (at - t_act[p][bank] < t_rcd || at - t_ref[p][bank] < t_rfc) return 0;
+    for (int g = 0; g < 8; g++) begin
+      if (at - t_col_group[p][g] < (g == group ? t_ccd_l : t_ccd_s)) return 0;
+      if (!write && at - t_wr_group[p][g] < (g == group ? t_wtr_l : t_wtr_s)) return 0;
+    end
+    return !write || at - t_rd_any[p] >= t_rtw;
+  endfunction
+
+  function automatic bit act_allowed(int p, logic [4:0] bank, int at);
+    int group;
+    group = bank_group(bank);
+    if (at - t_pre[p][bank] < t_rp || at - t_ref[p][bank] < t_rfc) return 0;
+    if (at - act_history[p][act_next[p]] < t_faw) return 0;
+    for (int b = 0; b < 32; b++) begin
+      if (b == bank) continue;
+      if (at - t_act[p][b] < (bank_group(5'(b)) == group ? t_rrd_l : t_rrd_s)) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit pre_allowed(int p, logic [4:0] bank, int at);
+    return at - t_act[p][bank] >= t_ras && at - t_rd[p][bank] >= t_rtp && at - t_wr_bank[p][bank] >= t_wr
+           && at - t_ref[p][bank] >= t_rfc;
+  endfunction
+
   always @(posedge pclk) begin
     cycle++;
     decode_timing();
