@@ -53,13 +53,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Build the trees from LVT buffers, the root and trunk of BUFx12. The
-# partitions' insertion delays are left out: read from their views, they put
-# strings of over 90 delay buffers into the top's pclk trees.
+# Build the trees from LVT buffers, the root and trunk of BUFx12. At the
+# top the tree builder delays the registers by the partitions' insertion,
+# which their views give, so that each domain is balanced across the levels.
+# Views written before the partition's tree give each flop's full load as
+# insertion and must not be used here.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-    -no_insertion_delay -repair_clock_nets
+    -repair_clock_nets
 
 # Hang each SRAM clock pin on its flop's leaf
 foreach entry $sram_pins {

@@ -51,7 +51,8 @@ synth-hbmc_chan synth-hbmc: synth-%:
 
 .PHONY: floorplan-hbmc_chan floorplan-hbmc
 floorplan-hbmc_chan: synth-hbmc_chan
-floorplan-hbmc: synth-hbmc $(if $(findstring views,$(CHAN_VIEWS)),views-hbmc_chan,abstract-hbmc_chan)
+CHAN_VIEWS_STAGE = $(if $(findstring abstract_cts,$(CHAN_VIEWS)),abstract_cts-hbmc_chan,$(if $(findstring views,$(CHAN_VIEWS)),views-hbmc_chan,abstract-hbmc_chan))
+floorplan-hbmc: synth-hbmc $(CHAN_VIEWS_STAGE)
 floorplan-hbmc_chan floorplan-hbmc: floorplan-%:
 	$(call stage,$*,floorplan,2_1_floorplan.odb,build/$*/1_synth.v $(SDC_$*) $(FLOOR_$*) flow/views.tcl flow/floorplan.tcl,$(OPENROAD) flow/floorplan.tcl)
 
@@ -68,6 +69,13 @@ place-hbmc_chan place-hbmc: place-%: pdn-%
 abstract-hbmc_chan: place-hbmc_chan
 	$(call stage,hbmc_chan,abstract,abstract/hbmc_chan_SS.lib,build/hbmc_chan/3_place.odb $(SDC_hbmc_chan) flow/views.tcl flow/abstract.tcl,\
 		for corner in SS TT FF; do CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done)
+
+# Partition views from its clock tree, so that the top can start before the
+# partition is routed
+.PHONY: abstract_cts-hbmc_chan
+abstract_cts-hbmc_chan: cts-hbmc_chan
+	$(call stage,hbmc_chan,abstract_cts,abstract_cts/hbmc_chan_SS.lib,build/hbmc_chan/4_cts.odb $(SDC_hbmc_chan) flow/views.tcl flow/abstract.tcl,\
+		for corner in SS TT FF; do ABSTRACT_DB=build/hbmc_chan/4_cts.odb ABSTRACT_DIR=build/hbmc_chan/abstract_cts CORNER=$$corner $(OPENROAD) flow/abstract.tcl || exit 1; done)
 
 # Floorplan and scan targets on each placed level
 .PHONY: check-floorplan
