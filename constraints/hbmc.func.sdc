@@ -83,10 +83,13 @@ foreach clock $chain_clocks {
 }
 
 # Resets
-set_input_delay {*}$fclk_outside 0 [get_ports rst_fclk_n]
-set_input_delay {*}$rclk_outside 0 [get_ports rst_rclk_n]
+# A reset is bounded with -ignore_clock_latency, so its input delay counts
+# from the ideal edge. Referenced to the tree's mean arrival, it would put the
+# launch side's latency into a bound that leaves out the capture side's.
+set_input_delay -clock fclk 0 [get_ports rst_fclk_n]
+set_input_delay -clock rclk 0 [get_ports rst_rclk_n]
 foreach c $channels {
-    set_input_delay {*}[at_mean_arrival pclk$c] 0 [get_ports rst_pclk${c}_n]
+    set_input_delay -clock pclk$c 0 [get_ports rst_pclk${c}_n]
 }
 # Each reset asserts at any time and is released by the synchronizers of both
 # levels, so only its delay is held, to one period of its own clock. A pclk

@@ -35,7 +35,7 @@ set_output_delay {*}$sclk_outside -max 3000 $data_outputs
 set_output_delay {*}$sclk_outside -min 0 $data_outputs
 
 # Resets
-set_input_delay {*}$sclk_outside 0 [get_ports {rst_fclk_n rst_pclk*_n rst_rclk_n}]
+set_input_delay -clock sclk 0 [get_ports {rst_fclk_n rst_pclk*_n rst_rclk_n}]
 # With test_mode at 1 each reset pin reaches its flops and the gated valid
 # outputs directly and may change at any time, so only its delay is held, to
 # half the shift period, which leaves 1.5 ns after the outputs' own budget

@@ -82,9 +82,12 @@ set_output_delay {*}$rclk_outside -max 470 [get_ports scan_out5]
 set_output_delay {*}$rclk_outside -min 0 [get_ports scan_out5]
 
 # Resets
-set_input_delay {*}$fclk_outside 0 [get_ports rst_fclk_n]
-set_input_delay {*}$pclk_outside 0 [get_ports rst_pclk_n]
-set_input_delay {*}$rclk_outside 0 [get_ports rst_rclk_n]
+# A reset is bounded with -ignore_clock_latency, so its input delay counts
+# from the ideal edge. Referenced to the tree's mean arrival, it would put the
+# launch side's latency into a bound that leaves out the capture side's.
+set_input_delay -clock fclk 0 [get_ports rst_fclk_n]
+set_input_delay -clock pclk 0 [get_ports rst_pclk_n]
+set_input_delay -clock rclk 0 [get_ports rst_rclk_n]
 # Each reset asserts at any time and is released by its two-stage synchronizer,
 # so only its delay is held, to one period of its own clock
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_fclk_n]

@@ -519,6 +519,18 @@ each partition. Each pclk\ *c* tree starts at its own pin group and feeds
 partition *c* and capture *c*. The partition's clock latency is known to the
 top's tree, so the two levels are balanced as one tree per domain.
 
+The trees are built by OpenROAD's tree builder from LVT buffers (BUFx12 at
+the root, BUFx4 to BUFx12 below), with clock wires estimated on M5. Before the
+tree is built, the SRAMs' clock pins are taken off the clock net and, after
+it, each is connected to the leaf that clocks the nearest ungated flop of its
+slice, so that an SRAM is clocked with the registers that drive it and not
+on a tree of its own. At the top the builder delays the registers by each
+partition's insertion, which the partition's views give. Those views must
+come from the partition's clock tree or its routed layout
+(``abstract_cts`` or ``views``). A view written from the placement before the
+tree gives the whole load of every flop as insertion (3.6 ns on pclk), and the
+builder then put strings of over 90 delay buffers into the top's pclk trees.
+
 Partition port budgets
 ^^^^^^^^^^^^^^^^^^^^^^
 
@@ -638,6 +650,15 @@ low, holds the bit for half a cycle at the hop. The numbering above needs no
 hop inside the block. No chain ends on the first stage of a synchronizer,
 because that flop samples an asynchronous signal in capture and could pass an
 unresolved value straight to the scan output.
+
+``flow/scan.tcl`` stitches the chains after placement. It traces each scan
+flop's clock pin back through buffers, clock gates and the test clock muxes
+to its clock port, splits a tree that has several chains into strips of equal
+flop count from west to east, and orders each chain up one upright strip
+about 10 um wide and down the next, so that it starts and ends near its pins
+on the south edge. A synchronizer's first stage is moved off the end of a
+chain. The chain list goes to ``scan_chains.txt`` beside the database, which
+the scan flush simulation reads.
 
 Floorplan
 ---------

@@ -71,7 +71,7 @@ slot records (about 7,700 cells per slice) need far more. `QUEUE_DEPTH` is
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
-Verilator, Yosys with `read_slang`, OpenROAD, KLayout and the ASAP7 platform
+Verilator, Icarus Verilog (the reset and scan checks), Yosys with `read_slang`, OpenROAD, KLayout and the ASAP7 platform
 in `$FLOW_HOME/platforms/asap7`. `make model` also needs `rumur` (Debian
 package). Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
@@ -81,19 +81,49 @@ The test command, which CI runs at every landing:
 
     make ci
 
-It runs, side by side: `signoff run --only lock,design,bench,mutants` on both
-levels, the unit benches, and the partition's flow through placement with
-`scripts/check_flow.tcl` (unconstrained endpoints, constraints that match
-nothing, illegal macros, open supply pins, in both modes, and a negative case
-that must fail), `scripts/check_floorplan.tcl`, and `signoff run --early` on
-the placed partition and on the top's synthesized netlist. It ends with a
-line `N passed, N failed`. On commit dcd3377 it took 21.8 minutes on this
-machine (15 cores) and ended with `4 passed, 0 failed`.
+It runs, side by side: `signoff run --only lock,design,bench,mutants,coverage`
+on both levels, the unit benches, and the partition's flow through placement
+and scan stitching with `scripts/check_flow.tcl` (unconstrained endpoints,
+constraints that match nothing, illegal macros, open supply pins, and a
+negative case that must fail), `scripts/check_floorplan.tcl` (floorplan
+targets and every scan chain traced from its output to its input, with a
+negative case on the unstitched placement), and `signoff run --early` on the
+placed partition and on the top's synthesized netlist. It ends with a line
+`N passed, N failed`.
+
+The layout flow has one script per stage in `flow/`, driven by
+`flow/flow.mk`. Each stage saves a database and runs again only when the
+content of one of its inputs changes.
+
+| stage | script | database |
+|---|---|---|
+| synthesis, clock gates | `synth.tcl` | `1_synth.v` |
+| floorplan, scan flop swap, pins, macros | `floorplan.tcl` | `2_1_floorplan.odb` |
+| power grid | `pdn.tcl` | `2_2_pdn.odb` |
+| placement and repair | `place.tcl` | `3_place.odb` |
+| scan stitching by clock tree and location | `scan.tcl` | `4_1_scan.odb`, `scan_chains.txt` |
+| clock trees, setup and hold repair at SS and FF | `cts.tcl` | `4_cts.odb` |
+| global route | `grt.tcl` | `5_1_grt.odb` |
+| detailed route and fill | `droute.tcl` | `5_3_fill.odb` |
+| timing ECO on extracted wires | `eco.tcl` | `5_4_eco.odb` |
+| final database, netlist, SPEF, DEF, GDS | `final.tcl`, `gds.py` | `6_final.*` |
+| hand-off views (LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS) | `handoff.tcl` | `views/` |
+
+`make layout` builds the partition to its views and then the top on them.
+`make signoff` runs `make layout`, `signoff run` on each level and
+`scripts/checks.sh`: the four-state reset check (`scripts/reset_xcheck.sh`),
+the scan flush through every chain (`scripts/scan_flush.sh`), layout figures
+(utilization, skew, insertion, SLVT share and hold-buffer area by location,
+`scripts/layout_figures.tcl`) and flat timing across both levels
+(`scripts/flat_timing.sh`), each with a bad input that must fail. It runs
+outside CI and takes hours. `make abstract_cts-hbmc_chan` writes the
+partition's views from its clock tree, so that the top can be laid out
+before the partition is routed (`CHAN_VIEWS=build/hbmc_chan/abstract_cts`).
 
 Other targets: `make place` (both levels through placement),
-`make abstract-hbmc_chan` (the partition's LEF and Liberty for the top),
-`make bench`, `make unit`, `make model` (Murphi, outside CI, under five
-minutes each).
+`make abstract-hbmc_chan` (the partition's LEF and Liberty from its
+placement, for CI), `make bench`, `make unit`, `make model` (Murphi, outside
+CI, under five minutes each).
 
 ## Open items
 
