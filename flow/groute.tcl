@@ -21,9 +21,7 @@ set_global_routing_layer_adjustment $layers 0.25
 
 # Route, keeping the result even where it overflows
 file delete $out/groute_congestion.rpt
-tee -variable routing {
-    global_route -congestion_report_file $out/groute_congestion.rpt -allow_congestion -verbose
-}
+tee -variable routing [list global_route -congestion_report_file $out/groute_congestion.rpt -allow_congestion -verbose]
 
 # Repeat the overflow by layer from the router's final table
 set table [string range $routing [string last "Final congestion report" $routing] end]
@@ -41,7 +39,8 @@ if {$total eq ""} {
 }
 
 # Sum the reported overflow by 25 um column to locate the hot spots. The
-# router writes no report when nothing overflows.
+# router writes no report when nothing overflows, and lists at most 10,000
+# cells of each direction, so in a badly congested route the sums fall short.
 set columns {}
 if {[file exists $out/groute_congestion.rpt]} {
     set report [open $out/groute_congestion.rpt]
