@@ -252,8 +252,8 @@ if {$level eq "hbmc"} {
     place_pin_row $centre $centre_west 0.096
 
     # Place each channel group under its own partition, spread over the width
-    # beside its SRAM. That gives about the partition's own pin pitch, so the
-    # command and tag pins come out close below the partition's. Groups 3 and
+    # beside its SRAM. That gives close to the partition's own pin pitch, so
+    # the command and tag pins come out near those of the partition. Groups 3 and
     # 4 are squeezed beside the centre group, under their SRAMs, and pushed
     # outward if that is still too narrow.
     foreach c {0 1 2 3 4 5 6 7} {
