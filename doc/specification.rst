@@ -679,15 +679,15 @@ both levels.
      - placement
    * - die
      - 455 x 185 um
-     - 555.0 x 232.7 um (top run 8)
+     - 555.0 x 234.9 um (top run 11)
      - long edge south
    * - band
      - 455 x 30 um
-     - 555.0 x 47.5 um (top run 8)
+     - 555.0 x 49.7 um (top run 11)
      - along the south edge, at least 32.4 um for the 28 um SRAM
    * - partition
      - 52 x 148 um
-     - 65.6 x 183.1 um (CI flow, and the abstract of top runs 8 and 9)
+     - 65.4 x 182.5 um (CI flow and run 7, with the registered splitter)
      - eight in one row above the band, R0, channel 0 west
    * - channel between partitions
      - 2 to 4 um wide
@@ -727,9 +727,13 @@ flops alone take about 2,500 um\ :sup:`2`, so it needs at least
 2,600 um\ :sup:`2`. The eight SRAMs take 8 x 8.36 x 28 um =
 1,873 um\ :sup:`2`. The first synthesis gave about 90,000 cells and
 11,500 um\ :sup:`2`, so the band is sized for the synthesized area plus 2%
-and the SRAMs at 53% of the area beside the partitions. In top run 8 that
-gave a die of 555.0 x 232.7 um (2.38:1) with the partitions' row starting
-47.5 um above the south edge.
+and the SRAMs at 53% of the free core beside the partitions. In top run 11
+that gave a die of 555.0 x 234.9 um (2.36:1) with the partitions' row
+starting 49.7 um above the south edge. Each channel's pins sit under its own
+partition and the centre group (request ports, ring, clocks, test and scan)
+under the crossbar, so that no wire runs sideways along the band to reach
+its pin. The SRAM of each slice stands at the end of its partition away from
+the centre, so that no granted line crosses its own SRAM.
 
 The port stages and the crossbar sit together at the centre of the band,
 above the request pins, so the arbitration path from any port to any
@@ -737,8 +741,8 @@ channel's arbiter and back stays within about 100 um. From port 0 to the
 arbiter of channel 7 and back would be about 760 um, more than the fclk
 cycle allows at the slow corner. Each channel's granted line, about 62 bits,
 runs out along the band to its join slice under its partition. The SRAM of a
-slice is placed R0 or MY so that its pins, all on its west edge on M4, face
-the slice's logic.
+slice is placed MY in the west half and R0 in the east half, at the end of
+its partition away from the centre.
 
 Across an SRAM only M6, and M4 beside it, is free for wires along the band.
 M6 has about 390 usable tracks over the SRAM's height, and at most three
@@ -759,8 +763,8 @@ these definitions:
 
 With the estimates the band alone would have been 455 x 30 um, filled to
 only 34 to 47%, because its height is set by the SRAM. With the measured
-area the band is sized from the logic instead, and the top reached 55.1% by
-the definition above at placement (run 8).
+area the band is sized from the logic instead, and the top reached 53.1% by
+the definition above at placement (run 11).
 
 Power grid
 ----------
@@ -789,7 +793,8 @@ Measured
 --------
 
 Each figure names the run that gave it (see the table of runs). Placement
-figures are at the SS corner with ideal clocks, before the clock tree.
+figures are at the SS corner with ideal clocks, later ones with the clock
+tree propagated.
 
 .. list-table::
    :header-rows: 1
@@ -804,47 +809,55 @@ figures are at the SS corner with ideal clocks, before the clock tree.
      - placement run 2
    * - ``QUEUE_DEPTH`` chosen
      - 24 to 40, nearest 24,000 cells
-     - 24 (46,715 synthesized cells)
+     - 24 (46,774 synthesized cells)
      - CI flow
    * - top cells, partitions apart
      - about 17,000
-     - 95,785 synthesized (87,296 without buffers and ties)
-     - CI flow and size check
+     - 95,801 synthesized
+     - synthesis of the top
    * - partition utilization
      - 58%
-     - 57.2% at placement
-     - CI flow
+     - 56.6% placed, 62.6% after the clock tree
+     - CI flow, run 7
    * - top utilization
      - 53%
-     - 55.5% at placement
-     - placement run 9
+     - 53.1% placed, 60.5% after the clock tree
+     - runs 11 and 12
    * - partition WNS at SS, fclk and pclk
-     - within 5% at placement
-     - 0 and -1.5 ps
-     - CI flow
-   * - top WNS at SS, fclk and pclk
-     - within 5% at placement
-     - -3.1 ps and 0 ps
-     - placement run 9
+     - no violation after routing
+     - 0 and -95.4 ps, routed and extracted
+     - run 7
+   * - top WNS at SS, fclk
+     - no violation after routing
+     - -3.1 ps placed, -205.5 ps at global route after the tree
+     - run 12
    * - top global-route overflow
      - 0
-     - 9,844
-     - global route of placement run 8
-   * - hold-buffer area, partition and top
+     - 0
+     - runs 10, 11 and 12
+   * - hold-buffer and delay-cell area, partition and top
      - under 8% of cell area
-     - not run
-     -
+     - 6.41% and 7.61%, after the clock tree
+     - runs 7 and 12
+   * - skew inside the partition, fclk, pclk and rclk
+     - 80 ps
+     - 24, 41 and 20 ps
+     - run 7
+   * - insertion of fclk and pclk
+     - 600 ps
+     - partition 212 and 367 ps, top 676 and 552 ps
+     - runs 7 and 12
    * - SLVT share, partition and top
      - at most 35%
-     - 0.0% and 0.4%
-     - CI flow, placement run 9
+     - 0.26% and 2.71%
+     - runs 7 and 12
    * - static IR drop, partition and top
      - 0.5% and 2.0%
      - not run
      -
    * - ``line_rate_pct`` of the workload run
      - at least 90
-     - 84.5
+     - 85.1
      - bench run ``+test=workload``
 
 Figures that depend on the SRAM rest on its typical-only timing view and are

@@ -15,7 +15,12 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_4_eco_before.spef
+foreach corner_name $corners {
+    read_spef -corner $corner_name $out/5_4_eco_before.spef
+}
 source flow/report.tcl
 report_clock_slacks eco-before
 
@@ -56,10 +61,20 @@ global_route -end_incremental
 detailed_route -output_drc $out/5_4_eco_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 
 # Fill again and report
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fillers {}
+foreach vt {R L SL} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${master}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_4_eco.spef
+foreach corner_name $corners {
+    read_spef -corner $corner_name $out/5_4_eco.spef
+}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 report_clock_slacks eco-after
 write_db $out/5_4_eco.odb

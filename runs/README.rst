@@ -2,11 +2,13 @@ Runs
 ====
 
 Each row is one run of the flow or of a check that decided something. Timing
-is at the SS corner (0.63 V, 100 C) with ideal clocks before the clock tree,
-5% OCV derates, the specification's setup uncertainty, scan-ready flops and
-clock gates in the netlist, and placement parasitics. WNS and TNS are per
-capturing clock. No run has reached clock-tree synthesis or detailed
-routing yet, so hold and DRC counts are not measured (marked n/a).
+is at the SS corner (0.63 V, 100 C) with 5% OCV derates and the
+specification's setup uncertainty, with ideal clocks and placement
+parasitics before the clock tree, propagated clocks after it, global-route
+parasitics at global route and extracted ones after detailed routing. WNS
+and TNS are per capturing clock. Hold is the worst of SS and FF, measured
+from the clock tree on. Where a run did not reach a stage, its figure is
+marked n/a.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +103,46 @@ routing yet, so hold and DRC counts are not measured (marked n/a).
      - n/a
      - 13,369
      - top_placement
+   * - 7
+     - ``hbmc_chan``
+     - detailed route, fill, GDS; 65.4 x 182.5 um
+     - 0 / -95.4 (routed, extracted)
+     - -7,894.8
+     - met, +25.0 ps
+     - 0
+     - 0 routing violations
+     - 7,141 after the tree
+     - partition_layout
+   * - 10
+     - ``hbmc``
+     - global route, 555.0 x 232.7 um
+     - -9.7 / 0 (placed)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - top_global_route
+   * - 11
+     - ``hbmc``
+     - global route, 555.0 x 234.9 um
+     - -7.8 / 0 (placed)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - top_global_route
+   * - 12
+     - ``hbmc``
+     - clock tree and global route, 555.0 x 234.9 um
+     - -205.5 / 0 (global route)
+     - -81,760.1
+     - -114.7 ps (fclk)
+     - 0
+     - n/a
+     - 15,454 after the tree
+     - top_layout
    * - B1
      - ``hbmc``
      - bench, clock gates in the RTL

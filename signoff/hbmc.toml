@@ -60,3 +60,9 @@ lib = { slow = "$chan_views/hbmc_chan_SS.lib", typical = "$chan_views/hbmc_chan_
 [[goal]]
 figure = "bench_max_pick_order_late_cycles"
 max = 0
+
+# auto-precharge is never used: the partitions close rows with PRE
+[[allow]]
+what = "constant_output"
+names = ["cmd0_col_ap", "cmd1_col_ap", "cmd2_col_ap", "cmd3_col_ap", "cmd4_col_ap", "cmd5_col_ap", "cmd6_col_ap", "cmd7_col_ap"]
+reason = "each partition's pick closes rows with PRE and never issues a column command with auto-precharge, so cmd<c>_col_ap is tied to 0"

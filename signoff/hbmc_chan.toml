@@ -76,3 +76,9 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 [[goal]]
 figure = "bench_max_pick_order_late_cycles"
 max = 0
+
+# auto-precharge is never used: the pick closes rows with PRE
+[[allow]]
+what = "constant_output"
+names = ["cmd_col_ap"]
+reason = "the pick closes rows with PRE and never issues a column command with auto-precharge, so cmd_col_ap is tied to 0"

@@ -1,0 +1,153 @@
+Partition layout, first full pass (run 7)
+=========================================
+
+Run 7 takes ``hbmc_chan`` from the RTL with the registered splitter and the
+new refresh order through scan stitching, clock trees, global and detailed
+routing. It is the first run past placement and the baseline for closure.
+
+Clock trees
+-----------
+
+The tree builder's stock settings, with LVT buffers and clock wires
+estimated on M5, gave these arrivals at the registers at SS on the placed
+database (placement parasitics, no derates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - arrival (ps)
+     - spread (ps)
+   * - fclk
+     - 1,162
+     - 192 to 216
+     - 24
+   * - pclk
+     - 5,578
+     - 309 to 342
+     - 33
+   * - rclk
+     - 104
+     - 153 to 173
+     - 20
+
+Clock gates and plain registers reach the same depth, and ``-balance_levels``
+changed nothing (same arrivals and the same 4,484 hold buffers), so it is not
+used. The timer's own skew report reads 126, 175 and 241 ps for fclk, pclk and
+rclk, because it adds the 5% OCV derates and, on rclk, its 150 ps
+uncertainty. Hold repair at SS and FF put in 4,484 hold buffers, most of them
+on the scan paths from one flop's output to the next flop's scan input.
+
+Setup repair at the tree keeps a 40 ps margin, because the first global
+route of the partition lost up to 70 ps against the placement estimate.
+Repair after global routing took over twenty minutes a pass and was dropped
+from that stage; the ECO stage repairs on the extracted layout instead.
+
+Global and detailed route
+-------------------------
+
+Global routing needed no extra iterations and left no overflow. M2 and M3
+carry most of the wire (55 and 58% of their tracks), M6 almost none (4%).
+
+::
+
+    grt: fclk   setup WNS      0.0 ps  TNS        0.0 ps  failing endpoints 0
+    grt: pclk   setup WNS    -52.4 ps  TNS    -3309.1 ps  failing endpoints 178
+    grt: rclk   setup WNS      0.0 ps  TNS        0.0 ps  failing endpoints 0
+
+The failing pclk paths start at the splitter's new register ``enq_bank`` and
+end at the bank-state hit flags, through about 1.1 ns of logic. At global
+route the launching register is clocked 68 ps after the capturing one
+(OCV included), which is the whole miss.
+
+The detailed router (8 threads, seed 42) left 28,269 violations after its
+first pass, then 6,256, 5,392, 553, 155, 32, 14 for four passes, 1 and 0.
+It took 2 h 32 min with 19.5 GB at its peak, about a quarter of it in the
+first pass. Fill took the 52,158 empty gaps, after a first try stopped on
+``DPL-0050`` (no filler for the LVT rows); fillers of all three flavours are
+now given.
+
+Extracted timing and the ECO
+----------------------------
+
+The extracted layout (the kit's RC rules, one corner) at SS, and hold at SS
+and FF:
+
+::
+
+    final: fclk   setup WNS      0.0 ps  TNS        0.0 ps  failing endpoints 0
+    final: pclk   setup WNS    -95.4 ps  TNS    -7894.8 ps  failing endpoints 268
+    final: rclk   setup WNS      0.0 ps  TNS        0.0 ps  failing endpoints 0
+    worst slack min 25.0
+
+The routed wires cost a further 43 ps on the same pclk paths against the
+global route. The ECO stage stopped in its first setup repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'cmd_row_addr\[18\]_reg/QN' and net '_01875_' at grid (45885, 124545):
+    found route to 1 pins, expected 2
+
+The repair estimates a changed net from the global routes, and the routed
+database carries none. The final database of this run is therefore the
+filled route without an ECO (``FINAL_SOURCE=build/hbmc_chan/5_3_fill.odb``).
+The ECO needs the global-route guides loaded before its incremental route.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - clock tree
+     - routed
+   * - cells (taps and fill aside)
+     -
+     - 50,720
+     -
+   * - utilization
+     - 58%
+     - 62.6%
+     - CHAN_UTIL_FINAL
+   * - fclk / pclk insertion, mean (max)
+     - 600 ps
+     - 206 (212) / 346 (367) ps
+     - CHAN_INS_FINAL
+   * - skew fclk / pclk / rclk
+     - 80 ps
+     - 24 / 41 / 20 ps
+     - CHAN_SKEW_FINAL
+   * - hold and delay cells
+     - under 8% of cell area
+     - 6.41%, of which scan shift 6.26%, level boundary 0.13%
+     - CHAN_HOLD_FINAL
+   * - SLVT share
+     - 35%
+     - 0.26%
+     - CHAN_SLVT_FINAL
+   * - setup WNS at SS, pclk
+     - 0
+     - met with 40 ps margin (placement wires)
+     - -95.4 ps, 268 endpoints
+   * - hold WNS, SS and FF
+     - 0
+     - met
+     - met (+25.0 ps)
+   * - routing violations
+     - 0
+     -
+     - 0
+
+Clock-tree figures are from ``scripts/layout_figures.tcl`` on the tree's
+database with placement parasitics, routed figures on the final database.
+The reset check passes on the synthesized netlist, and the scan flush passes
+all six chains (1,160, four of 1,394 and 102 flops) on the tree's netlist.
+
+The utilization miss comes from the hold buffers: 4,379 of them on the scan
+paths add 447 um\ :sup:`2` to a core sized for 58% without them. The pclk
+miss comes from the splitter register's fan-out into the bank-state hit
+compare and the 30 to 40 ps spread of its launch and capture clocks. Both
+call for RTL or floorplan changes before the RTL freeze, which is not yet
+declared.

@@ -1,0 +1,140 @@
+Top floorplan and first clock tree (runs 10 to 12)
+==================================================
+
+Floorplan (runs 10 and 11)
+--------------------------
+
+Run 8's global route overflowed 9,844 times, mostly on M4 and M6 between
+x = 100 and 300 um. The cause was the pin placement, not the band's height:
+the south pins had been packed at the minimum pitch into the west 452 um of
+the die, so channel 7's pins stood up to 140 um west of its partition and
+every channel's commands ran sideways along the band. Run 10 places each
+channel's pin group under its own partition and the centre group of 1,119
+pins under the crossbar, and stands each SRAM at the end of its partition
+away from the centre (MY in the west half), so that no granted line crosses
+its own SRAM. Run 11 sizes the band from the free core as the floorplan
+check defines it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - die (um)
+     - utilization beside the partitions
+     - global-route overflow
+     - fclk WNS at placement (ps)
+   * - 8
+     - 555.0 x 232.7
+     - 55.1%
+     - 9,844
+     - -1.3
+   * - 10
+     - 555.0 x 232.7
+     - 55.5%
+     - 0
+     - -9.7
+   * - 11
+     - 555.0 x 234.9
+     - 53.1%
+     - 0
+     - -7.8
+
+Placement and clock tree (run 12)
+---------------------------------
+
+Run 12 places the top of run 11's floorplan against the partition's views
+from its clock tree (``abstract_cts``): 101,620 cells, 13,322 um\ :sup:`2`,
+fclk WNS -3.1 ps and every pclk and rclk met at SS with ideal clocks. The
+chains are stitched as planned, 17 at the top (eight on fclk of 1,467 or
+1,468 flops, one per pclk of 298, one on rclk of 102).
+
+Three clock-tree trials came first, each stopped once its cause was clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - partition view
+     - symptom
+     - cause and fix
+   * - A
+     - from placement
+     - strings of 15 to over 90 delay buffers in the fclk and pclk trees,
+       hold -568 ps at FF, setup -3.4 ns at clock-gate enables
+     - a view written before the partition's tree gives each clock pin the
+       load of every flop as insertion (3.6 ns on pclk); the top now reads
+       views from the partition's tree or routed layout
+   * - B
+     - from placement, insertion ignored
+     - setup -3.7 ns at ``cmd2_row_addr[0]``
+     - the same 3.6 ns stays in the view's arcs
+   * - C
+     - from the tree (191 ps fclk, 340 ps pclk, 167 ps rclk insertion)
+     - setup -488 ps from ``rst_fclk_n`` to ``rel5_valid``
+     - the reset's input delay was referenced to the tree's mean arrival
+       (566 ps) under a bound that ignores clock latency; resets now count
+       from the ideal edge in every SDC
+
+The fourth run of the tree (D) builds the trees with the partitions'
+insertion and repairs setup and hold at SS and FF. It took 35 minutes.
+
+::
+
+    cts: fclk   setup WNS   -180.6 ps  TNS   -40129.6 ps  failing endpoints 1007
+    cts: fclk   hold  WNS   -103.5 ps  TNS    -8907.6 ps  failing endpoints 603
+    cts: pclk0 to pclk7 and rclk: setup and hold met
+
+The worst fclk paths run from the crossbar's credit registers through the
+arbiters and the grant wires to the enables of clock gates in the far
+slices. A clock gate sits above its registers in the tree, so its enable
+must arrive earlier than a register's data would, and the tree's delay
+buffers, which match the top's registers to the partitions' 191 ps of
+insertion, widen that gap: the timer reads 349 ps of fclk setup skew.
+Hold repair stopped at -104 ps on scan inputs in the slices, where fixing
+hold would break setup.
+
+Global route after the tree (``flow/grt.tcl``, M2 to M7) left no overflow.
+M2 to M4 carry 43 to 51% of their tracks, M6 36% and M7 5%.
+
+::
+
+    grt: fclk   setup WNS   -205.5 ps  TNS   -81760.1 ps  failing endpoints 1565
+    grt: fclk   hold  WNS   -114.7 ps  TNS   -10613.8 ps  failing endpoints 602
+    grt: pclk7  hold  WNS     -4.8 ps  TNS      -14.3 ps  failing endpoints 4
+    grt: every other pclk and rclk: setup and hold met
+
+``scripts/layout_figures.tcl`` on the tree's database (placement
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - run 12 after the tree
+   * - utilization beside the partitions
+     - 53%
+     - 60.5%
+   * - fclk insertion, min / mean / max
+     - at most 600 ps
+     - 156 / 505 / 676 ps; SRAM clock pins 594 to 676 ps, partition
+       pins 282 to 324 ps
+   * - pclk insertion, mean (max)
+     - at most 600 ps
+     - 403 to 523 ps (419 to 552 ps)
+   * - hold and delay cells
+     - under 8% of cell area
+     - 7.61%: scan shift 5.02%, level boundary 1.16%, other 1.12%, SRAM
+       inputs 0.32%
+   * - SLVT share
+     - at most 35%
+     - 2.71%
+
+Detailed routing of the top was not started: at the partition it took
+2.5 hours, and the top's fclk misses call for RTL and clock-tree changes
+first. The top's placement came from the SDC before the reset fix, and its
+tree from the SDC after it; the fix changes only the reset ports' input
+delays. The next step is to register the grant at each slice
+before it feeds a clock-gate enable, or to leave those registers ungated,
+and to build the fclk tree as a trunk along the band with the gates near
+their registers.

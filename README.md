@@ -11,38 +11,51 @@ level `hbmc` holds the port stages, the crossbar, the join slices, the
 completion captures and the eight SRAMs, and eight copies `u_chan0` to
 `u_chan7` of the hardened partition `hbmc_chan`.
 
-![Placed top level](doc/hbmc_place.png)
+![Top level after its clock tree](doc/hbmc_cts.png)
 
-The picture is the top level after placement (run 8 of [runs](runs/README.rst)):
-the eight partitions in one row (hatched) above the band of top logic along
-the south edge, the SRAMs as dark blocks in the band, upper metals hidden. It is made by
-`scripts/layout_picture.py` from the placed database's DEF.
+The picture is the top level after its clock tree and global route (run 12
+of [runs](runs/README.rst)): the row of eight partitions (hatched) above the
+band of top logic along the south edge, the power straps of the band, and
+the SRAMs as dark blocks at the end of each partition away from the centre.
+It is made by `scripts/layout_picture.py` from the database's DEF.
 
-**Status: not signed off.** The design is placed at both levels with its
-constraints. Clock trees, routing, GDS and the whole sign-off run have not
-been done. Misses against the targets are listed below and in
-`signoff/pending`.
+**Status: not signed off.** The partition has been taken through scan
+stitching, clock tree, routing and GDS once (run 7); its routed pclk paths
+miss setup by 95 ps. The top has its clock tree and a global route without
+overflow (run 12), with fclk missing setup by 206 ps; it has not been
+routed in detail. The RTL is not frozen: the runs call for RTL changes
+first (finding L8 of the review table, the splitter's fan-out in the
+partition, the grant-driven clock-gate enables at the top). Misses against
+the targets are listed below and in `signoff/pending`.
 
 ## Targets and measured figures
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained line rate (`bench_line_rate_pct`) | at least 90% | 84.5% | bench `+test=workload`, commit dcd3377 |
-| partition cells | about 24,000 (`cells` 48,000, size check 72,000) | 46,715 synthesized, 47,856 placed, at `QUEUE_DEPTH` 24 | CI flow, commit dcd3377 |
-| top cells (partitions apart) | about 17,000 (`cells` 34,000, size check 51,000) | 95,785 synthesized, 87,296 without buffers and ties | CI flow and size check, commit dcd3377 |
-| partition placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | 0 / -1.5 ps | CI flow, commit dcd3377 |
-| top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -3.1 / met | run 9, RTL of dcd3377 |
-| partition utilization | 58% | 57.2% | CI flow, commit dcd3377 |
-| top utilization (cells and SRAMs over the area beside the partitions) | 53% | 55.5% | run 9 |
-| outline | about 2.5:1, long edge south | 555.0 x 232.7 um, 2.38:1 | run 9 |
-| SLVT share | at most 35% | 0.0% (partition), 0.4% (top) | CI flow; run 9 |
-| top global-route overflow | 0 | 9,844 (M4 5,962, M6 2,132, M2 1,695) | run 8, first global route |
-| setup and hold in both modes, SS/TT/FF | no violation | not run (no clock tree) | |
-| hold buffers and delay cells | under 8% of cell area | not run | |
-| skew, insertion | 80 / 100 ps, 600 ps | not run | |
+| sustained line rate (`bench_line_rate_pct`) | at least 90% | 85.1% | bench `+test=workload`, CI on 247df5b |
+| partition cells | about 24,000 (`cells` 48,000, size check 72,000) | 46,774 synthesized, 47,033 placed, 50,720 after the clock tree, at `QUEUE_DEPTH` 24 | CI on 247df5b; run 7 |
+| top cells (partitions apart) | about 17,000 (`cells` 34,000, size check 51,000) | 95,801 synthesized, 101,620 placed, 113,967 after the clock tree | synthesis of 247df5b; run 12 |
+| partition placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | 0 / 0 ps | CI on 247df5b |
+| top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -3.1 / met | run 12 (-7.8 in run 11) |
+| partition setup at SS, routed and extracted | no violation | fclk and rclk met, pclk -95.4 ps (268 endpoints) | run 7 |
+| partition hold at SS and FF, routed | no violation | met, +25.0 ps | run 7 |
+| top setup and hold at global route | no violation | fclk -205.5 ps setup, -114.7 ps hold; pclk and rclk met but for pclk7 hold -4.8 ps | run 12 |
+| partition utilization | 58% | 56.6% placed, 62.6% after the clock tree | CI on 247df5b; run 7 |
+| top utilization (cells and SRAMs over the area beside the partitions) | 53% | 53.1% placed, 60.5% after the clock tree | run 11; run 12 |
+| outline | about 2.5:1, long edge south | 555.0 x 234.9 um, 2.36:1 | run 11 |
+| SLVT share | at most 35% | 0.26% (partition), 2.71% (top), after the clock tree | runs 7 and 12 |
+| top global-route overflow | 0 | 0 (9,844 in run 8) | runs 10, 11 and 12 |
+| partition routing violations | 0 | 0 | run 7 |
+| hold buffers and delay cells | under 8% of cell area | 6.41% (partition), 7.61% (top) | runs 7 and 12, after the clock tree |
+| skew inside the partition | 80 ps | fclk 24, pclk 41, rclk 20 ps | run 7, after the clock tree |
+| skew per domain across levels | 100 ps | not measured (needs flat timing on routed levels) | |
+| fclk and pclk insertion | at most 600 ps | partition 212 / 367 ps; top fclk 676 ps, pclk up to 552 ps | runs 7 and 12 |
+| scan flush through every chain | all chains | partition: 6 of 6 pass | run 7, netlist after the clock tree |
+| reset X check | no unknown control output | partition passes | run 7, synthesized netlist |
 | static IR drop | 0.5% partition, 2.0% top | not run | |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 70.0% (21 of 30), 85% (17 of 20) | CI, commit dcd3377 |
-| mutants caught, partition | 85% of 30, 70% of 20 in control | passes | CI, commit dcd3377 |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutant run on the RTL of b178149; CI on 247df5b passes |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | passes | CI on 247df5b |
+| line and branch coverage | 90% | partition 99.3 / 97.5%, top 99.7 / 98.8% | coverage run on b178149 RTL; CI on 247df5b passes |
 
 The partition came out about twice its estimate and the top about five
 times. The estimates assumed about 2.5 cells per state flop; the scheduler's
@@ -127,12 +140,21 @@ CI, under five minutes each).
 
 ## Open items
 
-- Line rate 84.5% against 90%: refresh of busy banks and bank conflicts
-  between streams (see `runs/line_rate.rst`).
+- Line rate 85.1% against 90%: the read-write turnaround and per-bank refresh
+  of busy banks (see `runs/line_rate.rst`). A write drain that holds reads
+  back reached 89.2% but breaks the oldest-row-hit rule and was left out.
+- Finding L8: an entry behind an older entry to the same address issues only
+  once it is the oldest of its queue (up to 190 pclk cycles late in the
+  bench). The bench measures it and a goal holds it to 0.
+- Partition timing: pclk -95.4 ps after routing, on paths from the
+  splitter's register into the bank-state hit compare. The ECO stage stopped
+  (`RSZ-0074`, no global routes on the routed database).
+- Partition utilization 62.6% after the clock tree against 58%: the scan
+  hold buffers.
+- Top: fclk -205.5 ps at global route on the grant-driven clock-gate enables
+  of the slices, fclk insertion 676 ps against 600 ps, utilization 60.5%
+  after the clock tree. Not yet routed in detail.
 - Top size: over the size check's 51,000 cells.
-- Top global route: 9,844 overflows on run 8, mostly M4 and M6 along the
-  band (finding R4).
-- Mutants of the top's draw: 70.0% against 85%; the survivors are listed in
-  the pending file, each still to be answered by a directed test.
-- Clock trees, scan stitching, routing, GDS, hand-off views and the whole
-  sign-off run.
+- The whole sign-off run, both modes and every corner, on both levels; the
+  hand-off views of the top; flat timing and skew across the levels; RTL
+  freeze.
