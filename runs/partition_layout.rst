@@ -110,23 +110,23 @@ Figures
    * - utilization
      - 58%
      - 62.6%
-     - CHAN_UTIL_FINAL
+     - 62.7%
    * - fclk / pclk insertion, mean (max)
      - 600 ps
      - 206 (212) / 346 (367) ps
-     - CHAN_INS_FINAL
+     - 197 (209) / 365 (438) ps
    * - skew fclk / pclk / rclk
      - 80 ps
      - 24 / 41 / 20 ps
-     - CHAN_SKEW_FINAL
+     - 112 / 133 / 99 ps
    * - hold and delay cells
      - under 8% of cell area
      - 6.41%, of which scan shift 6.26%, level boundary 0.13%
-     - CHAN_HOLD_FINAL
+     - 6.37%, of which scan shift 6.05%, level boundary 0.15%
    * - SLVT share
      - 35%
      - 0.26%
-     - CHAN_SLVT_FINAL
+     - 0.78%
    * - setup WNS at SS, pclk
      - 0
      - met with 40 ps margin (placement wires)
@@ -140,8 +140,14 @@ Figures
      -
      - 0
 
-Clock-tree figures are from ``scripts/layout_figures.tcl`` on the tree's
-database with placement parasitics, routed figures on the final database.
+Both columns are from ``scripts/layout_figures.tcl`` with placement
+parasitics, on the tree's database and on the final one. The routed
+database carries an earlier tree than the column beside it: it was built
+with ``-no_insertion_delay``, which a trial at the top had set, before the
+option was dropped again. The tree builder then ignores the insertion of the
+clock gates, which it treats like macros, and the gated branches come out
+late: 112, 133 and 99 ps of skew against 24, 41 and 20 ps without the
+option. The next run of the partition takes the tree without it.
 The reset check passes on the synthesized netlist, and the scan flush passes
 all six chains (1,160, four of 1,394 and 102 flops) on the tree's netlist.
 

@@ -66,3 +66,10 @@ max = 0
 what = "constant_output"
 names = ["cmd0_col_ap", "cmd1_col_ap", "cmd2_col_ap", "cmd3_col_ap", "cmd4_col_ap", "cmd5_col_ap", "cmd6_col_ap", "cmd7_col_ap"]
 reason = "each partition's pick closes rows with PRE and never issues a column command with auto-precharge, so cmd<c>_col_ap is tied to 0"
+
+# scan chains stitched after placement; functional mode holds them off
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops take their chain inputs only after placement, when the chains are stitched by location; in functional mode scan_en and test_mode are 0"

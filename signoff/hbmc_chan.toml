@@ -82,3 +82,10 @@ max = 0
 what = "constant_output"
 names = ["cmd_col_ap"]
 reason = "the pick closes rows with PRE and never issues a column command with auto-precharge, so cmd_col_ap is tied to 0"
+
+# scan chains stitched after placement; functional mode holds them off
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops take their chain inputs only after placement, when the chains are stitched by location; in functional mode scan_en and test_mode are 0"

@@ -47,11 +47,11 @@ the targets are listed below and in `signoff/pending`.
 | top global-route overflow | 0 | 0 (9,844 in run 8) | runs 10, 11 and 12 |
 | partition routing violations | 0 | 0 | run 7 |
 | hold buffers and delay cells | under 8% of cell area | 6.41% (partition), 7.61% (top) | runs 7 and 12, after the clock tree |
-| skew inside the partition | 80 ps | fclk 24, pclk 41, rclk 20 ps | run 7, after the clock tree |
+| skew inside the partition | 80 ps | fclk 24, pclk 41, rclk 20 ps with the committed tree settings; 112, 133, 99 ps on the routed database, whose tree ignored the clock gates' insertion | run 7, see its record |
 | skew per domain across levels | 100 ps | not measured (needs flat timing on routed levels) | |
 | fclk and pclk insertion | at most 600 ps | partition 212 / 367 ps; top fclk 676 ps, pclk up to 552 ps | runs 7 and 12 |
-| scan flush through every chain | all chains | partition: 6 of 6 pass | run 7, netlist after the clock tree |
-| reset X check | no unknown control output | partition passes | run 7, synthesized netlist |
+| scan flush through every chain | all chains | partition: 6 of 6 pass | run 7, routed netlist |
+| reset X check | no unknown control output | partition passes | run 7, synthesized and routed netlists |
 | static IR drop | 0.5% partition, 2.0% top | not run | |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutant run on the RTL of b178149; CI on 247df5b passes |
 | mutants caught, partition | 26 of 30, 14 of 20 in control | passes | CI on 247df5b |
