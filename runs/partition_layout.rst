@@ -151,6 +151,61 @@ option. The next run of the partition takes the tree without it.
 The reset check passes on the synthesized netlist, and the scan flush passes
 all six chains (1,160, four of 1,394 and 102 flops) on the tree's netlist.
 
+Whole sign-off
+--------------
+
+``signoff run signoff/hbmc_chan.toml`` on run 7 (about 19 minutes) ended::
+
+    SIGNOFF FAIL hbmc_chan (not signed off): 18 passed; failed: gatesim,
+    equiv, rtl, structure, crossings, slack, clocks, electrical, record;
+    open: goals
+
+It passed DRC (0 violations in 36 of 133 windows, besides 15,744 markers of
+rules that stock blocks break too), LVS as far as the kit allows (metal and
+vias traced to the cells' pins), routing, placement, grid, static IR drop
+(0.43%, 2.98 mV, against 0.5%), power (7.24 mW on the workload), corners,
+parasitics, the bench, coverage (99.3 and 97.5%) and mutants (96.7% and 95.0%
+in control). The failures and their causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - seen
+     - cause
+   * - slack
+     - setup -95.4 ps at SS in func; hold -160 ps (SS) and -106 ps (FF) in
+       shift; output hold -104 ps in shift
+     - the pclk paths above; in shift every flop runs on sclk, so the D
+       inputs of synchronizer stages and the ring outputs are timed as one
+       domain
+   * - clocks
+     - port skew of the line inputs 103 ps (at most 47 ps), clock slew
+       65.7 ps at TT on 16 pins (at most 60)
+     - the tree built with ``-no_insertion_delay``
+   * - electrical
+     - slew 0.336 ns on 12 pins (at most 0.32); scan ports without buffers
+     - the stitching joins the chain ends to the ports directly
+   * - crossings
+     - 1,744 crossings without a ``[[crossing]]`` entry
+     - none listed yet
+   * - equiv, rtl
+     - scan outputs and register next states differ
+     - the scan ports were not yet under ``[[inserted]]``
+   * - structure
+     - ``cmd_col_ap`` constant
+     - now allowed, with its reason
+   * - gatesim
+     - a crossbar assertion fails from the random and all-ones starts
+     - the assertion is qualified only by the synchronized reset (review
+       table L9)
+   * - record
+     - no ``runs/signoff.csv``
+     - no run has passed to record yet
+   * - goals
+     - ``bench_max_pick_order_late_cycles`` 190
+     - finding L8, listed
+
 The utilization miss comes from the hold buffers: 4,379 of them on the scan
 paths add 447 um\ :sup:`2` to a core sized for 58% without them. The pclk
 miss comes from the splitter register's fan-out into the bank-state hit
