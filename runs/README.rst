@@ -110,7 +110,7 @@ marked n/a.
      - -7,894.8
      - met, +25.0 ps
      - 0
-     - 0 routing violations
+     - 0 (router and sign-off DRC)
      - 7,141 after the tree
      - partition_layout
    * - 10

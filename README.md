@@ -21,7 +21,9 @@ It is made by `scripts/layout_picture.py` from the database's DEF.
 
 **Status: not signed off.** The partition has been taken through scan
 stitching, clock tree, routing and GDS once (run 7); its routed pclk paths
-miss setup by 95 ps. The top has its clock tree and a global route without
+miss setup by 95 ps, and its whole sign-off run passes DRC, LVS, routing, IR
+drop, power, bench, coverage and mutants but fails gatesim, slack, clocks,
+electrical, crossings and equivalence (see `runs/partition_layout.rst`). The top has its clock tree and a global route without
 overflow (run 12), with fclk missing setup by 206 ps; it has not been
 routed in detail. The RTL is not frozen: the runs call for RTL changes
 first (finding L8 of the review table, the splitter's fan-out in the
@@ -52,7 +54,7 @@ the targets are listed below and in `signoff/pending`.
 | fclk and pclk insertion | at most 600 ps | partition 212 / 367 ps; top fclk 676 ps, pclk up to 552 ps | runs 7 and 12 |
 | scan flush through every chain | all chains | partition: 6 of 6 pass | run 7, routed netlist |
 | reset X check | no unknown control output | partition passes | run 7, synthesized and routed netlists |
-| static IR drop | 0.5% partition, 2.0% top | not run | |
+| static IR drop | 0.5% partition, 2.0% top | partition 0.43% (2.98 mV); top not run | run 7, whole sign-off |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutant run on the RTL of b178149; CI on 247df5b passes |
 | mutants caught, partition | 26 of 30, 14 of 20 in control | passes | CI on 247df5b |
 | line and branch coverage | 90% | partition 99.3 / 97.5%, top 99.7 / 98.8% | coverage run on b178149 RTL; CI on 247df5b passes |
