@@ -305,16 +305,32 @@ design work began.
        column issues only once it is the oldest of its queue, not as soon as
        the older entry has issued, so younger hits go ahead of it for up to
        190 pclk cycles.
-     - Not yet fixed. Each entry must keep its ordered flag only while an
-       older entry to its address is queued. The change waits for the next
-       RTL change of the partition, after the first layout pass.
+     - Each entry records its predecessor, the youngest older entry to its
+       address when it was queued (the entry that then carries the tail
+       flag), and its ordered flag clears when that predecessor leaves.
+       Entries to one address leave oldest first, so the predecessor is
+       queued exactly while any older entry to the address is.
      - the bench's pick model, figure ``pick_order_late_cycles`` of
-       ``+test=contention`` and ``+test=errors``, held to 0 by a goal
-     - open, listed
+       ``+test=contention`` and ``+test=errors``, held to 0 by a goal: 0 in
+       both runs after the fix (from 81 and 190)
+     - passes
    * - L9
      - A crossbar assertion fires at time 0 when the simulator starts every
        flop at a random value, because it is not qualified by reset.
-     - Not yet fixed. It does not touch the logic, and the bench's own runs
-       start from zeros.
-     - seen in a bench build with random initial values
-     - open
+     - The top's checks are also disabled while the fclk reset pin is low,
+       which the modules take as an input read only by the checks.
+     - bench build with random initial values (Verilator ``--x-initial
+       unique``, ``+test=pick`` from three seeds); the gate-level runs of
+       the sign-off
+     - passes in the RTL bench
+   * - L10
+     - With the L8 fix, ``+test=pick`` found bank 0 of channel 7 not
+       refreshed within ``32*T_REFI + T_RAS + T_WR + T_RP``: banks were
+       refreshed strictly in their turn, so bank 31, opened 12 cycles before
+       it fell due, held bank 0 back for its own tRAS, and bank 0 then waited
+       for its tWR.
+     - Banks still fall due in turn, but of the due banks the oldest one
+       that can take its PRE or REF goes first, so a bank that waits does
+       not hold back the banks due after it.
+     - ``+test=pick`` (refresh deadline of the bench's DRAM model)
+     - passes

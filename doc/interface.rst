@@ -686,10 +686,12 @@ every rule holds.
 
 Also: ACT only to a closed bank, RD and WR only to an open bank and to the
 row that the line's address names, PRE only to an open bank, REF only to a
-closed bank. With ``REFRESH_EN`` set, each pseudo-channel refreshes its banks
-in a fixed turn, one REF every ``T_REFI`` cycles or as soon after as the bank
-can be closed, so every bank is refreshed at least once in every ``32*T_REFI +
-T_RAS + T_WR + T_RP`` cycles. The turn takes the banks ``{sid, ba, bg}`` in the
+closed bank. With ``REFRESH_EN`` set, the banks of each pseudo-channel fall
+due for a refresh in a fixed turn, one every ``T_REFI`` cycles, and each due
+bank is refreshed as soon as it can be closed, the oldest due bank first
+among those that can take their PRE or REF; a bank that waits does not hold
+back the banks due after it. So every bank is refreshed at least once in every
+``32*T_REFI + T_RAS + T_WR + T_RP`` cycles. The turn takes the banks ``{sid, ba, bg}`` in the
 order 0, 4, 8 to 28, then 1, 5 to 29, and so on to 31. It starts at bank 0
 after a reset and whenever ``REFRESH_EN`` is set. The bank groups are 8 per pseudo-channel:
 ``{sid, bg}``.

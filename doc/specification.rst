@@ -610,7 +610,7 @@ from before the reset cannot reach new slots.
 
 A pclk\ *c* reset clears partition *c*'s queues, bank state and registers,
 and the capture *c*. The input queue clears both sides, and the crossbar sets
-the channel's credit back to 16. As soon as the slice sees the reset, every
+the channel's credit back to 32. As soon as the slice sees the reset, every
 busy slot of the channel that is not complete becomes complete with status
 aborted, and the replay in flight is cancelled. The slots are then released
 at the rate that the data path takes them, so a reset with all 64 slots busy

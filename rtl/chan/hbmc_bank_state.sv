@@ -261,18 +261,24 @@ module hbmc_bank_state #(
     end
 
     // Refresh schedule
-    // Banks fall due in turn on a free-running interval and are refreshed in
-    // the same order, so a late refresh does not shift the next one. The turn
-    // steps through sid and ba before bg, so that a sequential stream, which
-    // keeps one {sid, ba} busy across its four bank groups, loses only one of
-    // its banks at a time to a refresh.
+    // Banks fall due in turn on a free-running interval, so a late refresh
+    // does not shift the next one. The turn steps through sid and ba before
+    // bg, so that a sequential stream, which keeps one {sid, ba} busy across
+    // its four bank groups, loses only one of its banks at a time to a
+    // refresh. Of the due banks, the oldest one that can take its PRE or REF
+    // now goes first, so a bank that waits for tRAS or tWR does not hold back
+    // the banks due after it.
     logic        running;
     logic        falls_due;
     logic [11:0] interval_count;
     logic [4:0]  due_turn;
     logic [4:0]  due_bank;
+    logic [4:0]  oldest_turn;
+    logic [31:0] ready_by_turn;
+    logic [63:0] ready_twice;
+    logic [31:0] ready_from_oldest;
+    logic [4:0]  ready_offset;
     logic [4:0]  refresh_turn;
-    logic [4:0]  refresh_next_turn;
     logic [4:0]  refresh_target;
     logic [31:0] due;
     logic [31:0] due_next;
@@ -289,37 +295,56 @@ module hbmc_bank_state #(
 
     assign due_next       = running ? ((due | due_set) & ~due_clear) : '0;
     assign due_bank       = {due_turn[2:0], due_turn[4:3]};
-    assign refresh_turn   = refresh_next_turn + {4'd0, row_ref};
+
+    // Due banks that can take a command, in turn order from the oldest. The
+    // turn after the last one to fall due is the oldest that can still be due.
+    for (genvar t = 0; t < 32; t++) begin : g_turn
+        localparam int BANK = ((t % 8) * 4) + (t / 8);
+
+        assign ready_by_turn[t] = due_next[BANK] & row_wait_ok[BANK];
+    end
+
+    assign oldest_turn       = due_turn + {4'd0, falls_due};
+    assign ready_twice       = {ready_by_turn, ready_by_turn} >> oldest_turn;
+    assign ready_from_oldest = ready_twice[31:0];
+
+    always_comb begin
+        ready_offset = '0;
+        for (int t = 31; t >= 0; t--) begin
+            if (ready_from_oldest[t]) begin
+                ready_offset = 5'(t);
+            end
+        end
+    end
+
+    assign refresh_turn   = oldest_turn + ready_offset;
     assign refresh_target = {refresh_turn[2:0], refresh_turn[4:3]};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             interval_count    <= '0;
             due_turn          <= '0;
-            refresh_next_turn <= '0;
             due               <= '0;
         end else begin
             due <= due_next;
             if (!running) begin
                 interval_count    <= t_refi - 12'd1;
                 due_turn          <= '0;
-                refresh_next_turn <= '0;
             end else begin
                 interval_count    <= falls_due ? t_refi - 12'd1 : interval_count - 12'd1;
                 due_turn          <= due_turn + {4'd0, falls_due};
-                refresh_next_turn <= refresh_turn;
             end
         end
     end
 
-    // Register the refresh command for the next bank in turn
+    // Register the refresh command for the chosen bank
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             refresh_valid <= 1'b0;
             refresh_pre   <= 1'b0;
             refresh_bank  <= '0;
         end else begin
-            refresh_valid <= due_next[refresh_target] & row_wait_ok[refresh_target];
+            refresh_valid <= |ready_by_turn;
             refresh_pre   <= bank_open[refresh_target];
             refresh_bank  <= refresh_target;
         end

@@ -94,16 +94,40 @@ module hbmc_cmd_queue #(
     assign enq_hit     = enq_act_now ? (enq_row == row_addr)
                                      : (enq_open & (bank_row[enq_bank] == enq_row));
 
-    // Mark an entry behind one to the same address, which then issues only as the oldest
+    // Order a new entry behind the youngest queued entry to the same address.
+    // Entries to one address leave oldest first: an ordered entry may not be
+    // picked, and the held oldest entry is the oldest of its address too. So
+    // an older entry to the address is queued exactly while that predecessor
+    // is, and the flag clears when the predecessor leaves. The youngest entry
+    // of each address carries the tail flag. A predecessor that leaves in the
+    // enqueue cycle was the only entry to its address.
+    localparam int INDEX_BITS = $clog2(QUEUE_DEPTH);
+
     logic [QUEUE_DEPTH-1:0] same_address;
+    logic [QUEUE_DEPTH-1:0] entry_tail;
+    logic [QUEUE_DEPTH-1:0] enq_pred_onehot;
+    logic [INDEX_BITS-1:0]  enq_pred;
     logic                   enq_ordered;
+    logic [INDEX_BITS-1:0]  leave_index;
+    logic                   leave_any;
 
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_same
         assign same_address[i] = entry_valid[i] & (entry_bank[i] == enq_bank)
                                & (entry_row[i] == enq_row) & (entry_col[i] == enq_col);
     end
 
-    assign enq_ordered = |same_address;
+    assign enq_ordered     = |(same_address & ~leave);
+    assign enq_pred_onehot = same_address & entry_tail;
+    assign leave_any       = |leave;
+
+    always_comb begin
+        enq_pred    = '0;
+        leave_index = '0;
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+            enq_pred    = enq_pred    | (INDEX_BITS'(i) & {INDEX_BITS{enq_pred_onehot[i]}});
+            leave_index = leave_index | (INDEX_BITS'(i) & {INDEX_BITS{leave[i]}});
+        end
+    end
 
     // Valid flags
     always_ff @(posedge clk) begin
@@ -155,6 +179,18 @@ module hbmc_cmd_queue #(
         assign act_match[i] = entry_valid[i] & opened & same_row;
         assign group        = {entry_bank[i][4], entry_bank[i][1:0]};
 
+        // Predecessor to the same address, and the tail flag
+        logic [INDEX_BITS-1:0] pred;
+
+        always_ff @(posedge clk) begin
+            if (enq_here[i]) begin
+                pred          <= enq_pred;
+                entry_tail[i] <= 1'b1;
+            end else if (enq_fire & same_address[i]) begin
+                entry_tail[i] <= 1'b0;
+            end
+        end
+
         // A new entry waits one cycle for its ready bits
         always_ff @(posedge clk) begin
             if (enq_here[i]) begin
@@ -164,6 +200,9 @@ module hbmc_cmd_queue #(
                 entry_col_ok[i]  <= 1'b0;
                 entry_row_ok[i]  <= 1'b0;
             end else begin
+                if (leave_any & (leave_index == pred)) begin
+                    entry_ordered[i] <= 1'b0;
+                end
                 if (opened) begin
                     entry_open[i] <= 1'b1;
                     entry_hit[i]  <= same_row;

@@ -657,6 +657,7 @@ module hbmc (
         hbmc_port u_port (
             .clk         (fclk_root),
             .rst_n       (fclk_rst_n),
+            .check_rst_n (rst_fclk_n),
             .req_valid   (req_valid[i]),
             .req_ready   (req_ready[i]),
             .req_addr    (req_addr[i]),
@@ -689,6 +690,7 @@ module hbmc (
     hbmc_xbar u_xbar (
         .clk             (fclk_root),
         .rst_n           (fclk_rst_n),
+        .check_rst_n     (rst_fclk_n),
         .cand_valid      (cand_valid),
         .cand_chan_onehot (cand_chan_onehot),
         .cand_error      (cand_error),
@@ -764,6 +766,7 @@ module hbmc (
         hbmc_slice u_slice (
             .clk               (fclk_root),
             .rst_n             (fclk_rst_n),
+            .check_rst_n       (rst_fclk_n),
             .pclk_reset_n_raw  (rst_pclk_pin_n[c]),
             .enable            (enable),
             .retry_limit       (retry_limit),
@@ -816,6 +819,7 @@ module hbmc (
             .pclk_rst_n        (pclk_rst_n[c]),
             .fclk              (fclk_root),
             .fclk_rst_n        (fclk_rst_n),
+            .check_rst_n       (rst_fclk_n),
             .tag_valid         (tag_valid[c]),
             .tag_write         (tag_write[c]),
             .tag_slot          (tag_slot[c]),

@@ -5,6 +5,7 @@ module hbmc_capture (
     input  logic        pclk_rst_n,
     input  logic        fclk,
     input  logic        fclk_rst_n,
+    input  logic        check_rst_n,  // fclk reset pin, read only by the check
 
     // Issue tags from the partition
     input  logic [1:0]  tag_valid,
@@ -150,7 +151,7 @@ module hbmc_capture (
     // An fclk reset clears the read pointer at once, and the write side sees
     // it two pclk edges later, so the full flag means nothing until then. The
     // events written in that window are dropped with the rest.
-    assert property (@(posedge pclk) disable iff (!pclk_rst_n || !fclk_rst_n) !(fifo_write && fifo_full))
+    assert property (@(posedge pclk) disable iff (!pclk_rst_n || !fclk_rst_n || !check_rst_n) !(fifo_write && fifo_full))
         else $error("capture: event FIFO full");
 
 endmodule

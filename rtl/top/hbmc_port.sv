@@ -3,6 +3,7 @@
 module hbmc_port (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             check_rst_n,  // reset pin, read only by the checks
 
     input  logic             req_valid,
     output logic             req_ready,
@@ -319,18 +320,18 @@ module hbmc_port (
     // Checks
     // Implications are written as plain expressions, because the synthesis
     // front end accepts no SVA operators.
-    assert property (@(posedge clk) disable iff (!rst_n) (grant & ~bid) == 2'b00);
-    assert property (@(posedge clk) disable iff (!rst_n) !buffer_valid || !both_held);
-    assert property (@(posedge clk) disable iff (!rst_n) !buffer_valid || !grant_both);
-    assert property (@(posedge clk) disable iff (!rst_n) !buffer_valid || !grant_young);
-    assert property (@(posedge clk) disable iff (!rst_n) !(bid[0] & bid[1]) || (entry_chan[0] != entry_chan[1]));
-    assert property (@(posedge clk) disable iff (!rst_n) !both_held || same_chan == (entry_chan[0] == entry_chan[1]));
-    assert property (@(posedge clk) disable iff (!rst_n) !accept || !input_valid || move);
-    assert property (@(posedge clk) disable iff (!rst_n) !entry_valid[youngest] || entry_valid[oldest]);
-    assert property (@(posedge clk) disable iff (!rst_n) (load & entry_valid & ~grant) == 2'b00);
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) (grant & ~bid) == 2'b00);
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !buffer_valid || !both_held);
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !buffer_valid || !grant_both);
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !buffer_valid || !grant_young);
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(bid[0] & bid[1]) || (entry_chan[0] != entry_chan[1]));
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !both_held || same_chan == (entry_chan[0] == entry_chan[1]));
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !accept || !input_valid || move);
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !entry_valid[youngest] || entry_valid[oldest]);
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) (load & entry_valid & ~grant) == 2'b00);
 
     for (genvar k = 0; k < 2; k++) begin : g_check
-        assert property (@(posedge clk) disable iff (!rst_n) !entry_valid[k] || entry_chan_onehot[k] == (8'd1 << entry_chan[k]));
+        assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !entry_valid[k] || entry_chan_onehot[k] == (8'd1 << entry_chan[k]));
     end
 
 endmodule

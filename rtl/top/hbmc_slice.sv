@@ -3,6 +3,7 @@
 module hbmc_slice (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        check_rst_n,  // reset pin, read only by the checks
     input  logic        pclk_reset_n_raw,
 
     // Configuration
@@ -522,24 +523,24 @@ module hbmc_slice (
     assign line_valid = line_valid_q & rst_n;
 
     // Check the slot protocol
-    assert property (@(posedge clk) disable iff (!rst_n) pool_count <= 3'd4)
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) pool_count <= 3'd4)
         else $error("slice: more than four slots offered");
-    assert property (@(posedge clk) disable iff (!rst_n) !allocate || pushed_vec[grant_slot])
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !allocate || pushed_vec[grant_slot])
         else $error("slice: grant of slot %0d that was not offered", grant_slot);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
                      !(allocate && sram_read_enable && grant_slot == sram_read_addr))
         else $error("slice: SRAM read and write of slot %0d in one cycle", grant_slot);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
                      !release_fire || (busy_vec[rel_slot] && complete_vec[rel_slot]))
         else $error("slice: release of slot %0d that is not complete", rel_slot);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
                      !release_move || (busy_vec[release_data_slot] && complete_vec[release_data_slot]))
         else $error("slice: release read of slot %0d that is not complete", release_data_slot);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
                      !(release_move || replay_reading)
                      || (sram_read_data[63:61] == context_parity(sram_read_data[60:0])))
         else $error("slice: SRAM parity error");
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
                      !grant_replay || chan_reset || replay_waiting)
         else $error("slice: replay grant without a replay request");
 

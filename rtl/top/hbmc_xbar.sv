@@ -3,6 +3,7 @@
 module hbmc_xbar (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  check_rst_n,  // reset pin, read only by the checks
 
     input  logic [7:0][1:0]       cand_valid,
     input  logic [7:0][1:0][7:0]  cand_chan_onehot,
@@ -298,15 +299,15 @@ module hbmc_xbar (
         // Checks
         // Implications are written as plain expressions, because the
         // synthesis front end accepts no SVA operators.
-        assert property (@(posedge clk) disable iff (!rst_n) (winner & (winner - 8'd1)) == 8'd0);
-        assert property (@(posedge clk) disable iff (!rst_n) credit <= 6'd32);
-        assert property (@(posedge clk) disable iff (!rst_n) !spend || credit_ready);
-        assert property (@(posedge clk) disable iff (!rst_n) !pop || slot_ready);
-        assert property (@(posedge clk) disable iff (!rst_n) !slot_push[c] || slot_count != 3'd4 || pop);
-        assert property (@(posedge clk) disable iff (!rst_n) slot_count <= 3'd4);
+        assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) (winner & (winner - 8'd1)) == 8'd0);
+        assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) credit <= 6'd32);
+        assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !spend || credit_ready);
+        assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !pop || slot_ready);
+        assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !slot_push[c] || slot_count != 3'd4 || pop);
+        assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) slot_count <= 3'd4);
 
         for (genvar i = 0; i < 8; i++) begin : g_check
-            assert property (@(posedge clk) disable iff (!rst_n) !(bid[i][0] & bid[i][1]));
+            assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(bid[i][0] & bid[i][1]));
         end
     end
 
@@ -326,10 +327,10 @@ module hbmc_xbar (
                 end
             end
 
-            assert property (@(posedge clk) disable iff (!rst_n) (port_win[i][k] & (port_win[i][k] - 8'd1)) == 8'd0);
+            assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) (port_win[i][k] & (port_win[i][k] - 8'd1)) == 8'd0);
         end
 
-        assert property (@(posedge clk) disable iff (!rst_n) (port_win[i][0] & port_win[i][1]) == 8'd0);
+        assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) (port_win[i][0] & port_win[i][1]) == 8'd0);
     end
 
     // Lowest set bit

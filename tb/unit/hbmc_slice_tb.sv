@@ -111,6 +111,7 @@ module hbmc_slice_tb;
     hbmc_slice u_slice (
         .clk               (fclk),
         .rst_n             (fclk_rst_n),
+        .check_rst_n       (fclk_rst_n),
         .pclk_reset_n_raw  (rst_pclk_pin_n),
         .enable            (enable),
         .retry_limit       (retry_limit),
@@ -163,6 +164,7 @@ module hbmc_slice_tb;
         .pclk_rst_n        (pclk_rst_n),
         .fclk              (fclk),
         .fclk_rst_n        (fclk_rst_n),
+        .check_rst_n       (fclk_rst_n),
         .tag_valid         (tag_valid),
         .tag_write         (tag_write),
         .tag_slot          (tag_slot),
