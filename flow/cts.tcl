@@ -18,6 +18,15 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 # Free the test pins, so that repair sees the shift paths as well
 unset_case_analysis [get_ports {test_mode scan_en}]
 
+# Give each large clock gate of the top a copy next to every group of 24
+# registers (run 12 missed fclk by 205 ps at gates that saw their clock 232 ps
+# before their registers did)
+if {$level eq "hbmc"} {
+    source flow/split_gates.tcl
+    split_clock_gates $block 24
+    detailed_placement
+}
+
 # Take the SRAM clock pins off the tree builder's macro tree. Each goes back
 # after the tree onto the leaf of the nearest ungated flop of its own net, so
 # that it is clocked with the slice's registers.

@@ -8,9 +8,12 @@ set block [ord::get_db_block]
 set top_layer [expr {$level eq "hbmc" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
-# Route with a fixed seed, so that a run at a fixed thread count repeats
+# Route with a fixed seed, so that a run at a fixed thread count repeats. A
+# first pass may stop after fewer iterations (DROUTE_END_ITER) and keep the
+# violations that remain.
+set end_iter [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 detailed_route \
-    -output_drc $out/5_2_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+    -output_drc $out/5_2_route_drc.rpt -droute_end_iter $end_iter -or_seed 42 -verbose 1
 write_db $out/5_2_route.odb
 
 # Fill the empty sites, decoupling cells first

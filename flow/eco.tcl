@@ -30,10 +30,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup, then hold, on the extracted wires
+# Repair setup, then hold, on the extracted wires. Moves that rebuild a net's
+# tree (rebuffering, buffer removal, cloning) read global routes, which a
+# routed database lacks (RSZ-0074), so setup is repaired by sizing, Vt and
+# pin swaps.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 detailed_placement
 

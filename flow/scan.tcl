@@ -206,5 +206,45 @@ foreach {clock_name chains} $plan {
 close $listing
 puts "scan: $chained flops in [expr {[llength $plan] / 2}] trees"
 
+# Buffer each scan port that meets a flop directly
+proc buffer_port {block port_name} {
+    set bterm [$block findBTerm $port_name]
+    set net [$bterm getNet]
+    set cells {}
+    foreach iterm [$net getITerms] {
+        lappend cells [[[$iterm getInst] getMaster] getName]
+    }
+    if {[llength $cells] == 1 && [string match BUF* [lindex $cells 0]]} {
+        return 0
+    }
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master ${port_name}_buffer]
+    set inner [odb::dbNet_create $block ${port_name}_inner]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    return 1
+}
+
+set buffered 0
+foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_(in|out)\d+$} [$bterm getName]]} {
+        incr buffered [buffer_port $block [$bterm getName]]
+    }
+}
+detailed_placement
+puts "scan: $buffered scan ports buffered"
+
 write_db $out/4_1_scan.odb
 write_verilog $out/4_1_scan.v

@@ -4,6 +4,9 @@ yosys -import
 
 set level $::env(LEVEL)
 set out build/$level
+if {[info exists ::env(FLOW_OUT)]} {
+    set out $::env(FLOW_OUT)
+}
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set slow_libs {}
 foreach vt {LVT RVT SLVT} {

@@ -2,6 +2,10 @@
 
 set level $::env(LEVEL)
 set out build/$level
+# Trials write into a folder of their own
+if {[info exists ::env(FLOW_OUT)]} {
+    set out $::env(FLOW_OUT)
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(NUM_THREADS)
 set chan_views [expr {[info exists ::env(CHAN_VIEWS)] ? $::env(CHAN_VIEWS) : "build/hbmc_chan/abstract"}]
