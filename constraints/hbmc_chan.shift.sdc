@@ -34,6 +34,23 @@ set_input_delay {*}$sclk_outside -min 0 $data_inputs
 set_output_delay {*}$sclk_outside -max 3500 $data_outputs
 set_output_delay {*}$sclk_outside -min 0 $data_outputs
 
+# Functional captures
+# With scan_en at 1 every SDFH scan flop loads SI, and its next state does not
+# depend on D, so no path that ends on a D pin is captured while shifting.
+# scripts/check_scan_enable.py proves both on the netlist: the Liberty function
+# with SE at 1, and SE of every such flop on scan_en through buffers only.
+# A netlist from before the scan swap has plain flops, which keep D timed.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops]} {
+    set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}
+# The ring outputs feed the next partition's ring node and the line outputs
+# the join slice and the crossbar, where only scan flops receive them, so
+# nothing captures them in shift either. The last partition's ring leaves the
+# block at the top's ring_out_ ports, which the top times from this
+# partition's timing view.
+set_false_path -to [get_ports {ring_out_* line_credit line_open line_idle}]
+
 # Resets
 set_input_delay -clock sclk 0 [get_ports {rst_fclk_n rst_pclk_n rst_rclk_n}]
 # With test_mode at 1 each reset pin reaches its flops and the gated valid

@@ -56,6 +56,12 @@ check scan_flush_hbmc bash scripts/scan_flush.sh hbmc build/hbmc/6_final.v build
 must_fail scan_flush_broken bash scripts/scan_flush.sh hbmc_chan tests/cases/scanflush_broken.v tests/cases/scanflush_chains.txt
 must_fail scan_flush_length bash scripts/scan_flush.sh hbmc_chan tests/cases/scanflush_chains.v tests/cases/scanflush_wrong_length.txt
 
+# Scan enable of every scan flop, the proof of the shift-mode false paths to D
+seq_libs=$(ls ${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib)
+check scan_enable_hbmc_chan python3 scripts/check_scan_enable.py build/hbmc_chan/6_final.v $seq_libs
+check scan_enable_hbmc python3 scripts/check_scan_enable.py build/hbmc/6_final.v $seq_libs
+must_fail scan_enable_loose python3 scripts/check_scan_enable.py tests/cases/scan_enable_loose.v $seq_libs
+
 # Utilization, skew, insertion, SLVT share and hold-buffer area by location
 check layout_figures_hbmc_chan env LEVEL=hbmc_chan DB=build/hbmc_chan/6_final.odb openroad -no_init -exit scripts/layout_figures.tcl
 check layout_figures_hbmc env LEVEL=hbmc DB=build/hbmc/6_final.odb openroad -no_init -exit scripts/layout_figures.tcl

@@ -73,3 +73,73 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops take their chain inputs only after placement, when the chains are stitched by location; in functional mode scan_en and test_mode are 0"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_fclk_n", "rst_pclk*_n", "rst_rclk_n"]
+to = ["u_reset_fclk.stage*_reg", "g_reset_pclk[*].u_reset_pclk.stage*_reg", "u_reset_rclk.stage*_reg"]
+modes = ["func"]
+reason = "Each reset pin clears its own two-flop reset synchronizer at once, which releases two edges after the pin rises. The entry holds in functional mode only, because test_mode bypasses the synchronizers."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_fclk_n", "rst_pclk*_n", "rst_rclk_n"]
+to = ["u_chan*.rst_fclk_n", "u_chan*.rst_pclk_n", "u_chan*.rst_rclk_n"]
+modes = ["func"]
+reason = "The reset pins go on to the partitions, and each partition synchronizes them with its own hbmc_reset_sync. Those chains are listed and checked in the partition's sign-off."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_fclk.stage2_reg", "g_reset_pclk[*].u_reset_pclk.stage2_reg"]
+to = ["g_slice[*].u_capture.u_fifo.u_wrst_to_r.stage1_reg", "g_slice[*].u_capture.u_fifo.u_rrst_to_w.stage1_reg"]
+modes = ["func"]
+reason = "Each completion FIFO clears one side while the other is in reset. Each synchronized reset passes a two-flop synchronizer into the other clock, so the far side enters and leaves reset two of its own edges later."
+
+# completion FIFO pointers and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_slice[*].u_capture.u_fifo.u_wptr_to_r.d[*]_reg", "g_slice[*].u_capture.u_fifo.rptr_gray[*]_reg", "g_slice[*].u_capture.u_fifo.rptr_bin[3]_reg"]
+reason = "Each completion FIFO's write and read pointers cross in Gray code from registers on their own clock, so one bit changes per edge and the far side reads the old or the new count. The read pointer's top bit is the binary bit, which equals the Gray bit, so synthesis merged the two."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_slice[*].u_capture.reads_zero_reg"]
+to = ["g_slice[*].u_capture.u_reads_idle_sync.stage1_reg"]
+reason = "No read outstanding is a level registered on pclk and read on fclk through two flops. The slice waits for it and the partition's line_idle to hold together for eight fclk cycles before it ends the drain after an fclk reset."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_pclk*_n"]
+to = ["g_slice[*].u_slice.u_pclk_reset_sync.stage1_reg"]
+reason = "Each slice reads its channel's pclk reset pin through two fclk flops, as a level that lasts at least four pclk cycles, to abort the channel's busy slots."
+
+# register handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req_reg", "u_top_regs.u_handshake.ack_q_reg", "u_reset_fclk.stage2_reg"]
+to = ["u_top_regs.u_handshake.u_req_sync.stage1_reg", "u_ring_node.u_ack_sync.stage1_reg"]
+reason = "The register handshake is four-phase. The ring node's request is registered on rclk and the acknowledge on fclk, and each is read through two flops. The acknowledge is ANDed with the fclk reset, which can only cut it short, and the ring node waits for a stale acknowledge to fall before it raises a new request."
+
+# handshake fields, FIFO storage and constants
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr[*]_reg", "reg_write_reg", "reg_wdata[*]_reg"]
+reason = "The ring node loads the access fields before it raises the request and holds them until the acknowledge has fallen. The fclk side uses them only in the access cycle that the synchronized request starts."
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_rdata[*]_reg"]
+to = ["ring_data[*]_reg"]
+reason = "The read data is loaded in the access cycle, before the acknowledge rises, and held while it is up. The ring node takes it only once it sees the synchronized acknowledge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_slice[*].u_capture.u_fifo.g_entry[*].entry_data[*]_reg"]
+reason = "A completion FIFO entry is written on pclk at the edge that advances the write pointer, and is read on fclk only after that pointer has passed its two-flop synchronizer. The FIFO takes at most one entry per pclk cycle and is read every fclk cycle, so it never fills."
+
+[[crossing]]
+scheme = "static"
+from = ["u_chan*.cmd_col_ap"]
+to = ["cmd*_col_ap"]
+reason = "Each partition ties cmd_col_ap to 0, because its pick closes rows with PRE and never uses auto-precharge."

@@ -89,3 +89,55 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops take their chain inputs only after placement, when the chains are stitched by location; in functional mode scan_en and test_mode are 0"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_fclk_n", "rst_pclk_n", "rst_rclk_n"]
+to = ["u_fclk_reset.stage*_reg", "u_pclk_reset.stage*_reg", "u_rclk_reset.stage*_reg"]
+modes = ["func"]
+reason = "Each reset pin clears its own two-flop reset synchronizer at once, which releases two edges after the pin rises. The entry holds in functional mode only, because test_mode bypasses the synchronizers."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fclk_reset.stage2_reg", "u_pclk_reset.stage2_reg"]
+to = ["u_queue.u_wrst_to_r.stage1_reg", "u_queue.u_rrst_to_w.stage1_reg"]
+modes = ["func"]
+reason = "The input queue clears each side while the other is in reset. Each synchronized reset passes a two-flop synchronizer into the other clock, so the far side enters and leaves reset two of its own edges later."
+
+# input queue pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue.u_wptr_to_r.d[*]_reg", "u_queue.rptr_gray[*]_reg", "u_queue.rptr_bin[5]_reg"]
+reason = "The input queue's write and read pointers cross in Gray code from registers on their own clock, so one bit changes per edge and the far side reads the old or the new count. The read pointer's top bit is the binary bit, which equals the Gray bit, so synthesis merged the two."
+
+# line status
+[[crossing]]
+scheme = "synchroniser"
+from = ["open_q_reg", "idle_q_reg"]
+to = ["u_state_sync.stage1[*]_reg"]
+reason = "line_open and line_idle are levels registered on pclk and read on fclk through two flops each. The slice uses each one alone and waits for line_idle to hold for eight fclk cycles before it ends a drain, so the two bits may arrive a cycle apart."
+
+# register handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req_reg", "u_regs.u_handshake.ack_q_reg", "u_pclk_reset.stage2_reg"]
+to = ["u_regs.u_handshake.u_req_sync.stage1_reg", "u_ring_node.u_ack_sync.stage1_reg"]
+reason = "The register handshake is four-phase. The ring node's request is registered on rclk and the acknowledge on pclk, and each is read through two flops. The acknowledge is ANDed with the pclk reset, which can only cut it short, and the ring node waits for a stale acknowledge to fall before it raises a new request."
+
+# handshake fields and queue storage
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr[*]_reg", "reg_write_reg", "reg_wdata[*]_reg"]
+reason = "The ring node loads the access fields before it raises the request and holds them until the acknowledge has fallen. The pclk side uses them only in the access cycle that the synchronized request starts."
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_rdata[*]_reg"]
+to = ["ring_out_data[*]_reg"]
+reason = "The read data is loaded in the access cycle, before the acknowledge rises, and held while it is up. The ring node takes it only once it sees the synchronized acknowledge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_queue.g_entry[*].entry_data[*]_reg"]
+reason = "An input queue entry is written on fclk at the edge that advances the write pointer. The splitter loads it on pclk only after that pointer has passed its two-flop synchronizer and made the queue non-empty. The crossbar holds one credit per entry and gets it back only after the read pointer has come back through its own synchronizer, so an unread entry is never overwritten."

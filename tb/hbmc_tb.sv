@@ -79,6 +79,7 @@ module hbmc_tb;
     int          accept_edge;
     real         accept_time;
     int          notice_edge;
+    int          grant_order;
     real         grant_time;
     real         grant_early;
     int          chan;
@@ -101,6 +102,8 @@ module hbmc_tb;
     real         visible_time;
     bit          behind_same [2];
     real         order_due [2];
+    int          predecessor [2];
+    int          burst;
   } request_t;
 
   typedef struct {
@@ -119,6 +122,7 @@ module hbmc_tb;
     int          fail_plan [2];
     bit          hold_ecc [2];
     int          label;
+    int          burst;
   } spec_t;
 
   typedef struct {
@@ -561,6 +565,30 @@ module hbmc_tb;
   logic [1:0] prev_col_write [8];
   logic [9:0] prev_col_bank [8];
 
+  // same-address order: halves of each address and pseudo-channel not yet issued, in grant order
+  int address_lines [int][$];
+  int order_pairs [2][2];
+  int order_unsure = 0;
+  int order_chain_peak = 0;
+
+  // same-address bursts
+  typedef struct {
+    int          chan;
+    int          pc;
+    logic [57:0] addr;
+    int          lines;
+    int          queued_peak;
+    int          fill_peak;
+    int          rank_peak;
+    int          deep_entries;
+    int          chain_peak;
+    int          ordered;
+    int          measured;
+    logic [3:0]  kinds;
+  } burst_t;
+  burst_t bursts [$];
+  bit burst_watch = 0;
+
   // round-robin order under saturation
   bit rotation_on = 0;
   int rotation_window [8][$];
@@ -855,6 +883,7 @@ module hbmc_tb;
     spec.hold_ecc[0] = 0;
     spec.hold_ecc[1] = 0;
     spec.label = 0;
+    spec.burst = -1;
     return spec;
   endfunction
 
@@ -954,6 +983,8 @@ module hbmc_tb;
     requests[id].visible_time = 1.0e12;
     requests[id].behind_same = '{0, 0};
     requests[id].order_due = '{-1.0, -1.0};
+    requests[id].predecessor = '{-1, -1};
+    requests[id].burst = spec.burst;
     if (spec.label != 0) label_id[spec.label] = id;
     offer_id[port] = id;
     offer_valid[port] = 1;
@@ -1013,9 +1044,13 @@ module hbmc_tb;
   function automatic void grant(int id, int port, int chan, int slot);
     logic [7:0] allowed;
     requests[id].notice_edge = fclk_edge;
+    requests[id].grant_order = 2 * fclk_edge;
     requests[id].grant_time = fclk_time - fclk_period;
     requests[id].grant_early = requests[id].grant_time;
-    if (last_notice_edge[port] == fclk_edge - 1) requests[id].grant_early = fclk_time - 2.0 * fclk_period;
+    if (last_notice_edge[port] == fclk_edge - 1) begin
+      requests[id].grant_early = fclk_time - 2.0 * fclk_period;
+      requests[id].grant_order--;
+    end
     last_notice_edge[port] = fclk_edge;
     requests[id].chan = chan;
     requests[id].slot = slot;
@@ -1028,6 +1063,7 @@ module hbmc_tb;
     end
     notices_per_channel[chan]++;
     pick_track(id);
+    order_track(id);
 
     allowed = allowed_channels(id, fclk_time);
     if (!allowed[chan]) begin
@@ -1095,10 +1131,17 @@ module hbmc_tb;
     end
   endfunction
 
+  // A notice that may have waited an edge was granted before any notice of the same edge that did not wait,
+  // because a channel grants once per cycle.
   function automatic void sample_notices();
+    int ports [$];
+    int ids [$];
+    int waited [$];
     for (int i = 0; i < 8; i++) begin
       int seq;
       int id;
+      int at;
+      bit late;
       logic [7:0] older;
       if (!alloc_valid[i]) continue;
       if (rotation_on) check_rotation(i, alloc_chan[i]);
@@ -1120,8 +1163,16 @@ module hbmc_tb;
                                  alloc_chan[i]));
         end
       end
-      grant(id, i, alloc_chan[i], alloc_slot[i]);
+
+      // put notices that may have waited first, keeping port order otherwise
+      late = last_notice_edge[i] == fclk_edge - 1;
+      at = ports.size();
+      while (at > 0 && late && !waited[at - 1]) at--;
+      ports.insert(at, i);
+      ids.insert(at, id);
+      waited.insert(at, late);
     end
+    foreach (ports[k]) grant(ids[k], ports[k], alloc_chan[ports[k]], alloc_slot[ports[k]]);
   endfunction
 
   // releases
@@ -1291,7 +1342,13 @@ module hbmc_tb;
       if (!requests[id].mask[p]) continue;
       if (pick_queue[c][p].size() == 0) pick_head_since[c][p] = pick_earliest(id);
       foreach (pick_queue[c][p][k]) begin
-        if (requests[pick_queue[c][p][k]].addr[27:3] == requests[id].addr[27:3]) requests[id].behind_same[p] = 1;
+        int older;
+        older = pick_queue[c][p][k];
+        if (requests[older].addr[27:3] != requests[id].addr[27:3]) continue;
+        requests[id].behind_same[p] = 1;
+
+        // either half may be the younger when both notices may have waited
+        if (!surely_before(older, id)) requests[older].behind_same[p] = 1;
       end
       pick_queue[c][p].push_back(id);
     end
@@ -1306,6 +1363,7 @@ module hbmc_tb;
       int late;
       late = int'((issued - requests[id].order_due[p]) / 1.25);
       if (late > pick_order_late) pick_order_late = late;
+      if (requests[id].burst >= 0 && bursts[requests[id].burst].pc == p) bursts[requests[id].burst].measured++;
     end
     if (!pick_model_on[c]) return;
     if (issued - (requests[id].grant_early + 3.0 * fclk_period) < pick_fastest) begin
@@ -1338,6 +1396,78 @@ module hbmc_tb;
 
   function automatic int address_key(int c, int p, logic [4:0] bank, logic [14:0] row, logic [4:0] column);
     return {c[2:0], p[0], bank, row, column};
+  endfunction
+
+  function automatic int line_key(int id, int p);
+    return address_key(requests[id].chan, p, line_bank(requests[id].addr), line_row(requests[id].addr),
+                       line_column(requests[id].addr));
+  endfunction
+
+  // Two grants to one channel with the same grant order both waited for their notice, so their order is open.
+  function automatic bit surely_before(int older, int younger);
+    return requests[older].grant_order < requests[younger].grant_order;
+  endfunction
+
+  // queue each half of a line that surely reaches its partition behind the halves of its address
+  function automatic void order_track(int id);
+    if (requests[id].grant_state != YES || requests[id].error_state != NO) return;
+    for (int p = 0; p < 2; p++) begin
+      int key;
+      int chain;
+      if (!requests[id].mask[p]) continue;
+      key = line_key(id, p);
+      if (address_lines.exists(key) && address_lines[key].size() > 0) begin
+        requests[id].predecessor[p] = address_lines[key][address_lines[key].size() - 1];
+      end
+      address_lines[key].push_back(id);
+      chain = address_lines[key].size();
+      if (chain > order_chain_peak) order_chain_peak = chain;
+      if (requests[id].burst >= 0 && bursts[requests[id].burst].pc == p
+          && chain > bursts[requests[id].burst].chain_peak) begin
+        bursts[requests[id].burst].chain_peak = chain;
+      end
+    end
+  endfunction
+
+  // A half may issue only after every half granted before it to the same bank, row and column.
+  function automatic void order_check(int id, int p, int key);
+    int position;
+    int ahead;
+    if (!address_lines.exists(key)) return;
+    position = -1;
+    for (int k = 0; k < address_lines[key].size(); k++) begin
+      if (address_lines[key][k] == id) begin
+        position = k;
+        break;
+      end
+    end
+    if (position < 0) return;
+    for (int k = 0; k < position; k++) begin
+      int older;
+      older = address_lines[key][k];
+      if (surely_before(older, id)) begin
+        report_error($sformatf("%s issued on pseudo-channel %0d before %s, granted earlier to the same address",
+                               request_name(id), p, request_name(older)));
+      end else begin
+        order_unsure++;
+      end
+    end
+    ahead = requests[id].predecessor[p];
+    if (ahead >= 0) begin
+      order_pairs[requests[ahead].write][requests[id].write]++;
+      if (requests[id].burst >= 0 && bursts[requests[id].burst].pc == p) begin
+        bursts[requests[id].burst].ordered++;
+        bursts[requests[id].burst].kinds[{requests[ahead].write, requests[id].write}] = 1'b1;
+      end
+    end
+    address_lines[key].delete(position);
+    if (address_lines[key].size() == 0) address_lines.delete(key);
+  endfunction
+
+  function automatic void order_forget(int c);
+    int keys [$];
+    foreach (address_lines[key]) if (key[28:26] == c[2:0]) keys.push_back(key);
+    foreach (keys[k]) address_lines.delete(keys[k]);
   endfunction
 
   function automatic void check_column(int c, int p);
@@ -1390,6 +1520,7 @@ module hbmc_tb;
     key = address_key(c, p, bank, row, column);
     gid = requests[id].notice_edge;
     if (requests[id].issues[p] == 0) begin
+      order_check(id, p, key);
       if (max_column_gid.exists(key) && max_column_gid[key] > gid) begin
         report_error($sformatf("%s issued after a line to the same address granted later", request_name(id)));
       end
@@ -1573,16 +1704,19 @@ module hbmc_tb;
     function automatic void advance_splitter(real issued);
       while (pick_pointer[c] < pick_lines[c].size()) begin
         int id;
+        int rank [2];
         bit room;
         real taken;
         id = pick_lines[c][pick_pointer[c]];
         if (issued < requests[id].grant_time + 3.0 * fclk_period + 3.0 * 1.25) break;
         room = 1;
         for (int p = 0; p < 2; p++) begin
+          rank[p] = 0;
           if (!requests[id].mask[p]) continue;
           foreach (pick_queue[c][p][k]) begin
             if (pick_queue[c][p][k] != id) continue;
             if (k >= QUEUE_ENTRIES) room = 0;
+            rank[p] = k;
             break;
           end
         end
@@ -1601,6 +1735,36 @@ module hbmc_tb;
         pick_last_visible[c] = requests[id].visible_time;
         pick_queue_full[c] = 0;
         pick_pointer[c]++;
+
+        // note how many older entries a burst line finds as it enters its queue
+        if (requests[id].burst >= 0) begin
+          int b;
+          b = requests[id].burst;
+          if (rank[bursts[b].pc] > bursts[b].rank_peak) bursts[b].rank_peak = rank[bursts[b].pc];
+          if (rank[bursts[b].pc] >= 8) bursts[b].deep_entries++;
+        end
+      end
+    endfunction
+
+    // Count the lines of each burst that are surely queued together, and the entries around them.
+    function automatic void watch_bursts(int p, real issued);
+      int queued [];
+      int fill;
+      queued = new[bursts.size()];
+      fill = 0;
+      foreach (pick_queue[c][p][k]) begin
+        int id;
+        int b;
+        id = pick_queue[c][p][k];
+        if (visibility(id, issued) < 2) break;
+        fill++;
+        b = requests[id].burst;
+        if (b >= 0 && bursts[b].pc == p) queued[b]++;
+      end
+      for (int b = 0; b < bursts.size(); b++) begin
+        if (queued[b] == 0) continue;
+        if (queued[b] > bursts[b].queued_peak) bursts[b].queued_peak = queued[b];
+        if (fill > bursts[b].fill_peak) bursts[b].fill_peak = fill;
       end
     endfunction
 
@@ -1628,6 +1792,7 @@ module hbmc_tb;
         logic [21:0] row_due;
         column_allowed.delete();
         row_allowed.delete();
+        if (burst_watch) watch_bursts(p, issued);
 
         // masks from the commands of the previous edge
         prev_rbank = prev_row_bank[c][p * 5 +: 5];
@@ -1672,7 +1837,8 @@ module hbmc_tb;
           if (!channel[c].u_dram.column_allowed(p, write, bank, at)) continue;
           blocked = 0;
           for (int j = 0; j < k; j++) begin
-            if (requests[pick_queue[c][p][j]].addr[27:3] == requests[id].addr[27:3]) blocked = 1;
+            if (requests[pick_queue[c][p][j]].addr[27:3] == requests[id].addr[27:3]
+                && surely_before(pick_queue[c][p][j], id)) blocked = 1;
           end
           if (blocked) continue;
           column_allowed.push_back(id);
@@ -1997,6 +2163,7 @@ module hbmc_tb;
       drain_state[c] = UNSURE;
       pick_stop(c, "fclk reset");
     end
+    address_lines.delete();
 
     // top registers return to their defaults
     change.start = $realtime;
@@ -2029,6 +2196,7 @@ module hbmc_tb;
   function automatic void pclk_reset_event(int c);
     pclk_reset_time[c] = $realtime;
     pick_stop(c, "pclk reset");
+    order_forget(c);
 
     // the data path returns what it holds for the channel at once
     for (int p = 0; p < 2; p++) begin
@@ -2186,6 +2354,12 @@ module hbmc_tb;
                pick_checked.sum(), pick_suspended.sum());
       $display("summary: fastest column %0.2f ns after the input queue write", pick_fastest);
     end
+    if (order_pairs[0][0] + order_pairs[0][1] + order_pairs[1][0] + order_pairs[1][1] > 0) begin
+      $display("summary: same-address order checked for %0d RD behind RD, %0d WR behind RD, %0d RD behind WR, %0d %s",
+               order_pairs[0][0], order_pairs[0][1], order_pairs[1][0], order_pairs[1][1],
+               $sformatf("WR behind WR, chains up to %0d, %0d pairs of open grant order", order_chain_peak,
+                         order_unsure));
+    end
     if (pick_order_late > 0) begin
       $display("summary: an entry behind a same-address half issued up to %0d cycles after it could",
                pick_order_late);
@@ -2303,7 +2477,107 @@ module hbmc_tb;
     progress($sformatf("contention: %0d requests waited, worst wait %0d cycles after the first possible grant",
                        contended, worst_wait));
     progress($sformatf("contention: worst notice latency %0d cycles after acceptance", worst_latency));
+
+    same_address_bursts(8'b0010_0100, 16);
   endtask
+
+  // Send bursts of reads and writes to one line from several ports while hot traffic to other rows and
+  // banks keeps the command queues full. Bursts alternate between the channels and change pseudo-channel
+  // every second burst.
+  task automatic same_address_bursts(logic [7:0] channels, int count);
+    int targets [$];
+    int first;
+    string names;
+    names = "";
+    for (int c = 0; c < 8; c++) begin
+      if (!channels[c]) continue;
+      targets.push_back(c);
+      names = {names, $sformatf(" %0d", c)};
+    end
+    progress($sformatf("bursts of 3 to 10 lines to one address from several ports, queues kept full, channels%s",
+                       names));
+    hot_banks = '{5'd0, 5'd5, 5'd10, 5'd15, 5'd16, 5'd21, 5'd26, 5'd31};
+    hot_rows = '{15'd40, 15'd41};
+    hot_columns = 32;
+    gen_write_pct = 40;
+    first = bursts.size();
+    burst_watch = 1;
+    traffic(8'hff, GEN_HOT, channels, 0);
+    wait_fclk(150);
+
+    for (int b = first; b < first + count; b++) begin
+      burst_t burst;
+      int senders [$];
+      int ports;
+      logic [4:0] bank;
+      burst = '{default: 0};
+      burst.chan = targets[b % targets.size()];
+      burst.pc = (b / targets.size()) % 2;
+      bank = b % 3 == 0 ? 5'($urandom) : hot_banks[$urandom_range(hot_banks.size() - 1)];
+      burst.addr = address_in(burst.chan, bank, 15'(300 + b), 5'($urandom));
+      burst.lines = $urandom_range(10, 3);
+      bursts.push_back(burst);
+
+      // spread the lines over three to six ports, each sending its share back to back
+      for (int i = 0; i < 8; i++) senders.push_back(i);
+      senders.shuffle();
+      ports = $urandom_range(6, 3);
+      for (int k = 0; k < burst.lines; k++) begin
+        spec_t spec;
+        spec = plain_spec(burst.addr, 1'($urandom), $urandom_range(1) ? 2'b11 : 2'(1 << burst.pc));
+        spec.burst = b;
+        directed[senders[k % ports]].push_back(spec);
+      end
+
+      // wait until every line of the burst is accepted
+      for (int k = 0; k <= 2000; k++) begin
+        bit sent;
+        sent = 1;
+        for (int i = 0; i < ports; i++) if (directed[senders[i]].size() != 0 || offer_valid[senders[i]]) sent = 0;
+        if (sent) break;
+        if (k == 2000) report_error($sformatf("burst %0d not accepted within 2000 cycles", b));
+        wait_fclk(1);
+      end
+      wait_fclk($urandom_range(30, 5));
+    end
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 3000);
+    for (int k = 0; k < 3000 && live_count != 0; k++) wait_fclk(1);
+    burst_watch = 0;
+    report_bursts(first);
+  endtask
+
+  // Each burst must have been queued as meant and seen by the order check and the pick model.
+  function automatic void report_bursts(int first);
+    logic [3:0] kinds_seen;
+    int deep;
+    kinds_seen = '0;
+    deep = 0;
+    for (int b = first; b < bursts.size(); b++) begin
+      burst_t burst;
+      string kinds;
+      burst = bursts[b];
+      kinds = "";
+      if (burst.kinds[0]) kinds = {kinds, " RD>RD"};
+      if (burst.kinds[1]) kinds = {kinds, " RD>WR"};
+      if (burst.kinds[2]) kinds = {kinds, " WR>RD"};
+      if (burst.kinds[3]) kinds = {kinds, " WR>WR"};
+      progress({$sformatf("burst %0d: channel %0d pseudo-channel %0d, %0d lines, %0d queued at once among %0d entries, ",
+                          b, burst.chan, burst.pc, burst.lines, burst.queued_peak, burst.fill_peak),
+                $sformatf("up to %0d older entries ahead, %0d ordered, %0d timed,%s", burst.rank_peak, burst.ordered,
+                          burst.measured, kinds)});
+      if (burst.queued_peak < 3 || burst.ordered < 2 || burst.measured == 0 || !pick_model_on[burst.chan]) begin
+        report_error($sformatf("burst %0d to %h not seen as meant: %0d queued at once, %0d ordered, %0d timed", b,
+                               burst.addr, burst.queued_peak, burst.ordered, burst.measured));
+      end
+      kinds_seen |= burst.kinds;
+      deep += burst.deep_entries;
+    end
+    if (kinds_seen != 4'b1111 || deep == 0) begin
+      report_error($sformatf("bursts covered pairs %b (WR>WR to RD>RD) and %0d lines behind 8 or more entries",
+                             kinds_seen, deep));
+    end
+  endfunction
 
   task automatic test_pick();
     ring_write(0, TOP_DRAIN_CYCLES, 32'd16);
