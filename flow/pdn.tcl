@@ -2,6 +2,9 @@
 
 set level $::env(LEVEL)
 set out build/$level
+if {[info exists ::env(FLOW_OUT)]} {
+    set out $::env(FLOW_OUT)
+}
 set_thread_count $::env(NUM_THREADS)
 read_db $out/2_1_floorplan.odb
 

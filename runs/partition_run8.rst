@@ -1,0 +1,77 @@
+Partition run 8: frozen RTL to global route
+===========================================
+
+Run 8 takes ``hbmc_chan`` from the RTL of the freeze (the pick-order and
+refresh changes, see the record on pick order) through the committed flow to
+global route. The flow now buffers every scan port after stitching, and the
+clock tree is built with the committed settings (run 7's routed database had
+a tree built with ``-no_insertion_delay``). It was not routed in detail: the
+top's detailed route held about 22 GB of the machine's 47 GB, and a
+partition route takes about 20 GB more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 7
+     - run 8
+   * - cells after synthesis
+     - 46,774
+     - 49,174
+   * - die
+     - 65.448 x 182.520 um
+     - 67.068 x 187.380 um (12,567 um\ :sup:`2`)
+   * - cells placed, utilization
+     - 47,033, 56.6%
+     - 51,944, 58.3%
+   * - placed WNS at SS, fclk / pclk
+     - 0 / 0 ps
+     - 0 / -4.0 ps (15 endpoints)
+   * - cells after the tree (taps and fill aside), utilization
+     - 50,720, 62.6%
+     - 55,850, 64.2%
+   * - skew fclk / pclk / rclk
+     - 24 / 41 / 20 ps
+     - 24 / 38 / 4 ps
+   * - insertion fclk / pclk (max)
+     - 212 / 367 ps
+     - 208 / 375 ps
+   * - hold and delay cells (scan shift alone)
+     - 6.41% (6.26%)
+     - 6.12% (5.93%)
+   * - SLVT share
+     - 0.26%
+     - 1.84%
+   * - WNS / TNS at global route, pclk setup
+     - met (run 7's first global route)
+     - -90.7 ps / -6,611.8 ps, 207 endpoints
+   * - pclk hold at global route
+     - met
+     - -18.6 ps, 47 endpoints
+   * - global-route overflow
+     - 0
+     - 0 (M3 at 60%, M2 at 55%)
+
+Figures after the tree come from ``scripts/layout_figures.tcl`` on
+``4_cts.odb`` (placement parasitics); the global-route figures from the
+stage's own report.
+
+The worst pclk path at global route runs from ``entry_bank[20]`` of
+pseudo-channel 1 through the bank-state lookup and the row-ready logic into
+``entry_row_ok[11]``. The register's output takes 159 ps to switch under its
+fan-out, and the launch clock arrives 70 ps after the capture clock. Run 7's
+routed database missed by the same amount on paths of the same kind
+(-95.4 ps), and the ECO's setup repair on that database, by gate sizing, Vt
+swaps and pin swaps alone, closed it (``eco-before`` -95.4 ps, repair's final
+WNS +0.003 ps on the extracted wires). So this miss is left to the ECO stage,
+not to the RTL.
+
+Utilization after the tree is 6.2 points over the 58% target. Of the 4,580
+hold and delay cells, 4,490 sit on scan-shift paths: consecutive flops of a
+chain stand next to each other, so each hop is a short wire between two
+leaves whose arrivals differ by up to the pclk skew.
+
+Not done in this run: detailed route, ECO, final database, views and the
+whole sign-off. The ECO trial on run 7's routed database repaired setup, but
+its detailed route processed every net (about 17 GB) and was stopped to
+leave memory for the top's route, so the ECO's reroute time is not known.
