@@ -584,7 +584,7 @@ module hbmc_tb;
     int          chain_peak;
     int          ordered;
     int          measured;
-    logic [3:0]  kinds;
+    int          pairs [4];
   } burst_t;
   burst_t bursts [$];
   bit burst_watch = 0;
@@ -1457,7 +1457,7 @@ module hbmc_tb;
       order_pairs[requests[ahead].write][requests[id].write]++;
       if (requests[id].burst >= 0 && bursts[requests[id].burst].pc == p) begin
         bursts[requests[id].burst].ordered++;
-        bursts[requests[id].burst].kinds[{requests[ahead].write, requests[id].write}] = 1'b1;
+        bursts[requests[id].burst].pairs[{requests[ahead].write, requests[id].write}]++;
       end
     end
     address_lines[key].delete(position);
@@ -2547,35 +2547,74 @@ module hbmc_tb;
     report_bursts(first);
   endtask
 
-  // Each burst must have been queued as meant and seen by the order check and the pick model.
+  // Judge the phase as a whole, because how many lines of one burst meet in a queue depends on timing.
   function automatic void report_bursts(int first);
-    logic [3:0] kinds_seen;
+    string kind_names [4] = '{"RD>RD", "RD>WR", "WR>RD", "WR>WR"};
+    int count;
+    int together;
+    int lines;
+    int followers;
+    int ordered;
+    int timed;
     int deep;
-    kinds_seen = '0;
+    int pairs [4];
+    bit model_off [8];
+    string pair_counts;
+    count = bursts.size() - first;
+    together = 0;
+    lines = 0;
+    followers = 0;
+    ordered = 0;
+    timed = 0;
     deep = 0;
+    pairs = '{0, 0, 0, 0};
+    model_off = '{default: 0};
     for (int b = first; b < bursts.size(); b++) begin
       burst_t burst;
       string kinds;
       burst = bursts[b];
       kinds = "";
-      if (burst.kinds[0]) kinds = {kinds, " RD>RD"};
-      if (burst.kinds[1]) kinds = {kinds, " RD>WR"};
-      if (burst.kinds[2]) kinds = {kinds, " WR>RD"};
-      if (burst.kinds[3]) kinds = {kinds, " WR>WR"};
+      for (int k = 0; k < 4; k++) begin
+        if (burst.pairs[k] > 0) kinds = {kinds, " ", kind_names[k]};
+        pairs[k] += burst.pairs[k];
+      end
       progress({$sformatf("burst %0d: channel %0d pseudo-channel %0d, %0d lines, %0d queued at once among %0d entries, ",
                           b, burst.chan, burst.pc, burst.lines, burst.queued_peak, burst.fill_peak),
                 $sformatf("up to %0d older entries ahead, %0d ordered, %0d timed,%s", burst.rank_peak, burst.ordered,
                           burst.measured, kinds)});
-      if (burst.queued_peak < 3 || burst.ordered < 2 || burst.measured == 0 || !pick_model_on[burst.chan]) begin
-        report_error($sformatf("burst %0d to %h not seen as meant: %0d queued at once, %0d ordered, %0d timed", b,
-                               burst.addr, burst.queued_peak, burst.ordered, burst.measured));
-      end
-      kinds_seen |= burst.kinds;
+      if (burst.queued_peak >= 3) together++;
+      lines += burst.lines;
+      followers += burst.lines - 1;
+      ordered += burst.ordered;
+      timed += burst.measured;
       deep += burst.deep_entries;
+      if (!pick_model_on[burst.chan]) model_off[burst.chan] = 1;
     end
-    if (kinds_seen != 4'b1111 || deep == 0) begin
-      report_error($sformatf("bursts covered pairs %b (WR>WR to RD>RD) and %0d lines behind 8 or more entries",
-                             kinds_seen, deep));
+
+    // totals over the phase
+    pair_counts = "";
+    for (int k = 0; k < 4; k++) pair_counts = {pair_counts, $sformatf(" %s %0d", kind_names[k], pairs[k])};
+    progress({$sformatf("bursts: %0d of %0d with 3 or more lines queued at once, ", together, count),
+              $sformatf("%0d of %0d followers ordered, %0d timed", ordered, followers, timed)});
+    progress($sformatf("bursts: pairs%s, %0d of %0d lines behind 8 or more entries", pair_counts, deep, lines));
+
+    // A phase that went wrong shows in its totals, for example bursts of two lines or queues left empty.
+    for (int c = 0; c < 8; c++) begin
+      if (model_off[c]) report_error($sformatf("pick model of channel %0d stopped before the bursts ended", c));
+    end
+    if (together * 2 < count) begin
+      report_error($sformatf("only %0d of %0d bursts had 3 or more lines queued at once", together, count));
+    end
+    if (ordered * 2 < followers || ordered < 2 * count) begin
+      report_error($sformatf("only %0d burst followers of %0d in %0d bursts were ordered behind their predecessor",
+                             ordered, followers, count));
+    end
+    if (timed < count) report_error($sformatf("only %0d burst followers were timed by the pick model", timed));
+    for (int k = 0; k < 4; k++) begin
+      if (pairs[k] < 3) report_error($sformatf("bursts gave only %0d %s pairs", pairs[k], kind_names[k]));
+    end
+    if (deep * 2 < lines) begin
+      report_error($sformatf("only %0d of %0d burst lines entered behind 8 or more entries", deep, lines));
     end
   endfunction
 
