@@ -130,11 +130,80 @@ parasitics):
      - at most 35%
      - 2.71%
 
-Detailed routing of the top was not started: at the partition it took
-2.5 hours, and the top's fclk misses call for RTL and clock-tree changes
-first. The top's placement came from the SDC before the reset fix, and its
-tree from the SDC after it; the fix changes only the reset ports' input
-delays. The next step is to register the grant at each slice
-before it feeds a clock-gate enable, or to leave those registers ungated,
-and to build the fclk tree as a trunk along the band with the gates near
-their registers.
+Detailed route trial (run 12)
+-----------------------------
+
+Run 12's global route was then routed in detail as a first pass, with 12
+threads and the router stopped after four iterations
+(``DROUTE_END_ITER=4``); an earlier start with 8 threads and the full 64
+iterations reached 60% of its first iteration in 30 minutes and was
+replaced by it. The trial was stopped during the second iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - time
+     - violations at its end
+     - memory
+   * - 0
+     - 57 min
+     - 80,697
+     - 18.6 GB (peak 21.9 GB)
+   * - 1, at 40%
+     - 33 min so far
+     - 58,248 so far
+     - 23.7 GB
+
+At that rate the four iterations would have needed about three more hours,
+too long to leave time for the final database and a whole sign-off run,
+and run 12's placement is already superseded (its partition outline is run
+7's, 65.4 x 182.5 um, and its clock gates are not split). The memory went to
+the partition's run 8 route instead. The top's next route has to start
+early in a session and on a placement whose timing is nearly met: the first
+iteration alone leaves 2.9 times the partition's violations, and at this
+size each iteration takes about an hour.
+
+Clock gates (run 13)
+--------------------
+
+Run 12's worst fclk paths end at clock-gate enables in the far slices,
+whose gates see the clock 232 ps before their registers. The clock-tree
+stage now splits every top gate with more than 24 registers into copies,
+each placed at the centre of its group of neighbours (131 gates, 195 copies
+on run 12's placement), so that each copy sees about its registers' own
+arrival. Run 13 places the top of the frozen RTL against run 8's partition
+views from its tree (die 568.620 x 239.220 um, partitions 67.068 x
+187.380 um): 101,829 cells, 13,331 um\ :sup:`2`, fclk -1.4 ps at placement.
+
+The split did not help. Before repair the tree stage reported fclk -402.3 ps
+over 1,711 endpoints, against -407.7 ps over 1,703 in run 12, and the worst
+endpoint is again an enable of the gate ``_172944_``, now of its copy
+``_172944__split1``. A timing report on run 13's tree (placement
+parasitics, SS) shows why:
+
+.. code-block:: text
+
+   590.8  u_xbar.g_chan[7].credit_held[5]_reg/CLK
+   669.9  .../QN
+   ...    arbitration logic at the crossbar (AND4, OA211, OA33, AO21, AND3)
+   1133.1 _123644_/Y (AND3x1)
+   1353.3 place17341/Y (BUFx2, fan-out 20)          wire towards slice 7
+   1586.0 _125568_/Y (NAND2x1, 50.7 fF, fan-out 9)   u_xbar.g_chan[7].grant_any
+   1769.3 _172944__split1/ENA                        183 ps of wire
+   1357.6 _172944__split1/CLK, setup 150.3 ps       slack -580.7 ps
+
+The gate holds slice 7's grant registers (``grant_bank``, ``grant_col``,
+``grant_context``, ``allocate_mask``, 69 flops), and its enable is the
+crossbar's ``grant_any`` of channel 7. The arbitration at the centre takes
+about 540 ps, and the wire to the far slice, with the enable's fan-out to
+the gate copies, another 640 ps. The copies see their clock 233 ps before
+the launching register and need 150 ps of setup at that slew. Even as plain
+registers with the enable in the data path, the far slices would miss by
+about 300 ps, because the path from the credit register through the
+arbitration to the far slice's registers is longer than one fclk cycle.
+
+So the top calls for an RTL change: register the crossbar's grant and its
+payload at the crossbar, and let each slice load them a cycle later, which
+also gives the slot and credit accounting one more cycle to check. The RTL
+freeze waits for that change.

@@ -20,15 +20,18 @@ the SRAMs as dark blocks at the end of each partition away from the centre.
 It is made by `scripts/layout_picture.py` from the database's DEF.
 
 **Status: not signed off.** The partition has been taken through scan
-stitching, clock tree, routing and GDS once (run 7); its routed pclk paths
-miss setup by 95 ps, and its whole sign-off run passes DRC, LVS, routing, IR
-drop, power, bench, coverage and mutants but fails gatesim, slack, clocks,
-electrical, crossings and equivalence (see `runs/partition_layout.rst`). The top has its clock tree and a global route without
-overflow (run 12), with fclk missing setup by 206 ps; it has not been
-routed in detail. The RTL is not frozen: the runs call for RTL changes
-first (finding L8 of the review table, the splitter's fan-out in the
-partition, the grant-driven clock-gate enables at the top). Misses against
-the targets are listed below and in `signoff/pending`.
+stitching, clock tree, routing and GDS once (run 7) and, on the current RTL,
+again to global route and detailed route (run 8, see
+`runs/partition_run8.rst`). Its whole sign-off run of run 7 failed gatesim,
+slack, clocks, electrical, crossings and equivalence; since then the gate
+runs no longer stop at reset, the crossings are listed (0 unlisted), the
+shift-mode false paths to D pins carry their proof, and the scan ports are
+buffered. The top has its clock tree and a global route without overflow
+(run 12), with fclk missing setup by 206 ps; a first detailed route of it was
+stopped in its second iteration, and run 13 shows that the miss needs an RTL
+change at the crossbar (see `runs/top_layout.rst`). The RTL is not frozen:
+that change comes first. Misses against the targets are listed below and in
+`signoff/pending`.
 
 ## Targets and measured figures
 
@@ -116,8 +119,8 @@ content of one of its inputs changes.
 | floorplan, scan flop swap, pins, macros | `floorplan.tcl` | `2_1_floorplan.odb` |
 | power grid | `pdn.tcl` | `2_2_pdn.odb` |
 | placement and repair | `place.tcl` | `3_place.odb` |
-| scan stitching by clock tree and location | `scan.tcl` | `4_1_scan.odb`, `scan_chains.txt` |
-| clock trees, setup and hold repair at SS and FF | `cts.tcl` | `4_cts.odb` |
+| scan stitching by clock tree and location, scan port buffers | `scan.tcl` | `4_1_scan.odb`, `scan_chains.txt` |
+| clock gate copies beside their registers (top), clock trees, setup and hold repair at SS and FF | `cts.tcl`, `split_gates.tcl` | `4_cts.odb` |
 | global route | `grt.tcl` | `5_1_grt.odb` |
 | detailed route and fill | `droute.tcl` | `5_3_fill.odb` |
 | timing ECO on extracted wires | `eco.tcl` | `5_4_eco.odb` |
@@ -129,11 +132,15 @@ content of one of its inputs changes.
 `scripts/checks.sh`: the four-state reset check (`scripts/reset_xcheck.sh`),
 the scan flush through every chain (`scripts/scan_flush.sh`), layout figures
 (utilization, skew, insertion, SLVT share and hold-buffer area by location,
-`scripts/layout_figures.tcl`) and flat timing across both levels
-(`scripts/flat_timing.sh`), each with a bad input that must fail. It runs
+`scripts/layout_figures.tcl`), the scan enable of every scan flop, which
+proves the shift-mode false paths to D pins (`scripts/check_scan_enable.py`),
+and flat timing across both levels (`scripts/flat_timing.sh`), each with a
+bad input that must fail. It runs
 outside CI and takes hours. `make abstract_cts-hbmc_chan` writes the
 partition's views from its clock tree, so that the top can be laid out
 before the partition is routed (`CHAN_VIEWS=build/hbmc_chan/abstract_cts`).
+`DROUTE_END_ITER` stops the detailed route after fewer iterations for a
+first pass, and `FLOW_OUT` sends a stage's database to a trial folder.
 
 Other targets: `make place` (both levels through placement),
 `make abstract-hbmc_chan` (the partition's LEF and Liberty from its
