@@ -525,6 +525,16 @@ module hbmc_tb;
   logic [959:0] dram_row [8];
   int dram_refreshes [8];
 
+  // refresh turn: refreshes of each bank since the turn began, and the peaks while a channel is watched
+  bit turn_watch [8];
+  int turn_served [8][2][32];
+  int turn_refreshes [8][2];
+  int turn_due_peak [8][2];
+  int turn_skip_peak [8][2];
+  int turn_far [8][2];
+  int turn_last_ref [8][2][32];
+  int turn_gap_peak [8][2];
+
   // time and counters
   int fclk_edge = 0;
   real fclk_time = 0.0;
@@ -691,6 +701,7 @@ module hbmc_tb;
       measure_columns[i] = 0;
       measure_cycles[i] = 0;
       dram_refreshes[i] = 0;
+      turn_watch[i] = 0;
       for (int s = 0; s < 64; s++) begin
         slot_owner[i][s] = -1;
         stale_owner[i][s] = -1;
@@ -1598,15 +1609,65 @@ module hbmc_tb;
     return -1;
   endfunction
 
+  // place of a bank in the refresh turn 0, 4, 8 to 28, 1, 5 and so on
+  function automatic int turn_position(logic [4:0] bank);
+    return 8 * int'(bank[1:0]) + int'(bank[4:2]);
+  endfunction
+
+  function automatic void turn_restart(int c);
+    for (int p = 0; p < 2; p++) begin
+      for (int b = 0; b < 32; b++) begin
+        turn_served[c][p][b] = 0;
+        turn_last_ref[c][p][b] = -1;
+      end
+    end
+  endfunction
+
+  // A REF serves the next fall of its bank in the turn, counted from bank 0 when the watch began. Every bank
+  // whose next fall comes earlier in the turn has fallen due and still waits, whatever the phase of the
+  // T_REFI count, so the bank and these are surely due at once.
+  function automatic void turn_track(int c, int p, logic [4:0] bank);
+    int index;
+    int oldest;
+    int waiting;
+    index = 32 * turn_served[c][p][bank] + turn_position(bank);
+    oldest = index;
+    waiting = 1;
+    for (int b = 0; b < 32; b++) begin
+      int next;
+      next = 32 * turn_served[c][p][b] + turn_position(5'(b));
+      if (next >= index) continue;
+      waiting++;
+      if (next < oldest) oldest = next;
+    end
+    turn_served[c][p][bank]++;
+    turn_refreshes[c][p]++;
+    if (turn_last_ref[c][p][bank] >= 0 && pclk_edge[c] - turn_last_ref[c][p][bank] > turn_gap_peak[c][p]) begin
+      turn_gap_peak[c][p] = pclk_edge[c] - turn_last_ref[c][p][bank];
+    end
+    turn_last_ref[c][p][bank] = pclk_edge[c];
+    if (waiting > turn_due_peak[c][p]) turn_due_peak[c][p] = waiting;
+    if (index - oldest > turn_skip_peak[c][p]) turn_skip_peak[c][p] = index - oldest;
+    if (index - oldest >= 16) turn_far[c][p]++;
+    if (index - oldest >= 32) begin
+      report_error($sformatf("channel %0d pseudo-channel %0d REF to bank %0d while bank %0d has waited a whole turn",
+                             c, p, bank, oldest % 32 / 8 + oldest % 8 * 4));
+    end
+  endfunction
+
   function automatic void sample_pclk(int c);
     pclk_edge[c]++;
     settle_timing(c);
     if (!checks_on) return;
     if (!rst_pclk_n[c]) begin
       if (tag_valid[c] != 2'b00) report_error($sformatf("channel %0d tag valid in pclk reset", c));
+      if (turn_watch[c]) turn_restart(c);
     end else begin
       for (int p = 0; p < 2; p++) begin
         check_column(c, p);
+        if (turn_watch[c] && row_valid[c][p] && row_op[c][p * 2 +: 2] == 2'd3) begin
+          turn_track(c, p, row_bank[c][p * 5 +: 5]);
+        end
         if (reset_trigger[c] == TRIGGER_REF && row_valid[c][p] && row_op[c][p * 2 +: 2] == 2'd3) trigger_hit[c] = 1;
         if (reset_trigger[c] == TRIGGER_WR && col_valid[c][p] && col_write[c][p]) trigger_hit[c] = 1;
         if (row_valid[c][p] && row_op[c][p * 2 +: 2] == 2'd3) dram_refreshes[c]++;
@@ -2674,6 +2735,87 @@ module hbmc_tb;
     ring_write(3, PART_CTRL, 32'h3);
     wait_open(8'b0000_0100);
     wait_fclk(700);
+
+    crowded_refresh(8'b1000_0001, 1200);
+  endtask
+
+  // A T_REFI of 6 keeps the refresh deadline reachable. A due bank waits at most max(T_RAS, T_WR) + T_RP and
+  // two row-slot cycles (PRE, REF) for each older due bank. With T_RAS and T_WR at 63 and T_RP at 48, at most
+  // 28 banks are then due at once, their 54 row-slot cycles fit in the 63 that the deadline leaves, and a bank
+  // waits at most 165 cycles, so T_RFC of 20 never holds back its next REF 192 cycles on. At 5, T_RP could be
+  // about 24 at most, and a bank would seldom still wait when the bank 16 places on is refreshed.
+  task automatic crowded_refresh(logic [7:0] channels, int cycles);
+    int refresh_interval;
+    int precharge;
+    int refresh_cycle;
+    int due_peak;
+    int skip_peak;
+    int refreshes;
+    refresh_interval = 6;
+    precharge = 48;
+    refresh_cycle = 20;
+    progress($sformatf("many banks due at once: T_REFI %0d, T_RAS and T_WR 63, T_RP %0d, channels %b",
+                       refresh_interval, precharge, channels));
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 3000);
+
+    // program with refresh off, then set REFRESH_EN so that the turn starts at bank 0
+    for (int c = 0; c < 8; c++) begin
+      if (!channels[c]) continue;
+      ring_write(c + 1, PART_CTRL, 32'h1);
+      ring_write(c + 1, PART_TIMING0, {2'd0, 6'd4, 2'd0, 6'd63, 2'd0, 6'(precharge), 2'd0, 6'd12});
+      ring_write(c + 1, PART_TIMING1, {2'd0, 6'd13, 2'd0, 6'd3, 2'd0, 6'd2, 2'd0, 6'd63});
+      ring_write(c + 1, PART_TIMING3, {16'd400, 8'(refresh_cycle), 2'd0, 6'd4});
+      ring_write(c + 1, PART_REFRESH, {8'd0, 8'd64, 4'd0, 12'(refresh_interval)});
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (!channels[c]) continue;
+      turn_restart(c);
+      turn_refreshes[c] = '{0, 0};
+      turn_due_peak[c] = '{0, 0};
+      turn_skip_peak[c] = '{0, 0};
+      turn_far[c] = '{0, 0};
+      turn_gap_peak[c] = '{0, 0};
+      turn_watch[c] = 1;
+    end
+    for (int c = 0; c < 8; c++) if (channels[c]) ring_write(c + 1, PART_CTRL, 32'h3);
+
+    // Rows stay open in every bank with bg 0, 1 or 3. Banks with bg 2 see no traffic, so they are closed
+    // when they fall due, 16 to 23 places down the turn from the banks with bg 0.
+    hot_banks.delete();
+    for (int b = 0; b < 32; b++) if (b % 4 != 2) hot_banks.push_back(5'(b));
+    hot_rows = '{15'd60};
+    hot_columns = 32;
+    gen_write_pct = 80;
+    traffic(8'hff, GEN_HOT, channels, 0);
+    wait_fclk(cycles);
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 3000);
+
+    // judge the phase as a whole
+    due_peak = 0;
+    skip_peak = 0;
+    refreshes = 0;
+    for (int c = 0; c < 8; c++) begin
+      if (!channels[c]) continue;
+      turn_watch[c] = 0;
+      for (int p = 0; p < 2; p++) begin
+        progress($sformatf("channel %0d pseudo-channel %0d: %0d REF, %0d of them 16 or more places down the turn, %s",
+                           c, p, turn_refreshes[c][p], turn_far[c][p],
+                           $sformatf("up to %0d due at once and %0d places down, %0d cycles between REF of a bank",
+                                     turn_due_peak[c][p], turn_skip_peak[c][p], turn_gap_peak[c][p])));
+        refreshes += turn_refreshes[c][p];
+        if (turn_due_peak[c][p] > due_peak) due_peak = turn_due_peak[c][p];
+        if (turn_skip_peak[c][p] > skip_peak) skip_peak = turn_skip_peak[c][p];
+      end
+    end
+    progress($sformatf("refresh turn: %0d REF, up to %0d banks due at once, refreshed bank up to %0d places down",
+                       refreshes, due_peak, skip_peak));
+    if (due_peak < 10) report_error($sformatf("never more than %0d banks due at once, 10 wanted", due_peak));
+    if (skip_peak < 16) begin
+      report_error($sformatf("no bank refreshed 16 or more places down the turn from the oldest due one, at most %0d",
+                             skip_peak));
+    end
   endtask
 
   task automatic test_full();
