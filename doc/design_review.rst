@@ -334,3 +334,17 @@ design work began.
        not hold back the banks due after it.
      - ``+test=pick`` (refresh deadline of the bench's DRAM model)
      - passes
+   * - L11
+     - ``+test=pick`` with bench seeds 3, 4 and 6 (the default seed 1 and
+       seeds 2 and 5 pass) finds a bank of channel 7 refreshed 819 cycles
+       after its last refresh against the interface's bound of 817
+       (``32*T_REFI + T_RAS + T_WR + T_RP``). The bank took a RD in the
+       cycle it fell due (its ready bit lags one cycle), its PRE waited
+       ``T_RTP`` (40, above ``T_RAS + T_WR`` = 37) and its REF ``T_RP``.
+       Every timing rule held.
+     - Not yet fixed. Either the bound takes ``T_RTP`` in (the larger of
+       ``T_WR`` and ``T_RTP``, plus the cycles of the pipeline), or columns
+       stop one cycle before a bank falls due and the bound is restated
+       with the larger of ``T_RAS``, ``T_WR`` and ``T_RTP``.
+     - ``+test=pick +seed=3`` (and 4, 6), not among the bench's twelve runs
+     - open, listed

@@ -37,30 +37,31 @@ that change comes first. Misses against the targets are listed below and in
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained line rate (`bench_line_rate_pct`) | at least 90% | 85.1% | bench `+test=workload`, CI on 247df5b |
-| partition cells | about 24,000 (`cells` 48,000, size check 72,000) | 46,774 synthesized, 47,033 placed, 50,720 after the clock tree, at `QUEUE_DEPTH` 24 | CI on 247df5b; run 7 |
-| top cells (partitions apart) | about 17,000 (`cells` 34,000, size check 51,000) | 95,801 synthesized, 101,620 placed, 113,967 after the clock tree | synthesis of 247df5b; run 12 |
-| partition placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | 0 / 0 ps | CI on 247df5b |
+| sustained line rate (`bench_line_rate_pct`) | at least 90% | 85.1% | bench `+test=workload`, CI on a69e886 |
+| pick order (`bench_max_pick_order_late_cycles`) | 0 | 0 (190 before the L8 fix) | bench `+test=contention` and `+test=errors`, CI on a69e886 |
+| partition cells | about 24,000 (`cells` 48,000, size check 72,000) | 49,174 synthesized, 51,944 placed, 55,850 after the clock tree, at `QUEUE_DEPTH` 24 (run 7: 46,774, 47,033, 50,720) | run 8 |
+| top cells (partitions apart) | about 17,000 (`cells` 34,000, size check 51,000) | 95,801 synthesized, 101,829 placed (run 13); 113,967 after the clock tree (run 12) | runs 12 and 13 |
+| partition placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | 0 / -4.0 ps | run 8 |
 | top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -3.1 / met | run 12 (-7.8 in run 11) |
 | partition setup at SS, routed and extracted | no violation | fclk and rclk met, pclk -95.4 ps (268 endpoints) | run 7 |
 | partition hold at SS and FF, routed | no violation | met, +25.0 ps | run 7 |
 | top setup and hold at global route | no violation | fclk -205.5 ps setup, -114.7 ps hold; pclk and rclk met but for pclk7 hold -4.8 ps | run 12 |
-| partition utilization | 58% | 56.6% placed, 62.6% after the clock tree | CI on 247df5b; run 7 |
+| partition utilization | 58% | 58.3% placed, 64.2% after the clock tree (4,490 scan-shift hold cells) | run 8 |
 | top utilization (cells and SRAMs over the area beside the partitions) | 53% | 53.1% placed, 60.5% after the clock tree | run 11; run 12 |
 | outline | about 2.5:1, long edge south | 555.0 x 234.9 um, 2.36:1 | run 11 |
-| SLVT share | at most 35% | 0.26% (partition), 2.71% (top), after the clock tree | runs 7 and 12 |
+| SLVT share | at most 35% | 1.84% (partition), 2.71% (top), after the clock tree | runs 8 and 12 |
 | top global-route overflow | 0 | 0 (9,844 in run 8) | runs 10, 11 and 12 |
 | partition routing violations | 0 | 0 | run 7 |
-| hold buffers and delay cells | under 8% of cell area | 6.41% (partition), 7.61% (top) | runs 7 and 12, after the clock tree |
-| skew inside the partition | 80 ps | fclk 24, pclk 41, rclk 20 ps with the committed tree settings; 112, 133, 99 ps on the routed database, whose tree ignored the clock gates' insertion | run 7, see its record |
+| hold buffers and delay cells | under 8% of cell area | 6.12% (partition), 7.61% (top) | runs 8 and 12, after the clock tree |
+| skew inside the partition | 80 ps | fclk 24, pclk 38, rclk 4 ps after the tree | run 8 |
 | skew per domain across levels | 100 ps | not measured (needs flat timing on routed levels) | |
 | fclk and pclk insertion | at most 600 ps | partition 212 / 367 ps; top fclk 676 ps, pclk up to 552 ps | runs 7 and 12 |
 | scan flush through every chain | all chains | partition: 6 of 6 pass | run 7, routed netlist |
 | reset X check | no unknown control output | partition passes | run 7, synthesized and routed netlists |
 | static IR drop | 0.5% partition, 2.0% top | partition 0.43% (2.98 mV); top not run | run 7, whole sign-off |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | mutant run on the RTL of b178149; CI on 247df5b passes |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | passes | CI on 247df5b |
-| line and branch coverage | 90% | partition 99.3 / 97.5%, top 99.7 / 98.8% | coverage run on b178149 RTL; CI on 247df5b passes |
+| mutants caught, top | 26 of 30, 14 of 20 in control | passes, 5 survivors listed below | CI on a69e886 |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | passes, 2 survivors | CI on a69e886 |
+| line and branch coverage | 90% | passes at both levels | CI on a69e886 |
 
 The partition came out about twice its estimate and the top about five
 times. The estimates assumed about 2.5 cells per state flop; the scheduler's
@@ -149,21 +150,38 @@ CI, under five minutes each).
 
 ## Open items
 
+- RTL freeze not declared: the top's fclk miss (run 13) is a path longer
+  than one cycle from the crossbar's credit registers through the
+  arbitration to the grant registers of the far slices, so the crossbar's
+  grant and its payload need a register stage (see `runs/top_layout.rst`).
+  Splitting the clock gates beside their registers did not help (-402.3 ps
+  before repair in run 13, -407.7 ps in run 12).
 - Line rate 85.1% against 90%: the read-write turnaround and per-bank refresh
   of busy banks (see `runs/line_rate.rst`). A write drain that holds reads
   back reached 89.2% but breaks the oldest-row-hit rule and was left out.
-- Finding L8: an entry behind an older entry to the same address issues only
-  once it is the oldest of its queue (up to 190 pclk cycles late in the
-  bench). The bench measures it and a goal holds it to 0.
-- Partition timing: pclk -95.4 ps after routing, on paths from the
-  splitter's register into the bank-state hit compare. The ECO stage stopped
-  (`RSZ-0074`, no global routes on the routed database).
-- Partition utilization 62.6% after the clock tree against 58%: the scan
-  hold buffers.
-- Top: fclk -205.5 ps at global route on the grant-driven clock-gate enables
-  of the slices, fclk insertion 676 ps against 600 ps, utilization 60.5%
-  after the clock tree. Not yet routed in detail.
+- Finding L11: the interface's refresh bound leaves out `T_RTP`; with bench
+  seeds 3, 4 and 6 `+test=pick` sees a bank refreshed 819 cycles apart
+  against the bound of 817. The twelve runs use seed 1, which passes.
+- Partition timing: pclk -90.7 ps at global route in run 8, on the fan-out
+  of the queue's `entry_bank` registers into the row-ready logic. The ECO's
+  setup repair by sizing closed the same kind of miss on run 7 (-95.4 ps to
+  0), but the ECO's reroute processed every net and has not run to its end.
+- Partition utilization 64.2% after the clock tree against 58%: 4,490 hold
+  cells on scan-shift hops. The shift-mode output hold of `scan_out5` and
+  `scan_out0` (-80.0 ps at SS on run 7) needs hold buffers in the layout:
+  the flow repairs hold against the functional port budgets only.
+- Top: the first detailed route (run 12, stopped in its second iteration)
+  took 57 minutes for its first iteration at 12 threads and left 80,697
+  violations; the top needs its fclk met before a full route. fclk insertion
+  676 ps against 600 ps, utilization 60.5% after the clock tree, and shift
+  hold on the top's SI pins (155 endpoints, -103.5 ps in an estimate on run
+  12's tree).
 - Top size: over the size check's 51,000 cells.
-- The whole sign-off run, both modes and every corner, on both levels; the
-  hand-off views of the top; flat timing and skew across the levels; RTL
-  freeze.
+- Surviving mutants, caught by no run yet (CI on a69e886): at the top the
+  drain count's low bit, the ring node state of partition 3, the CCD
+  timer's reset value, one slot-busy update and slice 6's replay address
+  load; in the partition the first reset stage of pclk and one bank-group
+  timer's reset. The crowded-refresh phase of `+test=pick` catches the
+  refresh choice's offset 25, which survived before it.
+- The whole sign-off run, both modes and every corner, on the top; the
+  top's hand-off views; flat timing and skew across the levels.
