@@ -113,6 +113,16 @@ marked n/a.
      - 0 (router and sign-off DRC)
      - 7,141 after the tree
      - partition_layout
+   * - 8
+     - ``hbmc_chan``
+     - global route (detailed route in progress), 67.1 x 187.4 um
+     - 0 / -90.7 (global route)
+     - -6,611.8
+     - -18.6 ps (pclk, SS and FF)
+     - 0
+     - n/a
+     - 7,722 after the tree
+     - partition_run8
    * - 10
      - ``hbmc``
      - global route, 555.0 x 232.7 um
@@ -142,6 +152,26 @@ marked n/a.
      - 0
      - n/a
      - 15,454 after the tree
+     - top_layout
+   * - 12R
+     - ``hbmc``
+     - detailed route of run 12, stopped in its second iteration
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 80,697 after the first iteration
+     - n/a
+     - top_layout
+   * - 13
+     - ``hbmc``
+     - clock tree with split gates (stopped in repair), 568.6 x 239.2 um
+     - -1.4 / 0 (placed); -402.3 before repair
+     - -61,635.3 before repair
+     - n/a
+     - n/a
+     - n/a
+     - 13,331 placed
      - top_layout
    * - B1
      - ``hbmc``

@@ -5,9 +5,40 @@ Run 8 takes ``hbmc_chan`` from the RTL of the freeze (the pick-order and
 refresh changes, see the record on pick order) through the committed flow to
 global route. The flow now buffers every scan port after stitching, and the
 clock tree is built with the committed settings (run 7's routed database had
-a tree built with ``-no_insertion_delay``). It was not routed in detail: the
-top's detailed route held about 22 GB of the machine's 47 GB, and a
-partition route takes about 20 GB more.
+a tree built with ``-no_insertion_delay``). Its detailed route (12 threads,
+about 21 GB) was started once the top's route trial had been stopped, and
+was still converging when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations, run 8
+     - 31,926
+     - 7,704
+     - 6,813
+     - 1,462
+     - 662
+     - 458
+     - 367
+   * - violations, run 7
+     - 28,269
+     - 6,256
+     - 5,392
+     - 553
+     - 155
+     - 32
+     - 14
+
+Run 8 converges more slowly than run 7, which had 1.6 points less
+utilization after the tree.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +102,7 @@ hold and delay cells, 4,490 sit on scan-shift paths: consecutive flops of a
 chain stand next to each other, so each hop is a short wire between two
 leaves whose arrivals differ by up to the pclk skew.
 
-Not done in this run: detailed route, ECO, final database, views and the
-whole sign-off. The ECO trial on run 7's routed database repaired setup, but
+Not done in this run: the end of the detailed route, ECO, final database,
+views and the whole sign-off. The ECO trial on run 7's routed database repaired setup, but
 its detailed route processed every net (about 17 GB) and was stopped to
 leave memory for the top's route, so the ECO's reroute time is not known.
