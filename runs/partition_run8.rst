@@ -83,6 +83,12 @@ utilization after the tree.
      - 0
      - 0 (M3 at 60%, M2 at 55%)
 
+.. image:: ../doc/hbmc_chan_run8.png
+
+The picture is run 8 at global route, made by ``scripts/layout_picture.py``
+from the database's DEF: the partition's outline filled with cells, and the
+M5 and M6 power straps over them.
+
 Figures after the tree come from ``scripts/layout_figures.tcl`` on
 ``4_cts.odb`` (placement parasitics); the global-route figures from the
 stage's own report.
