@@ -20,6 +20,7 @@ was still converging when this record was written:
      - 4
      - 5
      - 6
+     - 7
    * - violations, run 8
      - 31,926
      - 7,704
@@ -28,6 +29,7 @@ was still converging when this record was written:
      - 662
      - 458
      - 367
+     - 276
    * - violations, run 7
      - 28,269
      - 6,256
@@ -36,9 +38,11 @@ was still converging when this record was written:
      - 155
      - 32
      - 14
+     - 14
 
 Run 8 converges more slowly than run 7, which had 1.6 points less
-utilization after the tree.
+utilization after the tree. Each of the later iterations takes about
+eight minutes.
 
 .. list-table::
    :header-rows: 1
