@@ -342,9 +342,20 @@ design work began.
        cycle it fell due (its ready bit lags one cycle), its PRE waited
        ``T_RTP`` (40, above ``T_RAS + T_WR`` = 37) and its REF ``T_RP``.
        Every timing rule held.
-     - Not yet fixed. Either the bound takes ``T_RTP`` in (the larger of
-       ``T_WR`` and ``T_RTP``, plus the cycles of the pipeline), or columns
-       stop one cycle before a bank falls due and the bound is restated
-       with the larger of ``T_RAS``, ``T_WR`` and ``T_RTP``.
-     - ``+test=pick +seed=3`` (and 4, 6), not among the bench's twelve runs
-     - open, listed
+     - The bound in Interface, section DRAM timing rules, now reads
+       ``32*T_REFI + T_RAS + max(T_WR, T_RTP) + T_RP`` (833 cycles for that
+       bank), and says why. The design is unchanged.
+     - ``+test=pick`` with seeds 3, 4 and 6 passes; ``+test=pick +seed=3``
+       is now one of the bench's runs
+     - fixed in the specification
+   * - L12
+     - The crossbar's grant register was clock-gated, with the arbiter's
+       ``grant_any`` as the gate's enable. The gate sees its clock about
+       233 ps before its registers and needs 150 ps of setup, so the
+       arbitration (about 540 ps) cannot reach it in one fclk cycle
+       wherever it is placed (top run 13, -580.7 ps before repair).
+     - The grant register loads on every edge; its fields are read only
+       with ``grant_valid``. A request still reaches its input queue five
+       cycles after acceptance.
+     - bench, thirteen runs; top run 15
+     - fixed in the RTL

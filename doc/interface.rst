@@ -690,8 +690,10 @@ closed bank. With ``REFRESH_EN`` set, the banks of each pseudo-channel fall
 due for a refresh in a fixed turn, one every ``T_REFI`` cycles, and each due
 bank is refreshed as soon as it can be closed, the oldest due bank first
 among those that can take their PRE or REF; a bank that waits does not hold
-back the banks due after it. So every bank is refreshed at least once in every
-``32*T_REFI + T_RAS + T_WR + T_RP`` cycles. The turn takes the banks ``{sid, ba, bg}`` in the
+back the banks due after it. A bank can still take a column command in the
+cycle in which it falls due, and its PRE then waits for ``T_RAS`` after its ACT
+and for ``T_WR`` or ``T_RTP`` after that column. So every bank is refreshed at
+least once in every ``32*T_REFI + T_RAS + max(T_WR, T_RTP) + T_RP`` cycles. The turn takes the banks ``{sid, ba, bg}`` in the
 order 0, 4, 8 to 28, then 1, 5 to 29, and so on to 31. It starts at bank 0
 after a reset and whenever ``REFRESH_EN`` is set. The bank groups are 8 per pseudo-channel:
 ``{sid, bg}``.

@@ -104,6 +104,8 @@ module hbmc_tb;
     real         order_due [2];
     int          predecessor [2];
     int          burst;
+    int          lines;
+    bit          replay_line [2];
   } request_t;
 
   typedef struct {
@@ -431,6 +433,34 @@ module hbmc_tb;
     .out_data(ring_out_data), .errors(ring_errors)
   );
 
+  // line inputs of each partition
+  logic        chan_line_valid [8];
+  logic        chan_line_write [8];
+  logic [1:0]  chan_line_mask [8];
+  logic [5:0]  chan_line_slot [8];
+  logic [4:0]  chan_line_bank [8];
+  logic [14:0] chan_line_row [8];
+  logic [4:0]  chan_line_col [8];
+
+  `define HBMC_TB_LINE_TAP(c) \
+    assign chan_line_valid[c] = dut.u_chan``c.line_valid; \
+    assign chan_line_write[c] = dut.u_chan``c.line_write; \
+    assign chan_line_mask[c] = dut.u_chan``c.line_mask; \
+    assign chan_line_slot[c] = dut.u_chan``c.line_slot; \
+    assign chan_line_bank[c] = dut.u_chan``c.line_bank; \
+    assign chan_line_row[c] = dut.u_chan``c.line_row; \
+    assign chan_line_col[c] = dut.u_chan``c.line_col;
+
+  `HBMC_TB_LINE_TAP(0)
+  `HBMC_TB_LINE_TAP(1)
+  `HBMC_TB_LINE_TAP(2)
+  `HBMC_TB_LINE_TAP(3)
+  `HBMC_TB_LINE_TAP(4)
+  `HBMC_TB_LINE_TAP(5)
+  `HBMC_TB_LINE_TAP(6)
+  `HBMC_TB_LINE_TAP(7)
+  `undef HBMC_TB_LINE_TAP
+
   // request table
   request_t requests [MAX_REQUESTS];
   int request_count = 0;
@@ -475,6 +505,13 @@ module hbmc_tb;
   real write_grant_early [8][$];
   int write_grant_kind [8][$];
   int notices_per_channel [8];
+
+  // lines at the partitions' inputs: granted lines still due, replay lines sent and replays checked
+  int lines_due [8][$];
+  int lines_seen [8];
+  int replay_lines [8];
+  int replays_checked [8];
+  bit replays_required = 0;
 
   // open state of each channel and its parts
   int chan_state [8];
@@ -539,6 +576,7 @@ module hbmc_tb;
   int fclk_edge = 0;
   real fclk_time = 0.0;
   int pclk_edge [8];
+  int prea_edge [8];
   int reset_trigger [8];
   bit trigger_hit [8];
   bit measure_on = 0;
@@ -561,9 +599,11 @@ module hbmc_tb;
   bit pick_queue_full [8];
   real pick_last_visible [8];
   int pick_queue [8][2][$];
+  bit pick_by_line [8];
   real pick_head_since [8][2];
   real pick_hold_end [8][2];
   int pick_checked [8];
+  int pick_first_checked [8];
   int pick_suspended [8];
   real pick_fastest = 1.0e9;
   bit pick_used = 0;
@@ -685,10 +725,16 @@ module hbmc_tb;
       pclk_reset_at[i] = -1;
       ecc_hold_channel[i] = 0;
       pclk_edge[i] = 0;
+      prea_edge[i] = -1;
       pick_model_on[i] = 0;
+      pick_by_line[i] = 0;
+      lines_seen[i] = 0;
+      replay_lines[i] = 0;
+      replays_checked[i] = 0;
       pick_pointer[i] = 0;
       pick_last_taken[i] = -1.0e9;
       pick_checked[i] = 0;
+      pick_first_checked[i] = -1;
       pick_suspended[i] = 0;
       prev_row_valid[i] = 2'b00;
       prev_row_op[i] = '0;
@@ -722,6 +768,13 @@ module hbmc_tb;
     for (int k = 0; k < 4; k++) status_count[k] = 0;
     for (int k = 0; k < 8; k++) latency_count[k] = 0;
   end
+
+  function automatic string channel_counts(int counts [8]);
+    string text;
+    text = "";
+    foreach (counts[c]) text = {text, $sformatf(" %0d", counts[c])};
+    return text;
+  endfunction
 
   function automatic string request_name(int id);
     return $sformatf("request %0d (port %0d, %s, addr %h, mask %0d, channel %0d, slot %0d)", id,
@@ -996,6 +1049,8 @@ module hbmc_tb;
     requests[id].order_due = '{-1.0, -1.0};
     requests[id].predecessor = '{-1, -1};
     requests[id].burst = spec.burst;
+    requests[id].lines = 0;
+    requests[id].replay_line = '{0, 0};
     if (spec.label != 0) label_id[spec.label] = id;
     offer_id[port] = id;
     offer_valid[port] = 1;
@@ -1073,6 +1128,7 @@ module hbmc_tb;
       requests[id].pclk_hit_time = pclk_reset_time[chan];
     end
     notices_per_channel[chan]++;
+    if (requests[id].grant_state != NO && requests[id].error_state != YES) lines_due[chan].push_back(id);
     pick_track(id);
     order_track(id);
 
@@ -1240,6 +1296,89 @@ module hbmc_tb;
     end
   endfunction
 
+  // A granted line reaches its partition's input two edges after the grant, with the fields of its request.
+  function automatic void check_first_line(int c, int id);
+    real earliest;
+    real latest;
+    earliest = requests[id].grant_early + 2.0 * fclk_period - 0.01;
+    latest = requests[id].grant_time + 2.0 * fclk_period + 0.01;
+    if (chan_line_write[c] != requests[id].write || chan_line_mask[c] != requests[id].mask) begin
+      report_error($sformatf("%s reached partition %0d with write %0b mask %0d", request_name(id), c,
+                             chan_line_write[c], chan_line_mask[c]));
+    end
+    if (fclk_time < earliest || fclk_time > latest) begin
+      report_error($sformatf("%s reached partition %0d %0.1f fclk cycles after its grant, not 2", request_name(id), c,
+                             (fclk_time - requests[id].grant_time) / fclk_period));
+    end
+    if (requests[id].error_state == YES || requests[id].grant_state == NO) begin
+      report_error($sformatf("%s reached partition %0d although it is %s", request_name(id), c,
+                             requests[id].error_state == YES ? "in error" : "granted to a closed channel"));
+    end
+    if (pick_by_line[c] && pick_model_on[c]) pick_enqueue(id);
+  endfunction
+
+  // A replay line names only the failed half, which must await its replay, and the address of the request.
+  function automatic void check_replay_line(int c, int id);
+    int p;
+    if (chan_line_write[c] || requests[id].write || !(chan_line_mask[c] inside {2'b01, 2'b10})) begin
+      report_error($sformatf("second line for %s reached partition %0d with write %0b mask %0d", request_name(id), c,
+                             chan_line_write[c], chan_line_mask[c]));
+      return;
+    end
+    p = chan_line_mask[c][1];
+    if (!requests[id].mask[p] || requests[id].issues[p] == 0 || requests[id].outstanding[p] != 0
+        || requests[id].last_ok[p] || requests[id].replay_line[p]) begin
+      report_error($sformatf("replay of %s half %0d sent to partition %0d after %0d reads, %0d outstanding, %s",
+                             request_name(id), p, c, requests[id].issues[p], requests[id].outstanding[p],
+                             requests[id].last_ok[p] ? "last read ok" : "no read passed"));
+      return;
+    end
+    if (requests[id].issues[p] - 1 >= retry_limit) begin
+      report_error($sformatf("replay of %s half %0d sent beyond RETRY_LIMIT %0d", request_name(id), p, retry_limit));
+    end
+
+    // the replay's allocation edge was the edge before this one
+    if (write_seen(id, fclk_time - fclk_period) == YES) begin
+      report_error($sformatf("replay of %s half %0d sent after a write to channel %0d was allocated", request_name(id),
+                             p, c));
+    end
+    requests[id].replay_line[p] = 1;
+    replay_lines[c]++;
+  endfunction
+
+  function automatic void sample_lines();
+    for (int c = 0; c < 8; c++) begin
+      int id;
+      if (chan_line_valid[c]) begin
+        lines_seen[c]++;
+        id = slot_owner[c][chan_line_slot[c]];
+        if (id < 0) begin
+          report_error($sformatf("line for slot %0d reached partition %0d, which holds no request", chan_line_slot[c],
+                                 c));
+        end else begin
+          if (chan_line_bank[c] != line_bank(requests[id].addr) || chan_line_row[c] != line_row(requests[id].addr)
+              || chan_line_col[c] != line_column(requests[id].addr)) begin
+            report_error($sformatf("line for %s reached partition %0d with bank %0d row %0d column %0d",
+                                   request_name(id), c, chan_line_bank[c], chan_line_row[c], chan_line_col[c]));
+          end
+          if (requests[id].lines == 0) check_first_line(c, id);
+          else check_replay_line(c, id);
+          requests[id].lines++;
+        end
+      end
+
+      // A line that surely reached an open channel and did not show up is missing. A pclk reset may stop it.
+      while (lines_due[c].size() > 0
+             && requests[lines_due[c][0]].grant_time + 2.0 * fclk_period < fclk_time - 0.01) begin
+        id = lines_due[c].pop_front();
+        if (requests[id].lines == 0 && requests[id].grant_state == YES && requests[id].error_state == NO
+            && !requests[id].pclk_hit) begin
+          report_error($sformatf("%s never reached partition %0d", request_name(id), c));
+        end
+      end
+    end
+  endfunction
+
   // acceptances
   function automatic void sample_acceptances();
     for (int i = 0; i < 8; i++) begin
@@ -1280,6 +1419,7 @@ module hbmc_tb;
         end
       end else begin
         sample_notices();
+        sample_lines();
         sample_releases();
         sample_acceptances();
       end
@@ -1323,6 +1463,7 @@ module hbmc_tb;
     for (int c = 0; c < 8; c++) begin
       if (!channels[c]) continue;
       pick_model_on[c] = 1;
+      pick_first_checked[c] = -1;
       pick_lines[c].delete();
       pick_pointer[c] = 0;
       pick_last_taken[c] = -1.0e9;
@@ -1340,14 +1481,22 @@ module hbmc_tb;
     return requests[id].grant_early + 3.0 * fclk_period + 2.0 * 1.25 - 0.05;
   endfunction
 
+  // A channel whose model takes its lines at the partition's input needs no certainty at the grant.
   function automatic void pick_track(int id);
     int c;
     c = requests[id].chan;
-    if (!pick_model_on[c] || requests[id].grant_state == NO || requests[id].error_state == YES) return;
+    if (!pick_model_on[c] || pick_by_line[c]) return;
+    if (requests[id].grant_state == NO || requests[id].error_state == YES) return;
     if (requests[id].grant_state != YES || requests[id].error_state != NO) begin
       pick_stop(c, $sformatf("%s may or may not reach the partition", request_name(id)));
       return;
     end
+    pick_enqueue(id);
+  endfunction
+
+  function automatic void pick_enqueue(int id);
+    int c;
+    c = requests[id].chan;
     pick_lines[c].push_back(id);
     for (int p = 0; p < 2; p++) begin
       if (!requests[id].mask[p]) continue;
@@ -1550,6 +1699,13 @@ module hbmc_tb;
       if (write_seen(id, requests[id].fail_time[p]) == YES) begin
         report_error($sformatf("%s replayed after a write to its channel was granted", request_name(id)));
       end
+      if (!requests[id].replay_line[p]) begin
+        report_error($sformatf("%s read again on pseudo-channel %0d with no replay line at its partition",
+                               request_name(id), p));
+      end else begin
+        requests[id].replay_line[p] = 0;
+        replays_checked[c]++;
+      end
       replays++;
     end
     if (requests[id].issues[p] == 0) pick_retire(c, p, id);
@@ -1671,6 +1827,7 @@ module hbmc_tb;
         if (reset_trigger[c] == TRIGGER_REF && row_valid[c][p] && row_op[c][p * 2 +: 2] == 2'd3) trigger_hit[c] = 1;
         if (reset_trigger[c] == TRIGGER_WR && col_valid[c][p] && col_write[c][p]) trigger_hit[c] = 1;
         if (row_valid[c][p] && row_op[c][p * 2 +: 2] == 2'd3) dram_refreshes[c]++;
+        if (row_valid[c][p] && row_op[c][p * 2 +: 2] == 2'd2) prea_edge[c] = pclk_edge[c];
       end
       if (measure_on) measure_cycles[c]++;
     end
@@ -1868,6 +2025,7 @@ module hbmc_tb;
           pick_suspended[c]++;
           continue;
         end
+        if (pick_first_checked[c] < 0) pick_first_checked[c] = pclk_edge[c];
         pick_checked[c]++;
 
         hit_banks = '0;
@@ -1989,10 +2147,24 @@ module hbmc_tb;
       end
     endfunction
 
+    // A register write that completes after a pclk reset and before its PREA is in force for every command,
+    // because no command has yet started a timer on the old value. A change of RECOVERY itself still settles
+    // slowly, since which value the wait uses is not given.
+    function automatic void settle_in_recovery();
+      if (!rst_pclk_n[c] || timing_pending[c] == 0 || timing_settle_at[c].size() != timing_pending[c]) return;
+      if (!channel[c].u_dram.awaiting_prea[0] || !channel[c].u_dram.awaiting_prea[1]) return;
+      if (part_lo[c][4][31:16] != part_hi[c][4][31:16]) return;
+      timing_settle_at[c].delete();
+      timing_pending[c] = 0;
+      part_lo[c] = part_reg[c];
+      part_hi[c] = part_reg[c];
+    endfunction
+
     always @(posedge pclk[c]) sample_pclk(c);
 
     always @(negedge pclk[c]) begin
       drive_ecc(c);
+      settle_in_recovery();
       if (checks_on && pick_model_on[c] && rst_pclk_n[c] && timing_pending[c] == 0 && !part_hi[c][0][1]) check_pick();
       prev_row_valid[c] = row_valid[c];
       prev_row_op[c] = row_op[c];
@@ -2225,6 +2397,7 @@ module hbmc_tb;
       pick_stop(c, "fclk reset");
     end
     address_lines.delete();
+    for (int c = 0; c < 8; c++) lines_due[c].delete();
 
     // top registers return to their defaults
     change.start = $realtime;
@@ -2426,6 +2599,14 @@ module hbmc_tb;
                pick_order_late);
     end
     if (rotation_checked > 0) $display("summary: %0d round-robin windows checked", rotation_checked);
+    $display("summary: lines at partitions 0 to 7:%s", channel_counts(lines_seen));
+    $display("summary: replay lines at partitions 0 to 7:%s", channel_counts(replay_lines));
+    $display("summary: replays checked through their RD on channels 0 to 7:%s", channel_counts(replays_checked));
+    if (replays_required) begin
+      for (int c = 0; c < 8; c++) begin
+        if (replays_checked[c] == 0) report_error($sformatf("no replay checked on channel %0d", c));
+      end
+    end
     print_result();
   endtask
 
@@ -2871,12 +3052,73 @@ module hbmc_tb;
                        busy_count[1]));
   endtask
 
+  // Write two lines of every channel, then read each back with one failed half: the first line with both
+  // halves, failing on half c % 2, the second with the other half alone. Background traffic only reads, and
+  // every write of a channel is granted before its reads, so nothing may cancel the replays.
+  task automatic replays_on_every_channel();
+    int id;
+    int write_id;
+    progress("one failed read half on each pseudo-channel of every channel, behind a write to the same line");
+    gen_write_pct = 0;
+    for (int k = 0; k <= 2000; k++) begin
+      bit writes_waiting;
+      writes_waiting = 0;
+      for (int i = 0; i < 8; i++) begin
+        if (offer_valid[i] && requests[offer_id[i]].write) writes_waiting = 1;
+        foreach (pending[i][j]) if (requests[pending[i][j]].write) writes_waiting = 1;
+      end
+      if (!writes_waiting) break;
+      if (k == 2000) report_error("background writes still waiting after 2000 cycles");
+      wait_fclk(1);
+    end
+
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        directed_line(c % 4, 300 + 4 * c + k, address_in(c, 5'(4 * k + c % 4), 15'(50 + c), 5'(k)), 1, 2'b11, 0, 0, 0,
+                      0);
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        int half;
+        half = (c + k) % 2;
+        directed_line(c % 4, 302 + 4 * c + k, address_in(c, 5'(4 * k + c % 4), 15'(50 + c), 5'(k)), 0,
+                      k == 0 ? 2'b11 : 2'(1 << half), half == 0, half == 1, 0, 0);
+      end
+    end
+
+    // each read passes on its replay and returns the data of the write before it
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        int half;
+        half = (c + k) % 2;
+        wait_label_state(300 + 4 * c + k, REQ_RELEASED, 4000, write_id);
+        wait_label_state(302 + 4 * c + k, REQ_RELEASED, 4000, id);
+        if (id < 0 || write_id < 0) continue;
+        if (requests[id].status != STATUS_OK || requests[id].issues[half] != 2
+            || requests[id].issues[1 - half] != int'(requests[id].mask[1 - half])) begin
+          report_error($sformatf("%s failing once on half %0d: status %0d after %0d and %0d reads", request_name(id),
+                                 half, requests[id].status, requests[id].issues[0], requests[id].issues[1]));
+        end
+        for (int p = 0; p < 2; p++) begin
+          if (requests[id].mask[p] && requests[id].version[p] != requests[write_id].notice_edge) begin
+            report_error($sformatf("%s half %0d read the data of grant %0d, the write before it was grant %0d",
+                                   request_name(id), p, requests[id].version[p], requests[write_id].notice_edge));
+          end
+        end
+      end
+    end
+    progress({"replays checked on channels 0 to 7:", channel_counts(replays_checked)});
+    gen_write_pct = 40;
+  endtask
+
   task automatic test_ecc();
     int id;
     int write_id;
     int replayed;
     int poisoned;
     int limits [4] = '{2, 0, 3, 1};
+    replays_required = 1;
     bring_up(5'd0);
     traffic(8'hf0, GEN_RANDOM, 8'hf0, 50);
 
@@ -2965,6 +3207,7 @@ module hbmc_tb;
       else replayed++;
     end
     progress($sformatf("race: %0d replayed, %0d poisoned", replayed, poisoned));
+    replays_on_every_channel();
 
     // background with failures and statuses for halves that are not awaited
     progress("random traffic with ECC failures, stray ECC statuses, free slots on channel 3 only");
@@ -3004,6 +3247,131 @@ module hbmc_tb;
     gen_error_pct = 0;
   endtask
 
+  // Three lines from each port to one channel: a miss in bank 0 of bank group i, a hit behind it (a write on
+  // odd ports) and a miss in bank 1 of the same group on one pseudo-channel.
+  function automatic spec_t group_line(int c, int port, int k, logic [14:0] row, int label);
+    spec_t spec;
+    logic [4:0] bank;
+    bank = {1'(port >> 2), k == 2 ? 2'd1 : 2'd0, 2'(port)};
+    spec = plain_spec(address_in(c, bank, row, 5'(k)), k == 1 && port % 2 == 1,
+                      k == 2 ? 2'(1 << (port % 2)) : 2'b11);
+    spec.label = label;
+    return spec;
+  endfunction
+
+  // Offer the first line of every port at once and queue the others behind it.
+  function automatic void offer_group_lines(int c, logic [14:0] row, int label_base);
+    for (int i = 0; i < 8; i++) begin
+      if (offer_valid[i] || pending[i].size() != 0) report_error($sformatf("port %0d busy at the reset's end", i));
+      offer(i, group_line(c, i, 0, row, label_base + i));
+      for (int k = 1; k < 3; k++) directed[i].push_back(group_line(c, i, k, row, label_base + 8 * k + i));
+    end
+  endfunction
+
+  // Every line must reach the partition and pass, with the pick model of the channel on throughout.
+  task automatic judge_group_lines(int c, int label_base, int offer_edge, int checked_before);
+    int id;
+    int accepted_first;
+    int accepted_last;
+    accepted_first = 1 << 30;
+    accepted_last = 0;
+    for (int k = 0; k < 24; k++) begin
+      wait_label_state(label_base + k, REQ_RELEASED, 4000, id);
+      if (id < 0) continue;
+      if (requests[id].lines == 0) report_error($sformatf("%s never reached partition %0d", request_name(id), c));
+      if (requests[id].status != STATUS_OK) begin
+        report_error($sformatf("%s released with status %0d", request_name(id), requests[id].status));
+      end
+      if (k < 8 && requests[id].accept_edge < accepted_first) accepted_first = requests[id].accept_edge;
+      if (k < 8 && requests[id].accept_edge > accepted_last) accepted_last = requests[id].accept_edge;
+    end
+    progress($sformatf("first line of each port accepted %0d to %0d fclk edges after the offer",
+                       accepted_first - offer_edge, accepted_last - offer_edge));
+    if (!pick_model_on[c]) report_error($sformatf("pick model of channel %0d stopped before the lines were judged", c));
+    progress($sformatf("pick model judged %0d pseudo-channel cycles of channel %0d since the reset",
+                       pick_checked[c] - checked_before, c));
+    if (pick_checked[c] - checked_before < 100) begin
+      report_error($sformatf("pick model judged only %0d pseudo-channel cycles of channel %0d after the reset",
+                             pick_checked[c] - checked_before, c));
+    end
+    pick_stop(c, "lines after the reset judged");
+    pick_by_line[c] = 0;
+  endtask
+
+  // With channel c idle and its refresh off, reset fclk and offer lines to every bank group of the channel in
+  // the first cycle after the reset ends. The ports take them once ENABLE is set, which waits for the end of the
+  // channel's drain, since a line granted while it drains is aborted.
+  task automatic fclk_reset_with_waiting_lines(int c);
+    int end_edge;
+    int offer_edge;
+    int checked_before;
+    logic [31:0] status;
+    progress($sformatf("fclk reset, lines to every bank group of channel %0d offered in the first cycle after it", c));
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 3000);
+    for (int k = 0; k < 3000 && busy_count[c] != 0; k++) wait_fclk(1);
+    if (busy_count[c] != 0) report_error($sformatf("channel %0d still has %0d busy slots", c, busy_count[c]));
+    fclk_reset(6, 0.2);
+    end_edge = pclk_edge[c];
+
+    pick_by_line[c] = 1;
+    pick_start(8'b1 << c);
+    checked_before = pick_checked[c];
+    offer_edge = fclk_edge;
+    offer_group_lines(c, 15'd600, 1100);
+    status = 32'hffff_ffff;
+    for (int tries = 0; tries < 60 && status[8 + c]; tries++) ring_read(0, TOP_STATUS, status);
+    if (status[8 + c]) report_error($sformatf("channel %0d still draining after the fclk reset", c));
+    ring_write(0, TOP_CTRL, 32'h1);
+    judge_group_lines(c, 1100, offer_edge, checked_before);
+    progress($sformatf("pick model from %0d pclk cycles after the reset ended", pick_first_checked[c] - end_edge));
+    if (pick_first_checked[c] < end_edge || pick_first_checked[c] > end_edge + 2) begin
+      report_error($sformatf("pick model of channel %0d did not judge the cycles right after the fclk reset", c));
+    end
+  endtask
+
+  // Reset channel c with its 64 slots held busy, offer lines to every bank group in the first fclk cycle after
+  // the reset ends, and judge its commands from there. The held slots keep the lines waiting in their ports until
+  // the channel is open again, because a grant to the closed channel aborts them. They are let in about 150
+  // cycles before RECOVERY ends, and AGE_LIMIT is raised, so that no age hold covers the cycles after the PREA.
+  task automatic pclk_reset_with_waiting_lines(int c);
+    int end_edge;
+    int offer_edge;
+    int checked_before;
+    progress($sformatf("pclk reset of channel %0d with its slots held, lines to every bank group offered at its end",
+                       c));
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 3000);
+    for (int k = 0; k < 3000 && busy_count[c] != 0; k++) wait_fclk(1);
+    rel_ready_pct[c] = 0;
+    for (int k = 0; k < 64; k++) begin
+      directed[k % 4].push_back(plain_spec(address_in(c, 5'($urandom), 15'd70, 5'($urandom)), 1, 2'b11));
+    end
+    wait_ports_quiet(8'h0f, 3000);
+    if (busy_count[c] != 64) report_error($sformatf("channel %0d reached only %0d busy slots", c, busy_count[c]));
+    @(negedge pclk[c]);
+    pclk_reset(c, 8);
+    end_edge = pclk_edge[c];
+
+    pick_by_line[c] = 1;
+    pick_start(8'b1 << c);
+    checked_before = pick_checked[c];
+    offer_edge = fclk_edge;
+    offer_group_lines(c, 15'd500, 1000);
+    ring_write(c + 1, PART_CTRL, 32'h1);
+    ring_write(c + 1, PART_REFRESH, {8'd0, 8'd255, 4'd0, 12'd97});
+    wait_open(8'b1 << c);
+    while (pclk_edge[c] < end_edge + int'(part_reg[c][4][31:16]) - 150) @(posedge pclk[c]);
+    rel_ready_pct[c] = 100;
+    judge_group_lines(c, 1000, offer_edge, checked_before);
+    progress($sformatf("PREA %0d pclk cycles after the reset ended, pick model from %0d cycles after the PREA",
+                       prea_edge[c] - end_edge, pick_first_checked[c] - prea_edge[c]));
+    if (prea_edge[c] < end_edge || pick_first_checked[c] < prea_edge[c]
+        || pick_first_checked[c] > prea_edge[c] + 1) begin
+      report_error($sformatf("pick model of channel %0d did not judge the cycle after the PREA", c));
+    end
+  endtask
+
   task automatic reprogram_after_fclk_reset(logic [4:0] fold);
     logic [29:0] region;
     region = 30'($urandom_range(32'h3fff_ffff, 1));
@@ -3021,6 +3389,9 @@ module hbmc_tb;
   task automatic test_reset_fclk();
     bring_up(5'd9);
     ring_write(4, PART_REFRESH, {8'd0, 8'd60, 4'd0, 12'd97});
+
+    // channel 5 runs without refresh, so that the pick model can judge it after the last reset
+    ring_write(6, PART_CTRL, 32'h1);
     for (int c = 0; c < 8; c++) rel_ready_pct[c] = 80;
     traffic(8'hff, GEN_RANDOM, 8'hff, 20);
     wait_fclk(600);
@@ -3040,6 +3411,10 @@ module hbmc_tb;
     fclk_reset(5, 0.3);
     reprogram_after_fclk_reset(5'd3);
     wait_fclk(400);
+
+    fclk_reset_with_waiting_lines(5);
+    reprogram_after_fclk_reset(5'd12);
+    wait_fclk(100);
   endtask
 
   function automatic void report_reset_releases();
@@ -3108,6 +3483,7 @@ module hbmc_tb;
 
     reset_and_reopen(3, 200);
     reset_and_reopen(0, 120);
+    pclk_reset_with_waiting_lines(6);
   endtask
 
   // Reset a channel that is full of slow lines, then reopen it under traffic and time the drain.
@@ -3267,7 +3643,9 @@ module hbmc_tb;
     int result;
     logic [31:0] status;
     logic [31:0] value;
+    string counts;
 
+    u_ring.chain = 1;
     progress("register defaults");
     for (int r = 0; r < 5; r++) ring_check(0, 12'(r), TOP_DEFAULT[r], TOP_MASK[r]);
     ring_check(0, TOP_STATUS, 32'd0, 32'h0000_00ff);
@@ -3285,12 +3663,25 @@ module hbmc_tb;
     ring_access(1, 15, TOP_CTRL, 32'd1, 0, ignored, result);
     ring_check(0, TOP_CTRL, 32'd0, 32'hffff_ffff);
 
-    // the traffic below runs on these values, so the partitions get timings of their own
-    progress("distinct values in every writable register, written and read back node by node");
+    // The traffic below runs on these values, so the partitions get timings of their own. Each access enters
+    // the ring at the edge after the one before came out, so a node serves a read right after a write.
+    progress("distinct values in every writable register, each read back at once, node by node, back to back");
     for (int hop = 0; hop <= 8; hop++) begin
-      for (int r = 0; r < register_count(hop); r++) ring_write(hop, 12'(r), ring_pattern(hop, r));
+      int count_before;
+      count_before = u_ring.back_to_back[hop];
+      for (int r = 0; r < register_count(hop); r++) begin
+        ring_write(hop, 12'(r), ring_pattern(hop, r));
+        check_pattern(hop, r);
+      end
       for (int r = 0; r < register_count(hop); r++) check_pattern(hop, r);
+      if (u_ring.back_to_back[hop] - count_before < 2 * register_count(hop)) begin
+        report_error($sformatf("node %0d took only %0d accesses right after one to itself", hop,
+                               u_ring.back_to_back[hop] - count_before));
+      end
     end
+    counts = "";
+    for (int hop = 0; hop <= 8; hop++) counts = {counts, $sformatf(" %0d", u_ring.back_to_back[hop])};
+    progress({"accesses right after one to the same node, nodes 0 to 8:", counts});
 
     bring_up(5'd0);
     for (int c = 0; c < 8; c++) rel_ready_pct[c] = 80;

@@ -105,10 +105,15 @@ module hbmc_tb_dram (
     refresh_on = registers_lo[1];
   endfunction
 
-  // Every bank is refreshed within 32 T_REFI plus one close of its bank.
+  // Every bank is refreshed within 32 T_REFI plus one close of its bank. A bank may still take a column in the
+  // cycle it falls due, so its PRE can wait for T_RAS after its ACT and for T_WR or T_RTP after that column.
   function automatic int refresh_bound();
-    return 32 * int'(registers_hi[160 +: 12]) + int'(registers_hi[48 +: 6]) + int'(registers_hi[64 +: 6])
-           + int'(registers_hi[40 +: 6]);
+    int write_recovery;
+    int read_to_precharge;
+    write_recovery = registers_hi[64 +: 6];
+    read_to_precharge = registers_hi[56 +: 6];
+    return 32 * int'(registers_hi[160 +: 12]) + int'(registers_hi[48 +: 6])
+           + (write_recovery > read_to_precharge ? write_recovery : read_to_precharge) + int'(registers_hi[40 +: 6]);
   endfunction
 
   function automatic int bank_group(logic [4:0] bank);

@@ -25,6 +25,12 @@ module hbmc_tb_ring (
   bit busy = 0;
   int accesses = 0;
 
+  // With chain set, an access that follows at once enters the ring at the edge after the one before came out.
+  bit chain = 0;
+  realtime finished_at = -1.0;
+  int last_hop = -1;
+  int back_to_back [16];
+
   function automatic void report_error(string message);
     $display("ERROR %0.3f ns: %s", $realtime, message);
     errors++;
@@ -32,6 +38,7 @@ module hbmc_tb_ring (
 
   initial begin
     errors = 0;
+    foreach (back_to_back[k]) back_to_back[k] = 0;
     in_valid = 1'b0;
     in_write = 1'b0;
     in_ack = 1'b0;
@@ -53,7 +60,11 @@ module hbmc_tb_ring (
     latency = 0;
     result = RESULT_TIMEOUT;
 
-    @(negedge rclk);
+    if (chain && $realtime == finished_at) begin
+      if (hop == last_hop && hop < 16) back_to_back[hop]++;
+    end else begin
+      @(negedge rclk);
+    end
     in_valid = 1'b1;
     in_write = write;
     in_ack = 1'b0;
@@ -102,6 +113,8 @@ module hbmc_tb_ring (
     // leave busy until the edge that carried the packet is past
     @(negedge rclk);
     busy = 0;
+    finished_at = $realtime;
+    last_hop = hop;
   endtask
 
 endmodule

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 period_ns=0.943
 
