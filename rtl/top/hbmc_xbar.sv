@@ -85,7 +85,6 @@ module hbmc_xbar (
         logic [14:0]     pick_row;
         logic [4:0]      pick_col;
         logic            pick_error;
-        logic            grant_load;
         logic [1:0]      grant_kind_q;
         logic [5:0]      grant_slot_q;
         logic [2:0]      grant_port_q;
@@ -175,20 +174,20 @@ module hbmc_xbar (
         assign spend     = replay_take | (port_take & ~pick_error & open_here);
 
         // Grant register
-        assign grant_load = grant_any;
-
+        // Load on every edge, because a clock gate would take the arbiter's
+        // result as its enable, and a gate sees its clock about 230 ps early
+        // and needs 150 ps of setup. The fields mean nothing without
+        // grant_valid.
         always_ff @(posedge clk) begin
-            if (grant_load) begin
-                grant_kind_q  <= pick_kind;
-                grant_slot_q  <= slot_list[0];
-                grant_port_q  <= pick_port;
-                grant_host_q  <= pick_host;
-                grant_write_q <= pick_write;
-                grant_mask_q  <= pick_mask;
-                grant_bank_q  <= pick_bank;
-                grant_row_q   <= pick_row;
-                grant_col_q   <= pick_col;
-            end
+            grant_kind_q  <= pick_kind;
+            grant_slot_q  <= slot_list[0];
+            grant_port_q  <= pick_port;
+            grant_host_q  <= pick_host;
+            grant_write_q <= pick_write;
+            grant_mask_q  <= pick_mask;
+            grant_bank_q  <= pick_bank;
+            grant_row_q   <= pick_row;
+            grant_col_q   <= pick_col;
         end
 
         assign grant_kind[c]  = grant_kind_q;
