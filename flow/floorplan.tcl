@@ -277,42 +277,6 @@ if {$level eq "hbmc"} {
     }
     puts [format "floorplan: centre group of %d pins from %.3f to %.3f um" [llength $centre] $centre_west $centre_east]
 
-    # Keep the port stages and the crossbar at the centre of the band, above
-    # the centre group, so that each port stage can sit over its own pins.
-    # After flat synthesis only their flops keep the units' names, so the
-    # region holds the flops. The crossbar's grant registers drive the
-    # slices' grant inputs, and flattening names most of them after those
-    # nets (g_slice[c].u_slice.grant_*, and grant_mask and grant_write after
-    # the slot's allocate_mask and allocate_write); the slice has no
-    # registers of those names. Left out, they were placed beside the far
-    # slices, 270 um from the arbitration that loads them (top run 13).
-    set cluster {}
-    set grant_flops 0
-    foreach inst [$block getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set name [$inst getName]
-        if {[regexp {^(g_port|u_xbar)} $name]} {
-            lappend cluster $inst
-        } elseif {[regexp {^g_slice\\\[[0-7]\\\]\.u_slice\.(grant_|g_slot\\\[[0-9]+\\\]\.u_slot\.allocate_(mask|write))} $name]} {
-            lappend cluster $inst
-            incr grant_flops
-        }
-    }
-    puts "floorplan: $grant_flops crossbar grant flops named after the slices' inputs"
-    if {$grant_flops == 0} {
-        error "floorplan: no crossbar grant flops found under the slices' names"
-    }
-    set region [odb::dbRegion_create $block crossbar]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($centre_west * 1000)}] [expr {round($margin * 1000)}] \
-        [expr {round($centre_east * 1000)}] [expr {round(($band - 2.16) * 1000)}]
-    foreach inst $cluster {
-        $region addInst $inst
-    }
-    puts [format "floorplan: %d port and crossbar flops in a %.1f um wide region" [llength $cluster] $centre_width]
-
     # Route signals on M2 to M7, M8 and M9 carry only power
     set_routing_layers -signal M2-M7 -clock M2-M7
 }
