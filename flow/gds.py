@@ -11,7 +11,7 @@ from def2stream import merge_gds  # noqa: E402
 
 level = os.environ["LEVEL"]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-out = os.path.abspath(os.path.join("build", level))
+out = os.path.abspath(os.environ.get("FLOW_OUT", os.path.join("build", level)))
 
 # Point the kit's layer setup at every LEF by absolute path, since a relative
 # path counts from the DEF's folder and a missed LEF drops the vias silently

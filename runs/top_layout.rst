@@ -203,7 +203,39 @@ registers with the enable in the data path, the far slices would miss by
 about 300 ps, because the path from the credit register through the
 arbitration to the far slice's registers is longer than one fclk cycle.
 
-So the top calls for an RTL change: register the crossbar's grant and its
-payload at the crossbar, and let each slice load them a cycle later, which
-also gives the slot and credit accounting one more cycle to check. The RTL
-freeze waits for that change.
+Run 13's record first called for a second register stage between the
+crossbar and the slices. That stage would add a cycle from acceptance to the
+input queue, which the requirements fix at five, and the next section shows
+that the registers named after the slices are the crossbar's own.
+
+Grant register (runs 14 to 16)
+------------------------------
+
+Flat synthesis names most of the crossbar's grant registers after the nets
+that they drive: ``g_slice[c].u_slice.grant_context``, ``grant_slot``,
+``grant_bank``, ``grant_col`` and ``grant_valid``, and the slot's
+``allocate_mask`` and ``allocate_write``, 560 flops in all (70 a channel);
+only ``grant_kind_q`` keeps the crossbar's name. The slice has no registers
+of those names. The gate ``_172944_`` of run 13 is the clock gate of
+channel 7's grant register, enabled by ``grant_any``.
+
+Run 14 added those 560 flops to the floorplan's crossbar region. It placed
+every cell exactly where run 13 did (101,829 cells, fclk -1.4 ps), and a look
+at the database showed why: the region held 1,982 flops but no group, and
+the placers did not act on it. With the flops in a group, the
+global placer diverged at its first iteration (GPL-0304, run 15 trial). Run 15
+then held the flops in the region's box after a first pass and placed the
+rest again around them; fclk got worse, -341.9 ps over 1,861 endpoints at
+placement, because the arbitration logic stayed spread between the centre
+and the slices (credit register to ``spent`` through five buffers of wire).
+The region is gone from the floorplan.
+
+Placement is not the cause. In run 13 the grant flops already stood near
+the centre (mean x of 233 to 359 um over the eight channels), and the
+crossbar's channel state near its slice (channel 7's at 489 um). The gate
+sees its clock 233 ps before its registers and needs 150 ps of setup, so an
+enable that comes out of a 540 ps arbitration misses wherever the gate
+stands. The RTL change (review L12) loads the grant register on every edge
+instead: its fields are read only with ``grant_valid``, so it needs no
+enable, and the latency stays at five cycles. Synthesis of the new RTL gives
+95,765 cells and 8 clock gates fewer (run 15's netlist, also used by run 16).
