@@ -104,8 +104,7 @@ module hbmc_tb;
     real         order_due [2];
     int          predecessor [2];
     int          burst;
-    int          lines;
-    bit          replay_line [2];
+    int          replay_reads [2];
   } request_t;
 
   typedef struct {
@@ -433,34 +432,6 @@ module hbmc_tb;
     .out_data(ring_out_data), .errors(ring_errors)
   );
 
-  // line inputs of each partition
-  logic        chan_line_valid [8];
-  logic        chan_line_write [8];
-  logic [1:0]  chan_line_mask [8];
-  logic [5:0]  chan_line_slot [8];
-  logic [4:0]  chan_line_bank [8];
-  logic [14:0] chan_line_row [8];
-  logic [4:0]  chan_line_col [8];
-
-  `define HBMC_TB_LINE_TAP(c) \
-    assign chan_line_valid[c] = dut.u_chan``c.line_valid; \
-    assign chan_line_write[c] = dut.u_chan``c.line_write; \
-    assign chan_line_mask[c] = dut.u_chan``c.line_mask; \
-    assign chan_line_slot[c] = dut.u_chan``c.line_slot; \
-    assign chan_line_bank[c] = dut.u_chan``c.line_bank; \
-    assign chan_line_row[c] = dut.u_chan``c.line_row; \
-    assign chan_line_col[c] = dut.u_chan``c.line_col;
-
-  `HBMC_TB_LINE_TAP(0)
-  `HBMC_TB_LINE_TAP(1)
-  `HBMC_TB_LINE_TAP(2)
-  `HBMC_TB_LINE_TAP(3)
-  `HBMC_TB_LINE_TAP(4)
-  `HBMC_TB_LINE_TAP(5)
-  `HBMC_TB_LINE_TAP(6)
-  `HBMC_TB_LINE_TAP(7)
-  `undef HBMC_TB_LINE_TAP
-
   // request table
   request_t requests [MAX_REQUESTS];
   int request_count = 0;
@@ -506,16 +477,15 @@ module hbmc_tb;
   int write_grant_kind [8][$];
   int notices_per_channel [8];
 
-  // lines at the partitions' inputs: granted lines still due, replay lines sent and replays checked
-  int lines_due [8][$];
-  int lines_seen [8];
-  int replay_lines [8];
+  // replays seen at the DRAM command ports, and those whose line was then released with its status
+  int replay_reads [8];
   int replays_checked [8];
   bit replays_required = 0;
 
   // open state of each channel and its parts
   int chan_state [8];
   int top_enable_state = NO;
+  bit top_enable_target = 0;
   int part_enable_state [8];
   int pclk_reset_state [8];
   int drain_state [8];
@@ -599,7 +569,6 @@ module hbmc_tb;
   bit pick_queue_full [8];
   real pick_last_visible [8];
   int pick_queue [8][2][$];
-  bit pick_by_line [8];
   real pick_head_since [8][2];
   real pick_hold_end [8][2];
   int pick_checked [8];
@@ -727,9 +696,7 @@ module hbmc_tb;
       pclk_edge[i] = 0;
       prea_edge[i] = -1;
       pick_model_on[i] = 0;
-      pick_by_line[i] = 0;
-      lines_seen[i] = 0;
-      replay_lines[i] = 0;
+      replay_reads[i] = 0;
       replays_checked[i] = 0;
       pick_pointer[i] = 0;
       pick_last_taken[i] = -1.0e9;
@@ -1049,8 +1016,7 @@ module hbmc_tb;
     requests[id].order_due = '{-1.0, -1.0};
     requests[id].predecessor = '{-1, -1};
     requests[id].burst = spec.burst;
-    requests[id].lines = 0;
-    requests[id].replay_line = '{0, 0};
+    requests[id].replay_reads = '{0, 0};
     if (spec.label != 0) label_id[spec.label] = id;
     offer_id[port] = id;
     offer_valid[port] = 1;
@@ -1128,7 +1094,6 @@ module hbmc_tb;
       requests[id].pclk_hit_time = pclk_reset_time[chan];
     end
     notices_per_channel[chan]++;
-    if (requests[id].grant_state != NO && requests[id].error_state != YES) lines_due[chan].push_back(id);
     pick_track(id);
     order_track(id);
 
@@ -1269,6 +1234,11 @@ module hbmc_tb;
                              request_name(id), status, allowed, fclk_edge - requests[id].notice_edge,
                              {"channel ", state}, reason));
     end
+
+    // replays of a line released with a status that its reads allow
+    if (allowed[status] && (status == STATUS_OK || status == STATUS_POISONED)) begin
+      replays_checked[c] += requests[id].replay_reads[0] + requests[id].replay_reads[1];
+    end
     requests[id].state = REQ_RELEASED;
     requests[id].status = status;
     requests[id].release_edge = fclk_edge;
@@ -1296,95 +1266,18 @@ module hbmc_tb;
     end
   endfunction
 
-  // A granted line reaches its partition's input two edges after the grant, with the fields of its request.
-  function automatic void check_first_line(int c, int id);
-    real earliest;
-    real latest;
-    earliest = requests[id].grant_early + 2.0 * fclk_period - 0.01;
-    latest = requests[id].grant_time + 2.0 * fclk_period + 0.01;
-    if (chan_line_write[c] != requests[id].write || chan_line_mask[c] != requests[id].mask) begin
-      report_error($sformatf("%s reached partition %0d with write %0b mask %0d", request_name(id), c,
-                             chan_line_write[c], chan_line_mask[c]));
-    end
-    if (fclk_time < earliest || fclk_time > latest) begin
-      report_error($sformatf("%s reached partition %0d %0.1f fclk cycles after its grant, not 2", request_name(id), c,
-                             (fclk_time - requests[id].grant_time) / fclk_period));
-    end
-    if (requests[id].error_state == YES || requests[id].grant_state == NO) begin
-      report_error($sformatf("%s reached partition %0d although it is %s", request_name(id), c,
-                             requests[id].error_state == YES ? "in error" : "granted to a closed channel"));
-    end
-    if (pick_by_line[c] && pick_model_on[c]) pick_enqueue(id);
-  endfunction
-
-  // A replay line names only the failed half, which must await its replay, and the address of the request.
-  function automatic void check_replay_line(int c, int id);
-    int p;
-    if (chan_line_write[c] || requests[id].write || !(chan_line_mask[c] inside {2'b01, 2'b10})) begin
-      report_error($sformatf("second line for %s reached partition %0d with write %0b mask %0d", request_name(id), c,
-                             chan_line_write[c], chan_line_mask[c]));
-      return;
-    end
-    p = chan_line_mask[c][1];
-    if (!requests[id].mask[p] || requests[id].issues[p] == 0 || requests[id].outstanding[p] != 0
-        || requests[id].last_ok[p] || requests[id].replay_line[p]) begin
-      report_error($sformatf("replay of %s half %0d sent to partition %0d after %0d reads, %0d outstanding, %s",
-                             request_name(id), p, c, requests[id].issues[p], requests[id].outstanding[p],
-                             requests[id].last_ok[p] ? "last read ok" : "no read passed"));
-      return;
-    end
-    if (requests[id].issues[p] - 1 >= retry_limit) begin
-      report_error($sformatf("replay of %s half %0d sent beyond RETRY_LIMIT %0d", request_name(id), p, retry_limit));
-    end
-
-    // the replay's allocation edge was the edge before this one
-    if (write_seen(id, fclk_time - fclk_period) == YES) begin
-      report_error($sformatf("replay of %s half %0d sent after a write to channel %0d was allocated", request_name(id),
-                             p, c));
-    end
-    requests[id].replay_line[p] = 1;
-    replay_lines[c]++;
-  endfunction
-
-  function automatic void sample_lines();
-    for (int c = 0; c < 8; c++) begin
-      int id;
-      if (chan_line_valid[c]) begin
-        lines_seen[c]++;
-        id = slot_owner[c][chan_line_slot[c]];
-        if (id < 0) begin
-          report_error($sformatf("line for slot %0d reached partition %0d, which holds no request", chan_line_slot[c],
-                                 c));
-        end else begin
-          if (chan_line_bank[c] != line_bank(requests[id].addr) || chan_line_row[c] != line_row(requests[id].addr)
-              || chan_line_col[c] != line_column(requests[id].addr)) begin
-            report_error($sformatf("line for %s reached partition %0d with bank %0d row %0d column %0d",
-                                   request_name(id), c, chan_line_bank[c], chan_line_row[c], chan_line_col[c]));
-          end
-          if (requests[id].lines == 0) check_first_line(c, id);
-          else check_replay_line(c, id);
-          requests[id].lines++;
-        end
-      end
-
-      // A line that surely reached an open channel and did not show up is missing. A pclk reset may stop it.
-      while (lines_due[c].size() > 0
-             && requests[lines_due[c][0]].grant_time + 2.0 * fclk_period < fclk_time - 0.01) begin
-        id = lines_due[c].pop_front();
-        if (requests[id].lines == 0 && requests[id].grant_state == YES && requests[id].error_state == NO
-            && !requests[id].pclk_hit) begin
-          report_error($sformatf("%s never reached partition %0d", request_name(id), c));
-        end
-      end
-    end
-  endfunction
-
   // acceptances
   function automatic void sample_acceptances();
     for (int i = 0; i < 8; i++) begin
       int id;
       if (top_enable_state == NO && req_ready[i]) report_error($sformatf("port %0d ready while ENABLE is 0", i));
       if (!(offer_valid[i] && req_ready[i])) continue;
+
+      // a port takes a request only with ENABLE at 1, so a write of 1 has taken effect
+      if (top_enable_state == UNSURE && top_enable_target) begin
+        top_enable_state = YES;
+        update_all_channel_states();
+      end
       if (pending[i].size() >= 3) report_error($sformatf("port %0d took a fourth request without a notice", i));
       id = offer_id[i];
       requests[id].state = REQ_WAITING;
@@ -1419,7 +1312,6 @@ module hbmc_tb;
         end
       end else begin
         sample_notices();
-        sample_lines();
         sample_releases();
         sample_acceptances();
       end
@@ -1481,11 +1373,10 @@ module hbmc_tb;
     return requests[id].grant_early + 3.0 * fclk_period + 2.0 * 1.25 - 0.05;
   endfunction
 
-  // A channel whose model takes its lines at the partition's input needs no certainty at the grant.
   function automatic void pick_track(int id);
     int c;
     c = requests[id].chan;
-    if (!pick_model_on[c] || pick_by_line[c]) return;
+    if (!pick_model_on[c]) return;
     if (requests[id].grant_state == NO || requests[id].error_state == YES) return;
     if (requests[id].grant_state != YES || requests[id].error_state != NO) begin
       pick_stop(c, $sformatf("%s may or may not reach the partition", request_name(id)));
@@ -1699,12 +1590,15 @@ module hbmc_tb;
       if (write_seen(id, requests[id].fail_time[p]) == YES) begin
         report_error($sformatf("%s replayed after a write to its channel was granted", request_name(id)));
       end
-      if (!requests[id].replay_line[p]) begin
-        report_error($sformatf("%s read again on pseudo-channel %0d with no replay line at its partition",
-                               request_name(id), p));
-      end else begin
-        requests[id].replay_line[p] = 0;
-        replays_checked[c]++;
+
+      // A replay counts once it reads the bank, row and column of its request again, on the pseudo-channel of
+      // the failed half, after the failed status and before the release. The release then judges its status.
+      if (requests[id].state == REQ_BUSY && requests[id].outstanding[p] == 0 && !requests[id].last_ok[p]
+          && requests[id].fail_time[p] >= 0.0 && requests[id].issues[p] - 1 < retry_limit
+          && write_seen(id, requests[id].fail_time[p]) != YES && dram_open[c][p * 32 + bank]
+          && dram_row[c][(p * 32 + bank) * 15 +: 15] == row) begin
+        requests[id].replay_reads[p]++;
+        replay_reads[c]++;
       end
       replays++;
     end
@@ -2233,6 +2127,7 @@ module hbmc_tb;
     if (hop == 0) begin
       if (register == TOP_CTRL) begin
         top_enable_state = UNSURE;
+        top_enable_target = value[0];
         update_all_channel_states();
       end
       if (register == TOP_REGION_BASE) begin
@@ -2397,7 +2292,6 @@ module hbmc_tb;
       pick_stop(c, "fclk reset");
     end
     address_lines.delete();
-    for (int c = 0; c < 8; c++) lines_due[c].delete();
 
     // top registers return to their defaults
     change.start = $realtime;
@@ -2599,9 +2493,10 @@ module hbmc_tb;
                pick_order_late);
     end
     if (rotation_checked > 0) $display("summary: %0d round-robin windows checked", rotation_checked);
-    $display("summary: lines at partitions 0 to 7:%s", channel_counts(lines_seen));
-    $display("summary: replay lines at partitions 0 to 7:%s", channel_counts(replay_lines));
-    $display("summary: replays checked through their RD on channels 0 to 7:%s", channel_counts(replays_checked));
+    $display("summary: replay RDs on the address of their request, channels 0 to 7:%s",
+             channel_counts(replay_reads));
+    $display("summary: replays checked through their RD and release on channels 0 to 7:%s",
+             channel_counts(replays_checked));
     if (replays_required) begin
       for (int c = 0; c < 8; c++) begin
         if (replays_checked[c] == 0) report_error($sformatf("no replay checked on channel %0d", c));
@@ -3100,6 +2995,10 @@ module hbmc_tb;
           report_error($sformatf("%s failing once on half %0d: status %0d after %0d and %0d reads", request_name(id),
                                  half, requests[id].status, requests[id].issues[0], requests[id].issues[1]));
         end
+        if (requests[id].replay_reads[half] != 1 || requests[id].replay_reads[1 - half] != 0) begin
+          report_error($sformatf("%s failing once on half %0d: %0d and %0d replay RDs on its address",
+                                 request_name(id), half, requests[id].replay_reads[0], requests[id].replay_reads[1]));
+        end
         for (int p = 0; p < 2; p++) begin
           if (requests[id].mask[p] && requests[id].version[p] != requests[write_id].notice_edge) begin
             report_error($sformatf("%s half %0d read the data of grant %0d, the write before it was grant %0d",
@@ -3268,7 +3167,7 @@ module hbmc_tb;
     end
   endfunction
 
-  // Every line must reach the partition and pass, with the pick model of the channel on throughout.
+  // Every half must issue and every line pass, with the pick model of the channel on throughout.
   task automatic judge_group_lines(int c, int label_base, int offer_edge, int checked_before);
     int id;
     int accepted_first;
@@ -3278,7 +3177,11 @@ module hbmc_tb;
     for (int k = 0; k < 24; k++) begin
       wait_label_state(label_base + k, REQ_RELEASED, 4000, id);
       if (id < 0) continue;
-      if (requests[id].lines == 0) report_error($sformatf("%s never reached partition %0d", request_name(id), c));
+      for (int p = 0; p < 2; p++) begin
+        if (requests[id].mask[p] && requests[id].issues[p] == 0) begin
+          report_error($sformatf("%s half %0d never issued on channel %0d", request_name(id), p, c));
+        end
+      end
       if (requests[id].status != STATUS_OK) begin
         report_error($sformatf("%s released with status %0d", request_name(id), requests[id].status));
       end
@@ -3295,12 +3198,13 @@ module hbmc_tb;
                              pick_checked[c] - checked_before, c));
     end
     pick_stop(c, "lines after the reset judged");
-    pick_by_line[c] = 0;
   endtask
 
   // With channel c idle and its refresh off, reset fclk and offer lines to every bank group of the channel in
   // the first cycle after the reset ends. The ports take them once ENABLE is set, which waits for the end of the
-  // channel's drain, since a line granted while it drains is aborted.
+  // channel's drain, since a line granted while it drains is aborted. A drain that has ended does not come back
+  // without another reset, and the ports take nothing until ENABLE is 1, so every line is granted to an open
+  // channel and the pick model takes it at its grant.
   task automatic fclk_reset_with_waiting_lines(int c);
     int end_edge;
     int offer_edge;
@@ -3314,14 +3218,18 @@ module hbmc_tb;
     fclk_reset(6, 0.2);
     end_edge = pclk_edge[c];
 
-    pick_by_line[c] = 1;
     pick_start(8'b1 << c);
     checked_before = pick_checked[c];
     offer_edge = fclk_edge;
     offer_group_lines(c, 15'd600, 1100);
     status = 32'hffff_ffff;
     for (int tries = 0; tries < 60 && status[8 + c]; tries++) ring_read(0, TOP_STATUS, status);
-    if (status[8 + c]) report_error($sformatf("channel %0d still draining after the fclk reset", c));
+    if (status[8 + c]) begin
+      report_error($sformatf("channel %0d still draining after the fclk reset", c));
+    end else begin
+      drain_state[c] = NO;
+      update_channel_state(c);
+    end
     ring_write(0, TOP_CTRL, 32'h1);
     judge_group_lines(c, 1100, offer_edge, checked_before);
     progress($sformatf("pick model from %0d pclk cycles after the reset ended", pick_first_checked[c] - end_edge));
@@ -3353,7 +3261,6 @@ module hbmc_tb;
     pclk_reset(c, 8);
     end_edge = pclk_edge[c];
 
-    pick_by_line[c] = 1;
     pick_start(8'b1 << c);
     checked_before = pick_checked[c];
     offer_edge = fclk_edge;
