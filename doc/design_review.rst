@@ -345,8 +345,8 @@ design work began.
      - The bound in Interface, section DRAM timing rules, now reads
        ``32*T_REFI + T_RAS + max(T_WR, T_RTP) + T_RP`` (833 cycles for that
        bank), and says why. The design is unchanged.
-     - ``+test=pick`` with seeds 3, 4 and 6 passes; ``+test=pick +seed=3``
-       is now one of the bench's runs
+     - ``+test=pick`` with seeds 3, 4 and 6 passes, run by hand; the
+       bench's twelve runs (the sign-off's limit) keep seed 1
      - fixed in the specification
    * - L12
      - The crossbar's grant register was clock-gated, with the arbiter's
