@@ -46,6 +46,12 @@ synth -top $level -flatten -noabc
 opt -purge
 
 # Gate each group of four or more flops that share an enable
+# The port stages and the crossbar keep plain enables. Their enables come out
+# of the arbitration late in the cycle, and a gate sees its clock about
+# 235 ps before its registers and needs up to 150 ps of setup (top run 16).
+if {$level eq "hbmc"} {
+    dffunmap -ce-only t:\$_DFFE_* a:src=*hbmc_port.sv* a:src=*hbmc_xbar.sv* %u %i
+}
 clockgate -pos hbmc_clock_gate enable:clk:gclk -min_net_size 4
 
 # Connect every inserted gate's test enable to scan_en, so that shift clocks
