@@ -679,7 +679,7 @@ both levels.
      - placement
    * - die
      - 455 x 185 um
-     - 555.0 x 234.9 um (top run 11)
+     - 568.620 x 239.220 um (top runs 13 to 16)
      - long edge south
    * - band
      - 455 x 30 um
@@ -687,7 +687,7 @@ both levels.
      - along the south edge, at least 32.4 um for the 28 um SRAM
    * - partition
      - 52 x 148 um
-     - 65.4 x 182.5 um (CI flow and run 7, with the registered splitter)
+     - 67.068 x 187.380 um (run 8, the frozen RTL)
      - eight in one row above the band, R0, channel 0 west
    * - channel between partitions
      - 2 to 4 um wide
@@ -742,7 +742,11 @@ arbiter of channel 7 and back would be about 760 um, more than the fclk
 cycle allows at the slow corner. Each channel's granted line, about 62 bits,
 runs out along the band to its join slice under its partition. The SRAM of a
 slice is placed MY in the west half and R0 in the east half, at the end of
-its partition away from the centre.
+its partition away from the centre. The placer does not keep the crossbar
+whole: in top run 13 each channel's credit and slot registers stood near
+that channel's slice (channel 7's at x = 489 um on average), and neither a
+floorplan region nor flops held in the centre after a first pass improved
+the arbitration paths (top runs 14 and 15).
 
 Across an SRAM only M6, and M4 beside it, is free for wires along the band.
 M6 has about 390 usable tracks over the SRAM's height, and at most three
@@ -788,6 +792,35 @@ partition's size most, and the design works for any value from 24 to 40. The
 value is set at the first synthesis to the one whose partition comes nearest
 24,000 cells, starting from 32. It is the parameter's default in the RTL,
 because the top instantiates the partition without overrides.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6e0397e. From there on, an RTL change needs a
+reason from a report, a review or a failing test, and the run that asks for
+it is named with the change. The outlines below are the ones that the
+floorplan scripts derive from the utilization targets (58% in the partition,
+53% at the top beside the partitions) and the synthesized area at the
+freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die outline
+     - die area
+     - cells after synthesis
+     - run
+   * - ``hbmc_chan``
+     - 67.068 x 187.380 um
+     - 12,567.2 um\ :sup:`2`
+     - 49,174
+     - partition run 8
+   * - ``hbmc``
+     - 568.620 x 239.220 um (2.38:1)
+     - 136,025.3 um\ :sup:`2`
+     - 100,167, partitions apart
+     - top run 17
 
 Measured
 --------

@@ -173,6 +173,36 @@ marked n/a.
      - n/a
      - 13,331 placed
      - top_layout
+   * - 14
+     - ``hbmc``
+     - placement (crossbar region with the grant flops), 568.6 x 239.2 um
+     - -1.4 / 0 (placed, as run 13)
+     - -2.8
+     - n/a
+     - n/a
+     - n/a
+     - 13,331 placed
+     - top_layout
+   * - 15
+     - ``hbmc``
+     - placement, port and crossbar flops held in the region's box
+     - -341.9 / 0 (placed)
+     - -190,763.2
+     - n/a
+     - n/a
+     - n/a
+     - 13,500 placed
+     - top_layout
+   * - 16
+     - ``hbmc``
+     - clock tree and global route, RTL of 6e0397e
+     - -10.3 / 0 (placed); -211.2 after the tree; -282.5 at global route
+     - -120,431.7 (global route)
+     - -98.1 ps (fclk, global route)
+     - 0
+     - n/a
+     - n/a
+     - top_layout
    * - B1
      - ``hbmc``
      - bench, clock gates in the RTL

@@ -239,3 +239,25 @@ stands. The RTL change (review L12) loads the grant register on every edge
 instead: its fields are read only with ``grant_valid``, so it needs no
 enable, and the latency stays at five cycles. Synthesis of the new RTL gives
 95,765 cells and 8 clock gates fewer (run 15's netlist, also used by run 16).
+
+Run 16 places that netlist as run 13 did. At placement fclk is -10.3 ps over
+16 endpoints (run 13: -1.4 ps over 2). After the tree, before repair, fclk
+is -307.3 ps over 2,317 endpoints (run 13: -402.3 ps over 1,711), and after
+the tree stage's repair -211.2 ps over 1,018 endpoints, with hold -74.0 ps
+over 407. The worst endpoints are now clock-gate enables at the centre,
+gates of the port stages whose enable follows the grant:
+
+.. code-block:: text
+
+   649.4  u_xbar.g_chan[7].spent_reg/CLK (clock network 649 ps)
+   ...    wire back to the centre (BUFx16f, BUFx6f, BUFx12f, 230 ps)
+   1128.6 arbitration (AND3, OA33, OR3, AND5)
+   1426.7 port stage (AO32, AO22, AO221, AOI211, NOR3)
+   1506.4 _172915__split3/ENA
+   1357.0 _172915__split3/CLK (clock network 414 ps), setup 84.1 ps
+                                                slack -252.3 ps
+
+Every gate's clock comes about 235 ps before its registers', so a gate whose
+enable is decided late in the cycle loses that much against a plain enable.
+Run 17 therefore synthesizes the port stages and the crossbar without clock
+gates (645 gates instead of 701, 100,167 cells instead of 95,765).
