@@ -441,6 +441,7 @@ module hbmc_tb;
   // ports
   bit offer_valid [8];
   int offer_id [8];
+  bit offer_on_port [8];
   int pending [8][$];
   spec_t directed [8][$];
   bit gate_on_notice [8];
@@ -668,6 +669,7 @@ module hbmc_tb;
       rst_pclk_n[i] = 1'b0;
       offer_valid[i] = 0;
       offer_id[i] = -1;
+      offer_on_port[i] = 0;
       gate_on_notice[i] = 0;
       last_notice_edge[i] = -10;
       gen_mode[i] = GEN_OFF;
@@ -1271,7 +1273,7 @@ module hbmc_tb;
     for (int i = 0; i < 8; i++) begin
       int id;
       if (top_enable_state == NO && req_ready[i]) report_error($sformatf("port %0d ready while ENABLE is 0", i));
-      if (!(offer_valid[i] && req_ready[i])) continue;
+      if (!(offer_on_port[i] && req_ready[i])) continue;
 
       // a port takes a request only with ENABLE at 1, so a write of 1 has taken effect
       if (top_enable_state == UNSURE && top_enable_target) begin
@@ -1285,6 +1287,7 @@ module hbmc_tb;
       requests[id].accept_time = fclk_time;
       pending[i].push_back(id);
       offer_valid[i] = 0;
+      offer_on_port[i] = 0;
       live_count++;
       accepted++;
     end
@@ -1329,8 +1332,11 @@ module hbmc_tb;
   end
 
   // Drive inputs on the falling edge, so that no clock inside the design sees them change at its own edge.
+  // An offer or a release hold made by another process takes effect here, and the next rising edge is judged
+  // by what was driven.
   always @(negedge fclk) begin
     for (int i = 0; i < 8; i++) begin
+      offer_on_port[i] = offer_valid[i];
       req_valid[i] <= offer_valid[i];
       if (offer_valid[i]) begin
         req_addr[i] <= requests[offer_id[i]].addr;
@@ -1340,7 +1346,10 @@ module hbmc_tb;
         req_parity[i] <= requests[offer_id[i]].parity;
       end
     end
-    for (int c = 0; c < 8; c++) rel_ready[c] <= rel_ready_drive[c];
+    for (int c = 0; c < 8; c++) begin
+      if (fclk_edge < rel_hold_until[c]) rel_ready_drive[c] = 0;
+      rel_ready[c] <= rel_ready_drive[c];
+    end
   end
 
   // pick model bookkeeping
