@@ -20,38 +20,35 @@ foreach corner_name $corners {
 source flow/report.tcl
 report_clock_slacks eco-before
 
-# Swap cells on failing setup paths to a faster threshold voltage
-# The three flavours of a cell share its footprint and pins, so the routed
-# wires stay as they are and no cell moves. A reroute after sizing and hold
-# buffers left 963,046 violations at 40% of its first pass (partition run 8).
-# The repair reads the global route's grid, so it starts an incremental
-# global route that is never finished; no wire changes. Every changed cell is
-# checked for an unchanged width.
+# Choose threshold-voltage swaps for the failing setup paths
+# The three flavours of a cell share its footprint and pins, so no cell moves
+# and no wire changes. The repair reads the global route's grid, and its
+# incremental global route drops the wires of every net that it touches (442
+# opens in partition run 8), so this session only lists the swaps, and
+# flow/eco_apply.tcl makes them on the routed database. A reroute after
+# sizing and hold buffers left 963,046 violations at 40% of its first pass.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence vt_swap
-set swapped 0
+report_clock_slacks eco-repaired
+
+# List every swap
+set swaps [open $out/5_4_eco_swaps.txt w]
+set count 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set master [$inst getMaster]
     if {![dict exists $before $name]} {
         error "eco_vt: new cell $name"
     }
-    set old_master [[ord::get_db] findMaster [dict get $before $name]]
-    if {[$old_master getName] eq [$master getName]} {
-        continue
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $before $name]} {
+        puts $swaps [list $name $master]
+        incr count
     }
-    if {[$old_master getWidth] != [$master getWidth]} {
-        error "eco_vt: $name changed width, [$old_master getName] to [$master getName]"
-    }
-    incr swapped
 }
-puts "eco_vt: $swapped cells swapped in place"
-
-# Report on the same parasitics, since no wire changed
-report_clock_slacks eco-after
-write_db $out/5_4_eco.odb
+close $swaps
+puts "eco_vt: $count swaps listed in $out/5_4_eco_swaps.txt"
 puts "eco_vt: [expr {[clock seconds] - $start}] s"

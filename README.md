@@ -124,7 +124,7 @@ content of one of its inputs changes.
 | clock gate copies beside their registers (top), clock trees, setup and hold repair at SS and FF | `cts.tcl`, `split_gates.tcl` | `4_cts.odb` |
 | global route | `grt.tcl` | `5_1_grt.odb` |
 | detailed route and fill | `droute.tcl` | `5_3_fill.odb` |
-| timing ECO on extracted wires, threshold-voltage swaps in place | `eco_vt.tcl` | `5_4_eco.odb` |
+| timing ECO on extracted wires: threshold-voltage swaps chosen, then made in place on the routed database | `eco_vt.tcl`, `eco_apply.tcl` | `5_4_eco.odb` |
 | final database, netlist, SPEF, DEF, GDS | `final.tcl`, `gds.py` | `6_final.*` |
 | hand-off views (LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS) | `handoff.tcl` | `views/` |
 
