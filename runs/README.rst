@@ -115,12 +115,12 @@ marked n/a.
      - partition_layout
    * - 8
      - ``hbmc_chan``
-     - global route (detailed route in progress), 67.1 x 187.4 um
-     - 0 / -90.7 (global route)
-     - -6,611.8
-     - -18.6 ps (pclk, SS and FF)
+     - detailed route (12 iterations), threshold-voltage ECO, GDS, whole sign-off; 67.1 x 187.4 um
+     - 0 / -90.7 (global route); 0 / -146.8 routed and extracted; met after the ECO
+     - -12,114.0 routed; 0 after the ECO
+     - -17.2 ps (pclk, FF)
      - 0
-     - n/a
+     - 40 (router); sign-off DRC passes
      - 7,722 after the tree
      - partition_run8
    * - 10
@@ -202,6 +202,16 @@ marked n/a.
      - 0
      - n/a
      - n/a
+     - top_layout
+   * - 17
+     - ``hbmc``
+     - clock tree and global route; no clock gates on the port stages and the crossbar
+     - -37.9 / 0 (placed); -17.7 after the tree; -112.6 at global route
+     - -33,294.8 (global route)
+     - -126.2 ps (fclk, global route)
+     - 0
+     - n/a
+     - 15,746 after the tree
      - top_layout
    * - B1
      - ``hbmc``

@@ -112,7 +112,50 @@ hold and delay cells, 4,490 sit on scan-shift paths: consecutive flops of a
 chain stand next to each other, so each hop is a short wire between two
 leaves whose arrivals differ by up to the pclk skew.
 
-Not done in this run: the end of the detailed route, ECO, final database,
-views and the whole sign-off. The ECO trial on run 7's routed database repaired setup, but
-its detailed route processed every net (about 17 GB) and was stopped to
-leave memory for the top's route, so the ECO's reroute time is not known.
+Detailed route, ECO and sign-off
+--------------------------------
+
+The detailed route ran again from the same global route at 12 threads with
+``DROUTE_END_ITER`` 12 and gave the first run's counts iteration by
+iteration (31,926 after the first), then 276, 228, 179, 153 and 72, and 40
+after the last: 12,581 s, 18 GB. All 40 sit in one spot about 10 um wide
+around (45, 140) um. The extracted layout missed pclk setup by 146.8 ps over
+300 endpoints at SS (the same ``entry_bank`` fan-out), and hold by 17.2 ps
+at FF.
+
+The ECO first repaired setup by sizing, Vt and pin swaps (+0.069 ps) and
+hold with 40 buffers (+5.0 ps), but the reroute of the 503 nets that this
+touched reached 963,046 violations at 40% of its first pass with 23 GB, and
+was stopped. The ECO stage is now threshold-voltage swaps alone
+(``eco_vt.tcl``, ``eco_apply.tcl``): the three flavours of a cell share its
+footprint, so no wire changes. Two traps on the way: the repair's
+incremental global route dropped the wires of the 442 nets that it touched
+(opens in the sign-off's trace), so the swaps are listed in one session and
+made on the routed database in another; and extraction before ``write_db``
+rewrote the wires in path order, so that the DEF lost the router's
+minimum-area patches (103,471 ``RECT`` entries, 7 missing shapes in the
+GDS). The swaps are 158 cells, and pclk setup goes from -146.8 ps to met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - routed, no ECO (``chan_run8``)
+     - after the ECO (``chan_run8e``)
+   * - setup at SS / TT / FF
+     - -146.8 ps at SS, 300 endpoints
+     - SETUP_E
+   * - hold at FF
+     - -17.2 ps, 20 endpoints
+     - HOLD_E
+   * - routing, DRC, LVS trace
+     - 40 router markers (12 rules); DRC passes; 5 shorts
+     - ROUTE_E
+   * - static IR drop
+     - 0.23% (1.58 mV)
+     - IR_E
+   * - verdict
+     - FAIL, 19 checks passed
+     - VERDICT_E
+
+The project's own checks on the final netlist of the ECO: SCAN_E

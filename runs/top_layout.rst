@@ -261,3 +261,40 @@ Every gate's clock comes about 235 ps before its registers', so a gate whose
 enable is decided late in the cycle loses that much against a plain enable.
 Run 17 therefore synthesizes the port stages and the crossbar without clock
 gates (645 gates instead of 701, 100,167 cells instead of 95,765).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 16
+     - run 17
+   * - cells after synthesis
+     - 95,765
+     - 100,167
+   * - fclk WNS placed
+     - -10.3 ps, 16 endpoints
+     - -37.9 ps, 900 endpoints
+   * - fclk WNS after the tree, before repair
+     - -307.3 ps, 2,317 endpoints
+     - -126.7 ps, 2,949 endpoints
+   * - fclk WNS after the tree stage
+     - -211.2 ps, 1,018 endpoints
+     - -17.7 ps, 244 endpoints
+   * - fclk hold after the tree stage
+     - -74.0 ps
+     - -79.5 ps
+   * - fclk at global route, setup / hold
+     - -282.5 / -98.1 ps
+     - -112.6 / -126.2 ps
+   * - global-route overflow
+     - 0
+     - 0
+
+Run 17's figures after the tree (``scripts/layout_figures.tcl`` on
+``4_cts.odb``): 117,221 cells, 15,746 um\ :sup:`2`, utilization 60.0%
+beside the partitions (target 53%), SLVT 2.29%, hold and delay cells 6.98%
+of cell area (4.93% on scan-shift hops), fclk insertion 150 / 574 / 735 ps
+(min / mean / max, the maximum at the SRAM clock pins) and pclk up to
+579 ps. The top is not yet routed: its first detailed-route iteration took
+57 minutes at 12 threads in run 12, so a route has to start early in a
+session, on run 17's placement or a better one.

@@ -13,55 +13,56 @@ completion captures and the eight SRAMs, and eight copies `u_chan0` to
 
 ![Top level after its clock tree](doc/hbmc_cts.png)
 
-The picture is the top level after its clock tree and global route (run 12
-of [runs](runs/README.rst)): the row of eight partitions (hatched) above the
+The picture is the top level after its clock tree (run 17 of
+[runs](runs/README.rst)): the row of eight partitions (hatched) above the
 band of top logic along the south edge, the power straps of the band, and
 the SRAMs as dark blocks at the end of each partition away from the centre.
 It is made by `scripts/layout_picture.py` from the database's DEF.
 
-**Status: not signed off.** The partition has been taken through scan
-stitching, clock tree, routing and GDS once (run 7) and, on the current RTL,
-again to global route and detailed route (run 8, see
-`runs/partition_run8.rst`). Its whole sign-off run of run 7 failed gatesim,
-slack, clocks, electrical, crossings and equivalence; since then the gate
-runs no longer stop at reset, the crossings are listed (0 unlisted), the
-shift-mode false paths to D pins carry their proof, and the scan ports are
-buffered. The top has its clock tree and a global route without overflow
-(run 12), with fclk missing setup by 206 ps; a first detailed route of it was
-stopped in its second iteration, and run 13 shows that the miss needs an RTL
-change at the crossbar (see `runs/top_layout.rst`). The RTL is not frozen:
-that change comes first. Misses against the targets are listed below and in
-`signoff/pending`.
+**Status: not signed off. RTL frozen at 6e0397e** (Specification, section
+RTL freeze: partition 67.068 x 187.380 um, 12,567.2 um2, 49,174 cells after
+synthesis; top 568.620 x 239.220 um, 136,025.3 um2, 100,167 cells after
+synthesis). The partition of the frozen RTL has been routed, repaired by an
+ECO of threshold-voltage swaps, streamed to GDS and taken through a whole
+sign-off run (run 8, see `runs/partition_run8.rst`): setup now meets at every
+corner, and the run fails on 40 routing violations in one spot (five of them
+shorts), a few hold and slew misses and the clock slew at TT. The top has its
+clock tree and a global route without overflow (run 17), with fclk -17.7 ps
+after the tree and -112.6 ps at global route; it has no detailed route, GDS
+or whole sign-off run yet. Misses against the targets are listed below and
+in `signoff/pending`.
 
 ## Targets and measured figures
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained line rate (`bench_line_rate_pct`) | at least 90% | 85.1% | bench `+test=workload`, CI on a69e886 |
-| pick order (`bench_max_pick_order_late_cycles`) | 0 | 0 (190 before the L8 fix) | bench `+test=contention` and `+test=errors`, CI on a69e886 |
-| partition cells | about 24,000 (`cells` 48,000, size check 72,000) | 49,174 synthesized, 51,944 placed, 55,850 after the clock tree, at `QUEUE_DEPTH` 24 (run 7: 46,774, 47,033, 50,720) | run 8 |
-| top cells (partitions apart) | about 17,000 (`cells` 34,000, size check 51,000) | 95,801 synthesized, 101,829 placed (run 13); 113,967 after the clock tree (run 12) | runs 12 and 13 |
+| sustained line rate (`bench_line_rate_pct`) | at least 90% | 85.1% | bench `+test=workload`, CI on 70882c7 |
+| pick order (`bench_max_pick_order_late_cycles`) | 0 | 0 | bench `+test=contention` and `+test=errors`, CI on 70882c7 |
+| partition cells | about 24,000 (`cells` 48,000, size check 72,000) | 49,174 synthesized, 51,944 placed, 55,850 after the clock tree, at `QUEUE_DEPTH` 24 | run 8 |
+| top cells (partitions apart) | about 17,000 (`cells` 34,000, size check 51,000) | 100,167 synthesized (90,713 without buffers and ties), 117,221 after the clock tree | run 17 |
 | partition placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | 0 / -4.0 ps | run 8 |
-| top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -3.1 / met | run 12 (-7.8 in run 11) |
-| partition setup at SS, routed and extracted | no violation | fclk and rclk met, pclk -95.4 ps (268 endpoints) | run 7 |
-| partition hold at SS and FF, routed | no violation | met, +25.0 ps | run 7 |
-| top setup and hold at global route | no violation | fclk -205.5 ps setup, -114.7 ps hold; pclk and rclk met but for pclk7 hold -4.8 ps | run 12 |
+| top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -37.9 / met | run 17 |
+| partition setup, routed and extracted | no violation | met at SS, TT and FF after the ECO (-146.8 ps at SS before it) | run 8, whole sign-off |
+| partition hold, routed and extracted | no violation | -17.2 ps at FF, 20 endpoints (scan hops in the queue) | run 8, whole sign-off |
+| top setup and hold after the clock tree | no violation | fclk -17.7 ps setup, -79.5 ps hold; pclk and rclk met | run 17 |
+| top setup and hold at global route | no violation | fclk -112.6 ps setup, -126.2 ps hold | run 17 |
 | partition utilization | 58% | 58.3% placed, 64.2% after the clock tree (4,490 scan-shift hold cells) | run 8 |
-| top utilization (cells and SRAMs over the area beside the partitions) | 53% | 53.1% placed, 60.5% after the clock tree | run 11; run 12 |
-| outline | about 2.5:1, long edge south | 555.0 x 234.9 um, 2.36:1 | run 11 |
-| SLVT share | at most 35% | 1.84% (partition), 2.71% (top), after the clock tree | runs 8 and 12 |
-| top global-route overflow | 0 | 0 (9,844 in run 8) | runs 10, 11 and 12 |
-| partition routing violations | 0 | 0 | run 7 |
-| hold buffers and delay cells | under 8% of cell area | 6.12% (partition), 7.61% (top) | runs 8 and 12, after the clock tree |
-| skew inside the partition | 80 ps | fclk 24, pclk 38, rclk 4 ps after the tree | run 8 |
+| top utilization (cells and SRAMs over the area beside the partitions) | 53% | 60.0% after the clock tree | run 17 |
+| outline | about 2.5:1, long edge south | 568.620 x 239.220 um, 2.38:1 | runs 13 to 17 |
+| SLVT share | at most 35% | 1.84% (partition), 2.29% (top), after the clock tree | runs 8 and 17 |
+| top global-route overflow | 0 | 0 | runs 16 and 17 |
+| partition routing violations | 0 | 40 after 12 router iterations, all within 10 um at (45, 140) um | run 8 |
+| partition DRC | no class beyond a stock block's | passes | run 8, whole sign-off |
+| hold buffers and delay cells | under 8% of cell area | 6.12% (partition), 6.98% (top) | runs 8 and 17, after the clock tree |
+| skew inside the partition | 80 ps | fclk 24, pclk 38, rclk 4 ps | run 8 |
 | skew per domain across levels | 100 ps | not measured (needs flat timing on routed levels) | |
-| fclk and pclk insertion | at most 600 ps | partition 212 / 367 ps; top fclk 676 ps, pclk up to 552 ps | runs 7 and 12 |
-| scan flush through every chain | all chains | partition: 6 of 6 pass | run 7, routed netlist |
-| reset X check | no unknown control output | partition passes | run 7, synthesized and routed netlists |
-| static IR drop | 0.5% partition, 2.0% top | partition 0.43% (2.98 mV); top not run | run 7, whole sign-off |
-| mutants caught, top | 26 of 30, 14 of 20 in control | passes, 5 survivors listed below | CI on a69e886 |
-| mutants caught, partition | 26 of 30, 14 of 20 in control | passes, 2 survivors | CI on a69e886 |
-| line and branch coverage | 90% | passes at both levels | CI on a69e886 |
+| fclk and pclk insertion | at most 600 ps | partition 208 / 375 ps; top fclk 735 ps at the SRAM clock pins (574 ps mean), pclk up to 579 ps | runs 8 and 17 |
+| scan flush through every chain | all chains | partition: 6 of 6 pass | run 8, routed netlist |
+| reset X check | no unknown control output | partition passes | run 8, routed netlist |
+| static IR drop | 0.5% partition, 2.0% top | partition 0.23% (1.58 mV); top not run | run 8, whole sign-off |
+| mutants caught, top | 26 of 30, 14 of 20 in control | passes, 4 survivors listed below | CI on 70882c7 |
+| mutants caught, partition | 26 of 30, 14 of 20 in control | passes, 2 survivors | CI on 70882c7 |
+| line and branch coverage | 90% | passes at both levels | CI on 70882c7 |
 
 The partition came out about twice its estimate and the top about five
 times. The estimates assumed about 2.5 cells per state flop; the scheduler's
@@ -150,38 +151,43 @@ CI, under five minutes each).
 
 ## Open items
 
-- RTL freeze not declared: the top's fclk miss (run 13) is a path longer
-  than one cycle from the crossbar's credit registers through the
-  arbitration to the grant registers of the far slices, so the crossbar's
-  grant and its payload need a register stage (see `runs/top_layout.rst`).
-  Splitting the clock gates beside their registers did not help (-402.3 ps
-  before repair in run 13, -407.7 ps in run 12).
+- Partition routing: 40 violations remain after the router's 12 iterations
+  (run 8), all in one spot about 10 um wide at (45, 140) um, among them five
+  shorts that the layout-versus-schematic trace reports. The router's tail
+  iterations spent about 12 minutes each on that spot alone. The ECO that
+  sized cells and added hold buffers could not be rerouted (963,046
+  violations at 40% of its first pass), so the ECO is now threshold-voltage
+  swaps alone, which need no new wire.
+- Partition hold at FF: -17.2 ps on 20 scan hops between queue entries, and
+  `scan_out5` -14.3 ps at FF in shift mode (ends on the rclk tree); the flow
+  repairs hold against the functional port budgets only, and the ECO adds no
+  buffer. Slew: 58 pins up to 0.348 ns against 0.32 ns at SS; clock slew
+  85 ps against 60 ps at TT on 52 pins.
+- Partition utilization 64.2% after the clock tree against 58%: 4,490 hold
+  cells on scan-shift hops.
+- Top: fclk -17.7 ps after the tree and -112.6 ps at global route (run 17),
+  hold -126.2 ps at global route. The clock gates see their clock about
+  235 ps before their registers, so gates whose enable comes late still
+  bind; the port stages and the crossbar now have none (run 16: -211.2 ps
+  after the tree with them). fclk insertion 735 ps at the SRAM clock pins
+  against 600 ps, utilization 60.0% against 53%. No detailed route, GDS,
+  views, flat timing, cross-level skew, top IR drop or whole sign-off run:
+  the top's route takes about an hour an iteration at 12 threads (run 12).
+- Top size: 100,167 cells after synthesis against the size check's 51,000
+  (the ungated enables of the port stages and the crossbar added 4,400).
 - Line rate 85.1% against 90%: the read-write turnaround and per-bank refresh
   of busy banks (see `runs/line_rate.rst`). A write drain that holds reads
   back reached 89.2% but breaks the oldest-row-hit rule and was left out.
-- Finding L11: the interface's refresh bound leaves out `T_RTP`; with bench
-  seeds 3, 4 and 6 `+test=pick` sees a bank refreshed 819 cycles apart
-  against the bound of 817. The twelve runs use seed 1, which passes.
-- Partition timing: pclk -90.7 ps at global route in run 8, on the fan-out
-  of the queue's `entry_bank` registers into the row-ready logic. The ECO's
-  setup repair by sizing closed the same kind of miss on run 7 (-95.4 ps to
-  0), but the ECO's reroute processed every net and has not run to its end.
-- Partition utilization 64.2% after the clock tree against 58%: 4,490 hold
-  cells on scan-shift hops. The shift-mode output hold of `scan_out5` and
-  `scan_out0` (-80.0 ps at SS on run 7) needs hold buffers in the layout:
-  the flow repairs hold against the functional port budgets only.
-- Top: the first detailed route (run 12, stopped in its second iteration)
-  took 57 minutes for its first iteration at 12 threads and left 80,697
-  violations; the top needs its fclk met before a full route. fclk insertion
-  676 ps against 600 ps, utilization 60.5% after the clock tree, and shift
-  hold on the top's SI pins (155 endpoints, -103.5 ps in an estimate on run
-  12's tree).
-- Top size: over the size check's 51,000 cells.
-- Surviving mutants, caught by no run yet (CI on a69e886): at the top the
-  drain count's low bit, the ring node state of partition 3, the CCD
-  timer's reset value, one slot-busy update and slice 6's replay address
-  load; in the partition the first reset stage of pclk and one bank-group
-  timer's reset. The crowded-refresh phase of `+test=pick` catches the
-  refresh choice's offset 25, which survived before it.
-- The whole sign-off run, both modes and every corner, on the top; the
-  top's hand-off views; flat timing and skew across the levels.
+- Surviving mutants (sign-off of the top, build/signoff/mut_top5, and CI on
+  70882c7): at the top the drain count's reset value (reloaded from
+  `DRAIN_CYCLES` before it is read), the ring node's state in a branch that
+  no state reaches, the CCD timer's reset value (it runs out within the
+  400 cycles of `RECOVERY` that follow every pclk reset) and one slot's
+  update enable held at 1 (the flops then load their own value); in the
+  partition the first reset stage of pclk and one bank-group timer's reset,
+  both hidden by `RECOVERY` in the same way. None of them changes an output
+  that the ports can see in any run that the specification allows, but the
+  sign-off did not prove them equivalent. The replay address of slice 6,
+  which survived before, is now caught by the replay phase of `+test=ecc`.
+- Scan capture mode is not defined: in a capture cycle on sclk the
+  cross-tree paths would miss hold, so ATPG must mask the crossing flops.
