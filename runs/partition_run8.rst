@@ -116,7 +116,7 @@ Detailed route, ECO and sign-off
 --------------------------------
 
 The detailed route ran again from the same global route at 12 threads with
-``DROUTE_END_ITER`` 12 and gave the first run's counts iteration by
+``Dthe same 40 router markers; DRC passes on the 36 of 133 windows that the sign-off drew; 5 shortsND_ITER`` 12 and gave the first run's counts iteration by
 iteration (31,926 after the first), then 276, 228, 179, 153 and 72, and 40
 after the last: 12,581 s, 18 GB. All 40 sit in one spot about 10 um wide
 around (45, 140) um. The extracted layout missed pclk setup by 146.8 ps over
@@ -144,18 +144,26 @@ GDS). The swaps are 158 cells, and pclk setup goes from -146.8 ps to met.
      - after the ECO (``chan_run8e``)
    * - setup at SS / TT / FF
      - -146.8 ps at SS, 300 endpoints
-     - SETUP_E
+     - met at SS, TT and FF (+0.034 ps at SS)
    * - hold at FF
      - -17.2 ps, 20 endpoints
-     - HOLD_E
+     - -17.2 ps, 20 endpoints (scan hops)
    * - routing, DRC, LVS trace
-     - 40 router markers (12 rules); DRC passes; 5 shorts
-     - ROUTE_E
+     - 40 router markers (12 rules); DRC passes on the 36 of 133 windows drawn; 5 shorts
+     - the same 40 router markers; DRC passes on the 36 of 133 windows that the sign-off drew; 5 shorts
    * - static IR drop
      - 0.23% (1.58 mV)
-     - IR_E
+     - 0.23% (1.58 mV)
    * - verdict
      - FAIL, 19 checks passed
-     - VERDICT_E
+     - FAIL, 19 checks passed; the failures are the rows of the pending list and five rows of it that no longer fail (removed since)
 
-The project's own checks on the final netlist of the ECO: SCAN_E
+Power is 7.45 mW at the sign-off's corner. The project's own checks on the
+final netlist of the ECO all ran: the scan flush passes through all six
+chains (1,463 flops on each pclk chain, 102 on rclk), the four-state reset
+check passes (no control output unknown), and every one of the 7,114 scan
+flops takes its scan enable from ``scan_en`` through at most 19 buffers, so
+the shift-mode false paths to D pins hold. The layout figures are those
+after the tree (utilization 64.2% against 58%, the one miss). The hand-off
+views (LEF, Liberty at SS, TT and FF, each written in a session of its own,
+netlist, SPEF, SDC of both modes and GDS) are in ``build/hbmc_chan/views``.

@@ -52,7 +52,7 @@ in `signoff/pending`.
 | SLVT share | at most 35% | 1.84% (partition), 2.29% (top), after the clock tree | runs 8 and 17 |
 | top global-route overflow | 0 | 0 | runs 16 and 17 |
 | partition routing violations | 0 | 40 after 12 router iterations, all within 10 um at (45, 140) um | run 8 |
-| partition DRC | no class beyond a stock block's | passes | run 8, whole sign-off |
+| partition DRC | no class beyond a stock block's | passes on the 36 of 133 windows that the sign-off drew | run 8, whole sign-off |
 | hold buffers and delay cells | under 8% of cell area | 6.12% (partition), 6.98% (top) | runs 8 and 17, after the clock tree |
 | skew inside the partition | 80 ps | fclk 24, pclk 38, rclk 4 ps | run 8 |
 | skew per domain across levels | 100 ps | not measured (needs flat timing on routed levels) | |
