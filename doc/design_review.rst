@@ -357,5 +357,5 @@ design work began.
      - The grant register loads on every edge; its fields are read only
        with ``grant_valid``. A request still reaches its input queue five
        cycles after acceptance.
-     - bench, thirteen runs; top run 15
+     - bench, twelve runs; top runs 16 and 17
      - fixed in the RTL
