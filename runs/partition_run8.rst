@@ -156,7 +156,7 @@ GDS). The swaps are 158 cells, and pclk setup goes from -146.8 ps to met.
      - 0.23% (1.58 mV)
    * - verdict
      - FAIL, 19 checks passed
-     - FAIL, 19 checks passed; the failures are the rows of the pending list and five rows of it that no longer fail (removed since)
+     - FAIL, 19 checks passed (five pending rows no longer failed); with the rows restated (``chan_run8f``): SIGNOFF OPEN, 22 checks passed, open routing, lvs, slack, clocks, electrical and record
 
 Power is 7.45 mW at the sign-off's corner. The project's own checks on the
 final netlist of the ECO all ran: the scan flush passes through all six

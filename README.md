@@ -24,9 +24,11 @@ RTL freeze: partition 67.068 x 187.380 um, 12,567.2 um2, 49,174 cells after
 synthesis; top 568.620 x 239.220 um, 136,025.3 um2, 100,167 cells after
 synthesis). The partition of the frozen RTL has been routed, repaired by an
 ECO of threshold-voltage swaps, streamed to GDS and taken through a whole
-sign-off run (run 8, see `runs/partition_run8.rst`): setup now meets at every
-corner, and the run fails on 40 routing violations in one spot (five of them
-shorts), a few hold and slew misses and the clock slew at TT. The top has its
+sign-off run (run 8, see `runs/partition_run8.rst`): `SIGNOFF OPEN`, 22
+checks passed, with routing, the layout-versus-schematic trace, slack, clocks,
+electrical and record open in `signoff/pending`. Setup meets at every corner;
+the open items are 40 routing violations in one spot (five of them shorts),
+hold at FF on scan hops, slew, and the clock slew at TT. The top has its
 clock tree and a global route without overflow (run 17), with fclk -17.7 ps
 after the tree and -112.6 ps at global route; it has no detailed route, GDS
 or whole sign-off run yet. Misses against the targets are listed below and
