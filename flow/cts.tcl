@@ -78,6 +78,10 @@ foreach entry $sram_pins {
     $iterm connect [[$flop findITerm CLK] getNet]
 }
 puts "cts: [llength $sram_pins] SRAM clock pins on the register tree"
+if {[llength $sram_pins]} {
+    source flow/sram_clocks.tcl
+    buffer_sram_clocks $block fakeregfile_64x64 BUFx12_ASAP7_75t_L
+}
 
 # Legalize the tree's buffers
 set_propagated_clock [all_clocks]

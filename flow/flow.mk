@@ -92,7 +92,7 @@ scan-hbmc_chan scan-hbmc: scan-%: place-%
 
 .PHONY: cts-hbmc_chan cts-hbmc
 cts-hbmc_chan cts-hbmc: cts-%: scan-%
-	$(call stage,$*,cts,4_cts.odb,build/$*/4_1_scan.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/cts.tcl flow/split_gates.tcl,CORNERS="SS FF" $(OPENROAD) flow/cts.tcl)
+	$(call stage,$*,cts,4_cts.odb,build/$*/4_1_scan.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/cts.tcl flow/split_gates.tcl flow/sram_clocks.tcl,CORNERS="SS FF" $(OPENROAD) flow/cts.tcl)
 
 .PHONY: grt-hbmc_chan grt-hbmc
 grt-hbmc_chan grt-hbmc: grt-%: cts-%
