@@ -24,13 +24,23 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# Repair at this stage took over twenty minutes a pass on the partition, so
-# timing is only reported here; the clock tree stage repairs with a margin
-# for the routed wires, and the ECO stage repairs on the extracted layout
+# Repair setup, then hold, on the global route's wires, and route the
+# changed nets again. On the top's run 18 this took 44 minutes at 3 threads
+# and brought fclk from -113.6 to -62.8 ps setup and from -91.6 to -56.2 ps
+# hold; without it, hold lost about 50 ps from the tree stage's estimate to
+# the global route (run 18: -38.6 -> -91.6 ps).
+source flow/report.tcl
+report_clock_slacks grt-before
+repair_design
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_incr.rpt
+estimate_parasitics -global_routing
 
 # Report functional timing
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-source flow/report.tcl
 report_clock_slacks grt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

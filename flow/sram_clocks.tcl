@@ -6,8 +6,8 @@
 # over the leaf's long wire to the SRAM's edge, and slowed the leaf's own
 # registers. buffer_sram_clocks gives each SRAM clock pin a buffer of its own
 # beside the pin, fed from the net that feeds the leaf buffer. On run 17's
-# tree, before repair, with wires estimated (build/hbmc18t, trial of this
-# script): SRAM clock pins 650 to 748 ps -> 589 to 649 ps, the ungated
+# tree, before repair, with wires estimated (scripts/tree_arrivals.tcl with
+# BUFFER_SRAMS=1): SRAM clock pins 650 to 748 ps -> 589 to 649 ps, the ungated
 # registers' latest arrival 696 -> 648 ps, hold -156.1 -> -112.4 ps, setup
 # -126.7 ps before and after, at SS.
 

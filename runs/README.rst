@@ -213,6 +213,16 @@ marked n/a.
      - n/a
      - 15,746 after the tree
      - top_layout
+   * - 18
+     - ``hbmc``
+     - clock tree and global route on run 17's placement; SRAM clock buffers, routed partition views
+     - -58.4 after the tree; -113.6 at global route, -62.8 after repair there
+     - -1,806.1 (global route, repaired)
+     - -56.2 ps (fclk, global route, repaired)
+     - 0
+     - n/a
+     - 15,693 after the tree
+     - top_layout
    * - B1
      - ``hbmc``
      - bench, clock gates in the RTL

@@ -298,3 +298,117 @@ of cell area (4.93% on scan-shift hops), fclk insertion 150 / 574 / 735 ps
 579 ps. The top is not yet routed: its first detailed-route iteration took
 57 minutes at 12 threads in run 12, so a route has to start early in a
 session, on run 17's placement or a better one.
+
+Clock tree of run 17, read
+--------------------------
+
+Arrivals of fclk at SS on run 17's tree before repair (``4_cts_tree.odb``,
+clock wires estimated on M5 as the tree stage does, the routed partition's
+views; ``scripts/tree_arrivals.tcl`` with ``BUFFER_SRAMS=1``, output in
+``build/logs/tree_arrivals17.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - min / median / max (ps)
+   * - registers behind a clock gate
+     - 6,537
+     - 545 / 594 / 656
+   * - registers without a gate
+     - 5,206
+     - 574 / 588 / 696
+   * - SRAM clock pins
+     - 16
+     - 650 / 691 / 748
+   * - partition ``fclk`` pins
+     - 8
+     - 354 to 408
+
+Gated and ungated registers are balanced on the median; the spread of about
+150 ps lies within each group. The tree builder times the 614 clock gates
+and the eight partition pins as one macro tree, and delays the register
+tree's root by eight BUFx12 (about 170 ps) to meet it. The macro tree
+reaches the partition pins through seven levels of BUFx12 at 31 to 42 ps
+each, and each partition adds about 208 ps inside (run 8). The insertion of
+about 600 ps is therefore set by the trunk to the partitions: a trunk of its
+own along the band, with the registers balanced to it, is the next step
+for the 600 ps target.
+
+The SRAM clock pins hang on the leaf net of the nearest ungated register,
+and came 60 to 160 ps after that leaf's registers over the leaf's wire to
+the SRAM's edge. ``flow/sram_clocks.tcl`` now gives each SRAM clock pin a
+buffer of its own beside the SRAM, fed from the leaf buffer's input. On the
+same tree: SRAM clock pins 589 / 613 / 649 ps, the ungated registers'
+latest arrival 696 -> 648 ps, hold before repair -156.1 -> -112.4 ps, setup
+unchanged at -126.7 ps. Moving each clock gate's clock pin up its chain of
+tree buffers, until its registers' mean met the ungated median, moved 52 of
+614 gates and changed neither the spread nor hold, and was left out.
+
+Run 18: SRAM clock buffers and the routed partition's views
+-----------------------------------------------------------
+
+Run 18 takes run 17's stitched placement (``4_1_scan.odb``) through the
+clock tree and global route again, at 3 threads beside run 17's detailed
+route, with two changes: each SRAM clock pin gets its own buffer
+(``flow/sram_clocks.tcl``), and the top is timed against the routed
+partition's views (``CHAN_VIEWS=build/hbmc_chan/views``, run 8 after its
+ECO) instead of the views from the partition's tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - run 18
+   * - fclk after the tree stage, setup / hold
+     - -17.7 / -79.5 ps
+     - -58.4 / -38.6 ps
+   * - fclk at global route, setup / hold
+     - -112.6 / -126.2 ps
+     - -113.6 / -91.6 ps
+   * - fclk at global route after repair on its wires
+     - not run
+     - -62.8 / -56.2 ps (149 / 53 endpoints)
+   * - global-route overflow
+     - 0
+     - 0
+   * - cells after the tree
+     - 117,221
+     - 116,609
+   * - utilization beside the partitions
+     - 60.0%
+     - 59.8%
+   * - fclk insertion, min / mean / max
+     - 150 / 574 / 735 ps
+     - 149 / 561 / 672 ps
+   * - fclk at the SRAM clock pins
+     - 629 to 735 ps
+     - 559 to 673 ps
+   * - fclk at the partition pins
+     - 354 to 400 ps
+     - 329 to 385 ps
+   * - pclk insertion, worst channel
+     - 579 ps (pclk1)
+     - 623 ps (pclk1, mean 604 ps)
+   * - hold and delay cells
+     - 6.98%
+     - 6.54% (scan shift 4.87%, level boundary 1.08%)
+
+Figures from ``scripts/layout_figures.tcl`` on each run's ``4_cts.odb``
+(``build/logs/fig_top17.txt``, ``build/logs/fig_top18.txt``) and from the
+stages' own reports. The SRAM buffers took 62 ps off the worst fclk
+insertion and 35 ps off hold at global route. The routed partition's views
+carry more pclk latency than the views from its tree, and the top's pclk
+registers are balanced to it, so pclk1 now misses 600 ps. Run 18 is not
+routed in this pass; run 17's route was already under way on run 17's tree.
+
+The global-route stage now repairs setup and then hold on the global
+route's wires and routes the changed nets again (``flow/grt.tcl``; first
+run as a trial on run 18, 44 minutes at 3 threads, ``build/hbmc18/grt_repair.log``):
+206 buffers and 1,570 resized cells (1,230 of them threshold-voltage swaps)
+took fclk setup from -113.6 to -62.8 ps; hold went from -91.6 to -56.2 ps,
+though the hold repair itself added one buffer and stopped with RSZ-0064.
+Run 18's repaired global route (``build/hbmc18/5_1_grt.odb``) is the start
+for the top's next detailed route.

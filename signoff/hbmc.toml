@@ -5,11 +5,13 @@ patience = 4
 
 [vars]
 chan_views = "build/hbmc_chan/views"
+# the top's build folder; a trial run's own folder with -D top_out=build/NAME
+top_out = "build/hbmc"
 
 [files]
-synth = "build/hbmc/1_synth.v"
-odb = "build/hbmc/6_final.odb"
-gds = "build/hbmc/6_final.gds"
+synth = "$top_out/1_synth.v"
+odb = "$top_out/6_final.odb"
+gds = "$top_out/6_final.gds"
 
 [[mode]]
 name = "func"
