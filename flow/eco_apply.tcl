@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 # Swap each listed cell in place
 set swaps [open $out/5_4_eco_swaps.txt]
 set count 0
+set skipped 0
 foreach line [split [read $swaps] \n] {
     if {[string trim $line] eq ""} {
         continue
@@ -19,15 +20,19 @@ foreach line [split [read $swaps] \n] {
     if {$inst eq "NULL" || $master eq "NULL"} {
         error "eco_apply: can't read '$line'"
     }
+    # A cell of another size would need new wires: leave it and list it
+    # (the repair sized 16 cells up beside 3,206 swaps on top run 17)
     set old_master [$inst getMaster]
     if {[$old_master getWidth] != [$master getWidth] || [$old_master getHeight] != [$master getHeight]} {
-        error "eco_apply: $name would change size, [$old_master getName] to $master_name"
+        puts "eco_apply: $name left as [$old_master getName], since $master_name has another size"
+        incr skipped
+        continue
     }
     $inst swapMaster $master
     incr count
 }
 close $swaps
-puts "eco_apply: $count cells swapped in place"
+puts "eco_apply: $count cells swapped in place, $skipped resized cells left out"
 
 # Save before extraction, which rewrites the wires in path order and drops
 # the router's minimum-area patches from the DEF (partition run 8)

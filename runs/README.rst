@@ -213,6 +213,16 @@ marked n/a.
      - n/a
      - 15,746 after the tree
      - top_layout
+   * - 17r
+     - ``hbmc``
+     - run 17 routed (nine router passes), threshold-voltage ECO, GDS, views, whole sign-off
+     - -109.6 / 0 (extracted, after the ECO); -182.9 before it
+     - -22,045.5 (after the ECO)
+     - -111.1 ps (fclk, SS)
+     - 0
+     - 0 router markers; DRC not finished
+     - 15,746 after the tree
+     - top_layout
    * - 18
      - ``hbmc``
      - clock tree and global route on run 17's placement; SRAM clock buffers, routed partition views

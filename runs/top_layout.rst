@@ -412,3 +412,126 @@ took fclk setup from -113.6 to -62.8 ps; hold went from -91.6 to -56.2 ps,
 though the hold repair itself added one buffer and stopped with RSZ-0064.
 Run 18's repaired global route (``build/hbmc18/5_1_grt.odb``) is the start
 for the top's next detailed route.
+
+Detailed route of run 17
+------------------------
+
+Run 17's global route (``build/hbmc17/5_1_grt.odb``, the tree of
+``4_cts.odb`` without repair at global route) was routed in detail at 12
+threads with ``DROUTE_END_ITER=8`` (``build/logs/top17r.sh``), after the
+routed partition's obstructions were added to the partition's master
+(``flow/droute.tcl``). It ended without a violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - router pass
+     - time
+     - violations at its end
+   * - 0
+     - 50 min
+     - 54,751
+   * - 1
+     - 62 min
+     - 14,678
+   * - 2
+     - 50 min
+     - 12,422
+   * - 3
+     - 31 min
+     - 782
+   * - 4
+     - 10 min
+     - 64
+   * - 5
+     - 4 min
+     - 16
+   * - 6
+     - 2 min
+     - 10
+   * - 7
+     - 2 min
+     - 10
+   * - 8
+     - 8 min
+     - 0
+
+In all 3 h 45 min wall time, 23.8 GB peak, 999,526 um of wire (M2 203,186,
+M3 299,245, M4 274,332, M5 94,950, M6 124,037, M7 3,773 um) and 1,504,719
+vias; 114,200 filler and decoupling cells followed. Run 12's first pass had
+left 80,697 violations in 57 minutes on a more crowded placement.
+
+Extracted at SS and FF before the ECO (``flow/eco_vt.tcl``): fclk setup
+-182.9 ps over 2,056 endpoints, hold -107.3 ps over 656; every pclk and rclk
+meets setup, pclk7 misses hold by 1.9 ps on two endpoints. The setup loss
+from global route (-112.6 ps) is on the slices' grant-context registers
+(``g_slice[3].u_slice.grant_context[47]_reg/D`` first). The repair resized 3,222
+cells, 3,206 by threshold voltage and 16 up in size (its vt_swap sequence
+still sized a few), and listed 3,213 changed cells; ``flow/eco_apply.tcl``
+made 3,199 of them in place and now leaves out the 14 that would change a
+cell's size and so need new wires (it stopped on the first of them before).
+After the ECO: fclk setup -109.6 ps over 953 endpoints, hold -111.1 ps over
+663 endpoints.
+
+Final database, views and sign-off of run 17
+--------------------------------------------
+
+``flow/final.tcl`` wrote the final database, netlist, DEF and SPEF (3.5
+minutes) and ``flow/gds.py`` the GDS with the partition's run-8 GDS merged
+(0 errors, the SRAMs' cells left empty as the kit has only their abstract);
+``flow/handoff.tcl`` wrote the top's views, one corner a session (9
+minutes). Extracted at SS: fclk setup -109.6 ps, hold -111.1 ps.
+
+Own checks on the routed netlists (logs in ``build/logs``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan flush, every chain of the top and its eight partitions
+     - 65 of 65 chains pass (``chk17_flush.txt``)
+   * - four-state reset check
+     - passes: 58 control and constant outputs known after reset, 115 of
+       204 data outputs with unknown bits while their valid is 0
+       (``chk17_xcheck.txt``)
+   * - scan enable of every scan flop (proof of the shift-mode false paths)
+     - passes: 14,229 scan flops take SE from scan_en through at most 36
+       buffers (``chk17_scan_enable.txt``)
+   * - layout figures on ``6_final.odb``
+     - utilization 60.0% (53%) and fclk insertion 147 / 574 / 735 ps miss;
+       SLVT 5.02% after the ECO, hold and delay cells 6.98%, pclk insertion
+       at most 579 ps pass (``fig_top17f.txt``)
+
+The first whole sign-off run of the top (``signoff run signoff/hbmc.toml
+-j 6``, ``build/signoff/top_run17``) passed lock, design, placement,
+equivalence, crossings, coverage, LVS as far as the kit allows (the
+partitions traced to their pins), bench, parasitics, power, corners, RTL,
+gate-level simulation (24 of 24) and routing (no marker, no open or short).
+It failed:
+
+- structure: the top bit of each ``req<i>_alloc_seq`` is tied to 0, since a
+  port stage holds two requests, and the ``[[allow]]`` entry named
+  ``cmd<c>_col_ap`` instead, which is constant inside the partitions and
+  not at the top. The configuration now lists the first and not the
+  second.
+- grid: the top had neither supply pins nor feed points. It is a block, fed
+  by chip integration through bumps over its M9 straps; the configuration
+  now includes ``signoff/hbmc.power.toml``, written by
+  ``scripts/power_sources.py`` from the routed DEF: sites on a 25 um grid,
+  alternating between VDD and VSS, each moved to the nearest M9 strap of its
+  rail (99 points a rail). Structure and grid then pass, and the IR drop is
+  7.37% on VDD and 6.10% on VSS against 2.0%, worst at slice 7's SRAM
+  (``build/signoff/top_run17_fix``).
+- macros: the partition's master in the top's database keeps the clock
+  tree view's obstructions beside those added from the routed view.
+- electrical: slew at the eleven test clock muxes (0.905 ns at SS, the gate
+  of sclk drives them without a buffer) and on scan_en's SE pins (up to
+  0.384 ns).
+- slack: fclk setup -109.6 ps over 1,042 endpoints; hold -111.1 ps at SS,
+  -100.7 ps at TT, -103.5 ps at FF.
+
+Size stands open on its pending row. DRC, clocks, mutants, IR drop, levels,
+goals and the record were still running when this was written: the DRC
+draws 274 windows of the top and had finished 48 of them in 25 minutes at 6
+cores.

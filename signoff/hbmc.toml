@@ -1,5 +1,7 @@
 # Top level: sign-off configuration
-include = "signoff/hbmc.limits.toml"
+include = ["signoff/hbmc.limits.toml", "signoff/hbmc.power.toml"]
+# hbmc.power.toml holds the supply feed points, bumps over the M9 straps,
+# written by scripts/power_sources.py from the routed DEF
 design = "designs/hbmc.json"
 patience = 4
 
@@ -63,11 +65,12 @@ lib = { slow = "$chan_views/hbmc_chan_SS.lib", typical = "$chan_views/hbmc_chan_
 figure = "bench_max_pick_order_late_cycles"
 max = 0
 
-# auto-precharge is never used: the partitions close rows with PRE
+# a port stage holds two requests, so a request's position among its port's
+# open requests is 0 or 1 and the top bit of the two-bit field is 0
 [[allow]]
 what = "constant_output"
-names = ["cmd0_col_ap", "cmd1_col_ap", "cmd2_col_ap", "cmd3_col_ap", "cmd4_col_ap", "cmd5_col_ap", "cmd6_col_ap", "cmd7_col_ap"]
-reason = "each partition's pick closes rows with PRE and never issues a column command with auto-precharge, so cmd<c>_col_ap is tied to 0"
+names = ["req0_alloc_seq[1]", "req1_alloc_seq[1]", "req2_alloc_seq[1]", "req3_alloc_seq[1]", "req4_alloc_seq[1]", "req5_alloc_seq[1]", "req6_alloc_seq[1]", "req7_alloc_seq[1]"]
+reason = "each port stage holds two entries, so req<i>_alloc_seq is 0 or 1 (Interface, port signals) and its bit 1 is tied to 0; the field keeps the width that the interface gives it. cmd<c>_col_ap, tied to 0 inside each partition, is the partition's constant and is listed in its own configuration"
 
 # scan chains stitched after placement; functional mode holds them off
 [[inserted]]

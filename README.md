@@ -11,13 +11,13 @@ level `hbmc` holds the port stages, the crossbar, the join slices, the
 completion captures and the eight SRAMs, and eight copies `u_chan0` to
 `u_chan7` of the hardened partition `hbmc_chan`.
 
-![Top level after its clock tree](doc/hbmc_cts.png)
+![Top level after detailed routing](doc/hbmc_route.png)
 
-The picture is the top level after its clock tree (run 17 of
+The picture is the top level after detailed routing (run 17 of
 [runs](runs/README.rst)): the row of eight partitions (hatched) above the
-band of top logic along the south edge, the power straps of the band, and
-the SRAMs as dark blocks at the end of each partition away from the centre.
-It is made by `scripts/layout_picture.py` from the database's DEF.
+band of top logic along the south edge, drawn with M1 to M3, and the SRAMs
+as dark blocks at the end of each partition away from the centre. It is
+made by `scripts/layout_picture.py` from the database's DEF.
 
 **Status: not signed off. RTL frozen at 6e0397e** (Specification, section
 RTL freeze: partition 67.068 x 187.380 um, 12,567.2 um2, 49,174 cells after
@@ -28,10 +28,14 @@ sign-off run (run 8, see `runs/partition_run8.rst`): `SIGNOFF OPEN`, 22
 checks passed, with routing, the layout-versus-schematic trace, slack, clocks,
 electrical and record open in `signoff/pending`. Setup meets at every corner;
 the open items are 40 routing violations in one spot (five of them shorts),
-hold at FF on scan hops, slew, and the clock slew at TT. The top has its
-clock tree and a global route without overflow (run 17), with fclk -17.7 ps
-after the tree and -112.6 ps at global route; it has no detailed route, GDS
-or whole sign-off run yet. Misses against the targets are listed below and
+hold at FF on scan hops, slew, and the clock slew at TT. The top of run 17
+has been routed without a router violation, repaired by threshold-voltage
+swaps, streamed to GDS, written as hand-off views and taken through its
+first whole sign-off run (`runs/top_layout.rst`): `SIGNOFF FAIL`, where
+structure and grid failed on the configuration (fixed since, and passing in
+a run of those checks) and the rest is in `signoff/pending`: fclk setup
+-109.6 ps and hold -111.1 ps, slew at the test clock muxes and on scan_en,
+and the partition's view that the top was placed with. Misses against the targets are listed below and
 in `signoff/pending`.
 
 ## Targets and measured figures
@@ -47,20 +51,22 @@ in `signoff/pending`.
 | partition setup, routed and extracted | no violation | met at SS, TT and FF after the ECO (-146.8 ps at SS before it) | run 8, whole sign-off |
 | partition hold, routed and extracted | no violation | -17.2 ps at FF, 20 endpoints (scan hops in the queue) | run 8, whole sign-off |
 | top setup and hold after the clock tree | no violation | fclk -17.7 ps setup, -79.5 ps hold; pclk and rclk met | run 17 |
-| top setup and hold at global route | no violation | fclk -112.6 ps setup, -126.2 ps hold | run 17 |
+| top setup and hold at global route | no violation | fclk -112.6 ps setup, -126.2 ps hold (run 18 with repair there: -62.8 / -56.2 ps) | runs 17 and 18 |
+| top setup and hold, routed and extracted | no violation | fclk -109.6 ps setup over 1,042 endpoints after the ECO (-182.9 ps before it); hold -111.1 ps at SS, -103.5 ps at FF; pclk and rclk setup met | run 17, whole sign-off |
 | partition utilization | 58% | 58.3% placed, 64.2% after the clock tree (4,490 scan-shift hold cells) | run 8 |
 | top utilization (cells and SRAMs over the area beside the partitions) | 53% | 60.0% after the clock tree | run 17 |
 | outline | about 2.5:1, long edge south | 568.620 x 239.220 um, 2.38:1 | runs 13 to 17 |
-| SLVT share | at most 35% | 1.84% (partition), 2.29% (top), after the clock tree | runs 8 and 17 |
-| top global-route overflow | 0 | 0 | runs 16 and 17 |
+| SLVT share | at most 35% | 1.84% (partition), 2.29% (top), after the clock tree; top 5.02% after the ECO | runs 8 and 17 |
+| top global-route overflow | 0 | 0 | runs 16, 17 and 18 |
+| top routing violations | 0 | 0 after nine router passes (3 h 45 min at 12 threads); routing check passes | run 17, whole sign-off |
 | partition routing violations | 0 | 40 after 12 router iterations, all within 10 um at (45, 140) um | run 8 |
 | partition DRC | no class beyond a stock block's | passes on the 36 of 133 windows that the sign-off drew | run 8, whole sign-off |
 | hold buffers and delay cells | under 8% of cell area | 6.12% (partition), 6.98% (top) | runs 8 and 17, after the clock tree |
 | skew inside the partition | 80 ps | fclk 24, pclk 38, rclk 4 ps | run 8 |
 | skew per domain across levels | 100 ps | not measured (needs flat timing on routed levels) | |
-| fclk and pclk insertion | at most 600 ps | partition 208 / 375 ps; top fclk 735 ps at the SRAM clock pins (574 ps mean), pclk up to 579 ps | runs 8 and 17 |
-| scan flush through every chain | all chains | partition: 6 of 6 pass | run 8, routed netlist |
-| reset X check | no unknown control output | partition passes | run 8, routed netlist |
+| fclk and pclk insertion | at most 600 ps | partition 208 / 375 ps; top fclk 735 ps at the SRAM clock pins (574 ps mean), pclk up to 579 ps (run 17); fclk 672 ps with SRAM clock buffers, pclk1 623 ps against the routed partition's views (run 18) | runs 8, 17 and 18 |
+| scan flush through every chain | all chains | partition: 6 of 6 pass; top with its partitions: 65 of 65 pass | runs 8 and 17, routed netlists |
+| reset X check | no unknown control output | partition and top pass (top: 58 control and constant outputs known) | runs 8 and 17, routed netlists |
 | static IR drop | 0.5% partition, 2.0% top | partition 0.23% (1.58 mV); top not run | run 8, whole sign-off |
 | mutants caught, top | 26 of 30, 14 of 20 in control | passes, 4 survivors listed below | CI on 70882c7 |
 | mutants caught, partition | 26 of 30, 14 of 20 in control | passes, 2 survivors | CI on 70882c7 |
@@ -167,14 +173,26 @@ CI, under five minutes each).
   85 ps against 60 ps at TT on 52 pins.
 - Partition utilization 64.2% after the clock tree against 58%: 4,490 hold
   cells on scan-shift hops.
-- Top: fclk -17.7 ps after the tree and -112.6 ps at global route (run 17),
-  hold -126.2 ps at global route. The clock gates see their clock about
-  235 ps before their registers, so gates whose enable comes late still
-  bind; the port stages and the crossbar now have none (run 16: -211.2 ps
-  after the tree with them). fclk insertion 735 ps at the SRAM clock pins
-  against 600 ps, utilization 60.0% against 53%. No detailed route, GDS,
-  views, flat timing, cross-level skew, top IR drop or whole sign-off run:
-  the top's route takes about an hour an iteration at 12 threads (run 12).
+- Top timing, routed and extracted (run 17): fclk setup -109.6 ps over
+  1,042 endpoints after the threshold-voltage ECO, from the crossbar's
+  credit registers to the slices' grant-context registers; hold -111.1 ps
+  on scan hops inside the slices and on `rel<c>_ready` to the SRAM read
+  enables. Run 17's tree spreads the slices' registers over about 150 ps
+  and its global route was not repaired; run 18 (SRAM clock buffers,
+  repair at global route, the routed partition's views) reaches -62.8 ps
+  setup and -56.2 ps hold at global route and is the start of the next
+  route. fclk insertion 735 ps (run 17) and 672 ps (run 18) against 600 ps:
+  the trunk to the partitions takes about 380 ps and each partition adds
+  about 208 ps inside, so the top's registers, balanced to them, come at
+  about 590 ps; a trunk of its own along the band is the next step.
+  Utilization 60.0% against 53%.
+- Top electrical: the gate of sclk drives the eleven test clock muxes
+  across the die without a buffer (0.905 ns slew at SS), and scan_en
+  reaches the scan flops at up to 0.384 ns against 0.32 ns.
+- Top macro view: the top was placed with the partition's view from its
+  clock tree; the routed partition's obstructions reach 72 nm higher and
+  were added before routing, but the database's master keeps the older
+  boxes too, so the sign-off's LEF comparison fails.
 - Top size: 100,167 cells after synthesis against the size check's 51,000
   (the ungated enables of the port stages and the crossbar added 4,400).
 - Line rate 85.1% against 90%: the read-write turnaround and per-bank refresh
