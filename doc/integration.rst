@@ -61,6 +61,14 @@ delays.
      - sclk, shift mode
      - 3 ns in and out
 
+Supply
+------
+
+The top brings VDD and VSS out as M9 straps over the whole die, 1.6 um
+wide at a pitch of 21.6 um. Feed them through bumps on the straps, with each
+rail's bumps at most 50 um apart along x and y: the top's IR drop is judged
+with feed points at that density (Specification, Power grid).
+
 Clocks
 ------
 

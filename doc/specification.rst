@@ -783,6 +783,14 @@ top. A partition's grid is short and carries only its own current, while the
 top's grid carries the current of all eight partitions and the top's own
 logic across the die. Each SRAM is taken as 1.2 mW.
 
+The top is fed through bumps over its M9 straps, which chip integration
+provides. Its drop is judged with VDD and VSS fed at points on a 25 um grid
+over the die, alternating between the rails like a checkerboard, so that
+each rail's points stand 50 um apart along x and y, each moved to the
+nearest M9 strap of its rail (``signoff/hbmc.power.toml``, written by
+``scripts/power_sources.py`` from the routed DEF). A bump map whose bumps of
+one rail stand further apart needs the drop judged again.
+
 Queue depth
 -----------
 
