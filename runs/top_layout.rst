@@ -459,7 +459,7 @@ routed partition's obstructions were added to the partition's master
 In all 3 h 45 min wall time, 23.8 GB peak, 999,526 um of wire (M2 203,186,
 M3 299,245, M4 274,332, M5 94,950, M6 124,037, M7 3,773 um) and 1,504,719
 vias; 114,200 filler and decoupling cells followed. Run 12's first pass had
-left 80,697 violations in 57 minutes on a more crowded placement.
+left 80,697 violations in 57 minutes.
 
 Extracted at SS and FF before the ECO (``flow/eco_vt.tcl``): fclk setup
 -182.9 ps over 2,056 endpoints, hold -107.3 ps over 656; every pclk and rclk
@@ -498,6 +498,14 @@ Own checks on the routed netlists (logs in ``build/logs``):
    * - scan enable of every scan flop (proof of the shift-mode false paths)
      - passes: 14,229 scan flops take SE from scan_en through at most 36
        buffers (``chk17_scan_enable.txt``)
+   * - flat timing, both routed netlists with each level's SPEF, func at SS
+     - 235,211 cells at the top and 112,368 in each partition linked, every
+       net annotated; fclk setup -109.6 ps over 942 endpoints and hold
+       -111.1 ps over 70, as in the top's own timing; every pclk meets setup
+       (+0.1 ps) and hold (+8.7 ps), rclk both; the worst path across a
+       partition's boundary has +11.6 ps of setup slack
+       (``build/checks/flat/signoff_func_SS.log``). The other five mode and
+       corner runs had not finished at landing.
    * - layout figures on ``6_final.odb``
      - utilization 60.0% (53%) and fclk insertion 147 / 574 / 735 ps miss;
        SLVT 5.02% after the ECO, hold and delay cells 6.98%, pclk insertion
@@ -530,8 +538,12 @@ It failed:
   0.384 ns).
 - slack: fclk setup -109.6 ps over 1,042 endpoints; hold -111.1 ps at SS,
   -100.7 ps at TT, -103.5 ps at FF.
+- clocks: fclk port skew 116.9 ps at SS against 47.2 ps on 81 of 1,825
+  port registers, and clock slew up to 321.4 ps at TT against 60 ps on 138
+  clock pins.
 
-Size stands open on its pending row. DRC, clocks, mutants, IR drop, levels,
+Size and the constrained check (the tied ``cmd<c>_col_ap`` outputs) stand
+open on their pending rows. DRC, mutants, IR drop, levels,
 goals and the record were still running when this was written: the DRC
 draws 274 windows of the top and had finished 48 of them in 25 minutes at 6
 cores.
