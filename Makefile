@@ -40,6 +40,7 @@ layout:
 
 signoff: layout
 	-signoff run signoff/hbmc_chan.toml
+	python3 scripts/power_sources.py build/hbmc/6_final.def signoff/hbmc.power.toml
 	-signoff run signoff/hbmc.toml
 	$(MAKE) checks
 

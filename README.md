@@ -130,15 +130,17 @@ content of one of its inputs changes.
 | power grid | `pdn.tcl` | `2_2_pdn.odb` |
 | placement and repair | `place.tcl` | `3_place.odb` |
 | scan stitching by clock tree and location, scan port buffers | `scan.tcl` | `4_1_scan.odb`, `scan_chains.txt` |
-| clock gate copies beside their registers (top), clock trees, setup and hold repair at SS and FF | `cts.tcl`, `split_gates.tcl` | `4_cts.odb` |
-| global route | `grt.tcl` | `5_1_grt.odb` |
-| detailed route and fill | `droute.tcl` | `5_3_fill.odb` |
+| clock gate copies beside their registers (top), clock trees, SRAM clock buffers (top), setup and hold repair at SS and FF | `cts.tcl`, `split_gates.tcl`, `sram_clocks.tcl` | `4_cts.odb` |
+| global route, setup and hold repair on its wires, changed nets routed again | `grt.tcl` | `5_1_grt.odb` |
+| detailed route (the top first takes the routed partition's obstructions) and fill | `droute.tcl` | `5_3_fill.odb` |
 | timing ECO on extracted wires: threshold-voltage swaps chosen, then made in place on the routed database | `eco_vt.tcl`, `eco_apply.tcl` | `5_4_eco.odb` |
 | final database, netlist, SPEF, DEF, GDS | `final.tcl`, `gds.py` | `6_final.*` |
 | hand-off views (LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS) | `handoff.tcl` | `views/` |
 
 `make layout` builds the partition to its views and then the top on them.
-`make signoff` runs `make layout`, `signoff run` on each level and
+`make signoff` runs `make layout`, `signoff run` on each level (for the top
+after `scripts/power_sources.py` has written the supply feed points on its
+M9 straps from the routed DEF into `signoff/hbmc.power.toml`), and
 `scripts/checks.sh`: the four-state reset check (`scripts/reset_xcheck.sh`),
 the scan flush through every chain (`scripts/scan_flush.sh`), layout figures
 (utilization, skew, insertion, SLVT share and hold-buffer area by location,
