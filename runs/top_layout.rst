@@ -540,7 +540,11 @@ It failed:
   -100.7 ps at TT, -103.5 ps at FF.
 - clocks: fclk port skew 116.9 ps at SS against 47.2 ps on 81 of 1,825
   port registers, and clock slew up to 321.4 ps at TT against 60 ps on 138
-  clock pins.
+  clock pins. The worst of both, and the worst hold path (slice 6's slot
+  36), sit on one leaf, ``clkbuf_leaf_179_fclk_root_regs`` (BUFx8), which
+  drives the clock pins of the SRAMs of slices 6 and 7 beside its 21
+  registers: run 17 hung each SRAM clock pin on a register's leaf, which
+  run 18's SRAM clock buffers replace.
 
 Size and the constrained check (the tied ``cmd<c>_col_ap`` outputs) stand
 open on their pending rows. DRC, mutants, IR drop, levels,
