@@ -220,7 +220,7 @@ marked n/a.
      - -22,045.5 (after the ECO)
      - -111.1 ps (fclk, SS)
      - 0
-     - 0 router markers; DRC not finished
+     - 0 router markers; DRC passes on 274 of 1,368 windows
      - 15,746 after the tree
      - top_layout
    * - 18

@@ -547,7 +547,15 @@ It failed:
   run 18's SRAM clock buffers replace.
 
 Size and the constrained check (the tied ``cmd<c>_col_ap`` outputs) stand
-open on their pending rows. DRC, mutants, IR drop, levels,
-goals and the record were still running when this was written: the DRC
-draws 274 windows of the top and had finished 48 of them in 25 minutes at 6
-cores.
+open on their pending rows, as do levels (the partition's run 8 is OPEN) and
+goals (line rate). The DRC passed: the deck ran on 274 of the die's 1,368
+windows in 76 minutes at 6 cores and judged no marker outside the 21 rules
+that stock blocks break too (195,935 markers there). Mutants pass (28 of
+30, 18 of 20 in control, the four survivors of the README). The record
+check errs, since ``runs/signoff.csv`` is written only by a passing whole
+run. The verdict: ``SIGNOFF FAIL``, 18 checks passed; failed structure,
+macros, grid, ir, slack, clocks, electrical and record; open size,
+constrained, levels and goals. Structure and grid pass with the configuration
+as it now stands, and every other failure has its row in
+``signoff/pending``, so the next whole run of this layout would read
+``SIGNOFF OPEN``; that run was not made.

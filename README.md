@@ -31,11 +31,15 @@ the open items are 40 routing violations in one spot (five of them shorts),
 hold at FF on scan hops, slew, and the clock slew at TT. The top of run 17
 has been routed without a router violation, repaired by threshold-voltage
 swaps, streamed to GDS, written as hand-off views and taken through its
-first whole sign-off run (`runs/top_layout.rst`): `SIGNOFF FAIL`, where
-structure and grid failed on the configuration (fixed since, and passing in
-a run of those checks) and the rest is in `signoff/pending`: fclk setup
--109.6 ps and hold -111.1 ps, slew at the test clock muxes and on scan_en,
-and the partition's view that the top was placed with. Misses against the targets are listed below and
+first whole sign-off run (`runs/top_layout.rst`): `SIGNOFF FAIL`, 18
+checks passed (DRC on the windows drawn, LVS as far as the kit allows,
+routing, gate-level simulation, equivalence, crossings, bench, coverage,
+mutants among them). Structure and grid failed on the configuration (fixed
+since, and passing in a run of those checks); the rest is in
+`signoff/pending`: fclk setup -109.6 ps and hold -111.1 ps, fclk port skew
+and clock slew at one leaf that also clocks two SRAMs, IR drop 7.37%, slew
+at the test clock muxes and on scan_en, and the partition's view that the
+top was placed with. Misses against the targets are listed below and
 in `signoff/pending`.
 
 ## Targets and measured figures
@@ -61,13 +65,14 @@ in `signoff/pending`.
 | top routing violations | 0 | 0 after nine router passes (3 h 45 min at 12 threads); routing check passes | run 17, whole sign-off |
 | partition routing violations | 0 | 40 after 12 router iterations, all within 10 um at (45, 140) um | run 8 |
 | partition DRC | no class beyond a stock block's | passes on the 36 of 133 windows that the sign-off drew | run 8, whole sign-off |
+| top DRC | no class beyond a stock block's | passes on the 274 of 1,368 windows that the sign-off drew | run 17, whole sign-off |
 | hold buffers and delay cells | under 8% of cell area | 6.12% (partition), 6.98% (top) | runs 8 and 17, after the clock tree |
 | skew inside the partition | 80 ps | fclk 24, pclk 38, rclk 4 ps | run 8 |
 | skew per domain across levels | 100 ps | not measured: the flat timing script reports slack, not skew (flat func at SS: fclk -109.6 / -111.1 ps, pclk and rclk met, boundary paths +11.6 ps) | run 17 |
 | fclk and pclk insertion | at most 600 ps | partition 208 / 375 ps; top fclk 735 ps at the SRAM clock pins (574 ps mean), pclk up to 579 ps (run 17); fclk 672 ps with SRAM clock buffers, pclk1 623 ps against the routed partition's views (run 18) | runs 8, 17 and 18 |
 | scan flush through every chain | all chains | partition: 6 of 6 pass; top with its partitions: 65 of 65 pass | runs 8 and 17, routed netlists |
 | reset X check | no unknown control output | partition and top pass (top: 58 control and constant outputs known) | runs 8 and 17, routed netlists |
-| static IR drop | 0.5% partition, 2.0% top | partition 0.23% (1.58 mV); top not run | run 8, whole sign-off |
+| static IR drop | 0.5% partition, 2.0% top | partition 0.23% (1.58 mV); top 7.37% on VDD, 6.10% on VSS, worst at slice 7's SRAM, fed on its M9 straps every 50 um per rail | run 8, whole sign-off; run 17, sign-off of structure, grid and ir |
 | mutants caught, top | 26 of 30, 14 of 20 in control | passes, 4 survivors listed below | CI on 70882c7 |
 | mutants caught, partition | 26 of 30, 14 of 20 in control | passes, 2 survivors | CI on 70882c7 |
 | line and branch coverage | 90% | passes at both levels | CI on 70882c7 |
