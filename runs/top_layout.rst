@@ -557,5 +557,5 @@ run. The verdict: ``SIGNOFF FAIL``, 18 checks passed; failed structure,
 macros, grid, ir, slack, clocks, electrical and record; open size,
 constrained, levels and goals. Structure and grid pass with the configuration
 as it now stands, and every other failure has its row in
-``signoff/pending``, so the next whole run of this layout would read
-``SIGNOFF OPEN``; that run was not made.
+``signoff/pending``, so the next whole run of this layout is expected to
+read ``SIGNOFF OPEN``; that run was not made.
