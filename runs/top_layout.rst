@@ -504,8 +504,11 @@ Own checks on the routed netlists (logs in ``build/logs``):
        -111.1 ps over 70, as in the top's own timing; every pclk meets setup
        (+0.1 ps) and hold (+8.7 ps), rclk both; the worst path across a
        partition's boundary has +11.6 ps of setup slack
-       (``build/checks/flat/signoff_func_SS.log``). The other five mode and
-       corner runs had not finished at landing.
+       (``build/checks/flat/signoff_func_SS.log``). Func at TT: fclk setup
+       +63.1 ps, hold -100.6 ps over 242 endpoints, each partition's pclk
+       hold -5.9 ps on two endpoints (the partition's own TT scan hops),
+       rclk met (``signoff_func_TT.log``). Func at FF and shift mode were
+       started and stopped unfinished at landing.
    * - layout figures on ``6_final.odb``
      - utilization 60.0% (53%) and fclk insertion 147 / 574 / 735 ps miss;
        SLVT 5.02% after the ECO, hold and delay cells 6.98%, pclk insertion

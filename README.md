@@ -68,7 +68,7 @@ in `signoff/pending`.
 | top DRC | no class beyond a stock block's | passes on the 274 of 1,368 windows that the sign-off drew | run 17, whole sign-off |
 | hold buffers and delay cells | under 8% of cell area | 6.12% (partition), 6.98% (top) | runs 8 and 17, after the clock tree |
 | skew inside the partition | 80 ps | fclk 24, pclk 38, rclk 4 ps | run 8 |
-| skew per domain across levels | 100 ps | not measured: the flat timing script reports slack, not skew (flat func at SS: fclk -109.6 / -111.1 ps, pclk and rclk met, boundary paths +11.6 ps) | run 17 |
+| skew per domain across levels | 100 ps | not measured: the flat timing script reports slack, not skew (flat func at SS: fclk -109.6 / -111.1 ps, pclk and rclk met, boundary paths +11.6 ps; at TT: fclk setup met, hold -100.6 ps, pclk hold -5.9 ps inside the partitions; FF and shift not finished) | run 17 |
 | fclk and pclk insertion | at most 600 ps | partition 208 / 375 ps; top fclk 735 ps at the SRAM clock pins (574 ps mean), pclk up to 579 ps (run 17); fclk 672 ps with SRAM clock buffers, pclk1 623 ps against the routed partition's views (run 18) | runs 8, 17 and 18 |
 | scan flush through every chain | all chains | partition: 6 of 6 pass; top with its partitions: 65 of 65 pass | runs 8 and 17, routed netlists |
 | reset X check | no unknown control output | partition and top pass (top: 58 control and constant outputs known) | runs 8 and 17, routed netlists |
