@@ -16,7 +16,7 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* D
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
 # Free the test pins, so that repair sees the shift paths as well
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports -quiet {test_mode scan_en sclk}]
 
 # Give each large clock gate of the top a copy next to every group of 24
 # registers (run 12 missed fclk by 205 ps at gates that saw their clock 232 ps
@@ -91,7 +91,7 @@ write_db $out/4_cts_tree.odb
 # Count the port budgets from the built tree's mean arrival
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports -quiet {test_mode scan_en sclk}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -106,7 +106,7 @@ global_connect
 estimate_parasitics -placement
 
 # Report skew and timing in functional mode
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports -quiet {test_mode scan_en sclk}]
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 source flow/report.tcl

@@ -11,7 +11,7 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* D
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports -quiet {test_mode scan_en sclk}]
 set_propagated_clock [all_clocks]
 
 # Route signals from M2 up to the level's top layer
@@ -40,7 +40,7 @@ global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_in
 estimate_parasitics -global_routing
 
 # Report functional timing
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports -quiet {test_mode scan_en sclk}]
 report_clock_slacks grt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

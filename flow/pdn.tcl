@@ -34,10 +34,14 @@ if {$level eq "hbmc"} {
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-    # M7 to M9 over the whole die
+    # M7 to M9 over the whole die. The top routes signals up to M7 only, so
+    # M8 and M9 carry the supply alone: straps at the layers' widest (2 um),
+    # VDD and VSS every 6 um. With 1.6 um straps every 21.6 um, the bumps'
+    # current spreading through M8 and M9 took more than half of the drop
+    # (top run 17: 7.37% on VDD, 2.6 of 4.6 mW lost in the metal).
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
+    add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+    add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
@@ -51,9 +55,17 @@ if {$level eq "hbmc"} {
     define_pdn_grid -name partitions -voltage_domains CORE -macro -cells hbmc_chan
     add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-    # Join each SRAM's M4 rails to the M5 straps over it
+    # Join each SRAM's M4 rails to M5 straps every 1.08 um over it, and those
+    # to the M6 straps. The core's M5 straps, every 5.4 um, crossed each
+    # 8.4 um wide SRAM once or twice, and the SRAM's current ran along its
+    # thin M4 rails to them. On top run 17's routed database, regridded:
+    # 7.37% on VDD as routed; 2.82% with the wider M8 and M9 straps, worst at
+    # the SRAM of slice 7 while no cell away from an SRAM dropped more than
+    # 1%; 1.88% on VDD and 1.96% on VSS with these straps as well.
     define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0}
+    add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
     add_pdn_connect -grid srams -layers {M4 M5}
+    add_pdn_connect -grid srams -layers {M5 M6}
 }
 
 pdngen

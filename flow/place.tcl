@@ -7,8 +7,11 @@ read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}]
 
-# Free the test pins, so that their ports get buffers and their nets get repaired
-unset_case_analysis [get_ports {test_mode scan_en}]
+# Free the test pins, so that their ports get buffers and their nets get
+# repaired. At the top this includes sclk: synthesis shares one gate of sclk
+# among the eleven test clock muxes, and with sclk held at 0 its net across
+# the die was left unbuffered (top run 17: 120 fF, 0.905 ns at the muxes).
+unset_case_analysis [get_ports -quiet {test_mode scan_en sclk}]
 
 # Strip synthesis buffers and buffer every switching port
 remove_buffers
@@ -30,7 +33,7 @@ global_connect
 estimate_parasitics -placement
 
 # Report timing at SS by clock, in functional mode
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+set_case_analysis 0 [get_ports -quiet {test_mode scan_en sclk}]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/3_place_setup.rpt
 foreach clock [all_clocks] {
     set name [get_name $clock]
