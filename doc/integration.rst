@@ -64,10 +64,11 @@ delays.
 Supply
 ------
 
-The top brings VDD and VSS out as M9 straps over the whole die, 1.6 um
-wide at a pitch of 21.6 um. Feed them through bumps on the straps, with each
-rail's bumps at most 50 um apart along x and y: the top's IR drop is judged
-with feed points at that density (Specification, Power grid).
+The top brings VDD and VSS out as M9 straps over the whole die, 2 um wide,
+one of each rail every 6 um (the layout of run 17 has the older straps, 1.6
+um wide at a pitch of 21.6 um). Feed them through bumps on the straps, with
+each rail's bumps at most 50 um apart along x and y: the top's IR drop is
+judged with feed points at that density (Specification, Power grid).
 
 Clocks
 ------

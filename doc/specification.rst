@@ -776,6 +776,13 @@ Power grid
 A partition routes on M1 to M6 and brings its supply out as M6 straps, which
 are its supply pins. The top routes signals up to M7 and builds M8 and M9
 straps over the whole die, joined to the partitions' M6 straps through M7.
+Since the top's signals stay below M8, the M8 and M9 straps take the
+layers' widest wires, 2 um, with one VDD and one VSS strap every 6 um; each
+SRAM gets M5 straps every 1.08 um across its M4 supply rails, joined to the
+M6 straps above. Both come from the IR drop of top run 17 (7.37% with
+1.6 um straps every 21.6 um and the SRAM rails joined only to the core's M5
+straps, 1.96% on that routed database with the present grid); run 17 itself
+was routed with the older grid.
 
 The static IR drop of a rail is 2.5% in total. The drops of the two levels
 add, so the limit is shared out as 0.5% within a partition and 2.0% at the

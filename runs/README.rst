@@ -215,7 +215,7 @@ marked n/a.
      - top_layout
    * - 17r
      - ``hbmc``
-     - run 17 routed (nine router passes), threshold-voltage ECO, GDS, views, whole sign-off
+     - run 17 routed (nine router passes), threshold-voltage ECO, GDS, views, whole sign-off (FAIL, then OPEN with the fixed configuration)
      - -109.6 / 0 (extracted, after the ECO); -182.9 before it
      - -22,045.5 (after the ECO)
      - -111.1 ps (fclk, SS)
@@ -232,6 +232,36 @@ marked n/a.
      - 0
      - n/a
      - 15,693 after the tree
+     - top_layout
+   * - 17g
+     - ``hbmc``
+     - run 17's final database with its power grid built again (M8 and M9 2 um every 6 um, M5 over the SRAMs); sign-off of grid and ir only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,746 after the tree
+     - top_layout
+   * - 19
+     - ``hbmc``
+     - clock tree; global route failed (congestion after repair); routed partition views, new power grid, sclk repaired
+     - -47.8 / 0 (placed); -58.7 after the tree; -158.1 at global route before repair
+     - -9,562.9 (after the tree)
+     - -12.9 ps (fclk, after the tree)
+     - 0 before repair; congestion after it
+     - n/a
+     - 13,739 placed
+     - top_layout
+   * - 19a
+     - ``hbmc``
+     - placement only: run 19's scripts on the partition's views from its clock tree (trial of run 19's cause)
+     - -22.2 / 0 (placed)
+     - -4,284.0 (placed)
+     - n/a
+     - n/a
+     - n/a
+     - 13,730 placed
      - top_layout
    * - B1
      - ``hbmc``

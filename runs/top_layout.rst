@@ -507,8 +507,10 @@ Own checks on the routed netlists (logs in ``build/logs``):
        (``build/checks/flat/signoff_func_SS.log``). Func at TT: fclk setup
        +63.1 ps, hold -100.6 ps over 242 endpoints, each partition's pclk
        hold -5.9 ps on two endpoints (the partition's own TT scan hops),
-       rclk met (``signoff_func_TT.log``). Func at FF and shift mode were
-       started and stopped unfinished at landing.
+       rclk met (``signoff_func_TT.log``). Func at FF: fclk setup +126.4
+       ps, hold -110.0 ps over 678 endpoints, each partition's pclk hold
+       -17.2 ps (18 to 25 endpoints, its own FF scan hops), rclk met
+       (``signoff_func_FF.log``). Shift mode: see below.
    * - layout figures on ``6_final.odb``
      - utilization 60.0% (53%) and fclk insertion 147 / 574 / 735 ps miss;
        SLVT 5.02% after the ECO, hold and delay cells 6.98%, pclk insertion
@@ -562,3 +564,175 @@ constrained, levels and goals. Structure and grid pass with the configuration
 as it now stands, and every other failure has its row in
 ``signoff/pending``, so the next whole run of this layout is expected to
 read ``SIGNOFF OPEN``; that run was not made.
+
+Flat timing of run 17 in shift mode
+-----------------------------------
+
+The first flat runs in shift mode (``scripts/flat_timing.sh`` with
+``MODES=shift``, both routed netlists and their SPEF, 2 threads, about 22
+minutes and 10 GB each) read hold -205.9 ps at SS over 1,086 endpoints,
+-183.9 ps at TT and -172.6 ps at FF, against -111.1 ps over 56 endpoints in
+the sign-off's own shift timing of the top. The script now writes the worst
+paths of each clock (``worst_setup.rpt``, ``worst_hold.rpt``), and the worst
+hold path went from a partition's rclk register into the first stage of a
+pclk synchronizer, a D pin, which the partition's shift constraints release.
+They release the D pins of ``$scan_flops``, a list that the partition's SDC
+builds from its own cells with the pattern ``*``; the script placed the
+exception on each partition but evaluated it with the top's list of the same
+name, so no D pin inside a partition was released. The script now places
+such cell lists on each instance as well (``u_chan0/*``) and stops if one
+can't be placed. With that, shift mode at SS: setup met (+1,198.4 ps), hold
+-111.1 ps over 57 endpoints, the same scan hop in slice 6 as in the top's
+own timing (``busy_reg`` of slot 36 to ``release_found_index[2]_reg/SI``);
+every path across a partition's boundary meets hold by at least 68.8 ps.
+At TT hold is -100.6 ps over 214 endpoints and at FF -97.4 ps over 662,
+setup met at both (``signoff_shift_TT.log``, ``signoff_shift_FF.log``).
+Func mode does not use the partition's cell lists, so its three runs stand
+as above.
+
+The script also judges the skew per domain across the levels now, measured
+as the partition's own figure is (``scripts/layout_figures.tcl``): the
+spread of clock arrival over every register of the domain, here over both
+netlists. Func mode on run 17 (``signoff_func_SS.log``, ``_TT``, ``_FF``,
+the same runs' slack as above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - SS
+     - TT
+     - FF
+   * - fclk
+     - 233 ps
+     - 200 ps
+     - 183 ps
+   * - pclk0 to pclk7
+     - 69 to 82 ps
+     - 64 to 83 ps
+     - 69 to 82 ps
+   * - rclk
+     - 93 ps
+     - 72 ps
+     - 61 ps
+
+The specification allows 100 ps, so fclk misses: the latest fclk pins are
+the SRAMs' (748 ps at SS) on run 17's leaf buffers, the earliest the
+partitions' registers (515 ps), and the top's own registers spread from
+528 ps. The script lists, for reading only, the largest
+difference between the two ends of one path from ``report_clock_skew``
+(fclk 284 ps at SS, at an SRAM's write clock); those ends include clock
+gates, whose clock pins come before their registers' by design, so that
+figure is not judged.
+
+Whole sign-off of run 17 with the fixed configuration
+-----------------------------------------------------
+
+``signoff run signoff/hbmc.toml -j 6`` (``build/signoff/top_run17b``, 93
+minutes; a first attempt beside four flat timing runs of about 10 GB each
+was stopped by the kernel for want of memory after six minutes) reads
+``SIGNOFF OPEN``: 20 checks passed, among them structure and grid (as in
+the fix run), DRC (0 markers outside the stock classes), LVS as far as the
+kit allows, routing, power (152.4 mW, 116.0 mW of it in the partitions and
+SRAMs), gate-level simulation 24 of 24, equivalence, crossings, bench,
+coverage (99.7% lines, 98.8% branches) and mutants (93.3%, 90.0% in
+control). Open on their pending rows: size, macros, ir (7.37% / 6.10%),
+slack (fclk -109.6 ps setup at SS; hold -111.1, -100.7 and -103.5 ps at
+SS, TT and FF in func mode, -108.8 ps at FF in shift mode), clocks (fclk port skew 116.9 ps, clock slew
+321.4 ps), electrical (the test clock muxes and scan_en), constrained (the
+tied ``cmd<c>_col_ap``), levels (the partition's run 8 is OPEN), goals
+(line rate 85.1%) and record.
+
+Power grid, tried on run 17's routed database
+---------------------------------------------
+
+The IR drop of run 17 (7.37% on VDD) was read from the sign-off's own
+files (``ir/VDD.voltage.csv`` and ``VDD.current.csv`` of
+``build/signoff/top_run17_fix``): the mean drop of the band's cells was
+17 to 34 mV against 5 to 9 mV between the partitions, and of the 4.6 mW
+lost in the grid's metal, 2.6 mW was on M8 and M9, where each bump's
+current, up to 4.7 mA, spread from one point through straps 1.6 um wide
+every 21.6 um. The top's signals stop at M7, so M8 and M9 can take the
+layers' widest wires (2 um, the technology LEF's ``MAXWIDTH``) every 6 um.
+To judge that before a new route, the supply wires of run 17's final
+database were removed and the grid built again with the changed
+definition (``build/ir_trial``, signal wires untouched); the feed points
+were written again from its DEF and the sign-off run on it with ``--only
+grid,ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - worst place
+   * - run 17 as routed: M8 and M9 1.6 um every 21.6 um
+     - 7.37%
+     - 6.10%
+     - slice 7's SRAM (558.0, 16.1) um
+   * - M8 and M9 2 um every 6 um
+     - 2.82%
+     - 2.94%
+     - slice 7's SRAM; no cell away from an SRAM over 7 mV (1%)
+   * - and M5 straps every 1.08 um over each SRAM, joined to M6
+     - 1.88%
+     - 1.96%
+     - a clock buffer in the band (VDD), slice 7's SRAM (VSS)
+
+The second step followed from the first: the eight bins of the die that
+hold an SRAM were the eight worst (13 to 20 mV), and an SRAM's M4 supply
+rails met the core's M5 straps, every 5.4 um, only once or twice across its
+8.4 um. Both changes are in ``flow/pdn.tcl`` from run 19 on. The margin is
+small (13.7 mV against 14 mV on VSS); the regridded database was only
+judged for IR drop, since the new SRAM straps cross the signal wires that
+run 17 routed over the SRAMs on M5.
+
+Run 19: the routed partition's views, the new grid and sclk
+-----------------------------------------------------------
+
+Run 19 starts from run 17's synthesis and floorplan script on the routed
+partition's views (``CHAN_VIEWS=build/hbmc_chan/views``, so the
+partition's master holds only the routed obstructions), with the new power
+grid, and with sclk freed from its case analysis during repair: the one
+gate of sclk that synthesis shares among the eleven test clock muxes now
+drives four of them and two buffers that drive the other seven (run 17:
+all eleven, 120 fF). Placement: fclk -47.8 ps (run 17: -37.9 ps), 105,803
+cells (14 minutes at 4 threads). After the tree: fclk -58.7 ps setup over
+917 endpoints and -12.9 ps hold over 2 (run 18 on run 17's placement:
+-58.4 ps and -38.6 ps over 450), pclk and rclk met (46 minutes).
+
+The global route of run 19 failed. Its first pass had no overflow but 40.8%
+of the tracks in use and 1,443,265 um of wire (run 18: 33.7%, 1,214,122
+um), fclk -158.1 ps setup before repair (run 18: -113.6 ps); repair brought
+setup to -73.7 ps on its own estimate and found a hold miss it could not
+repair at slice 3's SRAM read enable (-67.9 ps), and the incremental route
+of the repaired nets ended with congestion (``GRT-0116``), so no database
+was written. The cause lies in the placement: run 19's cells reached a
+half-perimeter wire length of 871,170 um against run 17's 725,404 um. The
+two global placements ran alike (the same routability and timing-driven
+steps, 656,773 against 658,374 um at iteration 820), until, after the last
+timing-driven step, run 19's wire length grew by 8.5% within 20 iterations
+and kept growing, while run 17's stayed near 717,000 um. The inputs that
+differ at that stage are the partition's timing views (routed, against the
+clock tree's) and the supply straps. The changed straps lie on M8 and M9,
+above the layers that the placer's congestion estimate counts, apart from
+the M5 straps over the eight SRAMs (about 1,900 um2 of the die), so the
+timing views, through the net weights of the last timing-driven step, are
+the likely cause; that was not tested. The new grid and the sclk repair
+were judged in the trials above and in run 19's placement; the next top run
+needs a placement that keeps run 17's wire length.
+
+To test that, run 19's scripts placed the top once more on the partition's
+views from its clock tree (``build/hbmc19a``, the trial's floorplan, power
+grid and placement only, 4 threads): wire length 769,614 um after
+placement and fclk -22.2 ps (run 19: 871,170 um and -47.8 ps; run 17:
+725,404 um and -37.9 ps). So the routed partition's timing views, not the
+grid or the sclk repair, sent run 19's placement astray. They differ from
+the clock tree's by up to 60 ps at a pin: the partition's pclk insertion
+grew from 282 to 342 ps, and output delays moved by -61 to +60 ps. The
+routed views are the right ones to time against, and the master's
+obstructions cannot be changed after the floorplan reads the LEF (a box
+removed from it stays), so the next top run keeps the routed views and
+must find why the placer's last timing-driven step lengthens the wires on
+them.

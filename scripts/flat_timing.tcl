@@ -192,6 +192,7 @@ if {$clocks_propagated} {
 set source [open $chan_sdc]
 set command ""
 set exceptions {}
+set definitions {}
 foreach line [split [read $source] \n] {
     append command [string trimright $line \\] " "
     if {[string index $line end] eq "\\"} {
@@ -200,11 +201,25 @@ foreach line [split [read $source] \n] {
     if {[regexp {^\s*set_(max_delay|min_delay|false_path|multicycle_path)\M} $command] && ![string match *get_ports* $command]} {
         lappend exceptions [string trim $command]
     }
+    # Cell lists that the exceptions name, such as the partition's scan flops
+    if {[regexp {^\s*set\s+\w+\s+\[get_cells\M} $command]} {
+        lappend definitions [string trim $command]
+    }
     set command ""
 }
 close $source
 foreach instance $instances {
     set clock pclk[string index $instance end]
+    foreach definition $definitions {
+        # The pattern * of the partition's own cells becomes INSTANCE/*
+        set mapped [regsub {\s\*\]\s*$} $definition " $instance/*\]"]
+        if {$mapped eq $definition || [catch {eval $mapped} message]} {
+            stop "partition cell list can't be placed on $instance: $definition"
+        }
+        if {$instance eq "u_chan0"} {
+            puts "        $mapped"
+        }
+    }
     foreach exception $exceptions {
         set mapped [regsub -all {get_clocks pclk\]} $exception "get_clocks $clock\]"]
         set mapped [regsub -all {get_clocks \{([^\}]*)\mpclk\M([^\}]*)\}} $mapped "get_clocks \{\\1$clock\\2\}"]
@@ -304,6 +319,8 @@ foreach {delay label} {max setup min hold} {
     if {![dict size $worst]} {
         fail "$label: no constrained path"
     }
+    report_checks -path_delay $delay -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out/worst_$label.rpt
+    puts "  ....  the worst $label paths of each clock in $out/worst_$label.rpt"
 }
 
 # Worst paths across the partition boundary, by instance and direction
@@ -358,13 +375,63 @@ if {$clocks_propagated} {
             set level [expr {[string match u_chan* [get_full_name $pin]] ? "partitions" : "top"}]
             dict lappend times $level [expr {($late + $early) / 2.0}]
         }
+        set all {}
         dict for {level values} $times {
             if {[llength $values]} {
                 puts [format "  info  %-6s insertion in the %-10s %.0f / %.0f / %.0f ps (min / mean / max, %d registers)" \
                     [get_name $clock] $level [tcl::mathfunc::min {*}$values] \
                     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values] [llength $values]]
+                lappend all {*}$values
             }
         }
+        # Skew per domain across the levels, measured as inside a partition
+        # (scripts/layout_figures.tcl): the spread of arrival over every
+        # register of the domain, here in both netlists. The specification
+        # allows 100 ps; it sets none for the shift clock.
+        if {[llength $all]} {
+            set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+            set text [format "skew  %-6s %.0f ps over its registers in both levels" [get_name $clock] $spread]
+            if {$mode eq "func"} {
+                verdict [expr {$spread <= 100.0}] "$text (at most 100 ps)"
+            } else {
+                puts "  info  $text"
+            }
+        }
+    }
+
+    # For reading: the largest difference of clock arrival between the
+    # launching and the capturing end of one path, over both netlists, for
+    # setup and for hold. The ends include clock gates, whose clock pins
+    # come before their registers' by design, so this is not judged.
+    # (report_clock_skew -clocks fails in this OpenSTA, so every clock is
+    # reported at once and the report is split by clock.)
+    set skews {}
+    foreach check {setup hold} {
+        sta::redirect_string_begin
+        report_clock_skew -$check -digits 1
+        set text [sta::redirect_string_end]
+        set name ""
+        foreach line [split $text \n] {
+            if {[regexp {^Clock (\S+)} $line -> name]} {
+                set source ""
+            } elseif {[regexp {^\s*(-?[0-9.]+) source latency (\S+)} $line -> source from]} {
+            } elseif {$name ne "" && $source ne "" && [regexp {^\s*(-?[0-9.]+) target latency (\S+)} $line -> target to]} {
+                set skew [expr {abs($source + $target)}]
+                if {![dict exists $skews $name] || $skew > [lindex [dict get $skews $name] 0]} {
+                    dict set skews $name [list $skew $check $from $to]
+                }
+                set name ""
+            }
+        }
+    }
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        if {![dict exists $skews $name]} {
+            fail "skew  $name: report_clock_skew gave no source and target latency"
+            continue
+        }
+        lassign [dict get $skews $name] skew check from to
+        puts [format "  info  %-6s %.1f ps between the ends of one path (%s, %s to %s)" $name $skew $check $from $to]
     }
 }
 

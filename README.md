@@ -30,17 +30,21 @@ electrical and record open in `signoff/pending`. Setup meets at every corner;
 the open items are 40 routing violations in one spot (five of them shorts),
 hold at FF on scan hops, slew, and the clock slew at TT. The top of run 17
 has been routed without a router violation, repaired by threshold-voltage
-swaps, streamed to GDS, written as hand-off views and taken through its
-first whole sign-off run (`runs/top_layout.rst`): `SIGNOFF FAIL`, 18
-checks passed (DRC on the windows drawn, LVS as far as the kit allows,
-routing, gate-level simulation, equivalence, crossings, bench, coverage,
-mutants among them). Structure and grid failed on the configuration (fixed
-since, and passing in a run of those checks); the rest is in
-`signoff/pending`: fclk setup -109.6 ps and hold -111.1 ps, fclk port skew
-and clock slew at one leaf that also clocks two SRAMs, IR drop 7.37%, slew
-at the test clock muxes and on scan_en, and the partition's view that the
-top was placed with. Misses against the targets are listed below and
-in `signoff/pending`.
+swaps, streamed to GDS, written as hand-off views and taken through a whole
+sign-off run (`runs/top_layout.rst`, `build/signoff/top_run17b`):
+`SIGNOFF OPEN`, 20 checks passed (structure, grid, DRC on the windows
+drawn, LVS as far as the kit allows, routing, power, gate-level simulation,
+equivalence, crossings, bench, coverage, mutants among them), with size,
+macros, IR drop, slack, clocks, electrical, constrained, levels, goals and
+record open in `signoff/pending`: fclk setup -109.6 ps and hold -111.1 ps,
+fclk port skew and clock slew at one leaf that also clocks two SRAMs, IR
+drop 7.37%, slew at the test clock muxes and on scan_en, and the
+partition's view that the top was placed with. The power grid of
+`flow/pdn.tcl` now has wider M8 and M9 straps and M5 straps over the SRAMs,
+which bring the IR drop of run 17's routed database to 1.96% when its grid
+is built again (run 17g); run 19, the first placement with them, lost 20%
+of wire length in its placer and failed at global route. Misses against
+the targets are listed below and in `signoff/pending`.
 
 ## Targets and measured figures
 
@@ -54,25 +58,25 @@ in `signoff/pending`.
 | top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -37.9 / met | run 17 |
 | partition setup, routed and extracted | no violation | met at SS, TT and FF after the ECO (-146.8 ps at SS before it) | run 8, whole sign-off |
 | partition hold, routed and extracted | no violation | -17.2 ps at FF, 20 endpoints (scan hops in the queue) | run 8, whole sign-off |
-| top setup and hold after the clock tree | no violation | fclk -17.7 ps setup, -79.5 ps hold; pclk and rclk met | run 17 |
+| top setup and hold after the clock tree | no violation | fclk -17.7 ps setup, -79.5 ps hold; pclk and rclk met (run 17); -58.7 / -12.9 ps (run 19) | runs 17 and 19 |
 | top setup and hold at global route | no violation | fclk -112.6 ps setup, -126.2 ps hold (run 18 with repair there: -62.8 / -56.2 ps) | runs 17 and 18 |
-| top setup and hold, routed and extracted | no violation | fclk -109.6 ps setup over 1,042 endpoints after the ECO (-182.9 ps before it); hold -111.1 ps at SS, -103.5 ps at FF; pclk and rclk setup met | run 17, whole sign-off |
+| top setup and hold, routed and extracted | no violation | fclk -109.6 ps setup over 1,042 endpoints after the ECO (-182.9 ps before it); hold -111.1 ps at SS, -103.5 ps at FF (-108.8 ps at FF in shift mode); pclk and rclk setup met | run 17, whole sign-off (`top_run17b`) |
 | partition utilization | 58% | 58.3% placed, 64.2% after the clock tree (4,490 scan-shift hold cells) | run 8 |
 | top utilization (cells and SRAMs over the area beside the partitions) | 53% | 60.0% after the clock tree | run 17 |
 | outline | about 2.5:1, long edge south | 568.620 x 239.220 um, 2.38:1 | runs 13 to 17 |
 | SLVT share | at most 35% | 1.84% (partition), 2.29% (top), after the clock tree; top 5.02% after the ECO | runs 8 and 17 |
-| top global-route overflow | 0 | 0 | runs 16, 17 and 18 |
+| top global-route overflow | 0 | 0 (runs 16, 17 and 18); run 19 congested after its repair | runs 16 to 19 |
 | top routing violations | 0 | 0 after nine router passes (3 h 45 min at 12 threads); routing check passes | run 17, whole sign-off |
 | partition routing violations | 0 | 40 after 12 router iterations, all within 10 um at (45, 140) um | run 8 |
 | partition DRC | no class beyond a stock block's | passes on the 36 of 133 windows that the sign-off drew | run 8, whole sign-off |
 | top DRC | no class beyond a stock block's | passes on the 274 of 1,368 windows that the sign-off drew | run 17, whole sign-off |
 | hold buffers and delay cells | under 8% of cell area | 6.12% (partition), 6.98% (top) | runs 8 and 17, after the clock tree |
 | skew inside the partition | 80 ps | fclk 24, pclk 38, rclk 4 ps | run 8 |
-| skew per domain across levels | 100 ps | not measured: the flat timing script reports slack, not skew (flat func at SS: fclk -109.6 / -111.1 ps, pclk and rclk met, boundary paths +11.6 ps; at TT: fclk setup met, hold -100.6 ps, pclk hold -5.9 ps inside the partitions; FF and shift not finished) | run 17 |
+| skew per domain across levels | 100 ps | fclk 233 ps at SS (200 TT, 183 FF): SRAM clock pins at 748 ps, partition registers from 515 ps; pclk 64 to 83 ps and rclk 61 to 93 ps pass. Flat timing, func: fclk -109.6 / -111.1 ps at SS, hold -100.6 ps at TT and -110.0 ps at FF, pclk hold -5.9 ps (TT) and -17.2 ps (FF) inside the partitions, boundary paths +11.6 ps; shift: hold -111.1 ps at SS, -100.6 at TT, -97.4 at FF, setup met | run 17, `scripts/flat_timing.sh` on both routed netlists |
 | fclk and pclk insertion | at most 600 ps | partition 208 / 375 ps; top fclk 735 ps at the SRAM clock pins (574 ps mean), pclk up to 579 ps (run 17); fclk 672 ps with SRAM clock buffers, pclk1 623 ps against the routed partition's views (run 18) | runs 8, 17 and 18 |
 | scan flush through every chain | all chains | partition: 6 of 6 pass; top with its partitions: 65 of 65 pass | runs 8 and 17, routed netlists |
 | reset X check | no unknown control output | partition and top pass (top: 58 control and constant outputs known) | runs 8 and 17, routed netlists |
-| static IR drop | 0.5% partition, 2.0% top | partition 0.23% (1.58 mV); top 7.37% on VDD, 6.10% on VSS, worst at slice 7's SRAM, fed on its M9 straps every 50 um per rail | run 8, whole sign-off; run 17, sign-off of structure, grid and ir |
+| static IR drop | 0.5% partition, 2.0% top | partition 0.23% (1.58 mV); top 7.37% on VDD, 6.10% on VSS, worst at slice 7's SRAM, fed on its M9 straps every 50 um per rail (run 17); with the present grid built again on run 17's routed database, 1.88% on VDD and 1.96% on VSS (run 17g) | run 8, whole sign-off; run 17, whole sign-off; run 17g, sign-off of grid and ir |
 | mutants caught, top | 26 of 30, 14 of 20 in control | passes, 4 survivors listed below | CI on 70882c7 |
 | mutants caught, partition | 26 of 30, 14 of 20 in control | passes, 2 survivors | CI on 70882c7 |
 | line and branch coverage | 90% | passes at both levels | CI on 70882c7 |
@@ -132,7 +136,7 @@ content of one of its inputs changes.
 |---|---|---|
 | synthesis, clock gates | `synth.tcl` | `1_synth.v` |
 | floorplan, scan flop swap, pins, macros | `floorplan.tcl` | `2_1_floorplan.odb` |
-| power grid | `pdn.tcl` | `2_2_pdn.odb` |
+| power grid (top: M8 and M9 straps 2 um wide every 6 um, M5 straps over each SRAM) | `pdn.tcl` | `2_2_pdn.odb` |
 | placement and repair | `place.tcl` | `3_place.odb` |
 | scan stitching by clock tree and location, scan port buffers | `scan.tcl` | `4_1_scan.odb`, `scan_chains.txt` |
 | clock gate copies beside their registers (top), clock trees, SRAM clock buffers (top), setup and hold repair at SS and FF | `cts.tcl`, `split_gates.tcl`, `sram_clocks.tcl` | `4_cts.odb` |
@@ -151,7 +155,8 @@ the scan flush through every chain (`scripts/scan_flush.sh`), layout figures
 (utilization, skew, insertion, SLVT share and hold-buffer area by location,
 `scripts/layout_figures.tcl`), the scan enable of every scan flop, which
 proves the shift-mode false paths to D pins (`scripts/check_scan_enable.py`),
-and flat timing across both levels (`scripts/flat_timing.sh`), each with a
+and flat timing across both levels with the skew per domain across them
+(`scripts/flat_timing.sh`), each with a
 bad input that must fail. It runs
 outside CI and takes hours. `make abstract_cts-hbmc_chan` writes the
 partition's views from its clock tree, so that the top can be laid out
@@ -195,11 +200,23 @@ CI, under five minutes each).
   Utilization 60.0% against 53%.
 - Top electrical: the gate of sclk drives the eleven test clock muxes
   across the die without a buffer (0.905 ns slew at SS), and scan_en
-  reaches the scan flops at up to 0.384 ns against 0.32 ns.
+  reaches the scan flops at up to 0.384 ns against 0.32 ns (run 17).
+  Placement now repairs the sclk gate's net as well (run 19: four muxes
+  and two buffers on it), and global route repairs slew on its own wires
+  since run 18; neither has been routed yet.
 - Top macro view: the top was placed with the partition's view from its
   clock tree; the routed partition's obstructions reach 72 nm higher and
   were added before routing, but the database's master keeps the older
-  boxes too, so the sign-off's LEF comparison fails.
+  boxes too, so the sign-off's LEF comparison fails. Run 19 is placed on
+  the routed partition's views.
+- Top IR drop 7.37% (run 17). The grid of `flow/pdn.tcl` now gives 1.88%
+  on VDD and 1.96% on VSS on run 17's routed database (run 17g), with
+  little margin (13.7 mV against 14 mV on VSS, at slice 7's SRAM); a routed
+  top with that grid has not been made.
+- Top run 19 (the routed partition's views, the new grid, sclk repaired)
+  failed at global route: its placement ended with 20% more wire than run
+  17's, the incremental route after repair was congested. The next top run
+  needs a placement that keeps run 17's wire length.
 - Top size: 100,167 cells after synthesis against the size check's 51,000
   (the ungated enables of the port stages and the crossbar added 4,400).
 - Line rate 85.1% against 90%: the read-write turnaround and per-bank refresh
