@@ -255,11 +255,11 @@ marked n/a.
      - top_layout
    * - 19a
      - ``hbmc``
-     - placement only: run 19's scripts on the partition's views from its clock tree (trial of run 19's cause)
-     - -22.2 / 0 (placed)
-     - -4,284.0 (placed)
-     - n/a
-     - n/a
+     - clock tree and global route: run 19's scripts on the partition's views from its clock tree (trial of run 19's cause)
+     - -22.2 / 0 (placed); -55.2 after the tree; -147.6 at global route after repair (-137.1 before)
+     - -142,213.1 (global route, repaired)
+     - -50.6 ps (fclk, global route)
+     - 0
      - n/a
      - 13,730 placed
      - top_layout

@@ -736,3 +736,16 @@ obstructions cannot be changed after the floorplan reads the LEF (a box
 removed from it stays), so the next top run keeps the routed views and
 must find why the placer's last timing-driven step lengthens the wires on
 them.
+
+Run 19a was taken on through the tree and global route as a reading (the
+clock-tree views leave the master's obstructions short of the routed
+partition's, so it is no candidate for a route). After the tree: fclk
+-55.2 ps setup over 1,211 endpoints, -0.7 ps hold. Global route: no
+overflow, 36.1% of the tracks, 1,289,690 um; fclk -137.1 ps setup and
+-50.5 ps hold before repair, -147.6 ps and -50.6 ps after it (26 minutes).
+The worst path after repair runs from the fclk reset synchronizer through a
+NOR2x1 that drives a long net (225 ps) and two HB4 hold cells (162 and 108
+ps) into a port stage's ``input_host`` register: the tree stage's hold
+repair put delay cells on a path that the global route's wires then made
+critical. Hold cells placed at the tree stage on estimated wires are a
+cause to read in the next run, beside the placement's wire length.
