@@ -296,10 +296,12 @@ design work began.
    * - L7
      - ``cmd<c>_col_ap`` is tied to 0, so the timer sees those outputs as
        unconstrained endpoints.
-     - None: auto-precharge is not used. The item stands in the pending
-       list.
-     - early sign-off of the top
-     - open, listed
+     - The pin is removed from both levels, since auto-precharge is never
+       used, and the data-path block ties the PHY's bit (Interface, command
+       slots). ``req<i>_alloc_seq`` is one bit wide for the same reason: a
+       two-entry port stage gives positions 0 and 1 only.
+     - bench, twelve runs; early sign-off of both levels in CI
+     - fixed in the RTL
    * - L8
      - An entry queued behind an older entry to the same bank, row and
        column issues only once it is the oldest of its queue, not as soon as

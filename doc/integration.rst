@@ -172,6 +172,8 @@ following for the request side to work.
   the channel and slot of the notice.
 * Drive a write's data to the PHY for the slot and pseudo-channel of each
   write tag. The tag comes out in the same cycle as its WR command.
+* Tie the PHY's auto-precharge bit of every column command to 0. The block
+  closes rows with PRE and has no auto-precharge pin.
 * Return exactly one ECC status for every read tag, on the same
   pseudo-channel and with the tag's slot, at any later cycle and in any
   order. A status that the block does not expect is dropped.

@@ -111,7 +111,7 @@ until the transfer. ``ready`` is a register output and does not depend on
      - allocation notice: one cycle for each accepted request
    * - ``req<i>_alloc_seq``
      - out
-     - 2
+     - 1
      - which accepted request the notice is for (see Allocation notice)
    * - ``req<i>_alloc_chan``
      - out
@@ -158,7 +158,7 @@ been accepted and not yet had a notice, counted at the edge of the notice,
 with 0 for the oldest. Requests accepted at that same edge do not count.
 A port holds at most three such requests (one in its input register and two
 waiting for a grant), and the request of a notice is always one of the two
-oldest, so ``alloc_seq`` is 0 or 1. To file write data, keep a list per port
+oldest, so ``alloc_seq`` is one bit wide. To file write data, keep a list per port
 of accepted requests without a notice, in acceptance order. On each notice,
 take the entry at position ``alloc_seq`` and remove it. This identifies
 exactly one request however long an older request waits.
@@ -302,16 +302,16 @@ pseudo-channel ``p`` of a port of width ``2W`` is bits ``[p*W +: W]``.
      - out
      - 10
      - column of the column command
-   * - ``cmd<c>_col_ap``
-     - out
-     - 2
-     - auto-precharge; always 0, because the pick closes rows with PRE
 
 A bank number is ``{sid, ba[1:0], bg[1:0]}``: bits 1 to 0 are the bank
 group, bits 3 to 2 the bank in its group and bit 4 the stack ID. Each
 pseudo-channel has 32 banks in 8 groups (stack ID and bank group together
 select the group). The row slot and the column slot of one pseudo-channel can
 both be valid in a cycle, never for the same bank.
+
+The pick closes rows with PRE and never issues a column command with
+auto-precharge, so the command slot has no auto-precharge pin. Tie the
+PHY's auto-precharge bit of each column command to 0.
 
 Write-issue tags and ECC status
 -------------------------------

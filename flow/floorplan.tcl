@@ -122,7 +122,7 @@ if {$level eq "hbmc_chan"} {
         line_credit line_open line_idle
         tag_valid tag_write tag_slot
         cmd_row_valid cmd_row_op cmd_row_bank cmd_row_addr
-        cmd_col_valid cmd_col_write cmd_col_bank cmd_col_addr cmd_col_ap
+        cmd_col_valid cmd_col_write cmd_col_bank cmd_col_addr
         rst_pclk_n pclk
     }]
     place_south_pins $south $die_width
@@ -239,7 +239,7 @@ if {$level eq "hbmc"} {
             rel${c}_valid rel${c}_ready rel${c}_slot rel${c}_port rel${c}_host rel${c}_write rel${c}_mask rel${c}_status \
             ecc${c}_valid ecc${c}_slot ecc${c}_ok tag${c}_valid tag${c}_write tag${c}_slot \
             cmd${c}_row_valid cmd${c}_row_op cmd${c}_row_bank cmd${c}_row_addr \
-            cmd${c}_col_valid cmd${c}_col_write cmd${c}_col_bank cmd${c}_col_addr cmd${c}_col_ap \
+            cmd${c}_col_valid cmd${c}_col_write cmd${c}_col_bank cmd${c}_col_addr \
             rst_pclk${c}_n pclk$c]]
     }
 

@@ -23,7 +23,6 @@ CONTROL = re.compile(
     r"|line_credit|line_open|line_idle)$"
 )
 GATED = re.compile(r".*(_valid|_ready|line_credit|line_open|line_idle)$")
-CONSTANT_ZERO = re.compile(r"cmd\d*_col_ap$")
 SCAN_OUT = re.compile(r"scan_out\d+$")
 DATA = re.compile(
     r"(req\d+_alloc_(seq|chan|slot)|rel\d+_(slot|port|host|write|mask|status)"
@@ -105,7 +104,7 @@ def main():
     for direction, name, width in ports:
         if direction != "output":
             continue
-        if CONSTANT_ZERO.match(name) or (SCAN_OUT.match(name) and not args.stitched):
+        if SCAN_OUT.match(name) and not args.stitched:
             constant.append((name, width))
         elif CONTROL.match(name):
             control.append((name, width))

@@ -2,8 +2,11 @@
 kind = "block"
 kit = "asap7"
 
-# planned size of the top's own logic: twice its 17,000-cell estimate
-cells = 34000
+# planned size of the top's own logic, corrected at the RTL freeze: about
+# 100,000 cells after synthesis (the 64 slot records of each join slice and
+# the completion captures) against the first estimate of 17,000; the ceiling
+# is twice the corrected size
+cells = 200000
 
 [limits]
 # 2.5% per rail in total, shared with each channel partition's 0.5%
@@ -105,3 +108,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 90
+
+# outline fixed at the RTL freeze: 568.620 x 239.220 um, the band beside the
+# partitions sized at 53% utilization from the synthesized area
+[[goal]]
+figure = "die_area_um2"
+max = 136026

@@ -65,13 +65,6 @@ lib = { slow = "$chan_views/hbmc_chan_SS.lib", typical = "$chan_views/hbmc_chan_
 figure = "bench_max_pick_order_late_cycles"
 max = 0
 
-# a port stage holds two requests, so a request's position among its port's
-# open requests is 0 or 1 and the top bit of the two-bit field is 0
-[[allow]]
-what = "constant_output"
-names = ["req0_alloc_seq[1]", "req1_alloc_seq[1]", "req2_alloc_seq[1]", "req3_alloc_seq[1]", "req4_alloc_seq[1]", "req5_alloc_seq[1]", "req6_alloc_seq[1]", "req7_alloc_seq[1]"]
-reason = "each port stage holds two entries, so req<i>_alloc_seq is 0 or 1 (Interface, port signals) and its bit 1 is tied to 0; the field keeps the width that the interface gives it. cmd<c>_col_ap, tied to 0 inside each partition, is the partition's constant and is listed in its own configuration"
-
 # scan chains stitched after placement; functional mode holds them off
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -142,9 +135,3 @@ reason = "The read data is loaded in the access cycle, before the acknowledge ri
 scheme = "qualified"
 from = ["g_slice[*].u_capture.u_fifo.g_entry[*].entry_data[*]_reg"]
 reason = "A completion FIFO entry is written on pclk at the edge that advances the write pointer, and is read on fclk only after that pointer has passed its two-flop synchronizer. The FIFO takes at most one entry per pclk cycle and is read every fclk cycle, so it never fills."
-
-[[crossing]]
-scheme = "static"
-from = ["u_chan*.cmd_col_ap"]
-to = ["cmd*_col_ap"]
-reason = "Each partition ties cmd_col_ap to 0, because its pick closes rows with PRE and never uses auto-precharge."

@@ -2,8 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: twice the 24,000-cell estimate at 32 queue entries per pseudo-channel
-cells = 48000
+# planned size, corrected at the RTL freeze: with QUEUE_DEPTH at 24, the low
+# end of its range, the partition synthesizes to about 49,000 cells against
+# the first estimate of 24,000; the ceiling is twice the corrected size
+cells = 98000
 
 [limits]
 # this level's share of the 2.5% per rail
@@ -37,3 +39,9 @@ name = "sclk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline fixed at the RTL freeze: 67.068 x 187.380 um, the core sized at 58%
+# utilization from the synthesized area
+[[goal]]
+figure = "die_area_um2"
+max = 12568

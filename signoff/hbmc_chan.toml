@@ -77,12 +77,6 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 figure = "bench_max_pick_order_late_cycles"
 max = 0
 
-# auto-precharge is never used: the pick closes rows with PRE
-[[allow]]
-what = "constant_output"
-names = ["cmd_col_ap"]
-reason = "the pick closes rows with PRE and never issues a column command with auto-precharge, so cmd_col_ap is tied to 0"
-
 # scan chains stitched after placement; functional mode holds them off
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

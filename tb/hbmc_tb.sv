@@ -254,7 +254,7 @@ module hbmc_tb;
   logic [1:0]  req_mask [8];
   logic [2:0]  req_parity [8];
   logic        alloc_valid [8];
-  logic [1:0]  alloc_seq [8];
+  logic        alloc_seq [8];
   logic [2:0]  alloc_chan [8];
   logic [5:0]  alloc_slot [8];
   logic        rel_valid [8];
@@ -275,7 +275,6 @@ module hbmc_tb;
   logic [1:0]  col_write [8];
   logic [9:0]  col_bank [8];
   logic [9:0]  col_addr [8];
-  logic [1:0]  col_ap [8];
   logic [1:0]  tag_valid [8];
   logic [1:0]  tag_write [8];
   logic [11:0] tag_slot [8];
@@ -338,56 +337,56 @@ module hbmc_tb;
     .rel0_host(rel_host[0]), .rel0_write(rel_write[0]), .rel0_mask(rel_mask[0]), .rel0_status(rel_status[0]),
     .cmd0_row_valid(row_valid[0]), .cmd0_row_op(row_op[0]), .cmd0_row_bank(row_bank[0]), .cmd0_row_addr(row_addr[0]),
     .cmd0_col_valid(col_valid[0]), .cmd0_col_write(col_write[0]), .cmd0_col_bank(col_bank[0]),
-    .cmd0_col_addr(col_addr[0]), .cmd0_col_ap(col_ap[0]),
+    .cmd0_col_addr(col_addr[0]),
     .tag0_valid(tag_valid[0]), .tag0_write(tag_write[0]), .tag0_slot(tag_slot[0]),
     .ecc0_valid(ecc_valid[0]), .ecc0_slot(ecc_slot[0]), .ecc0_ok(ecc_ok[0]),
     .rel1_valid(rel_valid[1]), .rel1_ready(rel_ready[1]), .rel1_slot(rel_slot[1]), .rel1_port(rel_port[1]),
     .rel1_host(rel_host[1]), .rel1_write(rel_write[1]), .rel1_mask(rel_mask[1]), .rel1_status(rel_status[1]),
     .cmd1_row_valid(row_valid[1]), .cmd1_row_op(row_op[1]), .cmd1_row_bank(row_bank[1]), .cmd1_row_addr(row_addr[1]),
     .cmd1_col_valid(col_valid[1]), .cmd1_col_write(col_write[1]), .cmd1_col_bank(col_bank[1]),
-    .cmd1_col_addr(col_addr[1]), .cmd1_col_ap(col_ap[1]),
+    .cmd1_col_addr(col_addr[1]),
     .tag1_valid(tag_valid[1]), .tag1_write(tag_write[1]), .tag1_slot(tag_slot[1]),
     .ecc1_valid(ecc_valid[1]), .ecc1_slot(ecc_slot[1]), .ecc1_ok(ecc_ok[1]),
     .rel2_valid(rel_valid[2]), .rel2_ready(rel_ready[2]), .rel2_slot(rel_slot[2]), .rel2_port(rel_port[2]),
     .rel2_host(rel_host[2]), .rel2_write(rel_write[2]), .rel2_mask(rel_mask[2]), .rel2_status(rel_status[2]),
     .cmd2_row_valid(row_valid[2]), .cmd2_row_op(row_op[2]), .cmd2_row_bank(row_bank[2]), .cmd2_row_addr(row_addr[2]),
     .cmd2_col_valid(col_valid[2]), .cmd2_col_write(col_write[2]), .cmd2_col_bank(col_bank[2]),
-    .cmd2_col_addr(col_addr[2]), .cmd2_col_ap(col_ap[2]),
+    .cmd2_col_addr(col_addr[2]),
     .tag2_valid(tag_valid[2]), .tag2_write(tag_write[2]), .tag2_slot(tag_slot[2]),
     .ecc2_valid(ecc_valid[2]), .ecc2_slot(ecc_slot[2]), .ecc2_ok(ecc_ok[2]),
     .rel3_valid(rel_valid[3]), .rel3_ready(rel_ready[3]), .rel3_slot(rel_slot[3]), .rel3_port(rel_port[3]),
     .rel3_host(rel_host[3]), .rel3_write(rel_write[3]), .rel3_mask(rel_mask[3]), .rel3_status(rel_status[3]),
     .cmd3_row_valid(row_valid[3]), .cmd3_row_op(row_op[3]), .cmd3_row_bank(row_bank[3]), .cmd3_row_addr(row_addr[3]),
     .cmd3_col_valid(col_valid[3]), .cmd3_col_write(col_write[3]), .cmd3_col_bank(col_bank[3]),
-    .cmd3_col_addr(col_addr[3]), .cmd3_col_ap(col_ap[3]),
+    .cmd3_col_addr(col_addr[3]),
     .tag3_valid(tag_valid[3]), .tag3_write(tag_write[3]), .tag3_slot(tag_slot[3]),
     .ecc3_valid(ecc_valid[3]), .ecc3_slot(ecc_slot[3]), .ecc3_ok(ecc_ok[3]),
     .rel4_valid(rel_valid[4]), .rel4_ready(rel_ready[4]), .rel4_slot(rel_slot[4]), .rel4_port(rel_port[4]),
     .rel4_host(rel_host[4]), .rel4_write(rel_write[4]), .rel4_mask(rel_mask[4]), .rel4_status(rel_status[4]),
     .cmd4_row_valid(row_valid[4]), .cmd4_row_op(row_op[4]), .cmd4_row_bank(row_bank[4]), .cmd4_row_addr(row_addr[4]),
     .cmd4_col_valid(col_valid[4]), .cmd4_col_write(col_write[4]), .cmd4_col_bank(col_bank[4]),
-    .cmd4_col_addr(col_addr[4]), .cmd4_col_ap(col_ap[4]),
+    .cmd4_col_addr(col_addr[4]),
     .tag4_valid(tag_valid[4]), .tag4_write(tag_write[4]), .tag4_slot(tag_slot[4]),
     .ecc4_valid(ecc_valid[4]), .ecc4_slot(ecc_slot[4]), .ecc4_ok(ecc_ok[4]),
     .rel5_valid(rel_valid[5]), .rel5_ready(rel_ready[5]), .rel5_slot(rel_slot[5]), .rel5_port(rel_port[5]),
     .rel5_host(rel_host[5]), .rel5_write(rel_write[5]), .rel5_mask(rel_mask[5]), .rel5_status(rel_status[5]),
     .cmd5_row_valid(row_valid[5]), .cmd5_row_op(row_op[5]), .cmd5_row_bank(row_bank[5]), .cmd5_row_addr(row_addr[5]),
     .cmd5_col_valid(col_valid[5]), .cmd5_col_write(col_write[5]), .cmd5_col_bank(col_bank[5]),
-    .cmd5_col_addr(col_addr[5]), .cmd5_col_ap(col_ap[5]),
+    .cmd5_col_addr(col_addr[5]),
     .tag5_valid(tag_valid[5]), .tag5_write(tag_write[5]), .tag5_slot(tag_slot[5]),
     .ecc5_valid(ecc_valid[5]), .ecc5_slot(ecc_slot[5]), .ecc5_ok(ecc_ok[5]),
     .rel6_valid(rel_valid[6]), .rel6_ready(rel_ready[6]), .rel6_slot(rel_slot[6]), .rel6_port(rel_port[6]),
     .rel6_host(rel_host[6]), .rel6_write(rel_write[6]), .rel6_mask(rel_mask[6]), .rel6_status(rel_status[6]),
     .cmd6_row_valid(row_valid[6]), .cmd6_row_op(row_op[6]), .cmd6_row_bank(row_bank[6]), .cmd6_row_addr(row_addr[6]),
     .cmd6_col_valid(col_valid[6]), .cmd6_col_write(col_write[6]), .cmd6_col_bank(col_bank[6]),
-    .cmd6_col_addr(col_addr[6]), .cmd6_col_ap(col_ap[6]),
+    .cmd6_col_addr(col_addr[6]),
     .tag6_valid(tag_valid[6]), .tag6_write(tag_write[6]), .tag6_slot(tag_slot[6]),
     .ecc6_valid(ecc_valid[6]), .ecc6_slot(ecc_slot[6]), .ecc6_ok(ecc_ok[6]),
     .rel7_valid(rel_valid[7]), .rel7_ready(rel_ready[7]), .rel7_slot(rel_slot[7]), .rel7_port(rel_port[7]),
     .rel7_host(rel_host[7]), .rel7_write(rel_write[7]), .rel7_mask(rel_mask[7]), .rel7_status(rel_status[7]),
     .cmd7_row_valid(row_valid[7]), .cmd7_row_op(row_op[7]), .cmd7_row_bank(row_bank[7]), .cmd7_row_addr(row_addr[7]),
     .cmd7_col_valid(col_valid[7]), .cmd7_col_write(col_write[7]), .cmd7_col_bank(col_bank[7]),
-    .cmd7_col_addr(col_addr[7]), .cmd7_col_ap(col_ap[7]),
+    .cmd7_col_addr(col_addr[7]),
     .tag7_valid(tag_valid[7]), .tag7_write(tag_write[7]), .tag7_slot(tag_slot[7]),
     .ecc7_valid(ecc_valid[7]), .ecc7_slot(ecc_slot[7]), .ecc7_ok(ecc_ok[7]),
     .ring_in_valid(ring_in_valid), .ring_in_write(ring_in_write), .ring_in_ack(ring_in_ack),
@@ -1805,7 +1804,6 @@ module hbmc_tb;
       .registers_hi({part_hi[c][5], part_hi[c][4], part_hi[c][3], part_hi[c][2], part_hi[c][1], part_hi[c][0]}),
       .row_valid(row_valid[c]), .row_op(row_op[c]), .row_bank(row_bank[c]), .row_addr(row_addr[c]),
       .col_valid(col_valid[c]), .col_write(col_write[c]), .col_bank(col_bank[c]), .col_addr(col_addr[c]),
-      .col_ap(col_ap[c]),
       .bank_open(dram_open[c]), .bank_row(dram_row[c]), .errors(dram_errors[c])
     );
 

@@ -16,7 +16,6 @@ module hbmc_tb_dram (
   input  logic [1:0]    col_write,
   input  logic [9:0]    col_bank,
   input  logic [9:0]    col_addr,
-  input  logic [1:0]    col_ap,
   output logic [63:0]   bank_open,
   output logic [959:0]  bank_row,
   output int            errors
@@ -295,7 +294,6 @@ module hbmc_tb_dram (
         if (row_valid[p] && col_valid[p] && rbank == cbank) begin
           violation(p, $sformatf("row and column slot both on bank %0d", rbank));
         end
-        if (col_valid[p] && col_ap[p]) violation(p, "auto-precharge set");
 
         if (row_valid[p]) row_command(p, int'(op), rbank, row_addr[p * 15 +: 15]);
         if (col_valid[p]) column_command(p, col_write[p], cbank);

@@ -50,7 +50,6 @@ module hbmc_chan #(
     output logic [1:0]  cmd_col_write,
     output logic [9:0]  cmd_col_bank,
     output logic [9:0]  cmd_col_addr,
-    output logic [1:0]  cmd_col_ap,
 
     output logic [1:0]  tag_valid,
     output logic [1:0]  tag_write,
@@ -295,7 +294,6 @@ module hbmc_chan #(
             .col_write  (cmd_col_write[p]),
             .col_bank   (cmd_col_bank[p*5 +: 5]),
             .col_addr   (cmd_col_addr[p*5 +: 5]),
-            .col_ap     (cmd_col_ap[p]),
             .tag_slot   (tag_slot[p*6 +: 6]),
             .occupancy  (occupancy[p]),
             .empty      (sched_empty[p]),

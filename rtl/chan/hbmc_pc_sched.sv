@@ -42,16 +42,12 @@ module hbmc_pc_sched #(
     output logic        col_write,
     output logic [4:0]  col_bank,
     output logic [4:0]  col_addr,
-    output logic        col_ap,
     output logic [5:0]  tag_slot,
 
     output logic [5:0]  occupancy,
     output logic        empty,
     output logic        recovering
 );
-
-    // Rows are closed with PRE, never by auto-precharge
-    assign col_ap = 1'b0;
 
     // Bank state
     logic [31:0]            bank_open;

@@ -36,7 +36,7 @@ module hbmc (
     input  logic [1:0]  req0_mask,
     input  logic [2:0]  req0_parity,
     output logic        req0_alloc_valid,
-    output logic [1:0]  req0_alloc_seq,
+    output logic        req0_alloc_seq,
     output logic [2:0]  req0_alloc_chan,
     output logic [5:0]  req0_alloc_slot,
 
@@ -48,7 +48,7 @@ module hbmc (
     input  logic [1:0]  req1_mask,
     input  logic [2:0]  req1_parity,
     output logic        req1_alloc_valid,
-    output logic [1:0]  req1_alloc_seq,
+    output logic        req1_alloc_seq,
     output logic [2:0]  req1_alloc_chan,
     output logic [5:0]  req1_alloc_slot,
 
@@ -60,7 +60,7 @@ module hbmc (
     input  logic [1:0]  req2_mask,
     input  logic [2:0]  req2_parity,
     output logic        req2_alloc_valid,
-    output logic [1:0]  req2_alloc_seq,
+    output logic        req2_alloc_seq,
     output logic [2:0]  req2_alloc_chan,
     output logic [5:0]  req2_alloc_slot,
 
@@ -72,7 +72,7 @@ module hbmc (
     input  logic [1:0]  req3_mask,
     input  logic [2:0]  req3_parity,
     output logic        req3_alloc_valid,
-    output logic [1:0]  req3_alloc_seq,
+    output logic        req3_alloc_seq,
     output logic [2:0]  req3_alloc_chan,
     output logic [5:0]  req3_alloc_slot,
 
@@ -84,7 +84,7 @@ module hbmc (
     input  logic [1:0]  req4_mask,
     input  logic [2:0]  req4_parity,
     output logic        req4_alloc_valid,
-    output logic [1:0]  req4_alloc_seq,
+    output logic        req4_alloc_seq,
     output logic [2:0]  req4_alloc_chan,
     output logic [5:0]  req4_alloc_slot,
 
@@ -96,7 +96,7 @@ module hbmc (
     input  logic [1:0]  req5_mask,
     input  logic [2:0]  req5_parity,
     output logic        req5_alloc_valid,
-    output logic [1:0]  req5_alloc_seq,
+    output logic        req5_alloc_seq,
     output logic [2:0]  req5_alloc_chan,
     output logic [5:0]  req5_alloc_slot,
 
@@ -108,7 +108,7 @@ module hbmc (
     input  logic [1:0]  req6_mask,
     input  logic [2:0]  req6_parity,
     output logic        req6_alloc_valid,
-    output logic [1:0]  req6_alloc_seq,
+    output logic        req6_alloc_seq,
     output logic [2:0]  req6_alloc_chan,
     output logic [5:0]  req6_alloc_slot,
 
@@ -120,7 +120,7 @@ module hbmc (
     input  logic [1:0]  req7_mask,
     input  logic [2:0]  req7_parity,
     output logic        req7_alloc_valid,
-    output logic [1:0]  req7_alloc_seq,
+    output logic        req7_alloc_seq,
     output logic [2:0]  req7_alloc_chan,
     output logic [5:0]  req7_alloc_slot,
 
@@ -204,7 +204,6 @@ module hbmc (
     output logic [1:0]  cmd0_col_write,
     output logic [9:0]  cmd0_col_bank,
     output logic [9:0]  cmd0_col_addr,
-    output logic [1:0]  cmd0_col_ap,
     output logic [1:0]  tag0_valid,
     output logic [1:0]  tag0_write,
     output logic [11:0] tag0_slot,
@@ -220,7 +219,6 @@ module hbmc (
     output logic [1:0]  cmd1_col_write,
     output logic [9:0]  cmd1_col_bank,
     output logic [9:0]  cmd1_col_addr,
-    output logic [1:0]  cmd1_col_ap,
     output logic [1:0]  tag1_valid,
     output logic [1:0]  tag1_write,
     output logic [11:0] tag1_slot,
@@ -236,7 +234,6 @@ module hbmc (
     output logic [1:0]  cmd2_col_write,
     output logic [9:0]  cmd2_col_bank,
     output logic [9:0]  cmd2_col_addr,
-    output logic [1:0]  cmd2_col_ap,
     output logic [1:0]  tag2_valid,
     output logic [1:0]  tag2_write,
     output logic [11:0] tag2_slot,
@@ -252,7 +249,6 @@ module hbmc (
     output logic [1:0]  cmd3_col_write,
     output logic [9:0]  cmd3_col_bank,
     output logic [9:0]  cmd3_col_addr,
-    output logic [1:0]  cmd3_col_ap,
     output logic [1:0]  tag3_valid,
     output logic [1:0]  tag3_write,
     output logic [11:0] tag3_slot,
@@ -268,7 +264,6 @@ module hbmc (
     output logic [1:0]  cmd4_col_write,
     output logic [9:0]  cmd4_col_bank,
     output logic [9:0]  cmd4_col_addr,
-    output logic [1:0]  cmd4_col_ap,
     output logic [1:0]  tag4_valid,
     output logic [1:0]  tag4_write,
     output logic [11:0] tag4_slot,
@@ -284,7 +279,6 @@ module hbmc (
     output logic [1:0]  cmd5_col_write,
     output logic [9:0]  cmd5_col_bank,
     output logic [9:0]  cmd5_col_addr,
-    output logic [1:0]  cmd5_col_ap,
     output logic [1:0]  tag5_valid,
     output logic [1:0]  tag5_write,
     output logic [11:0] tag5_slot,
@@ -300,7 +294,6 @@ module hbmc (
     output logic [1:0]  cmd6_col_write,
     output logic [9:0]  cmd6_col_bank,
     output logic [9:0]  cmd6_col_addr,
-    output logic [1:0]  cmd6_col_ap,
     output logic [1:0]  tag6_valid,
     output logic [1:0]  tag6_write,
     output logic [11:0] tag6_slot,
@@ -316,7 +309,6 @@ module hbmc (
     output logic [1:0]  cmd7_col_write,
     output logic [9:0]  cmd7_col_bank,
     output logic [9:0]  cmd7_col_addr,
-    output logic [1:0]  cmd7_col_ap,
     output logic [1:0]  tag7_valid,
     output logic [1:0]  tag7_write,
     output logic [11:0] tag7_slot,
@@ -500,7 +492,7 @@ module hbmc (
     logic [7:0][1:0]   req_mask;
     logic [7:0][2:0]   req_parity;
     logic [7:0]        alloc_valid;
-    logic [7:0][1:0]   alloc_seq;
+    logic [7:0]        alloc_seq;
     logic [7:0][2:0]   alloc_chan;
     logic [7:0][5:0]   alloc_slot;
 
@@ -909,7 +901,6 @@ module hbmc (
         .cmd_col_write  (cmd0_col_write),
         .cmd_col_bank   (cmd0_col_bank),
         .cmd_col_addr   (cmd0_col_addr),
-        .cmd_col_ap     (cmd0_col_ap),
         .tag_valid      (tag_valid[0]),
         .tag_write      (tag_write[0]),
         .tag_slot       (tag_slot[0]),
@@ -964,7 +955,6 @@ module hbmc (
         .cmd_col_write  (cmd1_col_write),
         .cmd_col_bank   (cmd1_col_bank),
         .cmd_col_addr   (cmd1_col_addr),
-        .cmd_col_ap     (cmd1_col_ap),
         .tag_valid      (tag_valid[1]),
         .tag_write      (tag_write[1]),
         .tag_slot       (tag_slot[1]),
@@ -1019,7 +1009,6 @@ module hbmc (
         .cmd_col_write  (cmd2_col_write),
         .cmd_col_bank   (cmd2_col_bank),
         .cmd_col_addr   (cmd2_col_addr),
-        .cmd_col_ap     (cmd2_col_ap),
         .tag_valid      (tag_valid[2]),
         .tag_write      (tag_write[2]),
         .tag_slot       (tag_slot[2]),
@@ -1074,7 +1063,6 @@ module hbmc (
         .cmd_col_write  (cmd3_col_write),
         .cmd_col_bank   (cmd3_col_bank),
         .cmd_col_addr   (cmd3_col_addr),
-        .cmd_col_ap     (cmd3_col_ap),
         .tag_valid      (tag_valid[3]),
         .tag_write      (tag_write[3]),
         .tag_slot       (tag_slot[3]),
@@ -1129,7 +1117,6 @@ module hbmc (
         .cmd_col_write  (cmd4_col_write),
         .cmd_col_bank   (cmd4_col_bank),
         .cmd_col_addr   (cmd4_col_addr),
-        .cmd_col_ap     (cmd4_col_ap),
         .tag_valid      (tag_valid[4]),
         .tag_write      (tag_write[4]),
         .tag_slot       (tag_slot[4]),
@@ -1184,7 +1171,6 @@ module hbmc (
         .cmd_col_write  (cmd5_col_write),
         .cmd_col_bank   (cmd5_col_bank),
         .cmd_col_addr   (cmd5_col_addr),
-        .cmd_col_ap     (cmd5_col_ap),
         .tag_valid      (tag_valid[5]),
         .tag_write      (tag_write[5]),
         .tag_slot       (tag_slot[5]),
@@ -1239,7 +1225,6 @@ module hbmc (
         .cmd_col_write  (cmd6_col_write),
         .cmd_col_bank   (cmd6_col_bank),
         .cmd_col_addr   (cmd6_col_addr),
-        .cmd_col_ap     (cmd6_col_ap),
         .tag_valid      (tag_valid[6]),
         .tag_write      (tag_write[6]),
         .tag_slot       (tag_slot[6]),
@@ -1294,7 +1279,6 @@ module hbmc (
         .cmd_col_write  (cmd7_col_write),
         .cmd_col_bank   (cmd7_col_bank),
         .cmd_col_addr   (cmd7_col_addr),
-        .cmd_col_ap     (cmd7_col_ap),
         .tag_valid      (tag_valid[7]),
         .tag_write      (tag_write[7]),
         .tag_slot       (tag_slot[7]),

@@ -13,7 +13,7 @@ module hbmc_port (
     input  logic [1:0]       req_mask,
     input  logic [2:0]       req_parity,
     output logic             alloc_valid,
-    output logic [1:0]       alloc_seq,
+    output logic             alloc_seq,
     output logic [2:0]       alloc_chan,
     output logic [5:0]       alloc_slot,
 
@@ -296,11 +296,11 @@ module hbmc_port (
     always_ff @(posedge clk) begin
         if (alloc_load) begin
             if (buffer_valid) begin
-                alloc_seq  <= 2'd0;
+                alloc_seq  <= 1'b0;
                 alloc_chan <= buffer_chan;
                 alloc_slot <= buffer_slot;
             end else begin
-                alloc_seq  <= {1'b0, grant_young & ~grant_old};
+                alloc_seq  <= grant_young & ~grant_old;
                 alloc_chan <= entry_chan[direct];
                 alloc_slot <= grant_slot[direct];
             end

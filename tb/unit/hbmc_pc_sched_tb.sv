@@ -111,7 +111,6 @@ module hbmc_pc_sched_tb;
     logic        col_write;
     logic [4:0]  col_bank;
     logic [4:0]  col_addr;
-    logic        col_ap;
     logic [5:0]  tag_slot;
     logic [5:0]  occupancy;
     logic        empty;
@@ -156,7 +155,6 @@ module hbmc_pc_sched_tb;
         .col_write  (col_write),
         .col_bank   (col_bank),
         .col_addr   (col_addr),
-        .col_ap     (col_ap),
         .tag_slot   (tag_slot),
         .occupancy  (occupancy),
         .empty      (empty),
@@ -375,9 +373,6 @@ module hbmc_pc_sched_tb;
 
         b = int'(col_bank);
         s = int'(tag_slot);
-        if (col_ap) begin
-            violation(RULE_NONE, "auto-precharge set");
-        end
         if (!queued[s]) begin
             violation(RULE_NONE, $sformatf("column command for slot %0d, which is not queued", s));
             return;
