@@ -765,6 +765,14 @@ these definitions:
 * at the top, the top's standard cells and SRAMs over the core less the
   partition outlines and the channels between them.
 
+The targets (58% in the partition, 53% at the top beside the partitions) are
+floorplan targets. They are judged at placement, over the synthesized cells
+and the buffers that placement's repair adds, within 2 points. The figures
+after the clock tree and after routing are reported beside them but not held
+to the target, because the tree, the hold repair and the routed repairs add
+cells that the floorplan cannot foresee. Hold buffers and delay cells are
+held to their own limit instead, 8% of the standard-cell area at each level.
+
 With the estimates the band alone would have been 455 x 30 um, filled to
 only 34 to 47%, because its height is set by the SRAM. With the measured
 area the band is sized from the logic instead, and the top reached 53.1% by

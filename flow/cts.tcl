@@ -18,14 +18,15 @@ unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_A
 # Free the test pins, so that repair sees the shift paths as well
 unset_case_analysis [get_ports -quiet {test_mode scan_en sclk}]
 
-# Give each large clock gate of the top a copy next to every group of 24
-# registers (run 12 missed fclk by 205 ps at gates that saw their clock 232 ps
-# before their registers did)
-if {$level eq "hbmc"} {
-    source flow/split_gates.tcl
-    split_clock_gates $block 24
-    detailed_placement
-}
+# Give each large clock gate a copy next to every group of 24 registers. At
+# the top, run 12 missed fclk by 205 ps at gates that saw their clock 232 ps
+# before their registers did. In the partition, 24 of the 152 gates stood
+# within 7 um of each other beside the logic of their enables, each with the
+# BUFx12 root of its own tree, and that spot kept the router's last 40
+# violations (run 8).
+source flow/split_gates.tcl
+split_clock_gates $block 24
+detailed_placement
 
 # Take the SRAM clock pins off the tree builder's macro tree. Each goes back
 # after the tree onto the leaf of the nearest ungated flop of its own net, so
@@ -67,9 +68,11 @@ foreach inst [$block getInsts] {
 # which their views give, so that each domain is balanced across the levels.
 # Views written before the partition's tree give each flop's full load as
 # insertion and must not be used here.
+# Leaf clusters are at most 30 um across, because a BUFx4 leaf across 40 um
+# gave 85 ps of clock slew at TT once routed (run 8, against 60 ps).
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
     -repair_clock_nets
 
 # Hang each SRAM clock pin on its flop's leaf
@@ -86,6 +89,10 @@ if {[llength $sram_pins]} {
 # Legalize the tree's buffers
 set_propagated_clock [all_clocks]
 detailed_placement
+
+# Stitch the chains again along the tree's leaves
+source flow/scan_order.tcl
+reorder_scan_chains $block $out/scan_chains.txt 20000
 write_db $out/4_cts_tree.odb
 
 # Count the port budgets from the built tree's mean arrival
@@ -95,11 +102,28 @@ unset_case_analysis [get_ports -quiet {test_mode scan_en sclk}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Count hold cells before the repair
+proc hold_cells {block} {
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match HB*xp67_* [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+set hold_before [hold_cells $block]
+
 # Repair setup at SS with a margin for the routed wires, which cost up to
-# 70 ps on the partition's first global route, then hold at SS and FF
-repair_design
+# 70 ps on the partition's first global route, then hold at every corner.
+# Hold improved from the global to the detailed route at both levels
+# (partition run 8: +1.4 ps, top run 17: +15 ps), so its margin is small.
+# Most scan hops have 10 to 20 ps of hold slack at FF, and a 20 ps margin
+# would give almost every hop a hold cell.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 40
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+puts "cts: [expr {[hold_cells $block] - $hold_before}] hold cells added in functional mode"
 detailed_placement
 check_placement
 global_connect
@@ -111,6 +135,7 @@ report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 source flow/report.tcl
 report_clock_slacks cts
+report_clock_pin_slew cts 60
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out/4_cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/4_cts_hold.rpt
 

@@ -92,11 +92,12 @@ scan-hbmc_chan scan-hbmc: scan-%: place-%
 
 .PHONY: cts-hbmc_chan cts-hbmc
 cts-hbmc_chan cts-hbmc: cts-%: scan-%
-	$(call stage,$*,cts,4_cts.odb,build/$*/4_1_scan.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/cts.tcl flow/split_gates.tcl flow/sram_clocks.tcl,CORNERS="SS FF" $(OPENROAD) flow/cts.tcl)
+	$(call stage,$*,cts,4_cts.odb,build/$*/4_1_scan.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/cts.tcl flow/split_gates.tcl flow/sram_clocks.tcl flow/scan_order.tcl flow/hold_shift.tcl constraints/$*.shift.sdc,\
+		CORNERS="SS TT FF" $(OPENROAD) flow/cts.tcl && CORNERS="SS TT FF" $(OPENROAD) flow/hold_shift.tcl)
 
 .PHONY: grt-hbmc_chan grt-hbmc
 grt-hbmc_chan grt-hbmc: grt-%: cts-%
-	$(call stage,$*,grt,5_1_grt.odb,build/$*/4_cts.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/grt.tcl,CORNERS="SS FF" $(OPENROAD) flow/grt.tcl)
+	$(call stage,$*,grt,5_1_grt.odb,build/$*/4_cts.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/grt.tcl,CORNERS="SS TT FF" $(OPENROAD) flow/grt.tcl)
 
 .PHONY: route-hbmc_chan route-hbmc
 route-hbmc_chan route-hbmc: route-%: grt-%

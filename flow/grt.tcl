@@ -14,9 +14,12 @@ read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports -quiet {test_mode scan_en sclk}]
 set_propagated_clock [all_clocks]
 
-# Route signals from M2 up to the level's top layer
+# Route signals from M2 up to the level's top layer, and clock nets from M4
+# up, where the tree's wires were estimated. On M2 and M3 the partition's
+# leaves came to 85 ps of clock slew at TT (run 8), twice the tree stage's
+# estimate on M5.
 set top_layer [expr {$level eq "hbmc" ? "M7" : "M6"}]
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # Keep a quarter of each layer's tracks for the detailed router
 set_global_routing_layer_adjustment M2-$top_layer 0.25
@@ -31,9 +34,14 @@ estimate_parasitics -global_routing
 # the global route (run 18: -38.6 -> -91.6 ps).
 source flow/report.tcl
 report_clock_slacks grt-before
-repair_design
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+report_clock_pin_slew grt-before 60
+# Setup lost 56 ps and hold gained 1.4 ps from the global route to the
+# extracted detailed route of partition run 8 (pclk -90.7 -> -146.8 ps,
+# -18.6 -> -17.2 ps), and hold gained 15 ps on top run 17, so setup is
+# repaired with 40 ps to spare and hold with 5
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 40 -skip_buffer_removal
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_incr.rpt
@@ -42,6 +50,7 @@ estimate_parasitics -global_routing
 # Report functional timing
 set_case_analysis 0 [get_ports -quiet {test_mode scan_en sclk}]
 report_clock_slacks grt
+report_clock_pin_slew grt 60
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out/5_1_grt_setup.rpt

@@ -21,8 +21,10 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density 0.68
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout, then setup with ideal clocks
-repair_design
+# Repair slew, capacitance and fanout, then setup with ideal clocks. Slew
+# is repaired to 20% below the Liberty's 320 ps, because the routed wires
+# add to it (partition run 8: 58 pins up to 348 ps at SS after routing).
+repair_design -slew_margin 20
 repair_timing -setup
 
 # Legalize and tie the new buffers to the supplies

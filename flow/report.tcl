@@ -21,3 +21,23 @@ proc report_clock_slacks {stage} {
         }
     }
 }
+
+# Print the worst clock-pin slew over the registers and macros, and how many
+# pins exceed the limit, over the loaded corners
+proc report_clock_pin_slew {stage limit} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    set pins [all_registers -clock_pins]
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "%s: clock-pin slew worst %.1f ps at %s, %d of %d pins over %.0f ps" $stage $worst $worst_pin $over [llength $pins] $limit]
+}

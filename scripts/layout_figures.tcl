@@ -76,58 +76,56 @@ proc area {master} {
     return [expr {[$master getWidth] * [$master getHeight] / 1e6}]
 }
 
-# Sort the instances
-set cell_area 0.0
-set cells 0
-set slvt 0
-set sram_area 0.0
-set partitions {}
-set srams {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isBlock]} {
-        if {$name eq "hbmc_chan"} {
-            lappend partitions $inst
-        } else {
-            lappend srams $inst
-            set sram_area [expr {$sram_area + [area $master]}]
+# Sort the instances of a block: cell area (taps in, fill out), cell count
+# and SLVT count (taps out), SRAM area, partitions
+proc sort_instances {block} {
+    set cell_area 0.0
+    set cells 0
+    set slvt 0
+    set sram_area 0.0
+    set partitions {}
+    set srams {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            if {$name eq "hbmc_chan"} {
+                lappend partitions $inst
+            } else {
+                lappend srams $inst
+                set sram_area [expr {$sram_area + [area $master]}]
+            }
+            continue
         }
-        continue
+        # Fillers and decaps count neither as cells nor as used area
+        if {[regexp {^(FILLER|DECAP)} $name]} {
+            continue
+        }
+        set cell_area [expr {$cell_area + [area $master]}]
+        if {[string match TAPCELL* $name]} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL $name]} {
+            incr slvt
+        }
     }
-    # Fillers and decaps count neither as cells nor as used area
-    if {[regexp {^(FILLER|DECAP)} $name]} {
-        continue
-    }
-    set cell_area [expr {$cell_area + [area $master]}]
-    if {[string match TAPCELL* $name]} {
-        continue
-    }
-    incr cells
-    if {[string match *_SL $name]} {
-        incr slvt
-    }
+    return [dict create cell_area $cell_area cells $cells slvt $slvt sram_area $sram_area \
+        partitions $partitions srams $srams]
 }
-if {$cells == 0} {
-    stop "$database has no standard cells"
-}
-puts [format "  %d cells (taps and fill aside), %.0f um2 with taps; %d SRAMs, %d partitions" \
-    $cells $cell_area [llength $srams] [llength $partitions]]
 
-# Utilization
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / 1e6}]
-set target [dict get $limits utilization_$level]
-set window [dict get $limits utilization_window]
-if {$level eq "hbmc_chan"} {
-    set utilization [expr {100.0 * $cell_area / $core_area}]
-    set text "standard cells over core"
-} else {
-    if {[llength $partitions] != 8} {
-        verdict 0 "[llength $partitions] partitions placed, 8 expected"
+# Utilization of a block by the specification's definition, with the area
+# it is taken over
+proc utilization_of {block level sorted} {
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+    set cell_area [dict get $sorted cell_area]
+    if {$level eq "hbmc_chan"} {
+        return [list [expr {100.0 * $cell_area / $core_area}] $core_area]
     }
 
     # Take away the partition outlines and the channels between neighbours
+    set partitions [dict get $sorted partitions]
     set taken 0.0
     set row [lsort -integer -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
     foreach inst $row {
@@ -139,9 +137,60 @@ if {$level eq "hbmc_chan"} {
         set taken [expr {$taken + $gap * [[$west getBBox] getDY] / 1e6}]
     }
     set free [expr {$core_area - $taken}]
-    set utilization [expr {100.0 * ($cell_area + $sram_area) / $free}]
-    set text [format "cells and SRAMs over the core beside the partitions (%.0f um2)" $free]
+    return [list [expr {100.0 * ($cell_area + [dict get $sorted sram_area]) / $free}] $free]
+}
 
+set sorted [sort_instances $block]
+dict with sorted {}
+if {$cells == 0} {
+    stop "$database has no standard cells"
+}
+puts [format "  %d cells (taps and fill aside), %.0f um2 with taps; %d SRAMs, %d partitions" \
+    $cells $cell_area [llength $srams] [llength $partitions]]
+
+# Utilization
+set target [dict get $limits utilization_$level]
+set window [dict get $limits utilization_window]
+if {$level eq "hbmc"} {
+    if {[llength $partitions] != 8} {
+        verdict 0 "[llength $partitions] partitions placed, 8 expected"
+    }
+    set text "cells and SRAMs over the core beside the partitions"
+} else {
+    set text "standard cells over core"
+}
+lassign [utilization_of $block $level $sorted] utilization free
+
+# Judge utilization at placement, where the floorplan sets it. A database
+# with a built clock tree reports its own figure beside the placement's.
+set tree_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        incr tree_buffers
+    }
+}
+if {$tree_buffers == 0} {
+    verdict [expr {abs($utilization - $target) <= $window}] \
+        [format "utilization %.1f%% at placement, %s (target %g%%, within %g points)" $utilization $text $target $window]
+} else {
+    puts [format "  info  utilization %.1f%% in this database, %s (judged at placement)" $utilization $text]
+    set placed_path [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "build/$level/3_place.odb"}]
+    if {![file readable $placed_path]} {
+        stop "placement database $placed_path is missing, so utilization can't be judged"
+    }
+    set placed_db [odb::dbDatabase_create]
+    if {[catch {odb::read_db $placed_db $placed_path} message]} {
+        stop "$placed_path can't be read: $message"
+    }
+    set placed_block [[$placed_db getChip] getBlock]
+    set placed_sorted [sort_instances $placed_block]
+    lassign [utilization_of $placed_block $level $placed_sorted] placed_utilization placed_free
+    verdict [expr {abs($placed_utilization - $target) <= $window}] \
+        [format "utilization %.1f%% at placement (%s), %s (target %g%%, within %g points)" \
+        $placed_utilization $placed_path $text $target $window]
+    odb::dbDatabase_destroy $placed_db
+}
+if {$level eq "hbmc"} {
     # Show the logic's own share of the area left beside the SRAMs and their keep-outs
     set kept 0.0
     foreach inst $srams {
@@ -155,10 +204,6 @@ if {$level eq "hbmc_chan"} {
         }
         set kept [expr {$kept + $dx * $dy / 1e6}]
     }
-}
-verdict [expr {abs($utilization - $target) <= $window}] \
-    [format "utilization %.1f%%, %s (target %g%%, within %g points)" $utilization $text $target $window]
-if {$level eq "hbmc"} {
     puts [format "  info  standard cells alone over the core beside the partitions, SRAMs and keep-outs %.1f%% of %.0f um2" \
         [expr {100.0 * $cell_area / ($free - $kept)}] [expr {$free - $kept}]]
 }
