@@ -44,6 +44,14 @@ signoff: layout
 	-signoff run signoff/hbmc.toml
 	$(MAKE) checks
 
+# Pictures of a level from one of its databases: cells by unit with the
+# worst setup paths, global-route congestion and the clock tree by arrival
+# (make pictures LEVEL=hbmc_chan DB=build/hbmc_chan/5_1_grt.odb RUN="run 9")
+.PHONY: pictures
+pictures:
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(NUM_THREADS) -exit scripts/picture_data.tcl
+	python3 scripts/draw_pictures.py $(OUT) build/pictures $(NAME)
+
 # The project's own checks on the routed levels
 .PHONY: checks
 checks:
