@@ -49,8 +49,10 @@ opt -purge
 # The port stages and the crossbar keep plain enables. Their enables come out
 # of the arbitration late in the cycle, and a gate sees its clock about
 # 235 ps before its registers and needs up to 150 ps of setup (top run 16).
+# The release buffers keep them too, because rel<c>_ready arrives 420 ps
+# into the cycle.
 if {$level eq "hbmc"} {
-    dffunmap -ce-only t:\$_DFFE_* a:src=*hbmc_port.sv* a:src=*hbmc_xbar.sv* %u %i
+    dffunmap -ce-only t:\$_DFFE_* a:src=*hbmc_port.sv* a:src=*hbmc_xbar.sv* a:src=*hbmc_release_buffer.sv* %u %u %i
 }
 clockgate -pos hbmc_clock_gate enable:clk:gclk -min_net_size 4
 

@@ -353,28 +353,34 @@ module hbmc_slice (
     end
 
     // Release complete slots
-    // The read data stays on the SRAM output until the next read, where it
-    // waits for the release register to take it.
+    // A release read waits on the SRAM output until the output buffer takes
+    // it, and the buffer takes it whenever its second entry is free.
     logic       release_found_valid;
     logic [5:0] release_found_index;
     logic       release_issue;
-    logic       release_move;
-    logic       release_fire;
+    logic       release_take;
     logic       release_data_valid;
     logic [5:0] release_data_slot;
-    logic       rel_valid_q;
     logic       release_data_load;
-    logic       release_out_load;
+    logic       out_valid;
+    logic       skid_valid;
+    logic [5:0] skid_slot;
+    logic       done_valid;
+    logic [5:0] done_slot;
 
     logic [63:0] release_waiting;
     logic [63:0] release_above;
     logic [63:0] release_candidates;
     logic [5:0]  release_last;
 
+    // Leave out every slot on its way to the port, and the slot that went
+    // out at the last edge, which is freed one edge after its transfer.
     assign release_waiting = complete_vec
                            & ~(one_hot(release_found_index) & {64{release_found_valid}})
                            & ~(one_hot(release_data_slot) & {64{release_data_valid}})
-                           & ~(one_hot(rel_slot) & {64{rel_valid_q}});
+                           & ~(one_hot(rel_slot) & {64{out_valid}})
+                           & ~(one_hot(skid_slot) & {64{skid_valid}})
+                           & ~(one_hot(done_slot) & {64{done_valid}});
 
     // Search above the slot read last, then wrap. A plain find-first lets
     // low slots that are aborted and refilled at once starve the high ones.
@@ -389,13 +395,12 @@ module hbmc_slice (
         .found_index (release_found_index)
     );
 
-    // Move and read, replays first
-    // A parked read is dropped when a replay takes the read port, and its
-    // slot is found again later.
-    assign release_fire  = rel_valid_q & rel_ready;
-    assign release_move  = release_data_valid & (~rel_valid_q | rel_ready);
+    // Read, replays first
+    // The read is issued from registers alone, so rel_ready never reaches
+    // the SRAM. A parked read is dropped when a replay takes the read port,
+    // and its slot is found again later.
     assign release_issue = release_found_valid & ~replay_pick
-                         & (~release_data_valid | release_move);
+                         & (~release_data_valid | release_take);
 
     assign sram_read_enable = replay_pick | release_issue;
     assign sram_read_addr   = replay_pick ? replay_found_index : release_found_index;
@@ -403,10 +408,8 @@ module hbmc_slice (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             release_data_valid <= 1'b0;
-            rel_valid_q        <= 1'b0;
         end else begin
-            release_data_valid <= release_issue | (release_data_valid & ~release_move & ~replay_pick);
-            rel_valid_q        <= release_move | (rel_valid_q & ~rel_ready);
+            release_data_valid <= release_issue | (release_data_valid & ~release_take & ~replay_pick);
         end
     end
 
@@ -426,20 +429,32 @@ module hbmc_slice (
         end
     end
 
-    assign release_out_load = release_move;
-
-    always_ff @(posedge clk) begin
-        if (release_out_load) begin
-            rel_slot   <= release_data_slot;
-            rel_host   <= sram_read_data[31:0];
-            rel_port   <= sram_read_data[34:32];
-            rel_write  <= sram_read_data[35];
-            rel_mask   <= mask_vec[release_data_slot];
-            rel_status <= status_vec[release_data_slot];
-        end
-    end
-
-    assign rel_valid = rel_valid_q & rst_n;
+    // Buffer the release port
+    hbmc_release_buffer u_release_buffer (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .in_valid   (release_data_valid),
+        .in_take    (release_take),
+        .in_slot    (release_data_slot),
+        .in_port    (sram_read_data[34:32]),
+        .in_host    (sram_read_data[31:0]),
+        .in_write   (sram_read_data[35]),
+        .in_mask    (mask_vec[release_data_slot]),
+        .in_status  (status_vec[release_data_slot]),
+        .rel_valid  (rel_valid),
+        .rel_ready  (rel_ready),
+        .rel_slot   (rel_slot),
+        .rel_port   (rel_port),
+        .rel_host   (rel_host),
+        .rel_write  (rel_write),
+        .rel_mask   (rel_mask),
+        .rel_status (rel_status),
+        .out_valid  (out_valid),
+        .skid_valid (skid_valid),
+        .skid_slot  (skid_slot),
+        .done_valid (done_valid),
+        .done_slot  (done_slot)
+    );
 
     // Update the slots
     logic [63:0] allocate_hits;
@@ -450,7 +465,7 @@ module hbmc_slice (
 
     assign allocate_hits = one_hot(grant_slot) & {64{allocate}};
     assign push_hits     = one_hot(free_found_index) & {64{push_now}};
-    assign release_hits  = one_hot(rel_slot) & {64{release_fire}};
+    assign release_hits  = one_hot(done_slot) & {64{done_valid}};
     assign replay_hits   = one_hot(replay_slot) & {64{replay_live}};
     assign replay_clear  = {replay_half, ~replay_half};
 
@@ -531,13 +546,13 @@ module hbmc_slice (
                      !(allocate && sram_read_enable && grant_slot == sram_read_addr))
         else $error("slice: SRAM read and write of slot %0d in one cycle", grant_slot);
     assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
-                     !release_fire || (busy_vec[rel_slot] && complete_vec[rel_slot]))
+                     !(out_valid && rel_ready) || (busy_vec[rel_slot] && complete_vec[rel_slot]))
         else $error("slice: release of slot %0d that is not complete", rel_slot);
     assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
-                     !release_move || (busy_vec[release_data_slot] && complete_vec[release_data_slot]))
+                     !release_take || (busy_vec[release_data_slot] && complete_vec[release_data_slot]))
         else $error("slice: release read of slot %0d that is not complete", release_data_slot);
     assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
-                     !(release_move || replay_reading)
+                     !(release_take || replay_reading)
                      || (sram_read_data[63:61] == context_parity(sram_read_data[60:0])))
         else $error("slice: SRAM parity error");
     assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)

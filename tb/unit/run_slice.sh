@@ -17,6 +17,7 @@ verilator --binary --timing --assert --timescale 1ps/1ps -j 4 -Wno-fatal \
     "$repo/rtl/macros/fakeregfile_64x64.sv" \
     "$repo/rtl/top/hbmc_slice_find.sv" \
     "$repo/rtl/top/hbmc_slice_slot.sv" \
+    "$repo/rtl/top/hbmc_release_buffer.sv" \
     "$repo/rtl/top/hbmc_slice.sv" \
     "$repo/rtl/top/hbmc_capture.sv" \
     "$repo/tb/unit/hbmc_slice_tb.sv" \
