@@ -473,6 +473,7 @@ module hbmc (
     logic [7:0]        rst_pclk_pin_n;
 
     logic              enable;
+    logic              enable_next;
     logic [29:0]       region_base;
     logic [4:0]        chan_fold;
     logic [1:0]        retry_limit;
@@ -661,7 +662,7 @@ module hbmc (
             .alloc_seq   (alloc_seq[i]),
             .alloc_chan  (alloc_chan[i]),
             .alloc_slot  (alloc_slot[i]),
-            .enable      (enable),
+            .enable_next (enable_next),
             .region_base (region_base),
             .chan_fold   (chan_fold),
             .cand_valid  (cand_valid[i]),
@@ -745,6 +746,7 @@ module hbmc (
         .ack          (reg_ack),
         .rdata        (reg_rdata),
         .enable       (enable),
+        .enable_next  (enable_next),
         .region_base  (region_base),
         .chan_fold    (chan_fold),
         .retry_limit  (retry_limit),

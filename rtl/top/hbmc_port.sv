@@ -17,7 +17,7 @@ module hbmc_port (
     output logic [2:0]       alloc_chan,
     output logic [5:0]       alloc_slot,
 
-    input  logic             enable,
+    input  logic             enable_next,
     input  logic [29:0]      region_base,
     input  logic [4:0]       chan_fold,
 
@@ -87,7 +87,7 @@ module hbmc_port (
     logic [5:0]  buffer_slot;
 
     // Open the port
-    assign req_ready = ready_q & enable & rst_n;
+    assign req_ready = ready_q & rst_n;
     assign accept    = req_valid & req_ready;
 
     // Input register
@@ -253,14 +253,16 @@ module hbmc_port (
     // Decide ready for the next cycle
     // Ready is registered one edge ahead, so that it never depends on valid.
     // The port closes when it would hold three requests after the edge. A
-    // request whose notice waits in the buffer has left its entry.
+    // request whose notice waits in the buffer has left its entry. ENABLE
+    // enters at its register's input, so that ready follows a write at the
+    // same edge as the register and the port is driven by a flop alone.
     assign held_count = 2'(input_valid) + 2'(entry_valid[0]) + 2'(entry_valid[1]);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             ready_q <= 1'b0;
         end else begin
-            ready_q <= grant_any | ~((held_count == 2'd3) | ((held_count == 2'd2) & accept));
+            ready_q <= enable_next & (grant_any | ~((held_count == 2'd3) | ((held_count == 2'd2) & accept)));
         end
     end
 

@@ -12,6 +12,7 @@ module hbmc_top_regs (
     output logic [31:0] rdata,
 
     output logic        enable,
+    output logic        enable_next,
     output logic [29:0] region_base,
     output logic [4:0]  chan_fold,
     output logic [1:0]  retry_limit,
@@ -89,6 +90,9 @@ module hbmc_top_regs (
             end
         end
     end
+
+    // Next ENABLE for the port stages
+    assign enable_next = ctrl_load ? (rst_n & access_wdata[0]) : enable;
 
     // REGION_BASE
     always_ff @(posedge clk) begin
