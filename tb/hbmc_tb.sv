@@ -9,6 +9,12 @@ module hbmc_tb;
   // fclk cycles to hold a channel's releases after a stray ECC status, longer than the capture path
   localparam int STRAY_HOLD = 24;
 
+  // release latency of a line alone on its channel: fclk edges after the pclk edge that follows its last
+  // completion at the capture, to the edge that raises rel_valid (Interface, Release ports)
+  localparam int RELEASE_EDGES_MIN = 7;
+  localparam int RELEASE_EDGES_MAX = 8;
+  localparam real PCLK_PERIOD = 1.25;
+
   // top registers, hop 0
   localparam logic [11:0] TOP_CTRL = 12'h000;
   localparam logic [11:0] TOP_REGION_BASE = 12'h001;
@@ -470,6 +476,14 @@ module hbmc_tb;
   bit rel_ready_drive [8];
   bit rel_stalled [8];
   logic [47:0] rel_stalled_fields [8];
+  real rel_offer_time [8];
+  bit rel_taken [8];
+  real last_release_time [8];
+  int rel_run [8];
+  int rel_run_peak [8];
+  bit latency_check_on = 0;
+  int latency_checked = 0;
+  int latency_edges_seen [int];
   int grant_edges [8][$];
   int grant_ports [8][$];
   real write_grant_time [8][$];
@@ -681,6 +695,11 @@ module hbmc_tb;
       rel_ready_drive[i] = 0;
       rel_stalled[i] = 0;
       rel_stalled_fields[i] = '0;
+      rel_offer_time[i] = 0.0;
+      rel_taken[i] = 1;
+      last_release_time[i] = -1.0e9;
+      rel_run[i] = 0;
+      rel_run_peak[i] = 0;
       rel_hold_until[i] = 0;
       notices_per_channel[i] = 0;
       chan_state[i] = NO;
@@ -1240,6 +1259,7 @@ module hbmc_tb;
     if (allowed[status] && (status == STATUS_OK || status == STATUS_POISONED)) begin
       replays_checked[c] += requests[id].replay_reads[0] + requests[id].replay_reads[1];
     end
+    check_release_latency(c, id);
     requests[id].state = REQ_RELEASED;
     requests[id].status = status;
     requests[id].release_edge = fclk_edge;
@@ -1247,6 +1267,30 @@ module hbmc_tb;
     busy_count[c]--;
     live_count--;
     status_count[status]++;
+  endfunction
+
+  // A line alone on its channel, with ready high and no other line completing near it, is offered a fixed
+  // number of fclk edges after its last completion reached the capture.
+  function automatic void check_release_latency(int c, int id);
+    int edges;
+    real complete;
+    complete = requests[id].complete_time;
+    if (!latency_check_on || requests[id].label == 0 || rel_ready_pct[c] != 100 || complete < 0.0) return;
+    if (complete < last_release_time[c] + 16.0 * fclk_period) return;
+    for (int s = 0; s < 64; s++) begin
+      int other;
+      other = slot_owner[c][s];
+      if (other < 0 || other == id) continue;
+      if (requests[other].complete_time < 0.0 || requests[other].complete_time > complete - 16.0 * fclk_period) return;
+    end
+    edges = $rtoi($ceil((rel_offer_time[c] - complete - PCLK_PERIOD) / fclk_period - 0.001));
+    latency_checked++;
+    if (latency_edges_seen.exists(edges)) latency_edges_seen[edges]++;
+    else latency_edges_seen[edges] = 1;
+    if (edges < RELEASE_EDGES_MIN || edges > RELEASE_EDGES_MAX) begin
+      report_error($sformatf("%s offered %0d fclk edges after its completion, expected %0d to %0d", request_name(id),
+                             edges, RELEASE_EDGES_MIN, RELEASE_EDGES_MAX));
+    end
   endfunction
 
   function automatic void sample_releases();
@@ -1257,13 +1301,22 @@ module hbmc_tb;
         report_error($sformatf("release port %0d dropped or changed its release before the transfer", c));
       end
       rel_stalled[c] = 0;
+
+      // a release newly on the port came with the edge before this one
+      if (rel_valid[c] && rel_taken[c]) rel_offer_time[c] = fclk_time - fclk_period;
+      rel_taken[c] = !rel_valid[c];
+      if (!(rel_valid[c] && rel_ready_drive[c])) rel_run[c] = 0;
       if (!rel_valid[c]) continue;
       if (!rel_ready_drive[c]) begin
         rel_stalled[c] = 1;
         rel_stalled_fields[c] = fields;
         continue;
       end
+      rel_taken[c] = 1;
+      rel_run[c]++;
+      if (rel_run[c] > rel_run_peak[c]) rel_run_peak[c] = rel_run[c];
       release_line(c);
+      last_release_time[c] = fclk_time;
     end
   endfunction
 
@@ -1311,6 +1364,8 @@ module hbmc_tb;
           if (req_ready[i] || alloc_valid[i] || rel_valid[i]) begin
             report_error($sformatf("port %0d ready or valid while rst_fclk_n is low", i));
           end
+          rel_taken[i] = 1;
+          rel_run[i] = 0;
         end
       end else begin
         sample_notices();
@@ -2500,6 +2555,12 @@ module hbmc_tb;
                pick_order_late);
     end
     if (rotation_checked > 0) $display("summary: %0d round-robin windows checked", rotation_checked);
+    if (latency_checked > 0) begin
+      string counts;
+      counts = "";
+      foreach (latency_edges_seen[edges]) counts = {counts, $sformatf(" %0d at %0d edges", latency_edges_seen[edges], edges)};
+      $display("summary: release latency of %0d lines alone on their channel:%s", latency_checked, counts);
+    end
     $display("summary: replay RDs on the address of their request, channels 0 to 7:%s",
              channel_counts(replay_reads));
     $display("summary: replays checked through their RD and release on channels 0 to 7:%s",
@@ -2929,8 +2990,15 @@ module hbmc_tb;
         report_error($sformatf("%s not complete after 400 cycles with its release held", request_name(id)));
       end
     end
+    // the 64 complete lines leave back to back once ready rises
+    rel_run_peak[6] = 0;
     rel_ready_pct[6] = 100;
     traffic(8'hff, GEN_OFF, 8'hff, 0);
+    for (int k = 0; k < 400 && (rel_run_peak[6] == 0 || rel_run[6] != 0); k++) wait_fclk(1);
+    progress($sformatf("channel 6 released up to %0d lines on consecutive edges", rel_run_peak[6]));
+    if (rel_run_peak[6] < 64) begin
+      report_error($sformatf("channel 6 released its 64 waiting lines in runs of %0d at most", rel_run_peak[6]));
+    end
     wait_ports_quiet(8'hff, 3000);
 
     // input queue: slow timings, row misses and replays on channel 1
@@ -3025,6 +3093,7 @@ module hbmc_tb;
     int poisoned;
     int limits [4] = '{2, 0, 3, 1};
     replays_required = 1;
+    latency_check_on = 1;
     bring_up(5'd0);
     traffic(8'hf0, GEN_RANDOM, 8'hf0, 50);
 
