@@ -568,6 +568,8 @@ module hbmc_slice_tb;
     int       releases   = 0;
     int       released_status [int];
     int       released_cycle  [int];
+    int       release_run  = 0;
+    int       release_peak = 0;
     bit       held = 1'b0;
     bit [5:0]  held_slot;
     bit [31:0] held_host;
@@ -601,6 +603,8 @@ module hbmc_slice_tb;
                     releases++;
                 end
             end
+            release_run  = (rel_valid && rel_ready) ? release_run + 1 : 0;
+            release_peak = (release_run > release_peak) ? release_run : release_peak;
             held        = rel_valid && !rel_ready;
             held_slot   = rel_slot;
             held_host   = rel_host;
@@ -928,7 +932,7 @@ module hbmc_slice_tb;
 
     task automatic case_pool_full();
         int pushes_before;
-        begin_case("slot pool full with rel_ready low");
+        begin_case("slot pool full with rel_ready low, then released back to back");
         ready_mode = 0;
         for (int i = 0; i < 70; i++) begin
             void'(send(i[0], 2'b11, OK));
@@ -945,6 +949,15 @@ module hbmc_slice_tb;
         end
         if (!rel_valid) begin
             fail("no release offered");
+        end
+
+        // release the 64 complete slots on consecutive edges
+        release_peak = 0;
+        ready_mode   = 1;
+        cycles(100);
+        $display("  %0d releases on consecutive edges", release_peak);
+        if (release_peak < 64) begin
+            fail($sformatf("64 complete slots released in runs of %0d at most", release_peak));
         end
         ready_mode = 2;
         wait_quiet();
