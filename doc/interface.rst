@@ -187,7 +187,9 @@ Each channel ``c`` has one release port ``rel<c>_`` on fclk. A release is
 transferred at an edge where ``valid`` and ``ready`` are both 1. The block
 holds ``valid`` and the fields until the transfer. You may hold ``ready`` low
 for any time, which keeps the slot busy and in the end stops new grants to
-the channel.
+the channel. ``valid`` and every field are register outputs, and ``ready``
+goes only to registers, so your ``ready`` may depend on ``valid`` in the same
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +257,21 @@ The status means:
      - the channel was closed (disabled, in reset or draining) when the
        request was granted, or its pclk reset came while the request was
        busy
+
+Release latency
+^^^^^^^^^^^^^^^
+
+Take pclk edge ``t`` of channel ``c`` as the edge that ends the cycle in
+which the line's last write-issue tag is on ``tag<c>_`` or its last ECC
+status is on ``ecc<c>_``. With the release port free and no other release or
+replay of the channel waiting, ``rel<c>_valid`` rises at the seventh fclk
+edge after pclk edge ``t+1``. It rises at the eighth when the first fclk edge
+after ``t+1`` comes too close to it for the block's synchronizer.
+
+While lines of a channel wait for release and ``ready`` is 1, the port
+transfers one release at every fclk edge, except that a replay of the channel
+can take the place of one. While ``ready`` is 0 the port holds its release and
+the lines behind it wait in their slots, so no release is lost.
 
 Command slots
 -------------

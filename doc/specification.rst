@@ -194,6 +194,51 @@ has priority in the row slot. When the oldest entry of a queue has waited
 has issued, so a read behind a stream of writes, or a miss behind a stream of
 hits, completes in bounded time. Refresh goes on during the hold.
 
+Release pipeline
+^^^^^^^^^^^^^^^^
+
+The table follows a line whose last half reports at fclk edge 0, on a
+release port that is free, with no other release or replay of the channel
+waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - The slice applies the completion event. The last half is done and the
+       slot is complete.
+   * - 1
+     - The release search registers the slot.
+   * - 2
+     - The SRAM reads the slot context.
+   * - 3
+     - The first entry of the output buffer takes the release, and
+       ``rel_valid`` is 1 from this edge until the transfer.
+   * - transfer + 1
+     - The slot flops clear and the slot is free.
+
+The event comes through the completion capture. A tag or ECC status that the
+capture registers at pclk edge *t* is written into the event FIFO at edge
+*t* + 1. The write pointer then passes its two-flop synchronizer and the
+event register, so the event is applied at the fourth fclk edge after pclk
+edge *t* + 1 and ``rel_valid`` rises at the seventh. When the first fclk edge
+after *t* + 1 comes too close to it for the synchronizer, each step is one
+edge later. The output buffer adds no edge, because its first entry loads
+straight from the SRAM output when it is empty or being transferred.
+
+The output buffer has two entries. The first drives the port, and the second
+takes a release read while the port waits. A release read is issued only
+while the second entry is empty, or while it will be emptied at the read's
+edge, which is known from the buffer's registers. The read therefore never
+waits for ``rel_ready``, which goes only to the buffer's flops. While
+``rel_ready`` is 1 and complete lines wait, one release is transferred at
+every edge, and a replay's SRAM read can take the place of one of them.
+While ``rel_ready`` is 0 the port holds its release, the second entry holds
+the next, one more read waits on the SRAM output, and the other complete
+lines wait in their slots.
+
 Slots and replays
 -----------------
 
@@ -287,9 +332,10 @@ other half has reported too, including a replay of that half in flight. Until
 then the slot stays busy, so no status can reach a new owner of the slot.
 
 Complete slots wait in turn for the SRAM read port, which replays have first.
-The slice reads the host ID, port and write bit, and presents the release
-until the data path takes it. At the release transfer the slot is free and can
-be offered again to the crossbar.
+The slice reads the host ID, port and write bit into the release port's
+output buffer (see Release pipeline), which presents the release until the
+data path takes it. The slot is free from the edge after the release transfer
+and can then be offered again to the crossbar.
 
 Crossbar and credits
 --------------------
@@ -530,6 +576,59 @@ come from the partition's clock tree or its routed layout
 (``abstract_cts`` or ``views``). A view written from the placement before the
 tree gives the whole load of every flop as insertion (3.6 ns on pclk), and the
 builder then put strings of over 90 delay buffers into the top's pclk trees.
+
+Port registers
+^^^^^^^^^^^^^^
+
+Every data input of both levels ends at flops, and every data output starts
+at a flop. A ``ready`` or ``valid`` output may pass one gate with its
+domain's reset after the flop (see Resets). No port reaches an SRAM pin.
+The SRAM clock pins see their edge later than the registers around them (60
+to 160 ps after the registers of their leaf in top run 17), and a port's hold
+budget counts from 0 ps, so a port that reached a read enable had to meet
+hold against that later edge. Top run 17 missed hold on ``rel<c>_ready`` to
+the SRAM read enables, which is why the release port has its output buffer.
+``req<i>_ready`` takes ``ENABLE`` at its register's input instead of through
+a gate after the register.
+
+Each port of both levels was traced on the RTL with Yosys (the partition and
+the SRAM as black boxes at the top), forward to the flops and pins that it
+reaches and back from each output to its flops. At the
+top, the ``cmd<c>_``, ``tag<c>_`` and ``ring_out_`` outputs are wired to the
+partitions' pins, whose own ports keep the rule. The exceptions are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - reaches
+     - reason
+   * - ``rst_fclk_n``, ``rst_pclk<c>_n``, ``rst_rclk_n``
+     - the asynchronous clear of its own reset synchronizer, at the top the
+       partitions' reset pins, and for ``rst_pclk<c>_n`` also the slice's
+       two-flop synchronizer; under ``test_mode`` also every synchronous
+       reset and reset gate of its domain
+     - asynchronous inputs, bounded by ``set_max_delay`` with no hold
+       relation (see Clocks and crossings)
+   * - ``test_mode``
+     - the test clock muxes at the clock roots and the bypass of every reset
+       synchronizer, at both levels
+     - static in each mode
+   * - ``scan_en``
+     - the test enables of the clock gates and the scan-enable pins, which
+       synthesis and scan insertion add
+     - static in functional mode
+   * - ``scan_in<n>``, ``scan_out<n>``
+     - the first and last flop of their chain once the chains are stitched;
+       at the top, chains 17 to 64 pass straight to the partitions' pins
+     - timed on sclk in shift mode; until stitching, every ``scan_out<n>``
+       is tied to 0
+   * - ``line_credit`` (``hbmc_chan``)
+     - one more gate after its flop, with the input queue's write-side
+       reset, which is the fclk reset ANDed with the pclk reset brought into
+       fclk by two flops
+     - stops credits from a queue that is being emptied; the second term is a
+       flop on fclk
 
 Partition port budgets
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -905,7 +1004,7 @@ tree propagated.
      -
    * - ``line_rate_pct`` of the workload run
      - at least 90
-     - 85.1
+     - 85.2
      - bench run ``+test=workload``
 
 Figures that depend on the SRAM rest on its typical-only timing view and are
