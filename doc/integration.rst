@@ -178,8 +178,8 @@ following for the request side to work.
   pseudo-channel and with the tag's slot, at any later cycle and in any
   order. A status that the block does not expect is dropped.
 * Take each release on the channel's release port and free the slot's
-  buffers then, because the slot can be given to a new request at the next
-  edge. Only a read released with status 0 (ok) has good data in its
+  buffers then, because the slot is freed at the next edge and can be given
+  to a new request at the edge after it. Only a read released with status 0 (ok) has good data in its
   buffers.
 * Keep ``rel<c>_ready`` high as much as you can. While it is low the
   channel's slots stay busy, and in the end no new request is granted to the
