@@ -2,8 +2,8 @@ Integration notes
 =================
 
 ``hbmc`` is delivered as one hardened block that contains its eight channel
-partitions and eight SRAMs. It is about 455 x 185 um, with every pin on its
-long south edge, and is placed with that edge against the data-path block.
+partitions and eight SRAMs. It is 568.620 x 239.220 um, the outline fixed at
+the RTL freeze, with every pin on its long south edge, and is placed with that edge against the data-path block.
 The ports and registers are specified in Interface, and the design in
 Specification.
 
@@ -24,17 +24,31 @@ and the centre group sits under the crossbar at the middle of the die.
    * - channel *c* (eight groups)
      - ``rel<c>_``, ``cmd<c>_``, ``tag<c>_``, ``ecc<c>_``, ``pclk<c>``,
        ``rst_pclk<c>_n``
-     - 154 each
+     - 152 each
    * - centre
      - ``req0_`` to ``req7_``, ``ring_in_``, ``ring_out_``, ``fclk``,
        ``rclk``, ``sclk``, ``rst_fclk_n``, ``rst_rclk_n``, ``test_mode``,
        ``scan_en``, ``scan_in0`` to ``scan_in64``, ``scan_out0`` to
        ``scan_out64``
-     - 1,119
+     - 1,111
 
-The block has 2,351 pins. A channel group holds 48 release pins, 72 command
+The block has 2,327 pins. A channel group holds 48 release pins, 70 command
 pins, 16 tag pins, 16 ECC pins, its clock and its reset. The centre group
-holds 110 pins per request port, 102 ring pins and 130 scan pins.
+holds 109 pins per request port, 102 ring pins and 130 scan pins.
+
+The pin list of each level is written from its routed DEF by
+``scripts/pin_list.py``, as a CSV file and as a table, with one row per pin:
+name, direction, edge, layer, the centre of its shape in um, its clock and
+its group. The script then checks the list against the port list of the
+RTL. Every pin of the top must be on the south edge, with channel groups 0
+to 3, the centre group and channel groups 4 to 7 from west to east, and no
+pin of a group outside its neighbours. The partition's pins must be on its
+south edge in the order that the floorplan places them, except the ring
+ports, which run north from the south corners in bit order, ``ring_in_`` on
+the west edge and ``ring_out_`` on the east edge. No two pins may overlap.
+The check runs in ``make checks`` on both routed levels, and once on a pin
+moved out of order (``tests/cases/pin_order_swapped.def``), where it must
+fail. The order of the pins inside a group at the top is not checked.
 
 Every interface is timed to the clock named below, with these external
 delays.

@@ -107,6 +107,11 @@ if {$level eq "hbmc_chan"} {
     set core_height [expr {ceil($core_area / $core_width / 0.54) * 0.54}]
     set die_width [expr {$core_width + 2 * $margin}]
     set die_height [expr {$core_height + 2 * $margin}]
+    # Stay inside the outline fixed at the RTL freeze
+    if {$die_width > 67.068 || $die_height > 187.380} {
+        puts [format "floorplan: ERROR die %.3f x %.3f um exceeds the freeze outline 67.068 x 187.380 um" $die_width $die_height]
+        exit 1
+    }
     initialize_floorplan -site asap7sc7p5t \
         -die_area [list 0 0 $die_width $die_height] \
         -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -159,13 +164,23 @@ if {$level eq "hbmc"} {
     set needed [expr {($cell_area * 1.02 + $sram_area) / 0.53}]
     set beside [expr {(2 * $edge - 2 * $margin) * $chan_height}]
     set band [expr {max(32.4, ceil(($needed - $beside) / ($die_width - 2 * $margin) / 2.16) * 2.16)}]
+    puts [format "floorplan: band of %.2f um for 53%%" $band]
+
+    # Keep the outline fixed at the RTL freeze, 568.620 x 239.220 um. The
+    # band takes what the partitions' row leaves, on the 2.16 um grid, and
+    # any growth of the logic since the freeze shows in the utilization.
+    set band [expr {floor((239.220 - $chan_height - 2.16) / 2.16 + 1e-6) * 2.16}]
 
     # The wires along the band need no more height. Over an SRAM only M6, and
     # M4 above the SRAM, run east to west, and the busiest SRAM (channel 3's)
     # is crossed by the grant and return wires of channels 0 to 2, 3 x 84. At
     # the 32.4 um minimum M6 alone gives about 330 tracks after its straps and
     # the router's 0.25 derating.
-    set die_height [expr {$band + $chan_height + 2.16}]
+    set die_height 239.220
+    if {abs($die_width - 568.620) > 0.001} {
+        puts [format "floorplan: ERROR die width %.3f um differs from the freeze outline's 568.620 um" $die_width]
+        exit 1
+    }
     initialize_floorplan -site asap7sc7p5t \
         -die_area [list 0 0 $die_width $die_height] \
         -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

@@ -23,7 +23,7 @@ check() {
         echo "    FAIL"
         tail -n 15 "$logs/$name.log" | sed 's/^/    /'
     fi
-    grep -E "^(reset_xcheck|scan_flush|flat_timing|layout_figures):" "$logs/$name.log" | tail -n 4 | sed 's/^/    /'
+    grep -E "^(reset_xcheck|scan_flush|flat_timing|layout_figures|pin_list):" "$logs/$name.log" | tail -n 4 | sed 's/^/    /'
 }
 
 # Run one check that must fail on its bad input
@@ -66,6 +66,11 @@ must_fail scan_enable_loose python3 scripts/check_scan_enable.py tests/cases/sca
 check layout_figures_hbmc_chan env LEVEL=hbmc_chan DB=build/hbmc_chan/6_final.odb openroad -no_init -exit scripts/layout_figures.tcl
 check layout_figures_hbmc env LEVEL=hbmc DB=build/hbmc/6_final.odb openroad -no_init -exit scripts/layout_figures.tcl
 must_fail layout_figures_tight env LEVEL=hbmc_chan DB=build/hbmc_chan/6_final.odb LIMITS=tests/cases/figures_tight.limits openroad -no_init -exit scripts/layout_figures.tcl
+
+# Pin list of each level against the interface's port order
+check pin_list_hbmc_chan python3 scripts/pin_list.py build/hbmc_chan/6_final.def --out build/checks/pin_list_hbmc_chan
+check pin_list_hbmc python3 scripts/pin_list.py build/hbmc/6_final.def --out build/checks/pin_list_hbmc
+must_fail pin_list_order python3 scripts/pin_list.py tests/cases/pin_order_swapped.def --rtl tests/cases/pin_order.sv --out build/checks/pin_order_swapped
 
 # Flat timing across the hierarchy, both modes, SS, TT and FF
 check flat_timing bash scripts/flat_timing.sh signoff
