@@ -524,6 +524,7 @@ module hbmc (
     logic [7:0]        replay_cancel;
     logic [7:0]        chan_open;
     logic [7:0]        chan_reset;
+    logic [7:0]        credit_return;
     logic [7:0]        draining;
 
     logic [7:0]        line_valid;
@@ -679,10 +680,18 @@ module hbmc (
     end
 
     // Crossbar
-    hbmc_xbar u_xbar (
+    // The slot FIFO of each channel holds the slots that its slice offers
+    // (Specification, Crossbar and credits); slice and crossbar share the
+    // depth.
+    localparam int SLOT_FIFO_DEPTH = 5;
+
+    hbmc_xbar #(
+        .SLOT_FIFO_DEPTH (SLOT_FIFO_DEPTH)
+    ) u_xbar (
         .clk             (fclk_root),
         .rst_n           (fclk_rst_n),
         .check_rst_n     (rst_fclk_n),
+        .enable          (enable),
         .cand_valid      (cand_valid),
         .cand_chan_onehot (cand_chan_onehot),
         .cand_error      (cand_error),
@@ -710,7 +719,7 @@ module hbmc (
         .replay_cancel   (replay_cancel),
         .chan_open       (chan_open),
         .chan_reset      (chan_reset),
-        .line_credit     (line_credit)
+        .credit_return   (credit_return)
     );
 
     // Registers and ring node
@@ -755,12 +764,13 @@ module hbmc (
 
     // Join slices and completion capture
     for (genvar c = 0; c < 8; c++) begin : g_slice
-        hbmc_slice u_slice (
+        hbmc_slice #(
+            .SLOT_FIFO_DEPTH (SLOT_FIFO_DEPTH)
+        ) u_slice (
             .clk               (fclk_root),
             .rst_n             (fclk_rst_n),
             .check_rst_n       (rst_fclk_n),
             .pclk_reset_n_raw  (rst_pclk_pin_n[c]),
-            .enable            (enable),
             .retry_limit       (retry_limit),
             .drain_cycles      (drain_cycles),
             .grant_valid       (grant_valid[c]),
@@ -778,7 +788,8 @@ module hbmc (
             .replay_req        (replay_req[c]),
             .replay_cancel     (replay_cancel[c]),
             .chan_open         (chan_open[c]),
-            .chan_reset        (chan_reset[c]),
+            .chan_reset_slice  (chan_reset[c]),
+            .credit_return_slice (credit_return[c]),
             .draining          (draining[c]),
             .line_valid        (line_valid[c]),
             .line_write        (line_write[c]),
@@ -787,6 +798,7 @@ module hbmc (
             .line_bank         (line_bank[c]),
             .line_row          (line_row[c]),
             .line_col          (line_col[c]),
+            .line_credit       (line_credit[c]),
             .line_open         (line_open[c]),
             .line_idle         (line_idle[c]),
             .event_valid       (event_valid[c]),

@@ -1,13 +1,14 @@
 // Join slice
 
-module hbmc_slice (
+module hbmc_slice #(
+    parameter int SLOT_FIFO_DEPTH = 5
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        check_rst_n,  // reset pin, read only by the checks
     input  logic        pclk_reset_n_raw,
 
     // Configuration
-    input  logic        enable,
     input  logic [1:0]  retry_limit,
     input  logic [15:0] drain_cycles,
 
@@ -23,13 +24,15 @@ module hbmc_slice (
     input  logic [14:0] grant_row,
     input  logic [4:0]  grant_col,
 
-    // Slots, replays and channel state to the crossbar
+    // Slots, replays, credits and channel state to the crossbar, each from
+    // a register here; the crossbar registers each once more at the centre
     output logic        slot_push,
     output logic [5:0]  slot_push_id,
     output logic        replay_req,
     output logic        replay_cancel,
     output logic        chan_open,
-    output logic        chan_reset,
+    output logic        chan_reset_slice,
+    output logic        credit_return_slice,
 
     // Line to the partition
     output logic        line_valid,
@@ -39,6 +42,7 @@ module hbmc_slice (
     output logic [4:0]  line_bank,
     output logic [14:0] line_row,
     output logic [4:0]  line_col,
+    input  logic        line_credit,
     input  logic        line_open,
     input  logic        line_idle,
 
@@ -73,6 +77,8 @@ module hbmc_slice (
     localparam logic [1:0] STATUS_ERROR   = 2'd2;
     localparam logic [1:0] STATUS_ABORTED = 2'd3;
 
+    localparam int POOL_BITS = $clog2(SLOT_FIFO_DEPTH + 1);
+
     function automatic logic [63:0] one_hot(input logic [5:0] index);
         one_hot = 64'd1 << index;
     endfunction
@@ -83,6 +89,7 @@ module hbmc_slice (
 
     // Synchronize the channel reset
     logic pclk_reset_n_sync;
+    logic chan_reset;
     logic chan_reset_last;
     logic chan_abort;
 
@@ -103,6 +110,21 @@ module hbmc_slice (
     end
 
     assign chan_abort = chan_reset & ~chan_reset_last;
+
+    // Send the reset view and the partition's credits to the crossbar
+    // Each leaves from a register of its own here, beside the slice and the
+    // partition, and has a whole cycle for the wire to the centre. The
+    // crossbar holds the queue credit full while its copy of the reset view
+    // is up.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            chan_reset_slice    <= 1'b0;
+            credit_return_slice <= 1'b0;
+        end else begin
+            chan_reset_slice    <= chan_reset;
+            credit_return_slice <= line_credit;
+        end
+    end
 
     // Drain after a pclk reset
     // Reload the count for as long as the reset is seen. The interval then
@@ -153,6 +175,9 @@ module hbmc_slice (
     end
 
     // Open the channel
+    // chan_open leaves out the top's ENABLE. The crossbar and STATUS add it at
+    // the centre, where the ports take it too, so a request that a port
+    // accepts once ENABLE is set finds the channel open at its grant.
     logic closed;
 
     assign closed   = chan_reset | drain_active | fclk_draining;
@@ -162,7 +187,7 @@ module hbmc_slice (
         if (!rst_n) begin
             chan_open <= 1'b0;
         end else begin
-            chan_open <= enable & line_open & ~closed;
+            chan_open <= line_open & ~closed;
         end
     end
 
@@ -193,12 +218,14 @@ module hbmc_slice (
 
     // Offer free slots to the crossbar
     // Mask the slot found last cycle from this cycle's search. A new slot
-    // can then be offered on every edge.
-    logic       free_found_valid;
-    logic [5:0] free_found_index;
-    logic [2:0] pool_count;
-    logic       push_now;
-    logic       push_id_load;
+    // can then be offered on every edge. The pool counts the slots offered
+    // and not yet granted, in the crossbar's FIFO or on their way to it, and
+    // never exceeds the FIFO's depth.
+    logic                 free_found_valid;
+    logic [5:0]           free_found_index;
+    logic [POOL_BITS-1:0] pool_count;
+    logic                 push_now;
+    logic                 push_id_load;
 
     hbmc_slice_find u_free_find (
         .clk         (clk),
@@ -208,14 +235,14 @@ module hbmc_slice (
         .found_index (free_found_index)
     );
 
-    assign push_now = free_found_valid & ((pool_count - 3'(allocate)) < 3'd4);
+    assign push_now = free_found_valid & ((pool_count - POOL_BITS'(allocate)) < POOL_BITS'(SLOT_FIFO_DEPTH));
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            pool_count <= 3'd0;
+            pool_count <= '0;
             slot_push  <= 1'b0;
         end else begin
-            pool_count <= pool_count + 3'(push_now) - 3'(allocate);
+            pool_count <= pool_count + POOL_BITS'(push_now) - POOL_BITS'(allocate);
             slot_push  <= push_now;
         end
     end
@@ -293,8 +320,8 @@ module hbmc_slice (
     assign replay_pick = replay_found_valid & ~replay_busy & ~chan_reset;
 
     // Ask until the grant arrives
-    // The crossbar registers the request and ignores it for two cycles after
-    // a grant, so holding it until the grant is seen is safe.
+    // The crossbar registers the request twice and ignores it for three
+    // cycles after a grant, so holding it until the grant is seen is safe.
     assign replay_waiting_next = (replay_reading | (replay_waiting & ~grant_replay)) & ~chan_reset;
 
     always_ff @(posedge clk) begin
@@ -523,8 +550,8 @@ module hbmc_slice (
     assign line_valid = line_valid_q & rst_n;
 
     // Check the slot protocol
-    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) pool_count <= 3'd4)
-        else $error("slice: more than four slots offered");
+    assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) pool_count <= POOL_BITS'(SLOT_FIFO_DEPTH))
+        else $error("slice: more slots offered than the crossbar's FIFO holds");
     assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !allocate || pushed_vec[grant_slot])
         else $error("slice: grant of slot %0d that was not offered", grant_slot);
     assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)

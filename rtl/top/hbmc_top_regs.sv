@@ -154,7 +154,8 @@ module hbmc_top_regs (
                 access_rdata[15:0] = drain_cycles;
             end
             ADDR_STATUS: begin
-                access_rdata[7:0]  = chan_open;
+                // a channel is open with ENABLE set and its slice's chan_open
+                access_rdata[7:0]  = chan_open & {8{enable}};
                 access_rdata[15:8] = draining;
             end
             default: begin

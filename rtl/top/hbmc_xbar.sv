@@ -1,9 +1,12 @@
 // Request crossbar
 
-module hbmc_xbar (
+module hbmc_xbar #(
+    parameter int SLOT_FIFO_DEPTH = 5
+) (
     input  logic                  clk,
     input  logic                  rst_n,
     input  logic                  check_rst_n,  // reset pin, read only by the checks
+    input  logic                  enable,       // the top's ENABLE, at the centre
 
     input  logic [7:0][1:0]       cand_valid,
     input  logic [7:0][1:0][7:0]  cand_chan_onehot,
@@ -28,15 +31,17 @@ module hbmc_xbar (
     output logic [7:0][14:0]      grant_row,
     output logic [7:0][4:0]       grant_col,
 
+    // From registers in each join slice, up to 230 um away
     input  logic [7:0]            slot_push,
     input  logic [7:0][5:0]       slot_push_id,
     input  logic [7:0]            replay_req,
     input  logic [7:0]            replay_cancel,
     input  logic [7:0]            chan_open,
     input  logic [7:0]            chan_reset,
-
-    input  logic [7:0]            line_credit
+    input  logic [7:0]            credit_return
 );
+
+    localparam int POOL_BITS = $clog2(SLOT_FIFO_DEPTH + 1);
 
     localparam logic [1:0] KIND_LINE    = 2'd0;
     localparam logic [1:0] KIND_ERROR   = 2'd1;
@@ -48,17 +53,22 @@ module hbmc_xbar (
     logic [7:0][5:0]      slot_head;
 
     for (genvar c = 0; c < 8; c++) begin : g_chan
-        logic [3:0][5:0] slot_list;
-        logic [3:0][5:0] slot_list_next;
-        logic [2:0]      slot_count;
-        logic [2:0]      slot_count_next;
+        logic            slot_push_centre;
+        logic [5:0]      slot_push_id_centre;
+        logic            replay_req_centre;
+        logic            replay_cancel_centre;
+        logic            chan_open_centre;
+        logic            chan_reset_centre;
+        logic            credit_return_centre;
+        logic [SLOT_FIFO_DEPTH-1:0][5:0] slot_list;
+        logic [SLOT_FIFO_DEPTH-1:0][5:0] slot_list_next;
+        logic [POOL_BITS-1:0] slot_count;
+        logic [POOL_BITS-1:0] slot_count_next;
         logic            slot_list_load;
         logic [5:0]      credit_held;
         logic            spent;
         logic [5:0]      credit;
         logic [5:0]      credit_after;
-        logic            credit_in;
-        logic            cancel_in;
         logic            slot_ready;
         logic            credit_ready;
         logic            open_here;
@@ -95,9 +105,38 @@ module hbmc_xbar (
         logic [14:0]     grant_row_q;
         logic [4:0]      grant_col_q;
 
-        assign slot_ready   = (slot_count != 3'd0);
+        assign slot_ready   = (slot_count != '0);
         assign credit_ready = (credit_held > 6'd1) | ((credit_held == 6'd1) & ~spent);
         assign slot_head[c] = slot_list[0];
+
+        // Far updates, registered at the centre
+        // Every update from the slice and the partition arrives from a
+        // register at the slice and is registered once more here, and only
+        // these copies and the arbiter's own grants load the state that the
+        // arbitration reads. That state then has no input from the far end
+        // of the band, and the placer keeps it here with the arbiter. The
+        // copies load on every edge, so no clock gate takes a far enable.
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                slot_push_centre     <= 1'b0;
+                replay_req_centre    <= 1'b0;
+                replay_cancel_centre <= 1'b0;
+                chan_open_centre     <= 1'b0;
+                chan_reset_centre    <= 1'b0;
+                credit_return_centre <= 1'b0;
+            end else begin
+                slot_push_centre     <= slot_push[c];
+                replay_req_centre    <= replay_req[c];
+                replay_cancel_centre <= replay_cancel[c];
+                chan_open_centre     <= chan_open[c];
+                chan_reset_centre    <= chan_reset[c];
+                credit_return_centre <= credit_return[c];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            slot_push_id_centre <= slot_push_id[c];
+        end
 
         // Take a replay first
         assign replay_take = replay_here & (replay_mute == 2'd0) & credit_ready;
@@ -210,22 +249,24 @@ module hbmc_xbar (
 
         // Free slot list
         // The list shifts toward entry 0 on a pop, so the head that goes out
-        // with a grant comes straight from a flop.
+        // with a grant comes straight from a flop. It takes the slice's
+        // slots from their copies at the centre, SLOT_FIFO_DEPTH deep
+        // (Specification, Crossbar and credits).
         always_comb begin
             slot_list_next = slot_list;
             if (pop) begin
-                slot_list_next[0] = slot_list[1];
-                slot_list_next[1] = slot_list[2];
-                slot_list_next[2] = slot_list[3];
+                for (int j = 0; j < SLOT_FIFO_DEPTH - 1; j++) begin
+                    slot_list_next[j] = slot_list[j + 1];
+                end
             end
-            if (slot_push[c]) begin
-                slot_list_next[2'(slot_count - 3'(pop))] = slot_push_id[c];
+            if (slot_push_centre) begin
+                slot_list_next[slot_count - POOL_BITS'(pop)] = slot_push_id_centre;
             end
         end
 
-        assign slot_count_next = slot_count + 3'(slot_push[c]) - 3'(pop);
+        assign slot_count_next = slot_count + POOL_BITS'(slot_push_centre) - POOL_BITS'(pop);
 
-        assign slot_list_load = pop | slot_push[c];
+        assign slot_list_load = pop | slot_push_centre;
 
         always_ff @(posedge clk) begin
             if (slot_list_load) begin
@@ -235,7 +276,7 @@ module hbmc_xbar (
 
         always_ff @(posedge clk) begin
             if (!rst_n) begin
-                slot_count <= 3'd0;
+                slot_count <= '0;
             end else begin
                 slot_count <= slot_count_next;
             end
@@ -246,52 +287,52 @@ module hbmc_xbar (
         // winner never reaches the credit adder. The arbiter always sees the
         // credit net of it. A replay that the slice cancels sends no line, so
         // its credit comes back through replay_cancel. A pclk reset empties
-        // the input queue, so the credit is held full while the slice sees
-        // the channel in reset.
+        // the input queue, so the credit is held full while the centre's copy
+        // of the slice's reset view is up. Every input here is a register at
+        // the centre.
         assign credit       = credit_held - 6'(spent);
-        assign credit_after = credit + 6'(credit_in) + 6'(cancel_in);
+        assign credit_after = credit + 6'(credit_return_centre) + 6'(replay_cancel_centre);
 
-        // Register the slice's channel state here at the centre, because the
-        // slice can sit 270 um away. A channel then opens and closes one
-        // cycle later at the crossbar, and the slice aborts a line that meets
-        // a pclk reset on its own.
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                credit_held <= 6'd32;
+                spent       <= 1'b0;
+            end else if (chan_reset_centre) begin
+                credit_held <= 6'd32;
+                spent       <= 1'b0;
+            end else begin
+                credit_held <= credit_after;
+                spent       <= spend;
+            end
+        end
+
+        // Channel state
+        // The channel is open with the top's ENABLE, which the ports take as
+        // well, and the slice's chan_open, which follows the partition's
+        // line_open, the pclk reset and the drain and reaches open_here two
+        // edges after the slice. A port accepts a request at the edge after
+        // ENABLE is set and offers it one edge later, by which open_here has
+        // taken ENABLE. The slice aborts a line that it is granted while it
+        // sees the channel in reset on its own.
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 open_here <= 1'b0;
             end else begin
-                open_here <= chan_open[c];
+                open_here <= enable & chan_open_centre;
             end
         end
 
-        // Register the replay request too. The slice holds it until it sees
-        // the grant, two edges after the grant here, so a granted request
-        // is ignored for two cycles.
+        // Replay request
+        // The slice holds its request until it sees the grant, one edge after
+        // the grant here, and the request it then drops reaches replay_here
+        // two edges later. So a granted request is ignored for three cycles.
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 replay_here <= 1'b0;
                 replay_mute <= 2'd0;
             end else begin
-                replay_here <= replay_req[c];
-                replay_mute <= replay_take ? 2'd2 : replay_mute - 2'(replay_mute != 2'd0);
-            end
-        end
-
-        always_ff @(posedge clk) begin
-            if (!rst_n) begin
-                credit_in   <= 1'b0;
-                cancel_in   <= 1'b0;
-                credit_held <= 6'd32;
-                spent       <= 1'b0;
-            end else begin
-                credit_in <= line_credit[c];
-                cancel_in <= replay_cancel[c];
-                if (chan_reset[c]) begin
-                    credit_held <= 6'd32;
-                    spent       <= 1'b0;
-                end else begin
-                    credit_held <= credit_after;
-                    spent       <= spend;
-                end
+                replay_here <= replay_req_centre;
+                replay_mute <= replay_take ? 2'd3 : replay_mute - 2'(replay_mute != 2'd0);
             end
         end
 
@@ -302,8 +343,9 @@ module hbmc_xbar (
         assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) credit <= 6'd32);
         assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !spend || credit_ready);
         assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !pop || slot_ready);
-        assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !slot_push[c] || slot_count != 3'd4 || pop);
-        assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) slot_count <= 3'd4);
+        assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n)
+                         !slot_push_centre || slot_count != POOL_BITS'(SLOT_FIFO_DEPTH) || pop);
+        assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) slot_count <= POOL_BITS'(SLOT_FIFO_DEPTH));
 
         for (genvar i = 0; i < 8; i++) begin : g_check
             assert property (@(posedge clk) disable iff (!rst_n || !check_rst_n) !(bid[i][0] & bid[i][1]));

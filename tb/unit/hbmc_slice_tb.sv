@@ -8,6 +8,9 @@ module hbmc_slice_tb;
     localparam int ECC_DELAY    = 6;
     localparam int QUIET_LIMIT  = 20000;
 
+    // slots that the slice offers ahead, the depth of the crossbar's slot FIFO
+    localparam int SLOT_FIFO_DEPTH = 5;
+
     localparam int ANY      = -1;
     localparam int OK       = 0;
     localparam int POISONED = 1;
@@ -48,7 +51,7 @@ module hbmc_slice_tb;
         .rst_out_n (pclk_rst_n)
     );
 
-    // Configuration
+    // Configuration; the top's ENABLE goes to the crossbar model, not to the slice
     logic        enable       = 1'b1;
     logic [1:0]  retry_limit  = 2'd2;
     logic [15:0] drain_cycles = 16'(DRAIN_CYCLES);
@@ -70,6 +73,7 @@ module hbmc_slice_tb;
     logic        replay_cancel;
     logic        chan_open;
     logic        chan_reset;
+    logic        credit_return;
     logic        draining;
 
     // Partition side
@@ -80,6 +84,7 @@ module hbmc_slice_tb;
     logic [4:0]  line_bank;
     logic [14:0] line_row;
     logic [4:0]  line_col;
+    logic        line_credit = 1'b0;
     logic        line_open = 1'b0;
     logic        line_idle = 1'b1;
     logic [1:0]  tag_valid = 2'b00;
@@ -113,7 +118,6 @@ module hbmc_slice_tb;
         .rst_n             (fclk_rst_n),
         .check_rst_n       (fclk_rst_n),
         .pclk_reset_n_raw  (rst_pclk_pin_n),
-        .enable            (enable),
         .retry_limit       (retry_limit),
         .drain_cycles      (drain_cycles),
         .grant_valid       (grant_valid),
@@ -131,7 +135,8 @@ module hbmc_slice_tb;
         .replay_req        (replay_req),
         .replay_cancel     (replay_cancel),
         .chan_open         (chan_open),
-        .chan_reset        (chan_reset),
+        .chan_reset_slice  (chan_reset),
+        .credit_return_slice (credit_return),
         .line_valid        (line_valid),
         .line_write        (line_write),
         .line_mask         (line_mask),
@@ -139,6 +144,7 @@ module hbmc_slice_tb;
         .line_bank         (line_bank),
         .line_row          (line_row),
         .line_col          (line_col),
+        .line_credit       (line_credit),
         .line_open         (line_open),
         .line_idle         (line_idle),
         .event_valid       (event_valid),
@@ -218,7 +224,6 @@ module hbmc_slice_tb;
     grant_t   granted  [64];
     int       slot_list [$];
     int       credit = 16;
-    int       credit_returns = 0;
 
     bit hold_replay       = 1'b0;
     bit hold_requests     = 1'b0;
@@ -251,16 +256,19 @@ module hbmc_slice_tb;
 
     // Crossbar model
     // One grant per cycle, replay first, registered toward the slice. The
-    // replay request is registered here and ignored for two cycles after a
-    // replay grant, as the crossbar does.
+    // replay request is registered twice here and ignored for three cycles
+    // after a replay grant, as the crossbar does.
+    logic replay_centre;
     logic replay_seen;
     int   replay_mute;
 
     always @(posedge fclk) begin : replay_register
         if (!fclk_rst_n) begin
-            replay_seen <= 1'b0;
+            replay_centre <= 1'b0;
+            replay_seen   <= 1'b0;
         end else begin
-            replay_seen <= replay_req;
+            replay_centre <= replay_req;
+            replay_seen   <= replay_centre;
         end
     end
 
@@ -276,14 +284,13 @@ module hbmc_slice_tb;
             requests.delete();
             slot_list.delete();
             credit         = 16;
-            credit_returns = 0;
             replay_mute    = 0;
         end else begin
             if (replay_mute > 0) begin
                 replay_mute--;
             end
             if (replay_seen && replay_mute == 0 && credit > 0 && !hold_replay) begin
-                replay_mute = 3;
+                replay_mute = 4;
                 grant_valid <= 1'b1;
                 grant_kind  <= 2'd3;
                 grant_slot  <= 6'd0;
@@ -296,11 +303,12 @@ module hbmc_slice_tb;
                 end
             end else if (requests.size() != 0 && slot_list.size() != 0 && !hold_requests) begin
                 head = requests[0];
-                kind = head.error ? 1 : ((!chan_open && !head.force_line) ? 2 : 0);
+                kind = head.error ? 1 : ((!(enable && chan_open) && !head.force_line) ? 2 : 0);
                 take = (kind != 0) || (credit > 0);
 
-                // Grant the racing write in a cycle where the replay is not asked
-                if (write_then_replay && head.write && replay_seen) begin
+                // Grant the racing write in the cycle before the replay can be
+                // granted, when the request has reached the first register only
+                if (write_then_replay && head.write && !(replay_centre && !replay_seen)) begin
                     take = 1'b0;
                 end
 
@@ -336,9 +344,8 @@ module hbmc_slice_tb;
             if (chan_reset) begin
                 credit = 16;
             end else begin
-                credit = credit + credit_returns + int'(replay_cancel);
+                credit = credit + int'(credit_return) + int'(replay_cancel);
             end
-            credit_returns = 0;
             if (credit > 16) begin
                 fail($sformatf("queue credit rose to %0d", credit));
             end
@@ -353,8 +360,8 @@ module hbmc_slice_tb;
                     fail($sformatf("slot %0d offered twice", slot_push_id));
                 end
                 slot_list.push_back(int'(slot_push_id));
-                if (slot_list.size() > 4) begin
-                    fail("more than four slots offered");
+                if (slot_list.size() > SLOT_FIFO_DEPTH) begin
+                    fail($sformatf("more than %0d slots offered", SLOT_FIFO_DEPTH));
                 end
             end
         end
@@ -457,7 +464,9 @@ module hbmc_slice_tb;
             end
         end
 
-        // Split one line per cycle into the half queues
+        // Split one line per cycle into the half queues, with one credit
+        // pulse for each line taken
+        line_credit <= 1'b0;
         if (line_queue.size() != 0 && rst_pclk_pin_n) begin
             line = line_queue.pop_front();
             if (line.mask[0]) begin
@@ -466,7 +475,7 @@ module hbmc_slice_tb;
             if (line.mask[1]) begin
                 half_queue1.push_back(line.line);
             end
-            credit_returns++;
+            line_credit <= 1'b1;
         end
 
         // Empty the input queue on either reset
@@ -1000,7 +1009,8 @@ module hbmc_slice_tb;
         while (chan_reset) begin
             @(posedge fclk);
         end
-        fall_cycle = fclk_cycle;
+        // chan_reset_slice falls one edge after the slice's own view
+        fall_cycle = fclk_cycle - 1;
         void'(send(1'b0, 2'b11, ABORTED));
         waited = 0;
         while (waited < 2 * DRAIN_CYCLES) begin
@@ -1029,7 +1039,8 @@ module hbmc_slice_tb;
         while (chan_reset) begin
             @(posedge fclk);
         end
-        fall_cycle = fclk_cycle;
+        // chan_reset_slice falls one edge after the slice's own view
+        fall_cycle = fclk_cycle - 1;
         wait_for_open(2 * DRAIN_CYCLES);
         open_cycle = fclk_cycle;
         if (open_cycle - fall_cycle < DRAIN_CYCLES || open_cycle - fall_cycle > DRAIN_CYCLES + 3) begin
