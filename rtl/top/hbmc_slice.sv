@@ -203,6 +203,10 @@ module hbmc_slice #(
     logic [63:0][1:0] status_vec;
 
     // Decode the grant
+    // A line granted while the slice sees the channel in reset or draining is
+    // aborted here, whatever the crossbar's view, which follows the slice by
+    // two edges. So no line reaches a queue that is in reset or has just
+    // left it, however short the reset.
     logic       grant_replay;
     logic       allocate;
     logic       allocate_line;
@@ -211,7 +215,7 @@ module hbmc_slice #(
 
     assign grant_replay    = grant_valid & (grant_kind == KIND_REPLAY);
     assign allocate        = grant_valid & (grant_kind != KIND_REPLAY);
-    assign allocate_line   = grant_valid & (grant_kind == KIND_LINE) & ~chan_reset;
+    assign allocate_line   = grant_valid & (grant_kind == KIND_LINE) & ~closed;
     assign write_granted   = allocate_line & grant_write;
     assign allocate_status = (grant_kind == KIND_ERROR) ? STATUS_ERROR
                            : (allocate_line ? STATUS_OK : STATUS_ABORTED);

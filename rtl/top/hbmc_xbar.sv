@@ -313,7 +313,7 @@ module hbmc_xbar #(
         // edges after the slice. A port accepts a request at the edge after
         // ENABLE is set and offers it one edge later, by which open_here has
         // taken ENABLE. The slice aborts a line that it is granted while it
-        // sees the channel in reset on its own.
+        // sees the channel in reset or draining on its own.
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 open_here <= 1'b0;
