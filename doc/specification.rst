@@ -294,37 +294,204 @@ be offered again to the crossbar.
 Crossbar and credits
 --------------------
 
-Each port offers one candidate per cycle. The candidate is the oldest entry
-whose channel shows a free slot and queue space, or else the oldest entry.
+Each port offers both of its waiting entries to the crossbar in every cycle.
 When both entries are for one channel, only the older is offered, which keeps
-the acceptance order within a channel. The availability that the ports see is
-registered in the crossbar, so the port's choice is a two-way select and the
-arbitration path fits in one cycle.
+the acceptance order within a channel. The ports see no channel state: each
+entry bids for its channel, and the channel's arbiter qualifies the bid
+against its slot FIFO, its queue credit and the channel's state, all held at
+the centre, so the arbitration path fits in one cycle.
 
 Each channel has one round-robin arbiter over the eight ports and the slice's
 replay request, and the replay wins. A candidate can be granted when the
 channel's slot FIFO holds a free slot and one of the following holds: the
 request has an error, the channel is closed, or the channel has queue credit.
 The granted request takes the slot at the head of the FIFO. The slice refills
-the FIFO, four deep, from its free slots.
+the FIFO, ``SLOT_FIFO_DEPTH`` = 5 deep, from its free slots.
 
 The queue credit of a channel starts at 32, the depth of the input queue. A
 line or replay grant spends one, and each ``line_credit`` pulse from the
-partition returns one. The counter is set back to 32 while the channel's pclk
-reset is seen, because that reset empties the queue. Every line in flight
+partition returns one, as does each replay that the slice cancels. The
+counter is set back to 32 while the crossbar's copy of the slice's pclk reset
+view is up, because that reset empties the queue. Every line in flight
 between the grant and the queue is counted, so a granted line always finds
 space.
 
-The credit round trip is about 14 fclk cycles (13 ns). It consists of three
+Return path
+^^^^^^^^^^^
+
+The slices and the partitions stand up to 230 um from the centre of the
+band, and a wire of that length takes about 230 ps at the slow corner. The
+arbitration takes about 480 ps of the 943 ps cycle, so no register that it
+reads may take its input from the far end of the band in the same cycle. In
+top runs 13, 16 and 17 the placer put each channel's credit, ``spent`` and
+slot registers beside that channel's slice, because their updates came from
+there, and the worst fclk path ran from them back to the centre, through the
+arbitration and out again (run 16 from channel 7's ``spent`` register; run
+17: -109.6 ps over 1,042 endpoints, routed and extracted at SS).
+
+Every update from a slice or a partition therefore passes one register at
+the slice and one at the centre before it reaches the state that the
+arbitration reads, and that state is loaded only from these copies at the
+centre and from the arbiter's own grants. The copy at the centre loads on
+every edge, so no clock gate there takes an enable from the far end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - update
+     - register at the slice
+     - copy at the centre
+     - state that the arbitration reads
+     - edges from the slice's register to the state
+   * - free slot offered
+     - ``slot_push``, ``slot_push_id``
+     - ``slot_push_centre``, ``slot_push_id_centre``
+     - slot FIFO and its count
+     - 2
+   * - replay request
+     - ``replay_req``
+     - ``replay_req_centre``
+     - ``replay_here``
+     - 2
+   * - replay cancelled, its credit back
+     - ``replay_cancel``
+     - ``replay_cancel_centre``
+     - queue credit
+     - 2
+   * - channel open (partition enabled, out of reset, not draining)
+     - ``chan_open``
+     - ``chan_open_centre``
+     - ``open_here``, with the top's ``ENABLE``
+     - 2
+   * - pclk reset seen (two-flop synchronizer in the slice)
+     - ``chan_reset_slice``
+     - ``chan_reset_centre``
+     - queue credit and ``spent`` held
+     - 2
+   * - queue entry freed (``line_credit`` from the partition)
+     - ``credit_return_slice``
+     - ``credit_return_centre``
+     - queue credit
+     - 2
+
+The top's ``ENABLE`` register stands at the centre and feeds the ports and
+``open_here`` directly. A port accepts a request at the edge after
+``ENABLE`` is set and offers it at the next edge, by which ``open_here`` has
+taken ``ENABLE``, so a request that a port accepts always finds its channel
+open as far as ``ENABLE`` goes. Through the slice, ``ENABLE`` would reach
+``open_here`` one edge too late. ``STATUS`` shows a channel open with
+``ENABLE`` and the slice's ``chan_open``.
+
+The grant path is not changed: the grant register at the centre drives the
+slice, which allocates at the next edge, so the request pipeline keeps its
+five edges from acceptance to the input queue.
+
+Slot FIFO depth
+^^^^^^^^^^^^^^^
+
+The slice counts the slots that it has offered and the crossbar has not yet
+granted to it, in the FIFO or on their way to it, and offers a slot only
+while that count, less a grant that it sees at the edge, stays below
+``SLOT_FIFO_DEPTH``. A slot that the crossbar gives at edge *G* is replaced
+four edges later. The grant register holds it from *G*, and the slice
+allocates at *G* + 1 and registers a new free slot in ``slot_push`` at the
+same edge. The copy at the centre takes the new slot at *G* + 2 and the FIFO
+at *G* + 3, so the arbitration can give it at *G* + 4 at the earliest. Four
+grants in a row, at *G* to *G* + 3, therefore take four slots that were all
+in the slice's count at *G*: one in the FIFO at each arbitration, and one
+each in the grant register, ``slot_push`` and ``slot_push_centre``. One grant
+per cycle needs a depth of at least four. Before the copy at the centre the
+loop took three edges and the FIFO held four slots, one more than the loop
+needs. A depth of five keeps that spare slot: at one grant per cycle the FIFO
+holds two slots at each arbitration, so one cycle in which the slice offers
+no slot, because its search found no free one, costs no grant. The FIFO
+never holds more than ``SLOT_FIFO_DEPTH`` slots, because the slice's count
+includes every slot in it. In the bench a depth of three leaves a channel
+without a slot in cycles where it has queue credit and a request waits
+(``+test=contention`` fails) and gives 85.0% in the workload run; depths of
+four, five and six give 85.1% and the same waits under contention.
+
+Queue credit
+^^^^^^^^^^^^
+
+The credit round trip is about 15 fclk cycles (14 ns). It consists of three
 edges from the grant to the queue, two to three pclk edges for the write
-pointer, one for the splitter, and about six fclk edges for the read pointer,
-the freed pulse and its registers on both levels. At one line per pclk cycle
-a channel takes about 11 lines in that time. With 16 credits the crossbar
-reached 88.8% of channel capacity under uniform random traffic from eight
-saturated ports, and about 92% with deeper credit, in a cycle-level bench of
-the port stages and the crossbar. The queue therefore holds 32 lines, so
-that short bursts of grants to one channel are not cut off by the credit
-loop.
+pointer, one for the splitter, and about seven fclk edges for the read
+pointer, the freed pulse, its register in the partition, ``line_credit``'s
+register at the slice and its copy at the centre. At one line per pclk cycle a
+channel takes about 11.3 lines in that time (14 ns at 0.8 lines per ns), so
+32 credits cover the loop with about 20 to spare, and the extra edge of the
+return holds back about 0.8 of a line more. The counter must not start above
+32, the input queue's real depth, because a credit beyond the depth would
+let a line reach a full queue. With 16 credits the crossbar reached 88.8% of channel capacity
+under uniform random traffic from eight saturated ports, and about 92% with
+deeper credit, in a cycle-level bench of the port stages and the crossbar.
+The queue therefore holds 32 lines, so that short bursts of grants to one
+channel are not cut off by the credit loop. The workload run gives 85.1% with
+the return through the slice and the centre, as it did without them.
+
+Channel resets
+^^^^^^^^^^^^^^
+
+A request for a channel that is disabled, in reset or draining is granted at
+once as aborted: it takes a slot, is complete at its allocation and never
+reaches the partition. The crossbar decides between a line and an abort on
+``open_here``. It sees the top's ``ENABLE`` one edge after the register
+changes, and the partition's ``ENABLE``, the pclk reset and the drain two
+edges after the slice's ``chan_open``, which follows ``line_open`` by one edge
+and the slice's reset synchronizer by one. The slice decides again on its own
+view: a line grant that reaches it while it sees the channel in reset or
+draining is written as aborted and sends nothing to the partition. A line
+granted in the few edges after a partition's ``ENABLE`` is cleared still goes
+to the partition, which completes it as it does the lines it holds. Let *S*
+be the edge at which the slice's synchronizer shows a pclk reset, and *F* the
+edge at which it shows the reset end.
+
+No line is granted into a partition queue that is being reset:
+
+* The slice's ``chan_open`` falls at *S* + 1 and ``open_here`` at *S* + 3;
+  ``replay_req`` falls at *S* + 1 and ``replay_here`` at *S* + 3. A line or
+  replay that the crossbar grants on its old view is granted at *S* + 3 at
+  the latest and reaches the slice while the slice sees the channel in reset
+  or draining, from *S* until at least ``DRAIN_CYCLES`` (16 or more) edges
+  after *F*, so the slice aborts the line and drops the replay. The reset's
+  abort clears every pending replay, and the slice takes no ECC status while
+  the channel is closed, so it asks for no replay before the channel opens
+  again.
+* A line that the slice allocated before *S* reaches the input queue at
+  *S* + 2 at the latest. Its slot is aborted by the slice at *S* + 1,
+  because it is busy and not complete, and the reset flushes the line or the
+  queue drops it.
+* The queue's write side enters reset within one edge of *S*, because the
+  partition brings the same pin into fclk through two flops, and leaves it
+  about two pclk and two fclk edges after the pin rises, within about five
+  edges of *F*. The channel opens again only after the drain, at least 16
+  edges after *F*, and after the partition's ``ENABLE`` has been set again,
+  so the first line after the reset finds the write side out of reset.
+
+The credit count is right across a pclk reset of the channel:
+
+* ``chan_reset_centre`` is up from *S* + 2 to *F* + 1, so the counter is
+  held at 32, and ``spent`` at 0, at every edge from *S* + 3 to *F* + 2.
+  The shortest reset, four pclk cycles, gives *F* - *S* of at least four,
+  so the hold covers at least four edges.
+* From *S* + 3 on, ``open_here`` and ``replay_here`` are 0 until the
+  channel opens again, so the crossbar spends no credit while the hold lasts.
+  The hold forgets every line and replay granted at *S* + 3 or earlier whose
+  credit has not come back, and the reset flushes each of them, the queue
+  drops it or the slice aborts it.
+* The partition gates ``line_credit`` with its queue's write-side reset, so
+  the last credit pulse from before the reset is on ``line_credit`` in the
+  cycle that begins at *S* at the latest. It reaches
+  ``credit_return_slice`` at *S* + 1, its copy at *S* + 2 and the counter at
+  *S* + 3, where the hold overwrites it. At the end of the reset the write side's copy of
+  the read pointer and the read pointer are both 0, so no pulse follows.
+* After *F* + 2 no line is granted until the channel opens again, so the
+  counter starts from 32 with an empty queue, and every later spend and
+  pulse belongs to a line granted after the reset.
+
+An fclk reset clears the counter to 32, the copies at the centre and the
+slices' registers, and empties the queue, all at once.
 
 Address map
 -----------
@@ -553,8 +720,9 @@ at the top. Drivers and loads are the top's (``BUFx2_ASAP7_75t_R``, 5 fF).
      - the join slice's registers lie right below the partition. About
        60 ps of clock-to-output, 60 ps for a buffer and 30 um of wire and up
        to 100 ps of skew between the levels' fclk trees need about 220 ps,
-       and half the period is given to the top. ``line_credit`` travels to
-       the crossbar at the centre, up to 230 um, in the same half
+       and half the period is given to the top. ``line_credit`` too ends
+       on a register of the slice, which sends it on to the crossbar at the
+       centre in a cycle of its own (Crossbar and credits, Return path)
    * - ``cmd_*`` outputs
      - pclk
      - 700 ps
@@ -609,10 +777,11 @@ the capture reports no read outstanding, so late tags and ECC status of lines
 from before the reset cannot reach new slots.
 
 A pclk\ *c* reset clears partition *c*'s queues, bank state and registers,
-and the capture *c*. The input queue clears both sides, and the crossbar sets
-the channel's credit back to 32. As soon as the slice sees the reset, every
-busy slot of the channel that is not complete becomes complete with status
-aborted, and the replay in flight is cancelled. The slots are then released
+and the capture *c*. The input queue clears both sides, and the crossbar
+holds the channel's credit at 32 while its copy of the slice's reset view is
+up (Crossbar and credits, Channel resets). As soon as the slice sees the
+reset, every busy slot of the channel that is not complete becomes complete
+with status aborted, and the replay in flight is cancelled. The slots are then released
 at the rate that the data path takes them, so a reset with all 64 slots busy
 does not block the ports. The drain interval, ``DRAIN_CYCLES`` after the reset
 ends, only delays the reopening of the channel. After the reset the
@@ -746,7 +915,10 @@ its partition away from the centre. The placer does not keep the crossbar
 whole: in top run 13 each channel's credit and slot registers stood near
 that channel's slice (channel 7's at x = 489 um on average), and neither a
 floorplan region nor flops held in the centre after a first pass improved
-the arbitration paths (top runs 14 and 15).
+the arbitration paths (top runs 14 and 15). The RTL therefore takes every
+update of that state through a register at the slice and a copy at the
+centre, and loads the state only from the copies (Crossbar and credits,
+Return path).
 
 Across an SRAM only M6, and M4 beside it, is free for wires along the band.
 M6 has about 390 usable tracks over the SRAM's height, and at most three
