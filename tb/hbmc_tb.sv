@@ -241,6 +241,7 @@ module hbmc_tb;
   logic rst_fclk_n = 1'b0;
   logic rst_rclk_n = 1'b0;
   logic rst_pclk_n [8];
+  bit pclk_hold [8];
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic scan_out [65];
@@ -629,6 +630,7 @@ module hbmc_tb;
     end
   end
 
+  // a channel's pclk stops low while its hold is set (credit audit)
   for (genvar c = 0; c < 8; c++) begin : pclk_source
     initial begin
       pclk[c] = 1'b0;
@@ -638,6 +640,7 @@ module hbmc_tb;
         #0.625;
         pclk[c] = 1'b0;
         #0.625;
+        if (pclk_hold[c]) wait (!pclk_hold[c]);
       end
     end
   end
@@ -3018,6 +3021,67 @@ module hbmc_tb;
     gen_write_pct = 40;
   endtask
 
+  // Credit audit
+  // With a channel's pclk held, its input queue is not read and no credit comes back, so the crossbar grants the
+  // channel as many lines as the queue holds and no more: the credit starts at 32, the queue's depth, and each line
+  // spends one (Specification, Crossbar and credits). A credit lost to a replay, a cancel or a pclk reset shows as
+  // fewer grants, a credit too many as a 33rd. Channel c's lines come from port c.
+  task automatic credit_audit(logic [7:0] channels, string after);
+    int notices_before [8];
+    int seen [8];
+    int quiet;
+    progress($sformatf("queue credit of channels %b after %s, with their pclk held", channels, after));
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 3000);
+    for (int k = 0; k < 3000; k++) begin
+      bit busy;
+      busy = 0;
+      for (int c = 0; c < 8; c++) if (channels[c] && busy_count[c] != 0) busy = 1;
+      if (!busy) break;
+      wait_fclk(1);
+    end
+    wait_fclk(20);
+    for (int c = 0; c < 8; c++) begin
+      if (!channels[c]) continue;
+      if (chan_state[c] != YES) report_error($sformatf("channel %0d not open for its credit audit", c));
+      pick_stop(c, "credit audit");
+      pclk_hold[c] = 1;
+    end
+    wait_fclk(4);
+    for (int c = 0; c < 8; c++) begin
+      if (!channels[c]) continue;
+      notices_before[c] = notices_per_channel[c];
+      seen[c] = notices_before[c];
+      for (int k = 0; k < 33; k++) begin
+        directed_line(c, 0, address_in(c, 5'($urandom), 15'($urandom), 5'($urandom)), 1'($urandom),
+                      2'($urandom_range(3, 1)), 0, 0, 0, 0);
+      end
+    end
+
+    // the grants end when the credit is spent; the 33rd line of each channel waits in its port
+    quiet = 0;
+    for (int k = 0; k < 800 && quiet < 60; k++) begin
+      bit changed;
+      changed = 0;
+      for (int c = 0; c < 8; c++) begin
+        if (channels[c] && notices_per_channel[c] != seen[c]) begin
+          seen[c] = notices_per_channel[c];
+          changed = 1;
+        end
+      end
+      quiet = changed ? 0 : quiet + 1;
+      wait_fclk(1);
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (channels[c] && seen[c] - notices_before[c] != 32) begin
+        report_error($sformatf("channel %0d granted %0d lines with its pclk held, its input queue holds 32", c,
+                               seen[c] - notices_before[c]));
+      end
+    end
+    for (int c = 0; c < 8; c++) pclk_hold[c] = 0;
+    wait_ports_quiet(8'hff, 3000);
+  endtask
+
   task automatic test_ecc();
     int id;
     int write_id;
@@ -3131,6 +3195,7 @@ module hbmc_tb;
     traffic(8'hff, GEN_RANDOM, 8'hff, 30);
     wait_fclk(500);
     ecc_fail_pct = 0;
+    credit_audit(8'hff, "replays, cancelled replays and stray statuses");
   endtask
 
   task automatic test_errors();
@@ -3398,6 +3463,7 @@ module hbmc_tb;
     reset_and_reopen(3, 200);
     reset_and_reopen(0, 120);
     pclk_reset_with_waiting_lines(6);
+    credit_audit(8'hff, "pclk resets of channels 4, 3, 0 and 6 with lines in their input queues");
   endtask
 
   // Reset a channel that is full of slow lines, then reopen it under traffic and time the drain.
@@ -3642,6 +3708,12 @@ module hbmc_tb;
     value = PART_DEFAULT[4] + 32'h0014_0101;
     ring_write(8, PART_TIMING3, value);
     ring_check(8, PART_TIMING3, value, PART_MASK[4]);
+
+    // partition 7 disabled for a while: its lines are aborted, as partition 0's were
+    ring_write(8, PART_CTRL, 32'h2);
+    wait_fclk(100);
+    ring_check(8, PART_CTRL, 32'h2, PART_MASK[0]);
+    ring_write(8, PART_CTRL, 32'h3);
     ring_write(8, PART_REFRESH, {8'd0, 8'd56, 4'd0, 12'd97});
     ring_check(8, PART_REFRESH, {8'd0, 8'd56, 4'd0, 12'd97}, PART_MASK[5]);
     wait_open(8'hff);
