@@ -361,3 +361,95 @@ design work began.
        cycles after acceptance.
      - bench, twelve runs; top runs 16 and 17
      - fixed in the RTL
+   * - L13
+     - Top run 17, routed and extracted at SS: fclk setup -109.6 ps over
+       1,042 endpoints. The crossbar's queue credit, ``spent`` and slot FIFO
+       were loaded straight from slice and partition signals
+       (``slot_push``, ``chan_reset``, ``line_credit``), so the placer put
+       them beside the far slice, and one fclk cycle carried about 230 ps
+       of wire back to the centre, the arbitration (about 480 ps) and the
+       wire out again.
+     - Every update from a slice or a partition passes a register at the
+       slice and a copy at the centre, and the state that the arbitration
+       reads loads only from those copies and the arbiter's grants. The
+       slot FIFO is 5 deep for the four-edge refill loop. The queue credit
+       stays at the input queue's 32 lines (round trip about 15 fclk
+       cycles, 11.3 lines). ``ENABLE`` goes straight to the crossbar, and
+       the slice aborts a line grant while it sees the channel in reset or
+       draining. The grant path and the five-edge request pipeline are
+       unchanged (Specification, Crossbar and credits).
+     - bench, twelve runs, with a credit audit after ``+test=ecc`` and
+       ``+test=reset_pclk`` and partition 7 disabled in ``+test=ring``;
+       ``line_rate_pct`` 85.0 with L14 (85.1 before); top run 20
+     - fixed in the RTL; timing open until a routed top
+   * - L14
+     - Top run 17 missed fclk hold (-111.1 ps at SS) partly on
+       ``rel<c>_ready`` to the SRAM read enables: the port reached each
+       slice's read enable through the release move and issue logic, and
+       the SRAM clock pins came 60 to 160 ps after the registers of their
+       leaf, while a port's hold budget counts from 0 ps.
+     - The release port is driven from a two-entry output buffer. The SRAM
+       read is issued from registers alone, and ``rel<c>_ready`` goes only
+       to the buffer's flops. Latency and rate are unchanged (one release
+       per edge). ``req<i>_ready`` takes ``ENABLE`` at its register's
+       input. Every port of both levels was traced on the RTL, and the
+       exceptions are listed in Specification, Port registers.
+     - bench, twelve runs (``+test=full``: 68 releases on consecutive
+       edges; ``+test=ecc``: release latency); slice unit bench
+     - fixed in the RTL; hold open until a routed top
+   * - L15
+     - Partition run 8: the router's last 40 violations, five of them
+       shorts, sat in one spot about 10 um wide at (45, 140) um, where 24
+       of the 152 clock gates stood within 7 um of each other beside the
+       logic of their enables, each with the BUFx12 root of its own tree.
+     - Every clock gate with more than 24 registers gets a copy beside each
+       group of 24, in the partition as at the top, so that the gates stand
+       among their registers.
+     - partition run 9: 0 router violations after 8 iterations in 2 h 10
+       min at 12 threads (run 8: 40 after 12 iterations in 3 h 30 min)
+     - fixed in the flow
+   * - L16
+     - Partition run 8 took 4,490 hold cells on scan hops (64.2% after the
+       tree) and still missed hold by 17.2 ps at FF: the chains were
+       stitched before the tree, the hold margin of 15 ps gave almost every
+       hop a cell (4,236 of 7,114 scan inputs have 10 to 20 ps of hold
+       slack at FF), and the global route did not repair hold.
+     - The tree stage stitches the chains again along its leaves
+       (5,662 hops between leaves to 909), hold is repaired with a 5 ps
+       margin at SS, TT and FF after the tree and again at global route,
+       since hold improved from the global to the detailed route at both
+       levels (run 8: +1.4 ps, top run 17: +15 ps).
+     - partition run 9: 430 hold cells after the tree (0.60% of cell
+       area), hold met at every corner in the sign-off
+     - fixed in the flow
+   * - L17
+     - Partition run 8: ``scan_out5`` missed output hold in shift mode by
+       14.4 ps at FF. Chain 5 ends on the early rclk tree, and the shift
+       mode's port budgets count from the mean arrival of sclk over every
+       tree, which the functional repair never sees.
+     - Hold is repaired once more against the shift mode's constraints, in
+       a session of its own (``flow/hold_shift.tcl``), since reading a
+       second mode's SDC into one session replaces the clocks that the
+       first mode's port delays refer to.
+     - partition run 9 (3 cells; shift hold met in the sign-off)
+     - fixed in the flow
+   * - L18
+     - Partition run 8: 58 pins up to 0.348 ns of slew against 0.32 ns at
+       SS after routing, and 85 ps of clock slew against 60 ps at TT on 52
+       leaf pins: the leaves were 40 um across and routed on M2 and M3,
+       while the tree stage estimated them on M5.
+     - Slew is repaired 20% below the limit at placement, after the tree
+       and at global route. Leaf clusters are at most 30 um across, and
+       clock nets are routed from M4 up.
+     - partition run 9 (slew and clock slew pass in the sign-off)
+     - fixed in the flow
+   * - L19
+     - The line rate stays at 85% against 90% after three different
+       attempts.
+     - No further change. ``model/line_rate_bound.py`` replays the
+       workload's requests under the pick and DRAM timing rules: any pick
+       under the rules reaches at most 91.1% on it, and the specified pick
+       with its one-cycle lag masks 88.4%, because of the read-write
+       turnarounds (7.5 points) and refresh (1.6 points).
+     - record on line rate
+     - open, listed
