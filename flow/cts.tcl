@@ -28,39 +28,11 @@ source flow/split_gates.tcl
 split_clock_gates $block 24
 detailed_placement
 
-# Take the SRAM clock pins off the tree builder's macro tree. Each goes back
-# after the tree onto the leaf of the nearest ungated flop of its own net, so
-# that it is clocked with the slice's registers.
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
-        continue
-    }
-    foreach pin_name {wclk rclk} {
-        set iterm [$inst findITerm $pin_name]
-        set net [$iterm getNet]
-        set best ""
-        set best_distance 1e12
-        lassign [$inst getLocation] sram_x sram_y
-        foreach sink [$net getITerms] {
-            set sink_inst [$sink getInst]
-            if {![string match SDFH* [[$sink_inst getMaster] getName]]} {
-                continue
-            }
-            lassign [$sink_inst getLocation] x y
-            set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-            if {$distance < $best_distance} {
-                set best $sink_inst
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} {
-            puts "cts: ERROR no ungated flop shares the clock of [$inst getName]/$pin_name"
-            exit 1
-        }
-        $iterm disconnect
-        lappend sram_pins [list $iterm $best]
-    }
+# Take fclk's loads off its root at the top, so that the first tree build
+# makes pclk and rclk alone and fclk gets a trunk of its own below
+if {$level eq "hbmc"} {
+    source flow/clock_trunk.tcl
+    park_clock_loads $block fclk
 }
 
 # Build the trees from LVT buffers, the root and trunk of BUFx12. At the
@@ -75,15 +47,24 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
     -repair_clock_nets
 
-# Hang each SRAM clock pin on its flop's leaf
-foreach entry $sram_pins {
-    lassign $entry iterm flop
-    $iterm connect [[$flop findITerm CLK] getNet]
-}
-puts "cts: [llength $sram_pins] SRAM clock pins on the register tree"
-if {[llength $sram_pins]} {
-    source flow/sram_clocks.tcl
-    buffer_sram_clocks $block fakeregfile_64x64 BUFx12_ASAP7_75t_L
+# Build the fclk trunk along the band, then the local trees below its taps,
+# and balance the taps on the built trees' arrivals. Top run 17's stock tree
+# gave fclk 735 ps of insertion and 233 ps of spread across the levels. A
+# second tree build in one session keeps the first one's wire unit, which
+# stops its characterization (CTS-0065), and crashes while placing dummy
+# loads, hence the reset and -dont_use_dummy_load.
+if {$level eq "hbmc"} {
+    reset_cts_config -wire_unit
+    set tree_nets [build_clock_trunk $block fclk 4 3]
+    clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+        -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+        -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+        -repair_clock_nets -dont_use_dummy_load -clk_nets [join $tree_nets]
+    set ::clock_tree_built 1
+    read_sdc constraints/$level.func.sdc
+    set_propagated_clock [all_clocks]
+    balance_clock_trunk $block BUFx12f_ASAP7_75t_L \
+        {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} 5
 }
 
 # Legalize the tree's buffers
