@@ -263,6 +263,26 @@ marked n/a.
      - n/a
      - 13,730 placed
      - top_layout
+   * - 9
+     - ``hbmc_chan``
+     - whole sign-off, SIGNOFF PASS; 67.1 x 186.8 um, RTL without the auto-precharge pin; clock gate copies, chains stitched along the leaves, hold margin 5 ps at three corners and in shift mode
+     - 0 / -0.5 (placed); met at global route after repair (-18.1 before); met routed after 4 threshold-voltage swaps (-16.6 before)
+     - 0 after the ECO
+     - met in both modes at SS, TT and FF (+2.3 ps worst)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 7,308 routed
+     - partition_run9
+   * - 20
+     - ``hbmc``
+     - clock tree and global route on the present RTL and run 9's clock-tree views, with the fclk trunk
+     - -28.8 / 0 (placed)
+     - -4,768.8 (placed)
+     - see the record
+     - see the record
+     - n/a
+     - 14,353 placed
+     - top_layout
    * - B1
      - ``hbmc``
      - bench, clock gates in the RTL

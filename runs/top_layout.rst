@@ -749,3 +749,89 @@ ps) into a port stage's ``input_host`` register: the tree stage's hold
 repair put delay cells on a path that the global route's wires then made
 critical. Hold cells placed at the tree stage on estimated wires are a
 cause to read in the next run, beside the placement's wire length.
+
+Run 20: the present RTL, the fixed outline and the fclk trunk
+-------------------------------------------------------------
+
+Run 20 synthesizes the present RTL (the crossbar's arbitration state loaded
+from registered copies at the centre, the registered release port, no
+auto-precharge pin) to 104,699 cells (100,167 at the freeze), in the outline
+of the freeze, 568.620 x 239.220 um. The floorplan no longer sizes the band
+from the synthesized area (it asked for 51.84 um): the band takes what the
+partitions' row leaves, 49.68 um. It is placed on partition run 9's views
+from the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - run 19a
+     - run 20
+   * - cells placed
+     - 105,724
+     - 105,883
+     - 110,891
+   * - utilization at placement, beside the partitions
+     - not measured
+     - not measured
+     - 54.7%
+   * - placed wire (HPWL after legalization)
+     - 725,404 um
+     - 769,614 um
+     - 699,692 um
+   * - placed fclk WNS / TNS at SS
+     - -37.9 / -10,668.0 ps
+     - -22.2 / -4,284.0 ps
+     - -28.8 / -4,768.8 ps
+
+The placement kept its wire length on these views (run 19 had lost 20% on
+the routed views of run 8). The worst placed paths are the slices' release
+search (``release_data_slot`` to ``release_found_index``, -28.8 ps, local to
+a slice) and channel 0's ``credit_held`` to port 7's ``same_chan`` register
+(-28.8 ps). The second shows that the RTL change alone does not keep the
+crossbar's state at the centre. ``scripts/xbar_positions.tcl`` gives the
+placed mean x of the crossbar's registers of each channel (the centre of
+the die is at 284.3 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - run 17, mean x (um)
+     - 84.4
+     - 137.0
+     - 196.4
+     - 206.9
+     - 345.1
+     - 362.9
+     - 386.5
+     - 482.8
+   * - run 20, mean x (um)
+     - 75.6
+     - 178.3
+     - 198.4
+     - 217.8
+     - 339.4
+     - 388.9
+     - 397.0
+     - 470.3
+
+The copies at the centre and the state behind them form chains of two-pin
+nets from the slice to the arbiter, and the placer spreads such a chain
+along its length, so ``credit_return_centre`` of channel 0 stands 252.8 um
+from the centre. The registers that the arbitration reads must therefore be
+held at the centre by the floorplan (a fence for the crossbar's state and
+its copies), which the next top run takes up. Runs 14 and 15 had tried a
+region for the whole crossbar, which the placer ignored, and then fixed its
+flops after a first pass, which made fclk worse. The registers of the
+present RTL that must stand at the centre are only those of the copies and
+the state, not the grant registers, which go with the slices.
