@@ -732,17 +732,56 @@ each partition. Each pclk\ *c* tree starts at its own pin group and feeds
 partition *c* and capture *c*. The partition's clock latency is known to the
 top's tree, so the two levels are balanced as one tree per domain.
 
-The trees are built by OpenROAD's tree builder from LVT buffers (BUFx12 at
-the root, BUFx4 to BUFx12 below), with clock wires estimated on M5. Before the
-tree is built, the SRAMs' clock pins are taken off the clock net and, after
-it, each is connected to the leaf that clocks the nearest ungated flop of its
-slice, so that an SRAM is clocked with the registers that drive it and not
-on a tree of its own. At the top the builder delays the registers by each
-partition's insertion, which the partition's views give. Those views must
-come from the partition's clock tree or its routed layout
-(``abstract_cts`` or ``views``). A view written from the placement before the
-tree gives the whole load of every flop as insertion (3.6 ns on pclk), and the
-builder then put strings of over 90 delay buffers into the top's pclk trees.
+The trees are built from LVT buffers, with clock wires estimated on M5.
+pclk and rclk are built by OpenROAD's tree builder (BUFx12 at the root,
+BUFx4 to BUFx12 below), which delays the top's registers by each
+partition's insertion from the partition's views. Those views must come
+from the partition's clock tree or its routed layout (``abstract_cts`` or
+``views``). A view written from the placement before the tree gives the
+whole load of every flop as insertion (3.6 ns on pclk), and the builder then
+put strings of over 90 delay buffers into the top's pclk trees.
+
+fclk has a trunk of its own (``flow/clock_trunk.tcl``). From the test clock
+mux at the centre of the band, a binary tree of BUFx24, BUFx16f and BUFx12f
+runs east and west along the middle of the band, with equal wire to each of
+16 columns. Each column has one tap for its registers and one for its clock
+gates, and the tree builder builds only the local trees below the taps. Each
+partition's ``fclk`` pin and each SRAM has a buffer of its own beside its
+pins. After the local trees are built, delay buffers ahead of the taps and
+the size of each tap's buffer bring every tap to one target arrival *T*.
+The SRAM's Liberty gives its clock pins no internal latency, so each SRAM
+buffer is fed from the net of the trunk that brings its pins to *T*.
+
+fclk insertion budget
+^^^^^^^^^^^^^^^^^^^^^
+
+Arrivals are counted at SS from the ``fclk`` pin, with clock wires estimated
+on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - arrival at SS
+     - derivation
+   * - partition ``fclk`` pin
+     - *T* - 164 ps, within 15 ps
+     - the trunk from the pin through the test clock mux, four levels of the
+       trunk and the buffer beside the partition's pin
+   * - partition registers (line inputs and the input queue's write side)
+     - the pin's arrival + 148 to 180 ps
+     - the partition's own insertion, from its timing view
+   * - top registers: port stages, crossbar, join slices and captures
+     - *T* - 20 ps to *T* + 25 ps
+     - local trees balanced to *T*, so that the port registers stay within
+       5% of the period (47.2 ps)
+   * - SRAM clock pins
+     - *T* within 20 ps
+     - no internal clock latency in the SRAM's Liberty
+   * - whole domain, both levels
+     - within 100 ps, the latest by 600 ps
+     - *T* at most 520 ps, so that the latest sink comes at about 551 ps and
+       about 50 ps are left for the routed wires
 
 Port registers
 ^^^^^^^^^^^^^^

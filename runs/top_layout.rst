@@ -835,3 +835,41 @@ region for the whole crossbar, which the placer ignored, and then fixed its
 flops after a first pass, which made fclk worse. The registers of the
 present RTL that must stand at the centre are only those of the copies and
 the state, not the grant registers, which go with the slices.
+
+Run 20's tree is the first with the fclk trunk. Measured by
+``scripts/trunk_figures.tcl`` on ``4_cts_tree.odb`` (SS, placement
+parasitics, before repair), beside run 19a's stock tree measured the same
+way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 19a, stock tree
+     - run 20, trunk
+   * - fclk across both levels, earliest to latest
+     - 497.2 to 647.0 ps (149.8 ps)
+     - 471.3 to 515.8 ps (44.5 ps)
+   * - fclk at the top's 12,313 registers
+     - 532.4 to 647.0 ps
+     - 473.5 to 509.4 ps
+   * - partition fclk pins
+     - 348.9 to 386.9 ps
+     - 314.6 to 327.8 ps
+   * - port registers, spread
+     - 114.5 ps
+     - 21.9 ps (at most 47.2)
+   * - pclk0 to pclk7 across both levels, spread
+     - 64.5 to 80.2 ps
+     - 75.4 to 87.3 ps, the latest 587.6 ps (pclk1)
+   * - rclk across both levels, spread
+     - 81.8 ps
+     - 83.3 ps
+   * - worst clock-pin slew at SS
+     - 73.4 ps
+     - 67.8 ps at slice 0's SRAM ``rclk``, 51 of 12,935 pins over 60 ps
+
+The scan chains were stitched again along the leaves, 11,137 hops between
+leaves to 1,894. Before its repair, the tree stage reads fclk setup
+-86.0 ps over 2,406 endpoints, the worst at port 7's ``same_chan`` register
+behind channel 0's credit state.
