@@ -873,3 +873,17 @@ The scan chains were stitched again along the leaves, 11,137 hops between
 leaves to 1,894. Before its repair, the tree stage reads fclk setup
 -86.0 ps over 2,406 endpoints, the worst at port 7's ``same_chan`` register
 behind channel 0's credit state.
+
+After the tree stage's repair (setup margin 40 ps, hold margin 5 ps at SS,
+TT and FF, 1,727 hold cells in functional mode and 8 more in shift mode)
+run 20 reads fclk -8.3 ps setup over 8 endpoints and hold met at every
+corner, with pclk and rclk met (run 17: -17.7 and -79.5 ps; run 19a:
+-55.2 and -0.7 ps). Utilization after the tree is 58.1% beside the
+partitions (54.7% at placement). The worst clock-pin slew is the rclk pin of
+the partitions (219.3 ps at SS at ``u_chan0/rclk``, 14 pins over 60 ps),
+which the tree stage leaves to a long ring wire; that is the next clock item.
+
+The global route has no overflow (M2 46%, M3 40%, M4 37%, 1,146,671 um; run
+19: 1,443,265 um) and reads, before its repair, fclk -79.8 ps setup over
+1,152 endpoints and -7.5 ps hold over 10, pclk1 -3.9 ps hold (run 17:
+-112.6 and -126.2 ps; run 19a: -137.1 and -50.5 ps).
