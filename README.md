@@ -56,17 +56,19 @@ them.
 | top cells (partitions apart) | about 17,000 (`cells` 200,000 from the freeze) | 104,699 synthesized, 110,891 placed | run 20 |
 | outline, `die_area_um2` goal | partition 12,568 um2, top 136,026 um2, about 2.5:1, long edge south | partition 67.068 x 186.840 um (12,531 um2); top 568.620 x 239.220 um (136,025 um2, 2.38:1) | runs 9 and 20 |
 | partition utilization, judged at placement | 58% within 2 points | 58.6% placed; 61.3% after the tree, 61.5% routed | run 9 |
-| top utilization beside the partitions, judged at placement | 53% within 2 points | 54.7% placed (run 20); 60.0% after the tree (run 17) | runs 17 and 20 |
+| top utilization beside the partitions, judged at placement | 53% within 2 points | 54.7% placed, 58.1% after the tree | run 20 |
 | partition setup and hold, routed and extracted, both modes | no violation | met at SS, TT and FF (setup +3.3 ps at SS, hold +2.3 ps at FF in shift mode) | run 9, whole sign-off |
 | partition routing, DRC, LVS trace | 0 violations, no class beyond a stock block's | 0 router violations, DRC passes, 0 shorts and 0 opens | run 9, whole sign-off |
 | partition clock slew at TT, slew at SS | 60 ps, 320 ps | 49.9 ps; 283 ps | run 9, whole sign-off |
 | partition static IR drop | 0.5% | 0.19% VDD, 0.22% VSS | run 9, whole sign-off |
 | hold buffers and delay cells | under 8% of cell area | partition 0.65% (scan shift 0.47%, boundary 0.13%) routed (run 9); top 6.98% after the tree (run 17) | runs 9 and 17 |
 | skew inside the partition | 80 ps | fclk 19, pclk 45, rclk 5 ps | run 9, `scripts/layout_figures.tcl` on the routed database |
-| fclk and pclk insertion | at most 600 ps | partition 219 / 370 ps (run 9); top fclk 735 ps at the SRAM clock pins (run 17), 466 to 510 ps across both levels with the trunk on run 19a's placement | runs 9 and 17, trunk trial |
-| skew per domain across levels | 100 ps | fclk 233 ps at SS (run 17, flat timing); 43.8 ps with the trunk on run 19a's placement before routing; pclk 64 to 83 ps and rclk 61 to 93 ps (run 17) | run 17, trunk trial |
+| fclk and pclk insertion | at most 600 ps | partition 219 / 370 ps (run 9); top fclk 735 ps at the SRAM clock pins routed (run 17); with the trunk, fclk 471 to 516 ps across both levels and pclk at most 588 ps after the tree, before routing (run 20) | runs 9, 17 and 20 |
+| skew per domain across levels | 100 ps | fclk 233 ps at SS routed (run 17, flat timing); after the tree with the trunk, fclk 44.5 ps, pclk 75 to 87 ps, rclk 83 ps (run 20, before routing) | runs 17 and 20 |
 | SLVT share | at most 35% | partition 3.30% routed (run 9); top 5.02% after the ECO (run 17) | runs 9 and 17 |
 | top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -28.8 / met | run 20 |
+| top setup and hold after the clock tree | no violation | fclk -8.3 ps setup over 8 endpoints, hold met at SS, TT and FF; pclk and rclk met | run 20 |
+| top global route | 0 overflow, no violation | 0 overflow; fclk -79.8 ps setup and -7.5 ps hold before its repair | run 20 |
 | top setup and hold, routed and extracted | no violation | fclk -109.6 ps setup, -111.1 ps hold at SS on the frozen RTL | run 17, whole sign-off |
 | top global-route overflow and routing | 0 | 0 overflow and 0 router violations on the frozen RTL | run 17 |
 | top static IR drop | 2.0% | 7.37% (run 17); 1.88% VDD and 1.96% VSS with the present grid on run 17's routed database (run 17g) | runs 17 and 17g |
