@@ -276,10 +276,10 @@ marked n/a.
    * - 20
      - ``hbmc``
      - clock tree and global route on the present RTL and run 9's clock-tree views, with the fclk trunk
-     - -28.8 / 0 (placed)
-     - -4,768.8 (placed)
-     - see the record
-     - see the record
+     - -28.8 / 0 (placed); -8.3 after the tree; -18.2 at global route after repair (-79.8 before)
+     - -2,283.9 (global route, repaired)
+     - met at SS, TT and FF (global route, +3.8 ps)
+     - 0
      - n/a
      - 14,353 placed
      - top_layout

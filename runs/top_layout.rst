@@ -887,3 +887,13 @@ The global route has no overflow (M2 46%, M3 40%, M4 37%, 1,146,671 um; run
 19: 1,443,265 um) and reads, before its repair, fclk -79.8 ps setup over
 1,152 endpoints and -7.5 ps hold over 10, pclk1 -3.9 ps hold (run 17:
 -112.6 and -126.2 ps; run 19a: -137.1 and -50.5 ps).
+
+The global route's repair (setup margin 40 ps, hold margin 5 ps, 44 minutes
+at 8 threads for the stage) and the incremental route of the changed nets
+leave fclk at -18.2 ps setup over 362 endpoints and hold met at SS, TT and
+FF (+3.8 ps), with pclk and rclk met (run 18: -62.8 and -56.2 ps; run 19a:
+-147.6 and -50.6 ps). The worst path still starts at the crossbar's credit
+state of the far channel (``u_xbar.g_chan[7].credit_held[2]`` to slice 7's
+``grant_context``), the loop that a fence at the centre is to shorten. Run
+20 was not routed in detail.
+

@@ -68,7 +68,7 @@ them.
 | SLVT share | at most 35% | partition 3.30% routed (run 9); top 5.02% after the ECO (run 17) | runs 9 and 17 |
 | top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -28.8 / met | run 20 |
 | top setup and hold after the clock tree | no violation | fclk -8.3 ps setup over 8 endpoints, hold met at SS, TT and FF; pclk and rclk met | run 20 |
-| top global route | 0 overflow, no violation | 0 overflow; fclk -79.8 ps setup and -7.5 ps hold before its repair | run 20 |
+| top global route | 0 overflow, no violation | 0 overflow; fclk -18.2 ps setup over 362 endpoints after its repair (-79.8 ps before), hold met at SS, TT and FF | run 20 |
 | top setup and hold, routed and extracted | no violation | fclk -109.6 ps setup, -111.1 ps hold at SS on the frozen RTL | run 17, whole sign-off |
 | top global-route overflow and routing | 0 | 0 overflow and 0 router violations on the frozen RTL | run 17 |
 | top static IR drop | 2.0% | 7.37% (run 17); 1.88% VDD and 1.96% VSS with the present grid on run 17's routed database (run 17g) | runs 17 and 17g |
