@@ -897,3 +897,15 @@ state of the far channel (``u_xbar.g_chan[7].credit_held[2]`` to slice 7's
 ``grant_context``), the loop that a fence at the centre is to shorten. Run
 20 was not routed in detail.
 
+
+.. image:: ../doc/hbmc_run20_units.png
+
+.. image:: ../doc/hbmc_run20_congestion.png
+
+.. image:: ../doc/hbmc_run20_clock.png
+
+The pictures are run 20 at global route after its repair, drawn by
+``make pictures``: the band's cells by unit with the ten worst setup paths
+(nine of them start at channel 7's ``credit_held`` register, placed over
+slice 7 at the east end of the band), the global router's usage of each
+routing cell, and the clock tree's cells coloured by their arrival at SS.
