@@ -62,7 +62,7 @@ pdn-hbmc_chan pdn-hbmc: pdn-%: floorplan-%
 
 .PHONY: place-hbmc_chan place-hbmc
 place-hbmc_chan place-hbmc: place-%: pdn-%
-	$(call stage,$*,place,3_place.odb,build/$*/2_2_pdn.odb $(SDC_$*) $(FLOOR_$*) flow/views.tcl flow/place.tcl,$(OPENROAD) flow/place.tcl)
+	$(call stage,$*,place,3_place.odb,build/$*/2_2_pdn.odb $(SDC_$*) $(FLOOR_$*) flow/views.tcl flow/place.tcl flow/xbar_centre.tcl,$(OPENROAD) flow/place.tcl)
 
 # Partition views for the top, one session per corner
 .PHONY: abstract-hbmc_chan

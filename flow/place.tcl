@@ -17,8 +17,19 @@ unset_case_analysis [get_ports -quiet {test_mode scan_en sclk}]
 remove_buffers
 buffer_ports -inputs -outputs
 
+# Hold the crossbar's arbitration state at the centre during global
+# placement (flow/xbar_centre.tcl); XBAR_CENTRE=0 leaves it to the placer
+set xbar_centre [expr {$level eq "hbmc" && (![info exists ::env(XBAR_CENTRE)] || $::env(XBAR_CENTRE) ne "0")}]
+if {$xbar_centre} {
+    source flow/xbar_centre.tcl
+    place_xbar_state [ord::get_db_block] 6.0
+}
+
 # Place globally, timing driven
 global_placement -timing_driven -routability_driven -density 0.68
+if {$xbar_centre} {
+    free_xbar_state [ord::get_db_block]
+}
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup with ideal clocks. Slew
