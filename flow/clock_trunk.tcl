@@ -579,3 +579,55 @@ proc balance_clock_trunk {block delay_master ladder rounds} {
     trunk_trim_taps $block $trunk_taps $target $ladder $rounds
     trunk_protect $block
 }
+
+# Repeat long clock wires to the partitions' pins
+# The stock tree hangs the partitions' clock pins of a small domain on one
+# net: top run 20 drove u_chan0, u_chan1 and u_chan3's rclk from one BUFx12
+# over 211 um, and those pins saw 219 ps of clock slew at SS after the tree
+# (limit 60 ps at TT). Each pin of a block farther than limit um from its
+# driver gets its own chain of buffers, at most step um apart, the last one
+# beside the pin, kept below the partitions' row.
+proc repeat_macro_clock_pins {block master_name limit step} {
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set count 0
+    set pins 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+                continue
+            }
+            set driver [trunk_driver $net]
+            if {$driver eq ""} {
+                continue
+            }
+            lassign [trunk_middle [[$driver getInst] getBBox]] xd yd
+            lassign [trunk_middle [$iterm getBBox]] xp yp
+            set distance [expr {(abs($xp - $xd) + abs($yp - $yd)) / double($dbu)}]
+            if {$distance <= $limit} {
+                continue
+            }
+            # Below the partition's row, with room for the buffer
+            set y_limit [expr {[[$inst getBBox] yMin] - 3 * $dbu}]
+            set stages [expr {int(ceil($distance / $step))}]
+            set name "[$inst getName]_[[$iterm getMTerm] getName]_repeat"
+            regsub -all {[^A-Za-z0-9_]} $name _ name
+            $iterm disconnect
+            set input $net
+            for {set k 1} {$k <= $stages} {incr k} {
+                set x [expr {$xd + ($xp - $xd) * double($k) / $stages}]
+                set y [expr {min($y_limit, $yd + ($yp - $yd) * double($k) / $stages)}]
+                set input [trunk_buffer $block $master_name ${name}_$k $input $x $y]
+                incr count
+            }
+            $iterm connect $input
+            incr pins
+            puts [format "clock_trunk: %s/%s %.1f um from %s, %d buffers" [$inst getName] [[$iterm getMTerm] getName] \
+                $distance [[$driver getInst] getName] $stages]
+        }
+    }
+    puts "clock_trunk: $pins partition clock pins repeated with $count buffers"
+}

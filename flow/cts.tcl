@@ -65,6 +65,7 @@ if {$level eq "hbmc"} {
     set_propagated_clock [all_clocks]
     balance_clock_trunk $block BUFx12f_ASAP7_75t_L \
         {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} 5
+    repeat_macro_clock_pins $block BUFx8_ASAP7_75t_L 75 50
 }
 
 # Legalize the tree's buffers
