@@ -752,6 +752,17 @@ the size of each tap's buffer bring every tap to one target arrival *T*.
 The SRAM's Liberty gives its clock pins no internal latency, so each SRAM
 buffer is fed from the net of the trunk that brings its pins to *T*.
 
+The builder hangs the partitions' pclk and rclk pins on nets that it
+shares with the top's registers, and these can be long. In top run 20, one
+BUFx12 drove the rclk pins of partitions 0, 1 and 3 over 211 um (219 ps of
+clock slew at SS), and in run 21 the pclk pins of partitions 0 to 3 hung on
+the leaves of their slices' registers up to 66 um away (116 to 126 ps at
+TT). A partition pin that is more than 75 um from its driver after the
+trees are built gets a chain of BUFx8 at most 50 um apart. Before the
+global route, a partition pin on a net with other loads more than 40 um away
+gets a BUFx8 of its own, fed from that net's driver input and placed halfway
+to the pin, so that it keeps about the arrival of its old net.
+
 fclk insertion budget
 ^^^^^^^^^^^^^^^^^^^^^
 
@@ -1056,7 +1067,15 @@ floorplan region nor flops held in the centre after a first pass improved
 the arbitration paths (top runs 14 and 15). The RTL therefore takes every
 update of that state through a register at the slice and a copy at the
 centre, and loads the state only from the copies (Crossbar and credits,
-Return path).
+Return path). Even so, the placer left each channel's state beside its slice
+(top run 20, channel 0's registers at a mean x of 75.6 um, the centre at
+284.3 um), and the worst path went out to that state and back. Placement
+therefore sets the state registers down at the centre before global
+placement and holds them there while it runs: one column 6 um wide for each
+channel, channel 0 westmost, on every second row. They are freed for the
+repairs and legalization after it. The grant registers are not held, because
+they go with their slices. In top run 21 this gave a mean x of 255 to 309 um
+per channel, and fclk met within 4 ps at placement.
 
 Across an SRAM only M6, and M4 beside it, is free for wires along the band.
 M6 has about 390 usable tracks over the SRAM's height, and at most three

@@ -97,7 +97,7 @@ cts-hbmc_chan cts-hbmc: cts-%: scan-%
 
 .PHONY: grt-hbmc_chan grt-hbmc
 grt-hbmc_chan grt-hbmc: grt-%: cts-%
-	$(call stage,$*,grt,5_1_grt.odb,build/$*/4_cts.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/grt.tcl,CORNERS="SS TT FF" $(OPENROAD) flow/grt.tcl)
+	$(call stage,$*,grt,5_1_grt.odb,build/$*/4_cts.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/grt.tcl flow/clock_trunk.tcl flow/clock_pins.tcl,CORNERS="SS TT FF" $(OPENROAD) flow/grt.tcl)
 
 .PHONY: route-hbmc_chan route-hbmc
 route-hbmc_chan route-hbmc: route-%: grt-%

@@ -14,6 +14,14 @@ read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports -quiet {test_mode scan_en sclk}]
 set_propagated_clock [all_clocks]
 
+# Take the partitions' clock pins off the slices' register leaves
+if {$level eq "hbmc"} {
+    source flow/clock_trunk.tcl
+    source flow/clock_pins.tcl
+    own_macro_clock_buffers $block BUFx8_ASAP7_75t_L 40
+    detailed_placement
+}
+
 # Route signals from M2 up to the level's top layer, and clock nets from M4
 # up, where the tree's wires were estimated. On M2 and M3 the partition's
 # leaves came to 85 ps of clock slew at TT (run 8), twice the tree stage's
@@ -42,9 +50,13 @@ report_clock_pin_slew grt-before 60
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 40 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_incr.rpt
+write_db $out/5_1_grt_repaired.odb
+
+# Route every net again. The incremental route of the changed nets ended
+# with congestion at the top once the crossbar's state stood at the centre
+# (run 21, GRT-0116), where a whole route had none.
+global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 
 # Report functional timing
