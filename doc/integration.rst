@@ -202,13 +202,60 @@ following for the request side to work.
 Scan
 ----
 
-The block has 65 scan chains, each on one clock tree inside one level. Their
-numbering is given in Interface, section Scan chains. To shift, set
-``test_mode`` and ``scan_en`` to 1 and drive ``sclk``. The block then takes
-``sclk`` into every clock root in place of the functional clocks. Hold every
-reset pin high while you shift, because ``test_mode`` takes the resets
-straight from the pins. In functional mode keep ``test_mode`` and
-``scan_en`` at 0.
+The block has 65 scan chains, each on one clock tree inside one level, so
+no chain needs a lockup latch. Their numbering is given in Interface,
+section Scan chains. Every flop is a scan flop (SDFH), which has only an inverted
+output, so each flop passes its bit on inverted, and a bit leaves its chain
+inverted when it has passed an odd number of flops.
+The lengths below are those of the layouts named, from the chain lists that
+the flow writes beside each database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - level
+     - clock tree
+     - flops each
+   * - 0 to 7
+     - top
+     - fclk
+     - 1,539 (chain 7: 1,538)
+   * - 8 to 15
+     - top
+     - pclk0 to pclk7
+     - 298
+   * - 16
+     - top
+     - rclk
+     - 102
+   * - 17 + 6\ *c*
+     - partition *c*
+     - fclk
+     - 1,160
+   * - 18 + 6\ *c* to 21 + 6\ *c*
+     - partition *c*
+     - pclk\ *c*
+     - 1,463
+   * - 22 + 6\ *c*
+     - partition *c*
+     - rclk
+     - 102
+
+The top's figures are from top run 21 and the partition's from partition
+run 9. To shift, set ``test_mode`` and ``scan_en`` to 1 and drive ``sclk``
+at up to 100 MHz (10 ns). The block then takes ``sclk`` into every clock
+root in place of the functional clocks. Hold every reset pin high while you
+shift, because ``test_mode`` takes the resets straight from the pins. In
+functional mode keep ``test_mode`` and ``scan_en`` at 0. Shift mode is timed
+with 3 ns outside the block on every scan port.
+
+Capture is not defined. The block has no capture constraints, and no
+capture timing has been run. An ATPG setup must at least treat the eight
+SRAMs as black boxes and mask the flops that they load, mask every flop that
+takes data from another clock domain (the first stage of each synchronizer
+and the registers behind the Gray-coded FIFO pointers), and mask the reset
+synchronizers, which ``test_mode`` bypasses.
 
 Hand-off views
 --------------

@@ -117,5 +117,5 @@ GDS_hbmc = build/hbmc_chan/6_final.gds
 # Hand-off views of each routed level, one session per corner
 .PHONY: views-hbmc_chan views-hbmc
 views-hbmc_chan views-hbmc: views-%: final-%
-	$(call stage,$*,views,views/$*_SS.lib,build/$*/6_final.odb build/$*/6_final.spef build/$*/6_final.gds constraints/$*.func.sdc constraints/$*.shift.sdc $(FLOOR_$*) flow/views.tcl flow/handoff.tcl,\
+	$(call stage,$*,views,views/$*_SS.lib,build/$*/6_final.odb build/$*/6_final.spef build/$*/6_final.def build/$*/6_final.gds constraints/$*.func.sdc constraints/$*.shift.sdc $(FLOOR_$*) flow/views.tcl flow/handoff.tcl,\
 		for corner in SS TT FF; do CORNER=$$corner $(OPENROAD) flow/handoff.tcl || exit 1; done)

@@ -25,11 +25,13 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name ${level}_$corner $out/views/${level}_$corner.lib
 puts "handoff: wrote ${level}_$corner.lib"
 
-# Write the outline, netlist and parasitics once
+# Write the outline, netlist, layout and parasitics once. The kit's
+# extraction rules hold one process corner, so one SPEF serves SS, TT and FF.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
     write_verilog $out/views/$level.v
     file copy -force $out/6_final.spef $out/views/$level.spef
+    file copy -force $out/6_final.def $out/views/$level.def
     file copy -force $out/6_final.gds $out/views/$level.gds
-    puts "handoff: wrote $level.lef, $level.v, $level.spef and $level.gds"
+    puts "handoff: wrote $level.lef, $level.v, $level.spef, $level.def and $level.gds"
 }
