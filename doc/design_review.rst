@@ -453,3 +453,42 @@ design work began.
        turnarounds (7.5 points) and refresh (1.6 points).
      - record on line rate
      - open, listed
+   * - L20
+     - Top run 20: with the RTL of L13, the placer still put each channel's
+       arbitration state beside its slice (channel 0's registers at a mean
+       x of 75.6 um, the centre at 284.3 um), and the worst fclk path after
+       the global route still went from channel 7's ``credit_held`` out to
+       the arbiter and back to slice 7 (-18.2 ps after repair).
+     - Placement sets the 504 state registers down in one column per
+       channel at the centre before global placement and holds them as
+       fixed cells while it runs (``flow/xbar_centre.tcl``). The grant
+       registers stay free.
+     - top run 21: mean x 255 to 309 um per channel, fclk -4.0 ps over 24
+       endpoints at placement (run 20: -28.8 ps over 466), the worst path
+       inside the centre
+     - fixed in the flow
+   * - L21
+     - Top runs 20 and 21: the tree builder hung the partitions' rclk pins
+       on one BUFx12 net over 211 um (219 to 246 ps of clock slew at SS),
+       and their pclk pins on the slices' register leaves up to 66 um away
+       (116 to 126 ps at TT, limit 60 ps).
+     - After the trees, a partition pin more than 75 um from its driver
+       gets a chain of BUFx8 at most 50 um apart. Before the global route,
+       a partition pin on a shared net more than 40 um from its driver gets
+       a BUFx8 of its own, fed from the driver's input and placed halfway.
+     - top run 21: partition pins at most 72.3 ps at SS at global route
+       (the limit applies at TT); not yet routed
+     - fixed in the flow; routed figure open
+   * - L22
+     - Top run 21: after the global route's repair, its incremental route
+       stopped with congestion (GRT-0116), and the route of every net that
+       replaced it left fclk at -56.4 ps over 485 endpoints, on clock-gate
+       enables in the slices. The slice's ``closed`` term takes the top's
+       drain state from the centre, so its OR3 stands at the centre and
+       slice 6's channel reset crosses the band twice in one cycle before
+       it reaches the gates' enables, which have about 700 ps.
+     - Not yet fixed. The drain state that a slice reads should reach it
+       through a register of its own at the slice, as the slices' updates
+       reach the crossbar, so that ``closed`` is formed at the slice.
+     - top run 21, global route
+     - open

@@ -909,3 +909,121 @@ The pictures are run 20 at global route after its repair, drawn by
 (nine of them start at channel 7's ``credit_held`` register, placed over
 slice 7 at the east end of the band), the global router's usage of each
 routing cell, and the clock tree's cells coloured by their arrival at SS.
+
+Run 21: crossbar state at the centre, routed partition views
+-------------------------------------------------------------
+
+Run 21 places the same RTL as run 20 on partition run 9's routed views
+(``build/hbmc_chan/views``) and holds the crossbar's arbitration state at
+the centre during global placement (``flow/xbar_centre.tcl``). The 504
+registers that the arbitration reads (credit, slot list and count,
+round-robin mask, open and replay state, and the centre copies) are set down
+before global placement in one 6 um column per channel at the centre of the
+band, held as fixed cells while it runs and freed for the repairs. Runs 14
+and 15 had held the whole crossbar (1,982 flops, grant registers included),
+first as a region the placer ignored and then after a first pass. Here the
+grant registers are free and go with their slices. Stages ran at 8 threads
+up to the tree and at 14 from the global route on.
+
+``scripts/xbar_positions.tcl`` on the placement, against run 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - run 20, mean x (um)
+     - 75.6
+     - 178.3
+     - 198.4
+     - 217.8
+     - 339.4
+     - 388.9
+     - 397.0
+     - 470.3
+   * - run 21, mean x (um)
+     - 255.3
+     - 262.6
+     - 270.7
+     - 276.4
+     - 290.3
+     - 297.5
+     - 304.5
+     - 308.7
+
+The centre is at 284.3 um. The registers farthest out are now the grant
+registers, up to 226 um from the centre, as intended. Placement took 6
+minutes (run 20: 15) and reads fclk -4.0 ps over 24 endpoints with ideal
+clocks (run 20: -28.8 ps over 466). The worst path no longer crosses the
+band. It runs from channel 4's ``credit_held`` through the arbiter and
+port 4's candidate select into ``cand_host[387]``, all at the centre, with
+22 cells of logic.
+
+The tree stage gave the partitions' long rclk pins chains of buffers
+(``u_chan0``, ``u_chan3`` and ``u_chan7``, 83 to 135 um from their driver, 8
+buffers). Before its repair it reads fclk -83.3 ps over 2,555 endpoints
+(run 20: -86.0 ps), the worst at a clock gate's enable behind the fclk reset
+synchronizer, and after it fclk -5.6 ps setup over 7 endpoints (run 20:
+-8.3 ps), hold met at SS, TT and FF, 1,881 hold cells in functional mode
+and 7 in shift mode. The 7 setup misses are request inputs that carry three
+hold cells each (``req2_addr[32]`` to port 2's ``input_addr``), since the
+capture register sees its clock with the early derate while the input
+delay counts from the mean arrival. ``scripts/trunk_figures.tcl`` on the
+repaired tree (SS, placement parasitics): fclk at the top's 12,313
+registers 472.6 to 501.0 ps, pclk across both levels 86.4 to 110.6 ps of
+spread (pclk4 the widest), rclk across both levels 129.0 ps. The pclk pins
+of partitions 0 to 3 still hung on their slices' register leaves up to 66
+um away, with 116 to 126 ps of clock slew at TT (12 clock pins over 60 ps at
+SS, 4 at TT).
+
+The tree stage's log was overwritten when the global-route stage was first
+started with a changed input of the tree stage; its figures above were
+read from it before that, and are kept in ``build/logs/s12/cts21_lines.txt``.
+The stage was not run again, since its inputs were put back unchanged.
+
+The global-route stage now first gives each partition clock pin that hangs
+on a net with other loads more than 40 um away a BUFx8 of its own
+(``flow/clock_pins.tcl``, seven pins). Its first attempt routed without
+overflow (1,185,554 um), read fclk -75.1 ps setup over 1,101 endpoints and
+-6.8 ps hold before the repair, and repaired setup (150 buffers, 1,146
+resized cells, 858 of them by threshold voltage) and hold (39 buffers).
+The incremental route of the changed nets then stopped with GRT-0116
+(congestion), and the stage wrote no database. The stage now routes every
+net again after the repair.
+
+The second attempt (14 threads, 85 minutes for the stage) repeated the first
+one up to the repair and then routed every net again, without overflow
+(1,190,452 um; M2 47%, M3 41%, M4 38%). After it, fclk reads -56.4 ps setup
+over 485 endpoints, and hold is met at SS, TT and FF, with every pclk and
+rclk met. The worst clock-pin slew is 72.3 ps at SS (``u_chan3/pclk``, 9
+pins over 60 ps at SS).
+
+The repair had brought setup to within 1.3 ps of the margin's target on the
+first route's wires, and the new route lost about 57 ps on a family of
+clock-gate enables in the slices. The worst path starts at slice 6's
+``pclk_reset_n_sync`` register (x = 462 um), crosses to an OR3 at x = 237 um,
+beside the centre's copy of the top's drain state, and comes back to the
+enable of slot 54's clock gate (x = 497 um). The OR3 is the slice's
+``closed`` term (``chan_reset | drain_active | fclk_draining``), whose
+``fclk_draining`` input comes from the centre, so the placer set it between
+its inputs and the slice's reset crosses the band twice in one cycle. A
+clock gate sees its clock about 150 ps before its registers and needs 68 ps
+of setup, so such an enable has about 700 ps. The request inputs that carry
+three hold cells each (``req2_addr[32]``) are the other family, -21 ps on
+placement parasitics. The input delay counts from a reference register's
+early clock and the capture register takes its late clock, so every input
+loses about 10% of the clock latency to the derates (41 ps at FF). The
+hold repair left three HB4 cells on ``req2_addr[32]`` (330 ps at SS), where
+the ``req2_valid`` input, which passes only the last of them, has 41.1 ps
+of hold slack at FF in a session with FF alone, so at least one of the
+three is not needed.
+
+Run 21's global route was routed in detail as it stands (12 threads), to
+measure the routed clocks, slew, hold and IR drop on the present RTL.
