@@ -483,12 +483,14 @@ design work began.
      - Top run 21: after the global route's repair, its incremental route
        stopped with congestion (GRT-0116), and the route of every net that
        replaced it left fclk at -56.4 ps over 485 endpoints, on clock-gate
-       enables in the slices. The slice's ``closed`` term takes the top's
-       drain state from the centre, so its OR3 stands at the centre and
-       slice 6's channel reset crosses the band twice in one cycle before
-       it reaches the gates' enables, which have about 700 ps.
-     - Not yet fixed. The drain state that a slice reads should reach it
-       through a register of its own at the slice, as the slices' updates
-       reach the crossbar, so that ``closed`` is formed at the slice.
+       enables in the slices. Slice 6's ``drain_active`` register stood at
+       x = 223 um, near the centre and 200 um from its slice, so the
+       slice's ``closed`` term (``chan_reset | drain_active |
+       fclk_draining``) was formed there: the slice's channel reset crossed
+       the band to it and the result came back to the gates' enables,
+       which have about 700 ps.
+     - Not yet fixed. The slice's drain state has to stay at the slice,
+       with whatever the centre reads of it passed through a register at
+       the slice and a copy at the centre, as for the crossbar's state.
      - top run 21, global route
      - open

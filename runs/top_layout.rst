@@ -1009,11 +1009,11 @@ The repair had brought setup to within 1.3 ps of the margin's target on the
 first route's wires, and the new route lost about 57 ps on a family of
 clock-gate enables in the slices. The worst path starts at slice 6's
 ``pclk_reset_n_sync`` register (x = 462 um), crosses to an OR3 at x = 237 um,
-beside the centre's copy of the top's drain state, and comes back to the
-enable of slot 54's clock gate (x = 497 um). The OR3 is the slice's
-``closed`` term (``chan_reset | drain_active | fclk_draining``), whose
-``fclk_draining`` input comes from the centre, so the placer set it between
-its inputs and the slice's reset crosses the band twice in one cycle. A
+and comes back to the enable of slot 54's clock gate (x = 497 um). The OR3
+is the slice's ``closed`` term (``chan_reset | drain_active |
+fclk_draining``), and it stands beside slice 6's own ``drain_active``
+register, which the placer put at x = 223 um, 200 um from its slice, so the
+slice's reset crosses the band twice in one cycle. A
 clock gate sees its clock about 150 ps before its registers and needs 68 ps
 of setup, so such an enable has about 700 ps. The request inputs that carry
 three hold cells each (``req2_addr[32]``) are the other family, -21 ps on
