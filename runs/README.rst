@@ -283,6 +283,16 @@ marked n/a.
      - n/a
      - 14,353 placed
      - top_layout
+   * - 21
+     - ``hbmc``
+     - global route on the present RTL and run 9's routed views, the crossbar's state held at the centre during placement
+     - -4.0 / 0 (placed); -5.6 after the tree; -56.4 at global route after repair (-75.1 before)
+     - -6,433.7 (global route, repaired)
+     - met at SS, TT and FF (global route)
+     - 0
+     - n/a
+     - 14,378 placed
+     - top_layout
    * - B1
      - ``hbmc``
      - bench, clock gates in the RTL

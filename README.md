@@ -37,12 +37,16 @@ its routed netlist: scan flush through all six chains, the four-state reset
 check, the scan enable of all 7,114 scan flops, the layout figures and the
 pin list.
 
-The top has not been routed on the present RTL and flow. Top run 17 (the
-frozen RTL, `runs/top_layout.rst`) read `SIGNOFF OPEN` with size, macros, IR
-drop, slack, clocks, electrical, constrained, levels, goals and record
-open. Of those, size and constrained now pass (`signoff run --early` on the
-synthesized top). Top run 20 places the present RTL on run 9's clock-tree
-views and builds the new fclk trunk (see `runs/top_layout.rst`); the
+The top has not been signed off on the present RTL and flow. Top run 17
+(the frozen RTL, `runs/top_layout.rst`) read `SIGNOFF OPEN` with size,
+macros, IR drop, slack, clocks, electrical, constrained, levels, goals and
+record open. Of those, size and constrained now pass (`signoff run --early`
+on the synthesized top). Top run 21 places the present RTL on run 9's routed
+views, holds the crossbar's arbitration state at the centre during global
+placement and builds the fclk trunk. It meets fclk within 4 ps at
+placement and 5.6 ps after the tree, but reads -56.4 ps at global route on
+the slices' clock-gate enables (review table, L22), and its detailed route
+was started to measure the routed clocks, slew, hold and IR drop. The
 remaining misses stand in `signoff/pending` with the run that measured
 them.
 
@@ -53,10 +57,10 @@ them.
 | sustained line rate (`bench_line_rate_pct`) | at least 90% | 85.0%; the workload's bound is 91.1% for any pick under the rules and 88.4% for the specified pick (`model/line_rate_bound.py`) | bench `+test=workload` in the sign-off of partition run 9 |
 | pick order (`bench_max_pick_order_late_cycles`) | 0 | 0 | the same |
 | partition cells | about 24,000 (`cells` 98,000 from the freeze) | 49,003 synthesized, 52,036 placed, at `QUEUE_DEPTH` 24 | run 9 |
-| top cells (partitions apart) | about 17,000 (`cells` 200,000 from the freeze) | 104,699 synthesized, 110,891 placed | run 20 |
+| top cells (partitions apart) | about 17,000 (`cells` 200,000 from the freeze) | 104,699 synthesized, 111,047 placed | run 21 |
 | outline, `die_area_um2` goal | partition 12,568 um2, top 136,026 um2, about 2.5:1, long edge south | partition 67.068 x 186.840 um (12,531 um2); top 568.620 x 239.220 um (136,025 um2, 2.38:1) | runs 9 and 20 |
 | partition utilization, judged at placement | 58% within 2 points | 58.6% placed; 61.3% after the tree, 61.5% routed | run 9 |
-| top utilization beside the partitions, judged at placement | 53% within 2 points | 54.7% placed, 58.1% after the tree | run 20 |
+| top utilization beside the partitions, judged at placement | 53% within 2 points | 54.8% placed (run 21); 58.1% after the tree (run 20) | runs 20 and 21 |
 | partition setup and hold, routed and extracted, both modes | no violation | met at SS, TT and FF (setup +3.3 ps at SS, hold +2.3 ps at FF in shift mode) | run 9, whole sign-off |
 | partition routing, DRC, LVS trace | 0 violations, no class beyond a stock block's | 0 router violations, DRC passes, 0 shorts and 0 opens | run 9, whole sign-off |
 | partition clock slew at TT, slew at SS | 60 ps, 320 ps | 49.9 ps; 283 ps | run 9, whole sign-off |
@@ -66,9 +70,9 @@ them.
 | fclk and pclk insertion | at most 600 ps | partition 219 / 370 ps (run 9); top fclk 735 ps at the SRAM clock pins routed (run 17); with the trunk, fclk 471 to 516 ps across both levels and pclk at most 588 ps after the tree, before routing (run 20) | runs 9, 17 and 20 |
 | skew per domain across levels | 100 ps | fclk 233 ps at SS routed (run 17, flat timing); after the tree with the trunk, fclk 44.5 ps, pclk 75 to 87 ps, rclk 83 ps (run 20, before routing) | runs 17 and 20 |
 | SLVT share | at most 35% | partition 3.30% routed (run 9); top 5.02% after the ECO (run 17) | runs 9 and 17 |
-| top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -28.8 / met | run 20 |
-| top setup and hold after the clock tree | no violation | fclk -8.3 ps setup over 8 endpoints, hold met at SS, TT and FF; pclk and rclk met | run 20 |
-| top global route | 0 overflow, no violation | 0 overflow; fclk -18.2 ps setup over 362 endpoints after its repair (-79.8 ps before), hold met at SS, TT and FF | run 20 |
+| top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -4.0 / met | run 21 |
+| top setup and hold after the clock tree | no violation | fclk -5.6 ps setup over 7 endpoints, hold met at SS, TT and FF; pclk and rclk met | run 21 |
+| top global route | 0 overflow, no violation | 0 overflow; fclk -56.4 ps setup over 485 endpoints after its repair (-75.1 ps before), hold met at SS, TT and FF | run 21 |
 | top setup and hold, routed and extracted | no violation | fclk -109.6 ps setup, -111.1 ps hold at SS on the frozen RTL | run 17, whole sign-off |
 | top global-route overflow and routing | 0 | 0 overflow and 0 router violations on the frozen RTL | run 17 |
 | top static IR drop | 2.0% | 7.37% (run 17); 1.88% VDD and 1.96% VSS with the present grid on run 17's routed database (run 17g) | runs 17 and 17g |
