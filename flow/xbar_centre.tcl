@@ -1,4 +1,4 @@
-# Crossbar state at the centre
+# Crossbar state at the centre, slice ends at their slices
 #
 # The registers that the crossbar's arbitration reads (credit, slot list and
 # count, round-robin mask, open and replay state, and the centre copies of
@@ -12,22 +12,29 @@
 # held as fixed cells instead, and freed for the repairs after it. Grant
 # registers are not held: they go with their slices.
 #
-# Each channel takes a column, channel 0 westmost, with its registers on
-# every second row and a free site between cells, so that the logic finds
-# room among them.
+# The registers at the other end of those updates, and the slice's drain
+# state, are held at their own slice in the same way. In top run 21 the
+# placer spread each slice-to-centre chain along its length, and slice 6's
+# drain_active stood 200 um from its slice, so its channel reset crossed the
+# band twice on the way to the slice's clock-gate enables.
+#
+# Each group takes a column, on every second row and with a free site
+# between cells, so that the logic finds room among them.
 
 set xbar_state_pattern {^u_xbar\.g_chan\\?\[([0-7])\\?\]\.(credit_held|spent|slot_list|slot_count|priority_mask|open_here|replay_here|replay_mute|[a-z_]+_centre)(\\?\[[0-9]+\\?\])*_reg$}
 
-proc xbar_state_registers {block} {
-    global xbar_state_pattern
+set slice_end_pattern {^g_slice\\?\[([0-7])\\?\]\.u_slice\.(chan_open|chan_reset_last|credit_return_slice|drain_active|drain_count|fclk_draining|replay_cancel|replay_req|slot_push|slot_push_id)(\\?\[[0-9]+\\?\])*_reg$}
+
+proc held_registers {block pattern} {
     set found {}
     foreach inst [$block getInsts] {
-        if {[regexp $xbar_state_pattern [$inst getName] -> channel]} {
+        if {[regexp $pattern [$inst getName] -> channel]} {
             dict lappend found $channel $inst
         }
     }
     return $found
 }
+
 
 # Site-aligned free spans of a row between a and b (dbu), after fixed cells
 proc xbar_row_free {row fixed a b} {
@@ -57,18 +64,8 @@ proc xbar_row_free {row fixed a b} {
     return $spans
 }
 
-proc place_xbar_state {block column_width} {
-    set dbu [[$block getTech] getDbUnitsPerMicron]
-    set state [xbar_state_registers $block]
-    if {[dict size $state] != 8} {
-        puts "xbar_centre: ERROR found crossbar state for [dict size $state] channels, not 8"
-        exit 1
-    }
-    set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-    set width [expr {round($column_width * $dbu)}]
-    set west [expr {$centre - 4 * $width}]
-
-    # Rows of the band, the middle ones first
+# Rows of the band, the middle ones first, every second row
+proc held_rows {block} {
     set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]]
     set middle [expr {[llength $rows] / 2}]
     set order {}
@@ -79,8 +76,11 @@ proc place_xbar_state {block column_width} {
             }
         }
     }
+    return $order
+}
 
-    # Fixed cells (taps, end caps) and macros in the way
+# Fixed cells (taps, end caps) and macros in the way
+proc held_obstacles {block} {
     set fixed {}
     foreach inst [$block getInsts] {
         if {[$inst isFixed]} {
@@ -88,53 +88,96 @@ proc place_xbar_state {block column_width} {
             lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
+    return $fixed
+}
 
+# Set cells down between a and b (dbu), row by row, and hold them
+proc hold_in_column {cells a b rows fixed} {
+    foreach row $rows {
+        if {![llength $cells]} {
+            break
+        }
+        set site [[$row getSite] getWidth]
+        foreach span [xbar_row_free $row $fixed $a $b] {
+            lassign $span s0 s1
+            set origin [[$row getBBox] xMin]
+            set x [expr {$origin + int(ceil(double($s0 - $origin) / $site)) * $site}]
+            while {[llength $cells]} {
+                set inst [lindex $cells 0]
+                set cell_width [[$inst getMaster] getWidth]
+                if {$x + $cell_width > $s1} {
+                    break
+                }
+                $inst setOrient [$row getOrient]
+                $inst setLocation $x [[$row getBBox] yMin]
+                $inst setPlacementStatus FIRM
+                set cells [lrange $cells 1 end]
+                set x [expr {$x + $cell_width + $site}]
+            }
+        }
+    }
+    return [llength $cells]
+}
+
+proc place_xbar_state {block column_width} {
+    global xbar_state_pattern slice_end_pattern
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set width [expr {round($column_width * $dbu)}]
+    set rows [held_rows $block]
+    set fixed [held_obstacles $block]
     set held 0
+
+    # Crossbar state, channel 0 westmost
+    set state [held_registers $block $xbar_state_pattern]
+    if {[dict size $state] != 8} {
+        puts "xbar_centre: ERROR found crossbar state for [dict size $state] channels, not 8"
+        exit 1
+    }
+    set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+    set west [expr {$centre - 4 * $width}]
     foreach channel [lsort [dict keys $state]] {
         set a [expr {$west + $channel * $width}]
-        set b [expr {$a + $width}]
         set cells [dict get $state $channel]
-        foreach row $order {
-            if {![llength $cells]} {
-                break
-            }
-            set site [expr {[[$row getSite] getWidth]}]
-            foreach span [xbar_row_free $row $fixed $a $b] {
-                lassign $span s0 s1
-                set origin [[$row getBBox] xMin]
-                set x [expr {$origin + int(ceil(double($s0 - $origin) / $site)) * $site}]
-                while {[llength $cells]} {
-                    set inst [lindex $cells 0]
-                    set cell_width [[$inst getMaster] getWidth]
-                    if {$x + $cell_width > $s1} {
-                        break
-                    }
-                    $inst setOrient [$row getOrient]
-                    $inst setLocation $x [[$row getBBox] yMin]
-                    $inst setPlacementStatus FIRM
-                    set cells [lrange $cells 1 end]
-                    incr held
-                    set x [expr {$x + $cell_width + $site}]
-                }
-            }
-        }
-        if {[llength $cells]} {
-            puts "xbar_centre: ERROR channel $channel's column has no room for [llength $cells] registers"
+        if {[hold_in_column $cells $a [expr {$a + $width}] $rows $fixed]} {
+            puts "xbar_centre: ERROR channel $channel's column has no room for its registers"
             exit 1
         }
+        incr held [llength $cells]
     }
     puts [format "xbar_centre: %d state registers held at the centre, columns of %.1f um from x %.1f um" \
         $held $column_width [expr {$west / double($dbu)}]]
-    return $held
+
+    # Slice ends, in the middle of the slice under each partition
+    set ends [held_registers $block $slice_end_pattern]
+    if {[dict size $ends] != 8} {
+        puts "xbar_centre: ERROR found slice registers for [dict size $ends] slices, not 8"
+        exit 1
+    }
+    set count 0
+    foreach channel [lsort [dict keys $ends]] {
+        set box [[$block findInst u_chan$channel] getBBox]
+        set a [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2}]
+        set cells [dict get $ends $channel]
+        if {[hold_in_column $cells $a [expr {$a + $width}] $rows $fixed]} {
+            puts "xbar_centre: ERROR slice $channel's column has no room for its registers"
+            exit 1
+        }
+        incr count [llength $cells]
+    }
+    puts "xbar_centre: $count slice registers held under their partitions"
+    return [expr {$held + $count}]
 }
 
 proc free_xbar_state {block} {
+    global xbar_state_pattern slice_end_pattern
     set freed 0
-    dict for {channel cells} [xbar_state_registers $block] {
-        foreach inst $cells {
-            $inst setPlacementStatus PLACED
-            incr freed
+    foreach pattern [list $xbar_state_pattern $slice_end_pattern] {
+        dict for {channel cells} [held_registers $block $pattern] {
+            foreach inst $cells {
+                $inst setPlacementStatus PLACED
+                incr freed
+            }
         }
     }
-    puts "xbar_centre: $freed state registers freed for repair and legalization"
+    puts "xbar_centre: $freed held registers freed for repair and legalization"
 }
