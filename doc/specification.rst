@@ -1075,7 +1075,10 @@ placement and holds them there while it runs: one column 6 um wide for each
 channel, channel 0 westmost, on every second row. They are freed for the
 repairs and legalization after it. The grant registers are not held, because
 they go with their slices. In top run 21 this gave a mean x of 255 to 309 um
-per channel, and fclk met within 4 ps at placement.
+per channel, and fclk met within 4 ps at placement. The other end of each
+update is held in the same way under its own partition, with the slice's
+drain state, because the placer otherwise spreads a slice-to-centre chain
+along its length (run 21: slice 6's ``drain_active`` 200 um from its slice).
 
 Across an SRAM only M6, and M4 beside it, is free for wires along the band.
 M6 has about 390 usable tracks over the SRAM's height, and at most three

@@ -1027,3 +1027,14 @@ three is not needed.
 
 Run 21's global route was routed in detail as it stands (12 threads), to
 measure the routed clocks, slew, hold and IR drop on the present RTL.
+
+Placement trial 22p holds, besides the crossbar's state, the far ends of the
+slices' updates and each slice's drain state under their own partition
+(``chan_open``, ``credit_return_slice``, ``slot_push`` and its id,
+``replay_req``, ``replay_cancel``, ``chan_reset_last``, ``drain_active``,
+``drain_count`` and ``fclk_draining``, 240 registers), from run 21's
+floorplan at 3 threads. It places fclk at -1.6 ps over 4 endpoints (run 21:
+-4.0 ps over 24), and none of those registers stands more than 40 um
+outside its slice (run 21: 16 to 20 of them per slice, slice 6's
+``drain_active`` 200 um away). Its tree was started at 3 threads beside run
+21's detailed route.
