@@ -291,10 +291,15 @@ of each.
 Not yet delivered
 -----------------
 
-* No view above has been built yet, and the design is not signed off.
-* The scan chains are not stitched, and every ``scan_out<n>`` is 0 until they
-  are.
+* The top is not signed off, so no view of ``hbmc`` in the table above has
+  been released. Top run 21 on the present RTL reached the global route with
+  fclk at -56.4 ps, and its detailed route was started to measure the routed
+  clocks, slew, hold and IR drop.
+* The partition's views come from partition run 9, which reads
+  ``SIGNOFF PASS``: LEF, Liberty at SS, TT and FF (each written in a session
+  of its own, without the input drivers), netlist, SPEF, SDC of both modes
+  and GDS. Its DEF is added by the next run of the views stage.
 * The SRAM has only a typical timing view, so every timing figure that
   involves its pins at the SS or FF corner is an estimate.
-* The hold-buffer report by location and the IR-drop figures of both levels
-  have not yet been produced.
+* The clock insertion per corner, the slack per port group and the IR drop
+  in these notes wait for the routed top.
