@@ -1038,3 +1038,8 @@ floorplan at 3 threads. It places fclk at -1.6 ps over 4 endpoints (run 21:
 outside its slice (run 21: 16 to 20 of them per slice, slice 6's
 ``drain_active`` 200 um away). Its tree was started at 3 threads beside run
 21's detailed route.
+
+Run 21's detailed route (12 threads, beside CI and the trial's tree at 3
+threads) had reached 90% of its first pass after 41 minutes, with 46,536
+violations, when it was stopped, so that run 22 could take its cores
+through the tree and global route with the slice ends held.
