@@ -1036,10 +1036,10 @@ slices' updates and each slice's drain state under their own partition
 floorplan at 3 threads. It places fclk at -1.6 ps over 4 endpoints (run 21:
 -4.0 ps over 24), and none of those registers stands more than 40 um
 outside its slice (run 21: 16 to 20 of them per slice, slice 6's
-``drain_active`` 200 um away). Its tree was started at 3 threads beside run
-21's detailed route.
+``drain_active`` 200 um away). Run 22 builds the same change through the
+flow's stages at 12 threads.
 
-Run 21's detailed route (12 threads, beside CI and the trial's tree at 3
-threads) had reached 90% of its first pass after 41 minutes, with 46,536
+Run 21's detailed route (12 threads, beside CI and a tree of the trial at 3
+threads, both stopped with it) had reached 90% of its first pass after 41 minutes, with 46,536
 violations, when it was stopped, so that run 22 could take its cores
 through the tree and global route with the slice ends held.
