@@ -1039,7 +1039,7 @@ outside its slice (run 21: 16 to 20 of them per slice, slice 6's
 ``drain_active`` 200 um away). Run 22 builds the same change through the
 flow's stages at 12 threads.
 
-Run 21's detailed route (12 threads, beside CI and a tree of the trial at 3
-threads, both stopped with it) had reached 90% of its first pass after 41 minutes, with 46,536
+Run 21's detailed route (12 threads, beside CI and beside a tree of the
+trial at 3 threads, which was stopped with it) had reached 90% of its first pass after 41 minutes, with 46,536
 violations, when it was stopped, so that run 22 could take its cores
 through the tree and global route with the slice ends held.
