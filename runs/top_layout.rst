@@ -958,6 +958,12 @@ up to the tree and at 14 from the global route on.
      - 304.5
      - 308.7
 
+Placed on the routed partition's views, run 21 ends global placement with
+719,780 um of HPWL after legalization, 2.9% over run 20 on the tree views
+(699,692 um). Run 19 on the routed views had come out 20% longer than run
+19a on the tree views. That was not traced to the nets that the
+timing-driven step weighted, and it did not recur here.
+
 The centre is at 284.3 um. The registers farthest out are now the grant
 registers, up to 226 um from the centre, as intended. Placement took 6
 minutes (run 20: 15) and reads fclk -4.0 ps over 24 endpoints with ideal
