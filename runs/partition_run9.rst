@@ -187,3 +187,15 @@ met). The whole sign-off, ``signoff run signoff/hbmc_chan.toml -j 8
 The setup and hold slacks of the sign-off are small (+3.3 ps and +2.3 ps at
 their worst), so a change to the partition's flow that moves its repair
 must be taken through the sign-off again.
+
+Hand-off views again
+--------------------
+
+The views were written again from run 9's final database by the committed
+``flow/handoff.tcl``, one corner a session at 2 threads, into a folder of
+their own (``build/chan_views_check``). The Liberty files of SS, TT and FF,
+the LEF, the netlist and both SDC files came out byte for byte as the views
+that top run 21 was placed on, and the DEF is now among them. Each corner's
+view carries its own delays: ``line_credit`` from ``fclk`` at the smallest
+load reads 414.9 ps at SS, 299.8 ps at TT and 233.7 ps at FF, so the fast
+view does not carry the slow corner's clock-to-output.
