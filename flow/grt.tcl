@@ -50,13 +50,19 @@ report_clock_pin_slew grt-before 60
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 40 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+global_route -start_incremental
 detailed_placement
 write_db $out/5_1_grt_repaired.odb
 
-# Route every net again. The incremental route of the changed nets ended
-# with congestion at the top once the crossbar's state stood at the centre
-# (run 21, GRT-0116), where a whole route had none.
-global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt_congestion_repaired.rpt -verbose
+# Route the changed nets again, or every net if that leaves congestion. The
+# incremental route keeps the wires that the repair was judged on, but at
+# the top it once ended with congestion (run 21, GRT-0116) where a whole
+# route had none, and the whole route that replaced it cost about 57 ps of
+# setup.
+if {[catch {global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_incr.rpt} message]} {
+    puts "grt: the incremental route failed ($message), every net is routed again"
+    global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt_congestion_repaired.rpt -verbose
+}
 estimate_parasitics -global_routing
 
 # Report functional timing
