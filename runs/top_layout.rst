@@ -974,10 +974,10 @@ port 4's candidate select into ``cand_host[387]``, all at the centre, with
 
 The tree stage gave the partitions' long rclk pins chains of buffers
 (``u_chan0``, ``u_chan3`` and ``u_chan7``, 83 to 135 um from their driver, 8
-buffers). Before its repair it reads fclk -83.3 ps over 2,555 endpoints
-(run 20: -86.0 ps), the worst at a clock gate's enable behind the fclk reset
-synchronizer, and after it fclk -5.6 ps setup over 7 endpoints (run 20:
--8.3 ps), hold met at SS, TT and FF, 1,881 hold cells in functional mode
+buffers). Its setup repair starts from -83.3 ps over 2,555 endpoints,
+counted against its 40 ps margin, the worst at a clock gate's enable, and
+ends at fclk -5.6 ps setup over 7 endpoints (run 20:
+-8.3 ps), with hold met at SS, TT and FF, 1,881 hold cells in functional mode
 and 7 in shift mode. The 7 setup misses are request inputs that carry three
 hold cells each (``req2_addr[32]`` to port 2's ``input_addr``), since the
 capture register sees its clock with the early derate while the input
