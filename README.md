@@ -183,15 +183,25 @@ CI, under five minutes each).
   hold -111.1 ps at SS, fclk port skew 116.9 ps and clock slew 321.4 ps at
   TT, IR drop 7.37%, slew at the test clock muxes and on `scan_en`, and the
   partition's master with the older obstructions (`signoff/pending`).
-- Top crossbar: the RTL now loads the arbitration state only from
-  registered copies at the centre, but the placer still spreads the copies
-  and the state toward the far slices (run 20, `scripts/xbar_positions.tcl`:
-  channel 0's registers at a mean x of 75.6 um against the centre at
-  284.3 um), so the credit loop stays long (-28.8 ps placed). The next top
-  run needs a fence at the centre for those registers.
-- Top clocks: the fclk trunk (`flow/clock_trunk.tcl`) brings fclk across
-  both levels to 466 to 510 ps on run 19a's placement before routing; its
-  routed figures are open. pclk1 reaches 609 ps at SS in the same trial.
+- Top setup: with the crossbar's state held at the centre (run 21) the
+  credit loop is gone, but the global route of run 21 misses fclk by
+  56.4 ps on the slices' clock-gate enables, because a slice's drain state
+  stood 200 um from its slice (review table, L22). The slice ends are now
+  held at their slices as well (trial 22p, -1.6 ps placed); whether that
+  closes the global route is open.
+- Top inputs: every input port loses about 10% of the clock latency to the
+  derates (41 ps at FF), and the hold repair can stack hold cells on a
+  request input beyond what hold needs (run 21: three HB4 on
+  `req2_addr[32]`, 330 ps at SS, -5.6 ps setup after the tree).
+- Top clocks: the fclk trunk (`flow/clock_trunk.tcl`) keeps fclk's top
+  registers within 472.6 to 501.0 ps at SS after the tree (run 21); the
+  partitions' clock pins get buffers of their own (run 21: 72.3 ps at SS at
+  global route). pclk spreads 86 to 111 ps and rclk 129 ps across both
+  levels after the tree, against 100 ps. Routed figures are open.
+- Partition hold in flat timing: partition run 9 holds +2.3 ps at FF in
+  shift mode alone, less than the few picoseconds by which a block's hold
+  can read worse in flat timing. Flat timing of the present top has not
+  been run.
 - Top IR drop: the present grid gives 1.88% on VDD and 1.96% on VSS on run
   17's routed database (run 17g), with little margin, and has not been
   routed.
