@@ -196,8 +196,8 @@ CI, under five minutes each).
 - Top clocks: the fclk trunk (`flow/clock_trunk.tcl`) keeps fclk's top
   registers within 472.6 to 501.0 ps at SS after the tree (run 21); the
   partitions' clock pins get buffers of their own (run 21: 72.3 ps at SS at
-  global route). pclk spreads 86 to 111 ps and rclk 129 ps across both
-  levels after the tree, against 100 ps. Routed figures are open.
+  global route). After run 21's tree, pclk spreads 86 to 111 ps and rclk
+  129 ps across both levels at SS, against 100 ps. Routed figures are open.
 - Partition hold in flat timing: partition run 9 holds +2.3 ps at FF in
   shift mode alone, less than the few picoseconds by which a block's hold
   can read worse in flat timing. Flat timing of the present top has not
