@@ -983,7 +983,9 @@ hold cells each (``req2_addr[32]`` to port 2's ``input_addr``), since the
 capture register sees its clock with the early derate while the input
 delay counts from the mean arrival. ``scripts/trunk_figures.tcl`` on the
 repaired tree (SS, placement parasitics): fclk at the top's 12,313
-registers 472.6 to 501.0 ps, pclk across both levels 86.4 to 110.6 ps of
+registers 472.6 to 501.0 ps and across both levels 471.9 to 515.6 ps (43.8
+ps), port registers within 20.8 ps, the SRAM clock pins 493.4 to 511.2 ps,
+pclk across both levels 86.4 to 110.6 ps of
 spread (pclk4 the widest), rclk across both levels 129.0 ps. The pclk pins
 of partitions 0 to 3 still hung on their slices' register leaves up to 66
 um away, with 116 to 126 ps of clock slew at TT (12 clock pins over 60 ps at

@@ -67,8 +67,8 @@ them.
 | partition static IR drop | 0.5% | 0.19% VDD, 0.22% VSS | run 9, whole sign-off |
 | hold buffers and delay cells | under 8% of cell area | partition 0.65% (scan shift 0.47%, boundary 0.13%) routed (run 9); top 6.98% after the tree (run 17) | runs 9 and 17 |
 | skew inside the partition | 80 ps | fclk 19, pclk 45, rclk 5 ps | run 9, `scripts/layout_figures.tcl` on the routed database |
-| fclk and pclk insertion | at most 600 ps | partition 219 / 370 ps (run 9); top fclk 735 ps at the SRAM clock pins routed (run 17); with the trunk, fclk 471 to 516 ps across both levels and pclk at most 588 ps after the tree, before routing (run 20) | runs 9, 17 and 20 |
-| skew per domain across levels | 100 ps | fclk 233 ps at SS routed (run 17, flat timing); after the tree with the trunk, fclk 44.5 ps, pclk 75 to 87 ps, rclk 83 ps (run 20, before routing) | runs 17 and 20 |
+| fclk and pclk insertion | at most 600 ps | partition 219 / 370 ps (run 9); top fclk 735 ps at the SRAM clock pins routed (run 17); with the trunk, fclk 471.9 to 515.6 ps across both levels and pclk at most 588.2 ps after the tree, before routing (run 21) | runs 9, 17 and 21 |
+| skew per domain across levels | 100 ps | fclk 233 ps at SS routed (run 17, flat timing); after the tree with the trunk, fclk 43.8 ps, port registers 20.8 ps, pclk 86.4 to 110.6 ps, rclk 129.0 ps (run 21, SS, before routing) | runs 17 and 21 |
 | SLVT share | at most 35% | partition 3.30% routed (run 9); top 5.02% after the ECO (run 17) | runs 9 and 17 |
 | top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -4.0 / met | run 21 |
 | top setup and hold after the clock tree | no violation | fclk -5.6 ps setup over 7 endpoints, hold met at SS, TT and FF; pclk and rclk met | run 21 |
