@@ -1051,3 +1051,19 @@ Run 21's detailed route (12 threads, beside CI and beside a tree of the
 trial at 3 threads, which was stopped with it) had reached 90% of its first pass after 41 minutes, with 46,536
 violations, when it was stopped, so that run 22 could take its cores
 through the tree and global route with the slice ends held.
+
+Run 22
+------
+
+Run 22 is run 21 with the slice ends and drain state held at their slices
+during placement, built through the flow's stages at 12 threads on the same
+floorplan. Placement (347 s) reads fclk -1.6 ps over 4 endpoints, as trial
+22p did at 3 threads. The tree stage (3,259 s) starts its setup repair from
+-124.4 ps over 2,024 endpoints against its 40 ps margin (run 21: -123.3 ps
+over 2,555) and ends at fclk -2.8 ps setup over 4 endpoints (run 21: -5.6
+ps over 7), with hold met at SS, TT and FF, 1,746 hold cells in functional
+mode and 14 in shift mode. The partitions' rclk pins of ``u_chan0``,
+``u_chan3`` and ``u_chan7`` got their chains (8 buffers), and the worst
+clock-pin slew is again a partition's pclk pin (139.6 ps at SS at
+``u_chan0/pclk``), which the global-route stage takes off its leaf. The
+global route was running at the end of this record.
