@@ -293,6 +293,16 @@ marked n/a.
      - n/a
      - 14,378 placed
      - top_layout
+   * - 22
+     - ``hbmc``
+     - clock tree, as run 21 with the slice ends and drain state held at their slices during placement
+     - -1.6 / 0 (placed); -2.8 after the tree
+     - -4.5 (after the tree)
+     - met at SS, TT and FF (after the tree)
+     - n/a
+     - n/a
+     - 14,382 placed
+     - top_layout
    * - B1
      - ``hbmc``
      - bench, clock gates in the RTL

@@ -1062,7 +1062,8 @@ floorplan. Placement (347 s) reads fclk -1.6 ps over 4 endpoints, as trial
 -124.4 ps over 2,024 endpoints against its 40 ps margin (run 21: -123.3 ps
 over 2,555) and ends at fclk -2.8 ps setup over 4 endpoints (run 21: -5.6
 ps over 7), with hold met at SS, TT and FF, 1,746 hold cells in functional
-mode and 14 in shift mode. The partitions' rclk pins of ``u_chan0``,
+mode and 14 in shift mode. The four misses are request inputs behind hold
+cells (``req2_addr[36]`` the worst), as in run 21. The partitions' rclk pins of ``u_chan0``,
 ``u_chan3`` and ``u_chan7`` got their chains (8 buffers), and the worst
 clock-pin slew is again a partition's pclk pin (139.6 ps at SS at
 ``u_chan0/pclk``), which the global-route stage takes off its leaf. The

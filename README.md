@@ -70,8 +70,8 @@ them.
 | fclk and pclk insertion | at most 600 ps | partition 219 / 370 ps (run 9); top fclk 735 ps at the SRAM clock pins routed (run 17); with the trunk, fclk 471.9 to 515.6 ps across both levels and pclk at most 588.2 ps after the tree, before routing (run 21) | runs 9, 17 and 21 |
 | skew per domain across levels | 100 ps | fclk 233 ps at SS routed (run 17, flat timing); after the tree with the trunk, fclk 43.8 ps, port registers 20.8 ps, pclk 86.4 to 110.6 ps, rclk 129.0 ps (run 21, SS, before routing) | runs 17 and 21 |
 | SLVT share | at most 35% | partition 3.30% routed (run 9); top 5.02% after the ECO (run 17) | runs 9 and 17 |
-| top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -4.0 / met | run 21 |
-| top setup and hold after the clock tree | no violation | fclk -5.6 ps setup over 7 endpoints, hold met at SS, TT and FF; pclk and rclk met | run 21 |
+| top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -1.6 / met | run 22 |
+| top setup and hold after the clock tree | no violation | fclk -2.8 ps setup over 4 endpoints (request inputs behind hold cells), hold met at SS, TT and FF; pclk and rclk met | run 22 |
 | top global route | 0 overflow, no violation | 0 overflow; fclk -56.4 ps setup over 485 endpoints after its repair (-75.1 ps before), hold met at SS, TT and FF | run 21 |
 | top setup and hold, routed and extracted | no violation | fclk -109.6 ps setup, -111.1 ps hold at SS on the frozen RTL | run 17, whole sign-off |
 | top global-route overflow and routing | 0 | 0 overflow and 0 router violations on the frozen RTL | run 17 |
@@ -187,8 +187,8 @@ CI, under five minutes each).
   credit loop is gone, but the global route of run 21 misses fclk by
   56.4 ps on the slices' clock-gate enables, because a slice's drain state
   stood 200 um from its slice (review table, L22). The slice ends are now
-  held at their slices as well (trial 22p, -1.6 ps placed); whether that
-  closes the global route is open.
+  held at their slices as well (run 22: -1.6 ps placed, -2.8 ps after the
+  tree); whether that closes the global route is open.
 - Top inputs: every input port loses about 10% of the clock latency to the
   derates (41 ps at FF), and the hold repair can stack hold cells on a
   request input beyond what hold needs (run 21: three HB4 on
