@@ -292,9 +292,9 @@ Not yet delivered
 -----------------
 
 * The top is not signed off, so no view of ``hbmc`` in the table above has
-  been released. Top run 21 on the present RTL reached the global route with
-  fclk at -56.4 ps, and its detailed route was started to measure the routed
-  clocks, slew, hold and IR drop.
+  been released. On the present RTL, top run 21 reached the global route
+  with fclk at -56.4 ps, and top run 22 meets fclk within 2.8 ps after its
+  clock tree. Neither is routed in detail.
 * The partition's views come from partition run 9, which reads
   ``SIGNOFF PASS``: LEF, Liberty at SS, TT and FF (each written in a session
   of its own, without the input drivers), netlist, SPEF, SDC of both modes

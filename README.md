@@ -45,10 +45,11 @@ on the synthesized top). Top run 21 places the present RTL on run 9's routed
 views, holds the crossbar's arbitration state at the centre during global
 placement and builds the fclk trunk. It meets fclk within 4 ps at
 placement and 5.6 ps after the tree, but reads -56.4 ps at global route on
-the slices' clock-gate enables (review table, L22), and its detailed route
-was started to measure the routed clocks, slew, hold and IR drop. The
-remaining misses stand in `signoff/pending` with the run that measured
-them.
+the slices' clock-gate enables (review table, L22). Top run 22 holds the
+slices' ends of those updates at their slices as well and meets fclk
+within 1.6 ps at placement and 2.8 ps after the tree; its global route and
+detailed route are not yet done. The remaining misses stand in
+`signoff/pending` with the run that measured them.
 
 ## Targets and measured figures
 
