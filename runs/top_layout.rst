@@ -1066,5 +1066,10 @@ mode and 14 in shift mode. The four misses are request inputs behind hold
 cells (``req2_addr[36]`` the worst), as in run 21. The partitions' rclk pins of ``u_chan0``,
 ``u_chan3`` and ``u_chan7`` got their chains (8 buffers), and the worst
 clock-pin slew is again a partition's pclk pin (139.6 ps at SS at
-``u_chan0/pclk``), which the global-route stage takes off its leaf. The
-global route was running at the end of this record.
+``u_chan0/pclk``), which the global-route stage takes off its leaf.
+
+Its global route (12 threads) reads, before the repair, fclk -133.1 ps
+setup over 933 endpoints and -9.0 ps hold over 48 (run 21: -75.1 and
+-6.8 ps), pclk3 -8.9 ps hold, and 73.9 ps of clock-pin slew at SS at
+``u_chan2/pclk``. The repair was running at the end of this record, and
+which paths the held slice ends lengthened is not yet read.
