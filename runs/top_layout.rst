@@ -1071,5 +1071,9 @@ clock-pin slew is again a partition's pclk pin (139.6 ps at SS at
 Its global route (12 threads) reads, before the repair, fclk -133.1 ps
 setup over 933 endpoints and -9.0 ps hold over 48 (run 21: -75.1 and
 -6.8 ps), pclk3 -8.9 ps hold, and 73.9 ps of clock-pin slew at SS at
-``u_chan2/pclk``. The repair was running at the end of this record, and
-which paths the held slice ends lengthened is not yet read.
+``u_chan2/pclk``. Its setup repair (about 80 minutes, 57 buffers, 875
+resized cells) ends at -88.6 ps against its 40 ps margin, so about -48.6 ps
+on the first route's wires, the worst at port 3's ``same_chan`` register,
+and its hold repair adds 159 buffers and meets hold. The route of the
+repaired nets was running at the end of this record, and which paths the
+held slice ends lengthened is not yet read.
