@@ -489,8 +489,26 @@ design work began.
        fclk_draining``) was formed there: the slice's channel reset crossed
        the band to it and the result came back to the gates' enables,
        which have about 700 ps.
-     - Not yet fixed. The slice's drain state has to stay at the slice,
-       with whatever the centre reads of it passed through a register at
-       the slice and a copy at the centre, as for the crossbar's state.
-     - top run 21, global route
+     - The slice ends of the crossbar's updates and the slice's drain
+       state are held under their partition during global placement
+       (``flow/xbar_centre.tcl``), as the crossbar's state is at the
+       centre.
+     - top run 22: placed fclk -1.6 ps, none of those registers more than
+       40 um outside its slice (run 21: 16 to 20 per slice)
+     - fixed in the flow; global route open (L23)
+   * - L23
+     - Top run 22: with the slice ends held, the crossbar's grant registers
+       (``grant_context``, ``grant_bank``, ``grant_col``, ``grant_slot``,
+       ``grant_valid``, ``grant_kind_q``) followed their loads out to the
+       slices, so the arbitration's cycle carried a 65-load net along the
+       band (channel 5: 215.8 ps of wire, 655.7 ps slew). fclk -133.1 ps
+       over 933 endpoints at global route before the repair, about -48.6
+       ps after it, and the route after the repair ended with 20
+       overflows.
+     - The grant registers are held at the centre in their channel's
+       column with the crossbar's state, so the arbitration stays at the
+       centre and the grant crosses the band in the next cycle. The
+       global-route stage routes with a fifth of each layer kept when the
+       whole route after the repair fails.
+     - top run 23, global route
      - open

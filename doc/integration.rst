@@ -293,8 +293,10 @@ Not yet delivered
 
 * The top is not signed off, so no view of ``hbmc`` in the table above has
   been released. On the present RTL, top run 21 reached the global route
-  with fclk at -56.4 ps, and top run 22 meets fclk within 2.8 ps after its
-  clock tree. Neither is routed in detail.
+  with fclk at -56.4 ps, and top run 22 met fclk within 2.8 ps after its
+  clock tree but missed by about 48.6 ps at global route, with congestion
+  after its repair. Top run 23 holds the crossbar's grant registers at the
+  centre as well. None is routed in detail.
 * The partition's views come from partition run 9, which reads
   ``SIGNOFF PASS``: LEF, Liberty at SS, TT and FF (each written in a session
   of its own, without the input drivers), netlist, SPEF, SDC of both modes

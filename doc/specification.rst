@@ -125,8 +125,8 @@ once.
      - The request is decoded into a port-stage entry. In the cycle that
        follows, the entry is offered to the crossbar, which grants it.
    * - 2
-     - The grant is registered in the join slice and the allocation notice
-       in the port (``alloc_valid`` is 1 from edge 2 to edge 3).
+     - The grant is registered at the crossbar's output for the channel and
+       the allocation notice in the port (``alloc_valid`` is 1 from edge 2 to edge 3).
    * - 3
      - Allocation. The slot context is written into the SRAM, the slot flops
        are set and the line register toward the partition is loaded.
@@ -169,7 +169,10 @@ only this path in its cycle: the eligible bit of each entry (hit, ready, lag
 mask, starvation hold and refresh block), the age-matrix select of the oldest
 eligible entry, and a one-hot read of the winner into the command registers.
 The picked entry leaves the queue at the same edge. Row hits to alternating
-bank groups therefore issue on consecutive cycles.
+bank groups therefore issue on consecutive cycles. A half written into its
+queue at edge *n* has its bits registered at edge *n* + 1 and can issue at
+edge *n* + 2 at the earliest, so the pick itself takes one cycle and the
+compare the cycle before it.
 
 Because the registered bits lag the bank state by one cycle, the pick masks
 every entry that the commands of the previous edge affect:
@@ -1073,9 +1076,12 @@ Return path). Even so, the placer left each channel's state beside its slice
 therefore sets the state registers down at the centre before global
 placement and holds them there while it runs: one column 6 um wide for each
 channel, channel 0 westmost, on every second row. They are freed for the
-repairs and legalization after it. The grant registers are not held, because
-they go with their slices. In top run 21 this gave a mean x of 255 to 309 um
-per channel, and fclk met within 4 ps at placement. The other end of each
+repairs and legalization after it. In top run 21 this gave a mean x of 255
+to 309 um per channel, and fclk met within 4 ps at placement. The grant
+registers are held in the same columns, because they take the arbiter's
+result: left free, they followed their loads out to the slice, and the
+arbitration's cycle carried the wire along the band (top run 22, -133 ps at
+global route before its repair). The other end of each
 update is held in the same way under its own partition, with the slice's
 drain state, because the placer otherwise spreads a slice-to-centre chain
 along its length (run 21: slice 6's ``drain_active`` 200 um from its slice).

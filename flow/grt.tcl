@@ -61,7 +61,14 @@ write_db $out/5_1_grt_repaired.odb
 # setup.
 if {[catch {global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_incr.rpt} message]} {
     puts "grt: the incremental route failed ($message), every net is routed again"
-    global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt_congestion_repaired.rpt -verbose
+    if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt_congestion_repaired.rpt -verbose} message]} {
+        # Keep a fifth of the tracks instead of a quarter. Run 22's whole
+        # route after its repair ended with 20 overflows, at most one per
+        # gcell, at 33% usage.
+        puts "grt: the whole route failed ($message), routed again with a fifth of each layer kept"
+        set_global_routing_layer_adjustment M2-$top_layer 0.20
+        global_route -congestion_iterations 100 -congestion_report_file $out/5_1_grt_congestion_repaired.rpt -verbose
+    }
 }
 estimate_parasitics -global_routing
 

@@ -9,8 +9,14 @@
 # worst fclk path ran from channel 7's credit_held across the band to the
 # arbiter and back to slice 7. A placement group for the whole crossbar
 # stopped the global placer (GPL-0304, run 15 trial), so the registers are
-# held as fixed cells instead, and freed for the repairs after it. Grant
-# registers are not held: they go with their slices.
+# held as fixed cells instead, and freed for the repairs after it.
+#
+# The grant registers, which take the arbiter's result, are held at the
+# centre with the state, so that the arbitration's cycle stays there and the
+# grant crosses the band in the next cycle, with only the allocation logic
+# of its slice behind it. In top run 22 they went with their slices, and
+# channel 5's arbitration carried a 65-load net from the centre to its
+# slice in the same cycle (-133 ps at global route before the repair).
 #
 # The registers at the other end of those updates, and the slice's drain
 # state, are held at their own slice in the same way. In top run 21 the
@@ -22,6 +28,11 @@
 # between cells, so that the logic finds room among them.
 
 set xbar_state_pattern {^u_xbar\.g_chan\\?\[([0-7])\\?\]\.(credit_held|spent|slot_list|slot_count|priority_mask|open_here|replay_here|replay_mute|[a-z_]+_centre)(\\?\[[0-9]+\\?\])*_reg$}
+
+set grant_patterns {
+    {^g_slice\\?\[([0-7])\\?\]\.u_slice\.grant_(context|slot|col|bank|valid)(\\?\[[0-9]+\\?\])*_reg$}
+    {^u_xbar\.g_chan\\?\[([0-7])\\?\]\.grant_kind_q(\\?\[[0-9]+\\?\])*_reg$}
+}
 
 set slice_end_pattern {^g_slice\\?\[([0-7])\\?\]\.u_slice\.(chan_open|chan_reset_last|credit_return_slice|drain_active|drain_count|fclk_draining|replay_cancel|replay_req|slot_push|slot_push_id)(\\?\[[0-9]+\\?\])*_reg$}
 
@@ -120,18 +131,30 @@ proc hold_in_column {cells a b rows fixed} {
 }
 
 proc place_xbar_state {block column_width} {
-    global xbar_state_pattern slice_end_pattern
+    global xbar_state_pattern grant_patterns slice_end_pattern
     set dbu [[$block getTech] getDbUnitsPerMicron]
     set width [expr {round($column_width * $dbu)}]
     set rows [held_rows $block]
     set fixed [held_obstacles $block]
     set held 0
 
-    # Crossbar state, channel 0 westmost
+    # Crossbar state and grant registers, channel 0 westmost
     set state [held_registers $block $xbar_state_pattern]
     if {[dict size $state] != 8} {
         puts "xbar_centre: ERROR found crossbar state for [dict size $state] channels, not 8"
         exit 1
+    }
+    set granted 0
+    foreach pattern $grant_patterns {
+        set grants [held_registers $block $pattern]
+        if {[dict size $grants] != 8} {
+            puts "xbar_centre: ERROR found grant registers for [dict size $grants] channels, not 8"
+            exit 1
+        }
+        dict for {channel cells} $grants {
+            dict lappend state $channel {*}$cells
+            incr granted [llength $cells]
+        }
     }
     set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
     set west [expr {$centre - 4 * $width}]
@@ -144,8 +167,8 @@ proc place_xbar_state {block column_width} {
         }
         incr held [llength $cells]
     }
-    puts [format "xbar_centre: %d state registers held at the centre, columns of %.1f um from x %.1f um" \
-        $held $column_width [expr {$west / double($dbu)}]]
+    puts [format "xbar_centre: %d state and %d grant registers held at the centre, columns of %.1f um from x %.1f um" \
+        [expr {$held - $granted}] $granted $column_width [expr {$west / double($dbu)}]]
 
     # Slice ends, in the middle of the slice under each partition
     set ends [held_registers $block $slice_end_pattern]
@@ -169,9 +192,9 @@ proc place_xbar_state {block column_width} {
 }
 
 proc free_xbar_state {block} {
-    global xbar_state_pattern slice_end_pattern
+    global xbar_state_pattern grant_patterns slice_end_pattern
     set freed 0
-    foreach pattern [list $xbar_state_pattern $slice_end_pattern] {
+    foreach pattern [list $xbar_state_pattern {*}$grant_patterns $slice_end_pattern] {
         dict for {channel cells} [held_registers $block $pattern] {
             foreach inst $cells {
                 $inst setPlacementStatus PLACED

@@ -295,11 +295,11 @@ marked n/a.
      - top_layout
    * - 22
      - ``hbmc``
-     - clock tree, as run 21 with the slice ends and drain state held at their slices during placement
-     - -1.6 / 0 (placed); -2.8 after the tree
+     - global route, as run 21 with the slice ends and drain state held at their slices during placement; the route after the repair ends with congestion
+     - -1.6 / 0 (placed); -2.8 after the tree; -133.1 at global route before repair
      - -4.5 (after the tree)
      - met at SS, TT and FF (after the tree)
-     - n/a
+     - 20 after the repair
      - n/a
      - 14,382 placed
      - top_layout
@@ -323,6 +323,16 @@ marked n/a.
      - n/a
      - n/a
      - line_rate
+   * - B3
+     - ``hbmc``
+     - bench, input queue write and command pick latencies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - latency
    * - F1
      - ``hbmc_chan``
      - flow check on run 5's placement

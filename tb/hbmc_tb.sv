@@ -15,6 +15,11 @@ module hbmc_tb;
   localparam int RELEASE_EDGES_MAX = 8;
   localparam real PCLK_PERIOD = 1.25;
 
+  // input queue write: fclk edges after acceptance for a request granted at once, and after any grant
+  // (Specification, Request pipeline)
+  localparam int QUEUE_EDGES_AT_ONCE = 5;
+  localparam int QUEUE_EDGES_AFTER_GRANT = 3;
+
   // top registers, hop 0
   localparam logic [11:0] TOP_CTRL = 12'h000;
   localparam logic [11:0] TOP_REGION_BASE = 12'h001;
@@ -85,6 +90,7 @@ module hbmc_tb;
     int          accept_edge;
     real         accept_time;
     int          notice_edge;
+    int          queue_edge;
     int          grant_order;
     real         grant_time;
     real         grant_early;
@@ -438,6 +444,40 @@ module hbmc_tb;
     .out_data(ring_out_data), .errors(ring_errors)
   );
 
+  // partition probes: the input queue write on fclk, the command queue writes and their flush on pclk
+  logic        line_queued [8];
+  logic [5:0]  line_queued_slot [8];
+  logic        line_queued_write [8];
+  logic [1:0]  line_queued_mask [8];
+  logic [4:0]  line_queued_bank [8];
+  logic [14:0] line_queued_row [8];
+  logic [4:0]  line_queued_column [8];
+  logic [1:0]  half_queued [8];
+  logic [5:0]  half_queued_slot [8];
+  logic        queues_flushed [8];
+
+`define PARTITION_PROBES(n) \
+  assign line_queued[n] = dut.u_chan``n``.u_queue.write_fire; \
+  assign line_queued_slot[n] = dut.u_chan``n``.line_slot_q; \
+  assign line_queued_write[n] = dut.u_chan``n``.line_write_q; \
+  assign line_queued_mask[n] = dut.u_chan``n``.line_mask_q; \
+  assign line_queued_bank[n] = dut.u_chan``n``.line_bank_q; \
+  assign line_queued_row[n] = dut.u_chan``n``.line_row_q; \
+  assign line_queued_column[n] = dut.u_chan``n``.line_col_q; \
+  assign half_queued[n] = {dut.u_chan``n``.g_pc[1].u_sched.enq_fire, dut.u_chan``n``.g_pc[0].u_sched.enq_fire}; \
+  assign half_queued_slot[n] = dut.u_chan``n``.enq_slot; \
+  assign queues_flushed[n] = dut.u_chan``n``.flush;
+
+  `PARTITION_PROBES(0)
+  `PARTITION_PROBES(1)
+  `PARTITION_PROBES(2)
+  `PARTITION_PROBES(3)
+  `PARTITION_PROBES(4)
+  `PARTITION_PROBES(5)
+  `PARTITION_PROBES(6)
+  `PARTITION_PROBES(7)
+`undef PARTITION_PROBES
+
   // request table
   request_t requests [MAX_REQUESTS];
   int request_count = 0;
@@ -635,6 +675,47 @@ module hbmc_tb;
   int contended = 0;
   int latency_count [8];
 
+  // input queue writes, in fclk edges after acceptance and after the grant
+  int queue_after_accept [int];
+  int queue_after_grant [int];
+  int queue_at_once [int];
+  int queue_worst_accept = 0;
+  int queue_worst_grant = 0;
+  int queue_lines = 0;
+  int queue_replays = 0;
+  int queue_strays = 0;
+
+  // command queue model: each half from its observed write to its column command
+  typedef struct {
+    int slot;
+    int id;
+    int written;
+    bit first;
+    bit timed;
+    int doubt_edge;
+    int doubts;
+  } queued_half_t;
+  queued_half_t command_entries [8][2][$];
+  int bank_row_edge [8][2][32];
+  int refresh_edge [8][2][32];
+  int every_bank_edge [8][2];
+  int hold_until [8][2];
+  int last_column_edge [8][2];
+  logic [2:0] last_column_group [8][2];
+  bit last_column_write [8][2];
+
+  // pick figures
+  int pick_latency_count [int];
+  int pick_latency_worst = 0;
+  int pick_latency_held = 0;
+  int group_spacing [5];
+  int pairs_ready = 0;
+  int pairs_followed = 0;
+  int pairs_held = 0;
+  int pairs_flushed = 0;
+  int pick_latency_passed = 0;
+  bit back_to_back_required = 0;
+
   // clocks
   initial begin
     wait (options_ready);
@@ -764,6 +845,25 @@ module hbmc_tb;
     text = "";
     foreach (counts[c]) text = {text, $sformatf(" %0d", counts[c])};
     return text;
+  endfunction
+
+  function automatic string edge_counts(int counts [int]);
+    string text;
+    text = "";
+    foreach (counts[edges]) text = {text, text == "" ? " " : ", ", $sformatf("%0d at %0d", counts[edges], edges)};
+    return text == "" ? " none" : text;
+  endfunction
+
+  function automatic string queue_counts(int first, int last);
+    int counts [int];
+    for (int id = first; id < last; id++) begin
+      int edges;
+      if (requests[id].queue_edge < 0) continue;
+      edges = requests[id].queue_edge - requests[id].accept_edge;
+      if (counts.exists(edges)) counts[edges]++;
+      else counts[edges] = 1;
+    end
+    return edge_counts(counts);
   endfunction
 
   function automatic string request_name(int id);
@@ -1013,6 +1113,7 @@ module hbmc_tb;
     requests[id].accept_edge = -1;
     requests[id].accept_time = -1.0;
     requests[id].notice_edge = -1;
+    requests[id].queue_edge = -1;
     requests[id].grant_time = -1.0;
     requests[id].grant_early = -1.0;
     requests[id].chan = -1;
@@ -1323,6 +1424,59 @@ module hbmc_tb;
     end
   endfunction
 
+  // Input queue writes. The first line written for a busy slot is its request's, a later one is a replay.
+  function automatic void sample_queue_writes();
+    for (int c = 0; c < 8; c++) begin
+      int id;
+      int after_accept;
+      int after_grant;
+      bit at_once;
+      if (!line_queued[c]) continue;
+      id = slot_owner[c][line_queued_slot[c]];
+      if (id < 0) begin
+        queue_strays++;
+        continue;
+      end
+      if (requests[id].queue_edge >= 0) begin
+        queue_replays++;
+        continue;
+      end
+      requests[id].queue_edge = fclk_edge;
+      queue_lines++;
+      if (line_queued_write[c] != requests[id].write || line_queued_mask[c] != requests[id].mask
+          || line_queued_bank[c] != line_bank(requests[id].addr) || line_queued_row[c] != line_row(requests[id].addr)
+          || line_queued_column[c] != line_column(requests[id].addr)) begin
+        report_error($sformatf("input queue line of channel %0d slot %0d differs from %s", c, line_queued_slot[c],
+                               request_name(id)));
+      end
+
+      // The grant is taken as the edge at which alloc_valid rose. A notice that waited an edge behind another
+      // notice of its port rose one edge after its grant, so its line shows one edge less.
+      after_accept = fclk_edge - requests[id].accept_edge;
+      after_grant = fclk_edge - (requests[id].notice_edge - 1);
+      at_once = requests[id].notice_edge == requests[id].accept_edge + 3;
+      if (queue_after_accept.exists(after_accept)) queue_after_accept[after_accept]++;
+      else queue_after_accept[after_accept] = 1;
+      if (queue_after_grant.exists(after_grant)) queue_after_grant[after_grant]++;
+      else queue_after_grant[after_grant] = 1;
+      if (after_accept > queue_worst_accept) queue_worst_accept = after_accept;
+      if (after_grant > queue_worst_grant) queue_worst_grant = after_grant;
+
+      if (at_once) begin
+        if (queue_at_once.exists(after_accept)) queue_at_once[after_accept]++;
+        else queue_at_once[after_accept] = 1;
+        if (after_accept != QUEUE_EDGES_AT_ONCE) begin
+          report_error($sformatf("%s granted at once and written into the input queue %0d edges after acceptance, %s",
+                                 request_name(id), after_accept, $sformatf("expected %0d", QUEUE_EDGES_AT_ONCE)));
+        end
+      end
+      if (after_grant > QUEUE_EDGES_AFTER_GRANT) begin
+        report_error($sformatf("%s written into the input queue %0d edges after its grant, at most %0d",
+                               request_name(id), after_grant, QUEUE_EDGES_AFTER_GRANT));
+      end
+    end
+  endfunction
+
   // acceptances
   function automatic void sample_acceptances();
     for (int i = 0; i < 8; i++) begin
@@ -1372,6 +1526,7 @@ module hbmc_tb;
         end
       end else begin
         sample_notices();
+        sample_queue_writes();
         sample_releases();
         sample_acceptances();
       end
@@ -1794,6 +1949,112 @@ module hbmc_tb;
     for (int p = 0; p < 2; p++) begin
       if (ecc_drive_valid[c][p]) record_ecc(c, p);
     end
+    sample_command_queues(c);
+  endfunction
+
+  // command queue model
+  function automatic void command_model_clear(int c);
+    for (int p = 0; p < 2; p++) begin
+      foreach (command_entries[c][p][k]) pairs_flushed += command_entries[c][p][k].doubts;
+      command_entries[c][p].delete();
+      every_bank_edge[c][p] = -1000;
+      hold_until[c][p] = -1000;
+      last_column_edge[c][p] = -1000;
+      for (int b = 0; b < 32; b++) begin
+        bank_row_edge[c][p][b] = -1000;
+        refresh_edge[c][p][b] = -1000;
+      end
+    end
+  endfunction
+
+  // A column command takes its half out of the model. A timed half gives a pick latency, and a half that was
+  // ready while the column slot stayed idle is judged now that the row commands in between are known.
+  function automatic void leave_command_queue(int c, int p, int issued);
+    int slot;
+    logic [4:0] bank;
+    logic [2:0] group;
+    bit write;
+    int previous;
+    slot = tag_slot[c][p * 6 +: 6];
+    bank = col_bank[c][p * 5 +: 5];
+    group = {bank[4], bank[1:0]};
+    write = col_write[c][p];
+
+    // spacing to the previous column command in the same direction and another bank group
+    previous = last_column_edge[c][p];
+    if (last_column_edge[c][p] >= 0 && group != last_column_group[c][p] && write == last_column_write[c][p]) begin
+      group_spacing[issued - last_column_edge[c][p] < 4 ? issued - last_column_edge[c][p] : 4]++;
+    end
+    last_column_edge[c][p] = issued;
+    last_column_group[c][p] = group;
+    last_column_write[c][p] = write;
+
+    for (int k = 0; k < command_entries[c][p].size(); k++) begin
+      queued_half_t half;
+      bit row_between;
+      half = command_entries[c][p][k];
+      if (half.slot != slot) continue;
+      command_entries[c][p].delete(k);
+
+      if (half.timed) begin
+        row_between = bank_row_edge[c][p][bank] >= half.written || every_bank_edge[c][p] >= half.written;
+        if (row_between) begin
+          pick_latency_held++;
+        end else if (previous > half.written) begin
+          pick_latency_passed++;
+        end else begin
+          if (pick_latency_count.exists(issued - half.written)) pick_latency_count[issued - half.written]++;
+          else pick_latency_count[issued - half.written] = 1;
+          if (issued - half.written > pick_latency_worst) pick_latency_worst = issued - half.written;
+        end
+      end
+
+      // a refresh blocks the entries of its bank until the bank is closed and refreshed
+      if (half.doubt_edge >= 0) begin
+        if (refresh_edge[c][p][bank] >= half.doubt_edge) begin
+          pairs_held += half.doubts;
+        end else begin
+          report_error($sformatf("channel %0d pseudo-channel %0d column slot idle at pclk edge %0d after a %s to %s",
+                                 c, p, half.doubt_edge, write ? "WR" : "RD",
+                                 $sformatf("another bank group, while %s was a ready row hit; it issued at edge %0d",
+                                           request_name(half.id), issued)));
+        end
+      end
+      return;
+    end
+  endfunction
+
+  // At a pclk edge, the column command of the previous edge leaves the model and the writes of this edge enter.
+  function automatic void sample_command_queues(int c);
+    int now;
+    now = pclk_edge[c];
+    if (!rst_pclk_n[c] || queues_flushed[c]) begin
+      command_model_clear(c);
+      return;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (col_valid[c][p]) leave_command_queue(c, p, now - 1);
+
+      // row commands of the previous edge; PREA and REF mask every entry
+      if (row_valid[c][p]) begin
+        if (row_op[c][p * 2 +: 2] >= 2'd2) every_bank_edge[c][p] = now - 1;
+        else bank_row_edge[c][p][row_bank[c][p * 5 +: 5]] = now - 1;
+        if (row_op[c][p * 2 +: 2] == 2'd3) refresh_edge[c][p][row_bank[c][p * 5 +: 5]] = now - 1;
+      end
+
+      if (half_queued[c][p]) begin
+        queued_half_t half;
+        half.slot = half_queued_slot[c];
+        half.id = slot_owner[c][half.slot];
+        if (half.id >= 0 && !requests[half.id].mask[p]) half.id = -1;
+        half.written = now;
+        half.first = half.id >= 0 && requests[half.id].issues[p] == 0;
+        half.timed = 0;
+        half.doubt_edge = -1;
+        half.doubts = 0;
+        command_entries[c][p].push_back(half);
+      end
+    end
   endfunction
 
   // ECC status of one read per pseudo-channel and cycle, in any order
@@ -2106,6 +2367,89 @@ module hbmc_tb;
       end
     endfunction
 
+    // Judge the column slot against the command queue model (Specification, Partition pipeline). A half written at
+    // this edge as a row hit that the DRAM timers and the masks allow at the next edge is timed to its column
+    // command. A row hit queued since an earlier edge and ready behind a column to another bank group in the same
+    // direction must issue at this edge. Halves written at the previous edge are left out of that check, because
+    // the Specification gives no edge for a new entry's ready bits.
+    function automatic void judge_column_slot();
+      int now;
+      int at;
+      now = pclk_edge[c];
+      at = channel[c].u_dram.cycle + 1;
+      if (!rst_pclk_n[c] || timing_pending[c] != 0) return;
+      for (int p = 0; p < 2; p++) begin
+        int size;
+        int ready;
+        logic [4:0] previous_bank;
+        logic [2:0] previous_group;
+        bit previous_write;
+        bit previous_every;
+        size = command_entries[c][p].size();
+        if (channel[c].u_dram.awaiting_prea[p] || size == 0) continue;
+
+        // half written at this edge, a row hit that may issue at the next edge
+        if (command_entries[c][p][size - 1].written == now && command_entries[c][p][size - 1].first) begin
+          int id;
+          logic [4:0] bank;
+          logic [4:0] column_bank;
+          bit masked;
+          id = command_entries[c][p][size - 1].id;
+          bank = line_bank(requests[id].addr);
+          column_bank = col_bank[c][p * 5 +: 5];
+          masked = row_valid[c][p] && (row_op[c][p * 2 +: 2] >= 2'd2 || row_bank[c][p * 5 +: 5] == bank);
+          if (col_valid[c][p] && ({column_bank[4], column_bank[1:0]} == {bank[4], bank[1:0]}
+                                  || col_write[c][p] != requests[id].write || channel[c].u_dram.t_ccd_s > 1)) begin
+            masked = 1;
+          end
+          if (row_hit(p, id) && !masked && channel[c].u_dram.column_allowed(p, requests[id].write, bank, at + 1)) begin
+            command_entries[c][p][size - 1].timed = 1;
+          end
+        end
+
+        // age hold, counted from the oldest entry's write and so never later than the partition's own count
+        if (now - command_entries[c][p][0].written >= int'(part_lo[c][5][23:16]) - 3) hold_until[c][p] = now + 2;
+        if (now <= hold_until[c][p] || !prev_col_valid[c][p]) continue;
+
+        // oldest resident row hit ready behind the column of the previous edge
+        previous_bank = prev_col_bank[c][p * 5 +: 5];
+        previous_group = {previous_bank[4], previous_bank[1:0]};
+        previous_write = prev_col_write[c][p];
+        previous_every = prev_row_valid[c][p] && prev_row_op[c][p * 2 +: 2] >= 2'd2;
+        if (previous_every) continue;
+        ready = -1;
+        for (int k = 0; k < size && ready < 0; k++) begin
+          int id;
+          logic [4:0] bank;
+          bit ordered;
+          id = command_entries[c][p][k].id;
+          if (id < 0 || command_entries[c][p][k].written > now - 2) continue;
+          bank = line_bank(requests[id].addr);
+          if (requests[id].write != previous_write || {bank[4], bank[1:0]} == previous_group) continue;
+          if (!row_hit(p, id)) continue;
+          if (prev_row_valid[c][p] && prev_row_bank[c][p * 5 +: 5] == bank) continue;
+          if (!channel[c].u_dram.column_allowed(p, previous_write, bank, at)) continue;
+
+          // an entry behind an older one to the same address waits for it
+          ordered = 0;
+          for (int j = 0; j < k; j++) begin
+            int older;
+            older = command_entries[c][p][j].id;
+            if (older >= 0 && requests[older].addr[27:3] == requests[id].addr[27:3]) ordered = 1;
+          end
+          if (!ordered) ready = k;
+        end
+        if (ready < 0) continue;
+        pairs_ready++;
+        if (col_valid[c][p]) begin
+          pairs_followed++;
+        end else begin
+          if (command_entries[c][p][ready].doubt_edge < 0) command_entries[c][p][ready].doubt_edge = now;
+          command_entries[c][p][ready].doubts++;
+        end
+      end
+    endfunction
+
     // A register write that completes after a pclk reset and before its PREA is in force for every command,
     // because no command has yet started a timer on the old value. A change of RECOVERY itself still settles
     // slowly, since which value the wait uses is not given.
@@ -2125,6 +2469,7 @@ module hbmc_tb;
       drive_ecc(c);
       settle_in_recovery();
       if (checks_on && pick_model_on[c] && rst_pclk_n[c] && timing_pending[c] == 0 && !part_hi[c][0][1]) check_pick();
+      if (checks_on) judge_column_slot();
       prev_row_valid[c] = row_valid[c];
       prev_row_op[c] = row_op[c];
       prev_row_bank[c] = row_bank[c];
@@ -2573,8 +2918,46 @@ module hbmc_tb;
         if (replays_checked[c] == 0) report_error($sformatf("no replay checked on channel %0d", c));
       end
     end
+    summarize_latencies();
     print_result();
   endtask
+
+  // fixed latencies: input queue write and command pick
+  function automatic void summarize_latencies();
+    int unseen;
+    int timed;
+    string pick_rule;
+    unseen = 0;
+    for (int id = 0; id < request_count; id++) begin
+      if (requests[id].state != REQ_RELEASED || requests[id].status > STATUS_POISONED) continue;
+      if (requests[id].queue_edge < 0) unseen++;
+    end
+    if (unseen > 0) report_error($sformatf("%0d lines released ok or poisoned without an input queue write", unseen));
+    timed = 0;
+    foreach (pick_latency_count[edges]) timed += pick_latency_count[edges];
+
+    $display("summary: input queue write %0d edges after acceptance (worst), %0d edges after grant (worst); %s%s",
+             queue_worst_accept, queue_worst_grant, "granted at once:", edge_counts(queue_at_once));
+    $display("summary: input queue write of %0d lines, edges after acceptance:%s; after the edge alloc_valid rose:%s",
+             queue_lines, edge_counts(queue_after_accept), edge_counts(queue_after_grant));
+    $display("summary: input queue also took %0d replay lines and %0d lines for a slot not busy", queue_replays,
+             queue_strays);
+
+    pick_rule = "pclk edges from the write of a half into its command queue as a row hit that the DRAM timers and";
+    pick_rule = {pick_rule, " the masks allow at the next edge, to its column command"};
+    $display("summary: pick latency, %s: %0d (worst) over %0d halves:%s", pick_rule, pick_latency_worst, timed,
+             edge_counts(pick_latency_count));
+    $display("summary: pick latency left out for %0d halves passed by another column command, %0d %s",
+             pick_latency_passed, pick_latency_held, "with a row command to their bank, PREA or REF in between");
+    $display("summary: column commands after one in the same direction to another bank group: %0d %s, %0d %s",
+             group_spacing[1], "on the next cycle", group_spacing[2] + group_spacing[3] + group_spacing[4], "later");
+    $display("summary: %0d resident row hits ready behind a column to another bank group: %0d %s, %0d %s, %0d %s",
+             pairs_ready, pairs_followed, "with a column command at the next edge", pairs_held, "held by a refresh",
+             pairs_flushed, "flushed");
+    if (back_to_back_required && (group_spacing[1] == 0 || pairs_followed == 0)) begin
+      report_error("no row hits to alternating bank groups issued on consecutive pclk cycles");
+    end
+  endfunction
 
   function automatic void print_result();
     $display("FIGURE cycles %0d", fclk_edge - run_start_edge);
@@ -2629,6 +3012,8 @@ module hbmc_tb;
   endtask
 
   task automatic test_contention();
+    int phase_first;
+    int phase_last;
     bring_up(5'd0, 32'h1);
     pick_start(8'hff);
     contention_on = 1;
@@ -2637,6 +3022,7 @@ module hbmc_tb;
     // three ports on one channel at one edge
     progress("ports 0, 1 and 2 to channel 3 at the same edge");
     for (int k = 0; k < 8; k++) latency_count[k] = 0;
+    phase_first = request_count;
     for (int round = 0; round < 30; round++) begin
       wait_ports_quiet(8'h07, 400);
       wait_fclk($urandom_range(12, 1));
@@ -2648,6 +3034,7 @@ module hbmc_tb;
     wait_ports_quiet(8'h07, 400);
     progress($sformatf("notice latency 3, 4, 5, 6 and more: %0d %0d %0d %0d %0d", latency_count[3], latency_count[4],
                        latency_count[5], latency_count[6], latency_count[7]));
+    phase_last = request_count;
 
     // every port on one channel, each channel in turn
     hot_banks = '{5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7};
@@ -2685,6 +3072,8 @@ module hbmc_tb;
     progress($sformatf("contention: %0d requests waited, worst wait %0d cycles after the first possible grant",
                        contended, worst_wait));
     progress($sformatf("contention: worst notice latency %0d cycles after acceptance", worst_latency));
+    progress($sformatf("ports 0, 1 and 2 to channel 3 at one edge, input queue write, edges after acceptance:%s",
+                       queue_counts(phase_first, phase_last)));
 
     same_address_bursts(8'b0010_0100, 16);
   endtask
@@ -2836,6 +3225,7 @@ module hbmc_tb;
       ring_write(c + 1, PART_TIMING1, {2'd0, 6'd13, 2'd0, 6'd3, 2'd0, 6'd2, 2'd0, 6'(45 - 3 * c)});
     end
     bring_up(5'd0);
+    back_to_back_required = 1;
     progress("row conflicts, bank-group turnarounds and frequent refresh on every channel");
     hot_banks = '{5'd0, 5'd4, 5'd1, 5'd5, 5'd16, 5'd2, 5'd3};
     hot_rows = '{15'd100, 15'd101};
