@@ -289,10 +289,21 @@ proc arrival {pin} {
     }
     return [expr {($late + $early) / 2.0}]
 }
+# Count the partitions and SRAMs apart from the registers, since their
+# Liberty views make their clock pins register pins
+set macro_masters {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macro_masters [[$inst getMaster] getName] 1
+    }
+}
 foreach clock $clocks {
     set name [get_name $clock]
     set times {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        if {[dict exists $macro_masters [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
         set time [arrival $pin]
         if {$time ne ""} {
             lappend times $time
