@@ -3,15 +3,16 @@ Fixed latencies (bench run B3)
 
 The requirements fix two latencies: a request is in its partition's input
 queue within five fclk cycles of acceptance, and the command pick completes
-in one pclk cycle, so that row hits issue back to back. The top-level
-testbench measures both on every run, from probes on the partition's input
-queue write (``u_queue.write_fire``) and command queue writes
-(``enq_fire``), and checks them against the request pipeline and the
-partition pipeline of the specification.
+in one pclk cycle, so that row hits issue back to back. Neither can be seen
+at the top's ports, so the latency bench (``tb/unit/hbmc_latency_tb.sv``,
+``make unit-latency``) runs the top-level testbench with probes on each
+partition's input queue write (``u_queue.write_fire``) and command queue
+writes (``enq_fire``), and checks both against the request pipeline and the
+partition pipeline of the specification. The sign-off bench works through
+the ports alone and prints neither figure.
 
-Run B3 is the bench of ``signoff run signoff/hbmc.toml --only bench
---out build/signoff/bench_s13`` at the commit that added the probes (25 of
-25 items passed, 104 s). Every run of ``tb/runs.txt`` passed.
+Run B3 is ``tb/unit/run_latency.sh`` at the commit that added the latency
+bench (4 of 4 runs passed, 8.5 s for the runs after the build).
 
 Request into its input queue
 ----------------------------

@@ -456,27 +456,9 @@ module hbmc_tb;
   logic [5:0]  half_queued_slot [8];
   logic        queues_flushed [8];
 
-`define PARTITION_PROBES(n) \
-  assign line_queued[n] = dut.u_chan``n``.u_queue.write_fire; \
-  assign line_queued_slot[n] = dut.u_chan``n``.line_slot_q; \
-  assign line_queued_write[n] = dut.u_chan``n``.line_write_q; \
-  assign line_queued_mask[n] = dut.u_chan``n``.line_mask_q; \
-  assign line_queued_bank[n] = dut.u_chan``n``.line_bank_q; \
-  assign line_queued_row[n] = dut.u_chan``n``.line_row_q; \
-  assign line_queued_column[n] = dut.u_chan``n``.line_col_q; \
-  assign half_queued[n] = {dut.u_chan``n``.g_pc[1].u_sched.enq_fire, dut.u_chan``n``.g_pc[0].u_sched.enq_fire}; \
-  assign half_queued_slot[n] = dut.u_chan``n``.enq_slot; \
-  assign queues_flushed[n] = dut.u_chan``n``.flush;
-
-  `PARTITION_PROBES(0)
-  `PARTITION_PROBES(1)
-  `PARTITION_PROBES(2)
-  `PARTITION_PROBES(3)
-  `PARTITION_PROBES(4)
-  `PARTITION_PROBES(5)
-  `PARTITION_PROBES(6)
-  `PARTITION_PROBES(7)
-`undef PARTITION_PROBES
+  // The latency bench (tb/unit/hbmc_latency_tb.sv) drives the probes from a level above and sets this bit. The
+  // sign-off bench works through the ports alone, so there the input queue and pick latencies are not measured.
+  bit probes_connected = 0;
 
   // request table
   request_t requests [MAX_REQUESTS];
@@ -1426,6 +1408,7 @@ module hbmc_tb;
 
   // Input queue writes. The first line written for a busy slot is its request's, a later one is a replay.
   function automatic void sample_queue_writes();
+    if (!probes_connected) return;
     for (int c = 0; c < 8; c++) begin
       int id;
       int after_accept;
@@ -2028,7 +2011,7 @@ module hbmc_tb;
   function automatic void sample_command_queues(int c);
     int now;
     now = pclk_edge[c];
-    if (!rst_pclk_n[c] || queues_flushed[c]) begin
+    if (!rst_pclk_n[c] || (probes_connected && queues_flushed[c])) begin
       command_model_clear(c);
       return;
     end
@@ -2042,7 +2025,7 @@ module hbmc_tb;
         if (row_op[c][p * 2 +: 2] == 2'd3) refresh_edge[c][p][row_bank[c][p * 5 +: 5]] = now - 1;
       end
 
-      if (half_queued[c][p]) begin
+      if (probes_connected && half_queued[c][p]) begin
         queued_half_t half;
         half.slot = half_queued_slot[c];
         half.id = slot_owner[c][half.slot];
@@ -2931,6 +2914,15 @@ module hbmc_tb;
     for (int id = 0; id < request_count; id++) begin
       if (requests[id].state != REQ_RELEASED || requests[id].status > STATUS_POISONED) continue;
       if (requests[id].queue_edge < 0) unseen++;
+    end
+    if (!probes_connected) begin
+      $display("summary: input queue write and pick latency not measured, the partition probes are not connected");
+      $display("summary: column commands after one in the same direction to another bank group: %0d %s, %0d %s",
+               group_spacing[1], "on the next cycle", group_spacing[2] + group_spacing[3] + group_spacing[4], "later");
+      if (back_to_back_required && group_spacing[1] == 0) begin
+        report_error("no row hits to alternating bank groups issued on consecutive pclk cycles");
+      end
+      return;
     end
     if (unseen > 0) report_error($sformatf("%0d lines released ok or poisoned without an input queue write", unseen));
     timed = 0;

@@ -4,6 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=${BENCH_OUT:-build/bench}
+top=${BENCH_TOP:-hbmc_tb}
+runs=${BENCH_RUNS:-tb/runs.txt}
 mkdir -p "$out"
 period_ns=0.943
 
@@ -13,8 +15,8 @@ rtl=${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("desig
 
 echo "building testbench in $out"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --top-module hbmc_tb -Mdir "$out/obj" -o hbmc_tb \
-  $bench $rtl \
+  --top-module $top -Mdir "$out/obj" -o $top \
+  $bench ${BENCH_EXTRA:-} $rtl \
   > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -m 20 '%Error' "$out/build.log"
@@ -30,7 +32,7 @@ while read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$out/$name.log"
   start=$(date +%s.%N)
-  timeout 120 "$out/obj/hbmc_tb" $plusargs +period_ns=$period_ns > "$log" 2>&1
+  timeout 120 "$out/obj/$top" $plusargs +period_ns=$period_ns > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
@@ -47,7 +49,7 @@ while read -r plusargs; do
   if [ $verdict = FAIL ]; then
     grep -m 5 -e '^ERROR' -e '%Error' "$log" | sed 's/^/    /'
   fi
-done < tb/runs.txt
+done < "$runs"
 
 total=$(echo "$(date +%s.%N) - $start_all" | bc)
 printf 'runs took %.1f s together\n' "$total"

@@ -1,8 +1,8 @@
 # Tests: unit benches, top-level bench, models and the CI set
 
-.PHONY: unit unit-ring unit-pc-sched unit-slice bench model ci
+.PHONY: unit unit-ring unit-pc-sched unit-slice unit-latency bench model ci
 
-unit: unit-ring unit-pc-sched unit-slice
+unit: unit-ring unit-pc-sched unit-slice unit-latency
 
 unit-ring:
 	bash tb/unit/run_ring.sh
@@ -12,6 +12,9 @@ unit-pc-sched:
 
 unit-slice:
 	bash tb/unit/run_slice.sh
+
+unit-latency:
+	bash tb/unit/run_latency.sh
 
 bench:
 	bash tb/run_bench.sh

@@ -57,8 +57,8 @@ detailed route are not yet done. The remaining misses stand in
 |---|---|---|---|
 | sustained line rate (`bench_line_rate_pct`) | at least 90% | 85.0%; the workload's bound is 91.1% for any pick under the rules and 88.4% for the specified pick (`model/line_rate_bound.py`) | bench `+test=workload` in the sign-off of partition run 9 |
 | pick order (`bench_max_pick_order_late_cycles`) | 0 | 0 | the same |
-| request into its input queue | within five fclk cycles of acceptance | exactly 5 edges for every request granted at once, at most 3 edges after the grant for every request (workload: 7,205 and 12,217 lines) | bench, run B3 (`runs/latency.rst`) |
-| command pick | one pclk cycle, row hits back to back | a ready resident row hit issued at the next edge unless a refresh held it (workload 366 of 394, 28 held); a new half issues 2 edges after its queue write, because its row compare is registered the cycle before the pick | bench, run B3 |
+| request into its input queue | within five fclk cycles of acceptance | exactly 5 edges for every request granted at once, at most 3 edges after the grant for every request (workload: 7,205 and 12,217 lines) | latency bench `make unit-latency`, run B3 (`runs/latency.rst`) |
+| command pick | one pclk cycle, row hits back to back | a ready resident row hit issued at the next edge unless a refresh held it (workload 366 of 394, 28 held); a new half issues 2 edges after its queue write, because its row compare is registered the cycle before the pick | latency bench, run B3 |
 | partition cells | about 24,000 (`cells` 98,000 from the freeze) | 49,003 synthesized, 52,036 placed, at `QUEUE_DEPTH` 24 | run 9 |
 | top cells (partitions apart) | about 17,000 (`cells` 200,000 from the freeze) | 104,699 synthesized, 111,047 placed | run 21 |
 | outline, `die_area_um2` goal | partition 12,568 um2, top 136,026 um2, about 2.5:1, long edge south | partition 67.068 x 186.840 um (12,531 um2); top 568.620 x 239.220 um (136,025 um2, 2.38:1) | runs 9 and 20 |
@@ -173,6 +173,11 @@ first pass, and `FLOW_OUT` sends a stage's database to a trial folder.
 database's cells by unit with the ten worst setup paths, its global-route
 congestion and its clock tree by arrival (`scripts/picture_data.tcl`,
 `scripts/draw_pictures.py`).
+
+`make unit-latency` (part of `make unit`) runs four of the top-level
+testbench's runs with probes on the partitions' input queue and command
+queue writes, and checks the request's five edges into its input queue and
+the command pick against the specification.
 
 Other targets: `make place` (both levels through placement),
 `make abstract-hbmc_chan` (the partition's LEF and Liberty from its
