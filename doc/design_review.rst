@@ -505,10 +505,13 @@ design work began.
        over 933 endpoints at global route before the repair, about -48.6
        ps after it, and the route after the repair ended with 20
        overflows.
-     - The grant registers are held at the centre in their channel's
-       column with the crossbar's state, so the arbitration stays at the
-       centre and the grant crosses the band in the next cycle. The
-       global-route stage routes with a fifth of each layer kept when the
-       whole route after the repair fails.
-     - top run 23, global route
+     - The grant registers are held at the centre, so the arbitration
+       stays there and the grant crosses the band in the next cycle. In
+       the state's columns (top run 23) the centre's bins reached 79.8%
+       cell area and the global route did not converge, so each channel's
+       grant registers take a column of their own beside the state, on the
+       side of their slice (trial 24p: densest bin 73.7%, HPWL 736,924 um,
+       fclk -1.9 ps placed). The global-route stage routes with a fifth of
+       each layer kept when the whole route after the repair fails.
+     - top runs 23 and 24, global route
      - open

@@ -1078,10 +1078,14 @@ placement and holds them there while it runs: one column 6 um wide for each
 channel, channel 0 westmost, on every second row. They are freed for the
 repairs and legalization after it. In top run 21 this gave a mean x of 255
 to 309 um per channel, and fclk met within 4 ps at placement. The grant
-registers are held in the same columns, because they take the arbiter's
+registers are held at the centre too, because they take the arbiter's
 result: left free, they followed their loads out to the slice, and the
 arbitration's cycle carried the wire along the band (top run 22, -133 ps at
-global route before its repair). The other end of each
+global route before its repair). Each channel's grant registers take a
+column of their own beside the state's columns, on the side of their slice,
+so that the held registers span 96 um. In one column with the state they
+crowded the centre to 80% cell area and the global route did not converge
+(top run 23). The other end of each
 update is held in the same way under its own partition, with the slice's
 drain state, because the placer otherwise spreads a slice-to-centre chain
 along its length (run 21: slice 6's ``drain_active`` 200 um from its slice).

@@ -138,23 +138,11 @@ proc place_xbar_state {block column_width} {
     set fixed [held_obstacles $block]
     set held 0
 
-    # Crossbar state and grant registers, channel 0 westmost
+    # Crossbar state, channel 0 westmost
     set state [held_registers $block $xbar_state_pattern]
     if {[dict size $state] != 8} {
         puts "xbar_centre: ERROR found crossbar state for [dict size $state] channels, not 8"
         exit 1
-    }
-    set granted 0
-    foreach pattern $grant_patterns {
-        set grants [held_registers $block $pattern]
-        if {[dict size $grants] != 8} {
-            puts "xbar_centre: ERROR found grant registers for [dict size $grants] channels, not 8"
-            exit 1
-        }
-        dict for {channel cells} $grants {
-            dict lappend state $channel {*}$cells
-            incr granted [llength $cells]
-        }
     }
     set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
     set west [expr {$centre - 4 * $width}]
@@ -167,8 +155,40 @@ proc place_xbar_state {block column_width} {
         }
         incr held [llength $cells]
     }
-    puts [format "xbar_centre: %d state and %d grant registers held at the centre, columns of %.1f um from x %.1f um" \
-        [expr {$held - $granted}] $granted $column_width [expr {$west / double($dbu)}]]
+    puts [format "xbar_centre: %d state registers held at the centre, columns of %.1f um from x %.1f um" \
+        $held $column_width [expr {$west / double($dbu)}]]
+
+    # Grant registers beside the state, on the side of their slice. With
+    # both in one column each (top run 23) the centre's 10 um bins reached
+    # 80% cell area and the global route did not converge.
+    set grants {}
+    foreach pattern $grant_patterns {
+        set found [held_registers $block $pattern]
+        if {[dict size $found] != 8} {
+            puts "xbar_centre: ERROR found grant registers for [dict size $found] channels, not 8"
+            exit 1
+        }
+        dict for {channel cells} $found {
+            dict lappend grants $channel {*}$cells
+        }
+    }
+    set granted 0
+    foreach channel [lsort [dict keys $grants]] {
+        if {$channel < 4} {
+            set a [expr {$west - (4 - $channel) * $width}]
+        } else {
+            set a [expr {$centre + $channel * $width}]
+        }
+        set cells [dict get $grants $channel]
+        if {[hold_in_column $cells $a [expr {$a + $width}] $rows $fixed]} {
+            puts "xbar_centre: ERROR channel $channel's grant column has no room for its registers"
+            exit 1
+        }
+        incr granted [llength $cells]
+    }
+    puts [format "xbar_centre: %d grant registers held beside them, from x %.1f to %.1f um" \
+        $granted [expr {($west - 4 * $width) / double($dbu)}] [expr {($centre + 8 * $width) / double($dbu)}]]
+    incr held $granted
 
     # Slice ends, in the middle of the slice under each partition
     set ends [held_registers $block $slice_end_pattern]

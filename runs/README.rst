@@ -303,6 +303,26 @@ marked n/a.
      - n/a
      - 14,382 placed
      - top_layout
+   * - 23
+     - ``hbmc``
+     - clock tree; global route stopped without converging, as run 22 with the grant registers held in the state columns
+     - -3.9 / 0 (placed); -2.2 after the tree
+     - -2.2 (after the tree)
+     - met at SS, TT and FF (after the tree)
+     - not converged
+     - n/a
+     - 14,429 placed
+     - top_layout
+   * - 24
+     - ``hbmc``
+     - started; trial 24p placed, with the grant registers beside the state columns
+     - -1.9 / 0 (trial 24p, placed)
+     - -6.6 (trial 24p)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_layout
    * - B1
      - ``hbmc``
      - bench, clock gates in the RTL

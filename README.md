@@ -47,9 +47,17 @@ placement and builds the fclk trunk. It meets fclk within 4 ps at
 placement and 5.6 ps after the tree, but reads -56.4 ps at global route on
 the slices' clock-gate enables (review table, L22). Top run 22 holds the
 slices' ends of those updates at their slices as well and meets fclk
-within 1.6 ps at placement and 2.8 ps after the tree; its global route and
-detailed route are not yet done. The remaining misses stand in
-`signoff/pending` with the run that measured them.
+within 1.6 ps at placement and 2.8 ps after the tree, but its global route
+reads -133.1 ps before its repair, because the crossbar's grant registers
+followed their loads out to the slices (L23), and its route after the
+repair ends with 20 overflows. Top run 23 holds the grant registers in the
+state's columns at the centre: fclk -2.2 ps after the tree, but the centre
+reached 80% cell area and its global route did not converge. Run 24 holds
+them in columns of their own beside the state (trial 24p: the centre's
+density back to run 22's, fclk -1.9 ps placed); it was started at the
+commit that records it and has no figure yet. No top is routed on the
+present RTL. The remaining misses stand in `signoff/pending` with the run
+that measured them.
 
 ## Targets and measured figures
 
@@ -74,8 +82,8 @@ detailed route are not yet done. The remaining misses stand in
 | skew per domain across levels | 100 ps | fclk 233 ps at SS routed (run 17, flat timing); after the tree with the trunk, fclk 43.8 ps, port registers 20.8 ps, pclk 86.4 to 110.6 ps, rclk 129.0 ps (run 21, SS, before routing) | runs 17 and 21 |
 | SLVT share | at most 35% | partition 3.30% routed (run 9); top 5.02% after the ECO (run 17) | runs 9 and 17 |
 | top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -1.6 / met | run 22 |
-| top setup and hold after the clock tree | no violation | fclk -2.8 ps setup over 4 endpoints (request inputs behind hold cells), hold met at SS, TT and FF; pclk and rclk met | run 22 |
-| top global route | 0 overflow, no violation | 0 overflow; fclk -56.4 ps setup over 485 endpoints after its repair (-75.1 ps before), hold met at SS, TT and FF | run 21 |
+| top setup and hold after the clock tree | no violation | fclk -2.2 ps setup on 1 endpoint (a request input behind hold cells), hold met at SS, TT and FF; pclk and rclk met | run 23 |
+| top global route | 0 overflow, no violation | 0 overflow; fclk -56.4 ps setup over 485 endpoints after its repair (-75.1 ps before), hold met at SS, TT and FF (run 21); run 22 -133.1 ps before its repair and 20 overflows after it; run 23 did not converge | runs 21 to 23 |
 | top setup and hold, routed and extracted | no violation | fclk -109.6 ps setup, -111.1 ps hold at SS on the frozen RTL | run 17, whole sign-off |
 | top global-route overflow and routing | 0 | 0 overflow and 0 router violations on the frozen RTL | run 17 |
 | top static IR drop | 2.0% | 7.37% (run 17); 1.88% VDD and 1.96% VSS with the present grid on run 17's routed database (run 17g) | runs 17 and 17g |
@@ -196,7 +204,11 @@ CI, under five minutes each).
   56.4 ps on the slices' clock-gate enables, because a slice's drain state
   stood 200 um from its slice (review table, L22). The slice ends are now
   held at their slices as well (run 22: -1.6 ps placed, -2.8 ps after the
-  tree); whether that closes the global route is open.
+  tree), but then the crossbar's grant registers went out to the slices
+  and the arbitration's cycle carried the wire (run 22: -133.1 ps at global
+  route before its repair). Held in the state's columns they crowded the
+  centre and the global route did not converge (run 23); run 24 holds
+  them beside the state, and its global route is open (review table, L23).
 - Top inputs: every input port loses about 10% of the clock latency to the
   derates (41 ps at FF), and the hold repair can stack hold cells on a
   request input beyond what hold needs (run 21: three HB4 on
