@@ -513,5 +513,7 @@ design work began.
        side of their slice (trial 24p: densest bin 73.7%, HPWL 736,924 um,
        fclk -1.9 ps placed). The global-route stage routes with a fifth of
        each layer kept when the whole route after the repair fails.
-     - top runs 23 and 24, global route
-     - open
+     - top run 24, global route: 0 overflow; fclk -23.2 ps over 85
+       endpoints after the repair, none on the arbitration (all behind
+       request and release inputs)
+     - fixed at global route; not yet shown routed

@@ -315,11 +315,11 @@ marked n/a.
      - top_layout
    * - 24
      - ``hbmc``
-     - started; trial 24p placed, with the grant registers beside the state columns
-     - -1.9 / 0 (trial 24p, placed)
-     - -6.6 (trial 24p)
-     - n/a
-     - n/a
+     - global route at 14 threads, with the grant registers beside the state columns; detailed route started
+     - -1.9 / 0 (placed); -10.7 after the tree; -105.6 at global route before repair, -23.2 after it
+     - -23.2 (global route, repaired; 85 endpoints, all behind request and release inputs)
+     - met at SS, TT and FF (global route)
+     - 0
      - n/a
      - n/a
      - top_layout

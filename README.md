@@ -53,9 +53,12 @@ followed their loads out to the slices (L23), and its route after the
 repair ends with 20 overflows. Top run 23 holds the grant registers in the
 state's columns at the centre: fclk -2.2 ps after the tree, but the centre
 reached 80% cell area and its global route did not converge. Run 24 holds
-them in columns of their own beside the state (trial 24p: the centre's
-density back to run 22's, fclk -1.9 ps placed); it was started at the
-commit that records it and has no figure yet. No top is routed on the
+them in columns of their own beside the state: fclk -1.9 ps placed, -10.7
+ps after the tree, and its global route ends with 0 overflow and fclk
+-23.2 ps over 85 endpoints, all behind request and release inputs (the
+listed input-port loss: hold cells on the inputs' shared nets), with hold
+met at SS, TT and FF. Its detailed route was started at the commit that
+records this and has no figure. No top is routed on the
 present RTL. The remaining misses stand in `signoff/pending` with the run
 that measured them.
 
@@ -83,7 +86,7 @@ that measured them.
 | SLVT share | at most 35% | partition 3.30% routed (run 9); top 5.02% after the ECO (run 17) | runs 9 and 17 |
 | top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -1.6 / met | run 22 |
 | top setup and hold after the clock tree | no violation | fclk -2.2 ps setup on 1 endpoint (a request input behind hold cells), hold met at SS, TT and FF; pclk and rclk met | run 23 |
-| top global route | 0 overflow, no violation | 0 overflow; fclk -56.4 ps setup over 485 endpoints after its repair (-75.1 ps before), hold met at SS, TT and FF (run 21); run 22 -133.1 ps before its repair and 20 overflows after it; run 23 did not converge | runs 21 to 23 |
+| top global route | 0 overflow, no violation | 0 overflow at 34.6% usage; fclk -23.2 ps setup over 85 endpoints after its repair (-105.6 ps before), every one behind a request or release input; hold met at SS, TT and FF; pclk and rclk met (run 24). Run 21 -56.4 ps; run 22 20 overflows; run 23 did not converge | runs 21 to 24 |
 | top setup and hold, routed and extracted | no violation | fclk -109.6 ps setup, -111.1 ps hold at SS on the frozen RTL | run 17, whole sign-off |
 | top global-route overflow and routing | 0 | 0 overflow and 0 router violations on the frozen RTL | run 17 |
 | top static IR drop | 2.0% | 7.37% (run 17); 1.88% VDD and 1.96% VSS with the present grid on run 17's routed database (run 17g) | runs 17 and 17g |
