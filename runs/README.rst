@@ -315,7 +315,7 @@ marked n/a.
      - top_layout
    * - 24
      - ``hbmc``
-     - global route at 14 threads, with the grant registers beside the state columns; detailed route started
+     - global route at 14 threads, with the grant registers beside the state columns; detailed route stopped at 30% of its first pass
      - -1.9 / 0 (placed); -10.7 after the tree; -105.6 at global route before repair, -23.2 after it
      - -23.2 (global route, repaired; 85 endpoints, all behind request and release inputs)
      - met at SS, TT and FF (global route)

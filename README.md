@@ -57,8 +57,8 @@ them in columns of their own beside the state: fclk -1.9 ps placed, -10.7
 ps after the tree, and its global route ends with 0 overflow and fclk
 -23.2 ps over 85 endpoints, all behind request and release inputs (the
 listed input-port loss: hold cells on the inputs' shared nets), with hold
-met at SS, TT and FF. Its detailed route was started at the commit that
-records this and has no figure. No top is routed on the
+met at SS, TT and FF. Its detailed route was started and stopped at 30% of
+its first pass for lack of session time; no figure. No top is routed on the
 present RTL. The remaining misses stand in `signoff/pending` with the run
 that measured them.
 
