@@ -12,11 +12,15 @@
 # held as fixed cells instead, and freed for the repairs after it.
 #
 # The grant registers, which take the arbiter's result, are held at the
-# centre with the state, so that the arbitration's cycle stays there and the
-# grant crosses the band in the next cycle, with only the allocation logic
-# of its slice behind it. In top run 22 they went with their slices, and
-# channel 5's arbitration carried a 65-load net from the centre to its
-# slice in the same cycle (-133 ps at global route before the repair).
+# centre in columns of their own beside the state columns, so that the
+# arbitration's cycle stays there and the grant crosses the band in the next
+# cycle, with only the allocation logic of its slice behind it. In top run
+# 22 they went with their slices, and channel 5's arbitration carried a
+# 65-load net from the centre to its slice in the same cycle (-133 ps at
+# global route before the repair). Held in the state's own columns (run 23)
+# they raised the centre's densest 10 um bin to 79.8% and the global route
+# did not converge; in columns beside them (run 24, 73.7%) it routed
+# without overflow.
 #
 # The registers at the other end of those updates, and the slice's drain
 # state, are held at their own slice in the same way. In top run 21 the

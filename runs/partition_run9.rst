@@ -199,3 +199,57 @@ that top run 21 was placed on, and the DEF is now among them. Each corner's
 view carries its own delays: ``line_credit`` from ``fclk`` at the smallest
 load reads 414.9 ps at SS, 299.8 ps at TT and 233.7 ps at FF, so the fast
 view does not carry the slow corner's clock-to-output.
+
+Run 9 rebuilt on a new machine
+------------------------------
+
+The build folder was lost with the machine it stood on, so run 9 was built
+again from the committed files with an empty build folder, through
+``make views-hbmc_chan NUM_THREADS=12`` (``build/logs/s15/chan.log``), and
+signed off again. Every figure that the two builds share came out the same:
+52,036 cells and 58.6% at placement with pclk -0.5 ps over 3 endpoints,
+427 hold cells after the tree, 447,778 um at global route with pclk
+-18.1 ps and hold -1.5 ps before the repair and both met after it, the
+router's violations by iteration (25,315, 5,330, 4,757, 200, 30, 5, 5, 0)
+and its 352,527 um of wire, and the four threshold-voltage swaps of the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (12 threads)
+     - wall time (s)
+   * - synthesis
+     - 130
+   * - floorplan and grid
+     - 14
+   * - placement
+     - 353
+   * - scan stitching
+     - 12
+   * - clock trees
+     - 1,527
+   * - global route
+     - 802
+   * - detailed route
+     - 9,298
+   * - ECO
+     - 304
+   * - final database and GDS
+     - 142
+   * - hand-off views
+     - 227
+   * - total
+     - 12,809 (3 h 33 min)
+
+The detailed route took 9,298 s against run 9's 7,810 s, because it shared
+the machine with a four-thread trial of the top for most of its time; its
+results did not change. The whole sign-off, ``signoff run
+signoff/hbmc_chan.toml -j 6 --record`` (``build/signoff/chan_run9r``),
+reads::
+
+  SIGNOFF PASS hbmc_chan: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+in 3,006 s beside the top's placement and tree stages at 14 threads (run 9:
+1,014 s at 8 cores alone). Its 16 figures, written with ``--record``, left
+``runs/signoff.csv`` unchanged: setup +3.3 ps and hold +2.3 ps at their
+worst, 7,307.9 um2 of cells, 352,527 um of wire, 7.67 mW.
