@@ -323,6 +323,26 @@ marked n/a.
      - n/a
      - n/a
      - top_layout
+   * - 9 (rebuilt)
+     - ``hbmc_chan``
+     - run 9 built again from the committed files on a new machine at 12 threads, whole sign-off, SIGNOFF PASS
+     - as run 9 (0 / -0.5 placed; met routed after the same 4 swaps)
+     - 0 after the ECO
+     - met in both modes at SS, TT and FF (+2.3 ps worst)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 7,308 routed
+     - partition_run9
+   * - 25
+     - ``hbmc``
+     - run 24 on the rebuilt partition views, 14 threads; placement, tree stage not finished when recorded
+     - -1.9 / 0 (placed, as run 24)
+     - -6.6 (placed)
+     - n/a
+     - n/a
+     - n/a
+     - 14,425 placed
+     - top_layout
    * - B1
      - ``hbmc``
      - bench, clock gates in the RTL

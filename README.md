@@ -30,7 +30,12 @@ L14). The outlines stay those of the freeze (67.068 x 187.380 um and
 The partition of run 9 (`runs/partition_run9.rst`) was routed without a
 router violation in 2 h 10 min at 12 threads and reads `SIGNOFF PASS
 hbmc_chan: 27 passed` in its whole sign-off run (`signoff run
-signoff/hbmc_chan.toml -j 8 --record`, `build/signoff/chan_run9`). Its
+signoff/hbmc_chan.toml -j 8 --record`, `build/signoff/chan_run9`). It was
+built again from the committed files with an empty build folder on a new
+machine (`make views-hbmc_chan NUM_THREADS=12`, 3 h 33 min): every figure
+the two builds share came out the same, and its sign-off again reads
+`SIGNOFF PASS hbmc_chan: 27 passed` with the recorded figures unchanged
+(`build/signoff/chan_run9r`). Its
 layout was built by the flow at commit afb5308, and the later commits change
 only the top's branch of the tree stage. The project's own checks pass on
 its routed netlist: scan flush through all six chains, the four-state reset
@@ -58,7 +63,11 @@ ps after the tree, and its global route ends with 0 overflow and fclk
 -23.2 ps over 85 endpoints, all behind request and release inputs (the
 listed input-port loss: hold cells on the inputs' shared nets), with hold
 met at SS, TT and FF. Its detailed route was started and stopped at 30% of
-its first pass for lack of session time; no figure. No top is routed on the
+its first pass for lack of session time; no figure. Its build folder was
+lost with the machine. Run 25 builds run 24 again on the rebuilt partition
+views at 14 threads: its placement repeats run 24's exactly (HPWL 736,924
+um, fclk -1.9 ps over 8 endpoints); its tree stage had not finished when
+this was written. No top is routed on the
 present RTL. The remaining misses stand in `signoff/pending` with the run
 that measured them.
 
@@ -174,11 +183,20 @@ the pin list of each level against the interface's order
 (`scripts/pin_list.py`), and flat timing across both levels with the skew per domain across them
 (`scripts/flat_timing.sh`), each with a
 bad input that must fail. It runs
-outside CI and takes hours. `make abstract_cts-hbmc_chan` writes the
+outside CI and takes hours: the partition's half alone, from an empty build
+folder to its views, took 3 h 33 min at 12 threads (run 9 rebuilt,
+`runs/partition_run9.rst`), and the top's stages to global route took about
+2 h 40 min at 14 threads in run 24, before a detailed route of 3 to 4 hours,
+so a whole `make signoff` does not fit in one six-hour session (open item). `make abstract_cts-hbmc_chan` writes the
 partition's views from its clock tree, so that the top can be laid out
 before the partition is routed (`CHAN_VIEWS=build/hbmc_chan/abstract_cts`).
 `DROUTE_END_ITER` stops the detailed route after fewer iterations for a
 first pass, and `FLOW_OUT` sends a stage's database to a trial folder.
+
+`scripts/input_paths.tcl` (`LEVEL=hbmc DB=... CORNERS="SS FF"`) lists the
+hold cells on chains from each request and release port, the worst slack
+from each port's inputs and through each request valid, and the worst
+input paths in full, to read the top's input-port loss.
 
 `make pictures LEVEL=... DB=... OUT=... RUN=... NAME=...` draws a
 database's cells by unit with the ten worst setup paths, its global-route
@@ -245,3 +263,8 @@ CI, under five minutes each).
   reset. The sign-off did not prove them equivalent.
 - Scan capture mode is not defined: in a capture cycle on sclk the
   cross-tree paths would miss hold, so ATPG must mask the crossing flops.
+- A whole `make signoff` from an empty build folder does not fit in one
+  six-hour session: the partition's half took 3 h 33 min at 12 threads
+  (run 9 rebuilt), and the top needs about 2 h 40 min to global route and
+  3 to 4 hours of detailed route after it. The top's route has to start
+  from a kept global-route database early in a session.
