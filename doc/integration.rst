@@ -292,15 +292,15 @@ Not yet delivered
 -----------------
 
 * The top is not signed off, so no view of ``hbmc`` in the table above has
-  been released. On the present RTL, top run 21 reached the global route
-  with fclk at -56.4 ps, and top run 22 met fclk within 2.8 ps after its
-  clock tree but missed by about 48.6 ps at global route, with congestion
-  after its repair. Top run 23 holds the crossbar's grant registers at the
-  centre as well. None is routed in detail.
+  been released. On the present RTL, top run 24 reached the global route
+  with 0 overflow and fclk at -23.2 ps over 85 endpoints, every one behind
+  a request or release input whose hold delay stood on the input's shared
+  load-enable net. Run 26 gives those inputs their hold delay at the port.
+  No top on the present RTL is routed in detail.
 * The partition's views come from partition run 9, which reads
   ``SIGNOFF PASS``: LEF, Liberty at SS, TT and FF (each written in a session
-  of its own, without the input drivers), netlist, SPEF, SDC of both modes
-  and GDS. Its DEF is added by the next run of the views stage.
+  of its own, without the input drivers), netlist, SPEF, SDC of both modes,
+  DEF and GDS.
 * The SRAM has only a typical timing view, so every timing figure that
   involves its pins at the SS or FF corner is an estimate.
 * The clock insertion per corner, the slack per port group and the IR drop

@@ -96,6 +96,15 @@ proc hold_cells {block} {
 }
 set hold_before [hold_cells $block]
 
+# At the top, give the request and release inputs their hold delay at the
+# port (flow/input_hold.tcl), ahead of the repairs
+if {$level eq "hbmc"} {
+    source flow/input_hold.tcl
+    place_input_hold_cells $block {req* rel*} 10
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # Repair setup at SS with a margin for the routed wires, which cost up to
 # 70 ps on the partition's first global route, then hold at every corner.
 # Hold improved from the global to the detailed route at both levels

@@ -92,7 +92,7 @@ scan-hbmc_chan scan-hbmc: scan-%: place-%
 
 .PHONY: cts-hbmc_chan cts-hbmc
 cts-hbmc_chan cts-hbmc: cts-%: scan-%
-	$(call stage,$*,cts,4_cts.odb,build/$*/4_1_scan.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/cts.tcl flow/split_gates.tcl flow/clock_trunk.tcl flow/scan_order.tcl flow/hold_shift.tcl constraints/$*.shift.sdc,\
+	$(call stage,$*,cts,4_cts.odb,build/$*/4_1_scan.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/cts.tcl flow/input_hold.tcl flow/split_gates.tcl flow/clock_trunk.tcl flow/scan_order.tcl flow/hold_shift.tcl constraints/$*.shift.sdc,\
 		CORNERS="SS TT FF" $(OPENROAD) flow/cts.tcl && CORNERS="SS TT FF" $(OPENROAD) flow/hold_shift.tcl)
 
 .PHONY: grt-hbmc_chan grt-hbmc
