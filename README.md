@@ -230,10 +230,15 @@ CI, under five minutes each).
   route before its repair). Held in the state's columns they crowded the
   centre and the global route did not converge (run 23); run 24 holds
   them beside the state, and its global route is open (review table, L23).
-- Top inputs: every input port loses about 10% of the clock latency to the
-  derates (41 ps at FF), and the hold repair can stack hold cells on a
-  request input beyond what hold needs (run 21: three HB4 on
-  `req2_addr[32]`, 330 ps at SS, -5.6 ps setup after the tree).
+- Top inputs: every request and release input needs hold delay at FF,
+  because its input delay counts from the fclk trunk's mean arrival with
+  the early derate and no common path (about 45 ps, up to 49.1 ps on run
+  26's tree). Left to the hold repair, that delay went onto a valid's
+  shared load-enable net (run 24: one HB4xp67 on about 100 loads, 195.9 ps
+  at SS), behind every fclk miss at run 24's global route. From run 26 the
+  tree stage puts each port's delay between its pin and its input buffer
+  (`flow/input_hold.tcl`); whether that closes the inputs is judged at run
+  26's global route.
 - Top clocks: the fclk trunk (`flow/clock_trunk.tcl`) keeps fclk's top
   registers within 472.6 to 501.0 ps at SS after the tree (run 21); the
   partitions' clock pins get buffers of their own (run 21: 72.3 ps at SS at
