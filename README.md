@@ -66,9 +66,12 @@ met at SS, TT and FF. Its detailed route was started and stopped at 30% of
 its first pass for lack of session time; no figure. Its build folder was
 lost with the machine. Run 25 builds run 24 again on the rebuilt partition
 views at 14 threads: its placement repeats run 24's exactly (HPWL 736,924
-um, fclk -1.9 ps over 8 endpoints); its tree stage had not finished when
-this was written. No top is routed on the
-present RTL. The remaining misses stand in `signoff/pending` with the run
+um, fclk -1.9 ps over 8 endpoints). Run 26 gives the request and release
+inputs their hold delay at the port (`flow/input_hold.tcl`): after its
+tree every clock meets setup and hold at SS, TT and FF (fclk +21.5 ps
+worst), and its global route has 0 overflow and reads fclk -140.4 ps
+before its repair; the repair had not ended when this was written. No top
+is routed on the present RTL. The remaining misses stand in `signoff/pending` with the run
 that measured them.
 
 ## Targets and measured figures
@@ -94,7 +97,7 @@ that measured them.
 | skew per domain across levels | 100 ps | fclk 233 ps at SS routed (run 17, flat timing); after the tree with the trunk, fclk 43.8 ps, port registers 20.8 ps, pclk 86.4 to 110.6 ps, rclk 129.0 ps (run 21, SS, before routing) | runs 17 and 21 |
 | SLVT share | at most 35% | partition 3.30% routed (run 9); top 5.02% after the ECO (run 17) | runs 9 and 17 |
 | top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -1.6 / met | run 22 |
-| top setup and hold after the clock tree | no violation | fclk -2.2 ps setup on 1 endpoint (a request input behind hold cells), hold met at SS, TT and FF; pclk and rclk met | run 23 |
+| top setup and hold after the clock tree | no violation | met at SS, TT and FF for every clock (fclk +21.5 ps worst setup, at `rel5_ready`) | run 26 |
 | top global route | 0 overflow, no violation | 0 overflow at 34.6% usage; fclk -23.2 ps setup over 85 endpoints after its repair (-105.6 ps before), every one behind a request or release input; hold met at SS, TT and FF; pclk and rclk met (run 24). Run 21 -56.4 ps; run 22 20 overflows; run 23 did not converge | runs 21 to 24 |
 | top setup and hold, routed and extracted | no violation | fclk -109.6 ps setup, -111.1 ps hold at SS on the frozen RTL | run 17, whole sign-off |
 | top global-route overflow and routing | 0 | 0 overflow and 0 router violations on the frozen RTL | run 17 |
