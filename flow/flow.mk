@@ -95,9 +95,16 @@ cts-hbmc_chan cts-hbmc: cts-%: scan-%
 	$(call stage,$*,cts,4_cts.odb,build/$*/4_1_scan.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/cts.tcl flow/input_hold.tcl flow/split_gates.tcl flow/clock_trunk.tcl flow/scan_order.tcl flow/hold_shift.tcl constraints/$*.shift.sdc,\
 		CORNERS="SS TT FF" $(OPENROAD) flow/cts.tcl && CORNERS="SS TT FF" $(OPENROAD) flow/hold_shift.tcl)
 
-.PHONY: grt-hbmc_chan grt-hbmc
-grt-hbmc_chan grt-hbmc: grt-%: cts-%
-	$(call stage,$*,grt,5_1_grt.odb,build/$*/4_cts.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/grt.tcl flow/clock_trunk.tcl flow/clock_pins.tcl,CORNERS="SS TT FF" $(OPENROAD) flow/grt.tcl)
+# Global route and its repair: in one process for the partition, in two
+# stages with a database between them at the top (see flow/grt.tcl)
+GRT_INPUTS = $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/grt.tcl flow/clock_trunk.tcl flow/clock_pins.tcl
+.PHONY: grt-hbmc_chan grt_repair-hbmc grt-hbmc
+grt-hbmc_chan: grt-%: cts-%
+	$(call stage,$*,grt,5_1_grt.odb,build/$*/4_cts.odb $(GRT_INPUTS),CORNERS="SS TT FF" $(OPENROAD) flow/grt.tcl)
+grt_repair-hbmc: grt_repair-%: cts-%
+	$(call stage,$*,grt_repair,5_1_grt_repaired.odb,build/$*/4_cts.odb $(GRT_INPUTS),GRT_STEP=repair CORNERS="SS TT FF" $(OPENROAD) flow/grt.tcl)
+grt-hbmc: grt-%: grt_repair-%
+	$(call stage,$*,grt,5_1_grt.odb,build/$*/5_1_grt_repaired.odb $(GRT_INPUTS),GRT_STEP=route CORNERS="SS TT FF" $(OPENROAD) flow/grt.tcl)
 
 .PHONY: route-hbmc_chan route-hbmc
 route-hbmc_chan route-hbmc: route-%: grt-%

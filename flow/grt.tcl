@@ -1,8 +1,20 @@
 # Global routing
 
+# At the top the stage runs in two steps, each with a database of its own
+# (GRT_STEP=repair writes 5_1_grt_repaired.odb, GRT_STEP=route reads it), so
+# that a session that ends in the second step does not lose the repair: run
+# 26's route and repair took 2 h 30 min at 14 threads. The route step routes
+# every net again, since the incremental route's state does not outlive the
+# process. The partition runs both in one process (GRT_STEP unset) and keeps
+# the incremental route.
+set step [expr {[info exists ::env(GRT_STEP)] ? $::env(GRT_STEP) : "all"}]
+if {$step ni {all repair route}} {
+    error "grt: GRT_STEP is '$step', not repair or route"
+}
+
 set start [clock seconds]
 source flow/views.tcl
-read_db $out/4_cts.odb
+read_db [expr {$step eq "route" ? "$out/5_1_grt_repaired.odb" : "$out/4_cts.odb"}]
 read_sdc constraints/$level.func.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -15,7 +27,7 @@ unset_case_analysis [get_ports -quiet {test_mode scan_en sclk}]
 set_propagated_clock [all_clocks]
 
 # Take the partitions' clock pins off the slices' register leaves
-if {$level eq "hbmc"} {
+if {$level eq "hbmc" && $step ne "route"} {
     source flow/clock_trunk.tcl
     source flow/clock_pins.tcl
     own_macro_clock_buffers $block BUFx8_ASAP7_75t_L 40
@@ -31,36 +43,46 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # Keep a quarter of each layer's tracks for the detailed router
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-
-global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
-estimate_parasitics -global_routing
-
-# Repair setup, then hold, on the global route's wires, and route the
-# changed nets again. On the top's run 18 this took 44 minutes at 3 threads
-# and brought fclk from -113.6 to -62.8 ps setup and from -91.6 to -56.2 ps
-# hold; without it, hold lost about 50 ps from the tree stage's estimate to
-# the global route (run 18: -38.6 -> -91.6 ps).
 source flow/report.tcl
-report_clock_slacks grt-before
-report_clock_pin_slew grt-before 60
-# Setup lost 56 ps and hold gained 1.4 ps from the global route to the
-# extracted detailed route of partition run 8 (pclk -90.7 -> -146.8 ps,
-# -18.6 -> -17.2 ps), and hold gained 15 ps on top run 17, so setup is
-# repaired with 40 ps to spare and hold with 5
-repair_design -slew_margin 20
-repair_timing -setup -setup_margin 40 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-write_db $out/5_1_grt_repaired.odb
+
+if {$step ne "route"} {
+    global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt_congestion.rpt -verbose
+    estimate_parasitics -global_routing
+
+    # Repair setup, then hold, on the global route's wires, and route the
+    # changed nets again. On the top's run 18 this took 44 minutes at 3 threads
+    # and brought fclk from -113.6 to -62.8 ps setup and from -91.6 to -56.2 ps
+    # hold; without it, hold lost about 50 ps from the tree stage's estimate to
+    # the global route (run 18: -38.6 -> -91.6 ps).
+    report_clock_slacks grt-before
+    report_clock_pin_slew grt-before 60
+    # Setup lost 56 ps and hold gained 1.4 ps from the global route to the
+    # extracted detailed route of partition run 8 (pclk -90.7 -> -146.8 ps,
+    # -18.6 -> -17.2 ps), and hold gained 15 ps on top run 17, so setup is
+    # repaired with 40 ps to spare and hold with 5
+    repair_design -slew_margin 20
+    repair_timing -setup -setup_margin 40 -skip_buffer_removal
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+    if {$step eq "all"} {
+        global_route -start_incremental
+    }
+    detailed_placement
+    write_db $out/5_1_grt_repaired.odb
+    if {$step eq "repair"} {
+        puts "grt: [expr {[clock seconds] - $start}] s"
+        exit
+    }
+}
 
 # Route the changed nets again, or every net if that leaves congestion. The
 # incremental route keeps the wires that the repair was judged on, but at
 # the top it once ended with congestion (run 21, GRT-0116) where a whole
 # route had none, and the whole route that replaced it cost about 57 ps of
 # setup.
-if {[catch {global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_incr.rpt} message]} {
-    puts "grt: the incremental route failed ($message), every net is routed again"
+if {$step eq "route" || [catch {global_route -end_incremental -congestion_report_file $out/5_1_grt_congestion_incr.rpt} message]} {
+    if {$step eq "all"} {
+        puts "grt: the incremental route failed ($message), every net is routed again"
+    }
     if {[catch {global_route -congestion_iterations 50 -congestion_report_file $out/5_1_grt_congestion_repaired.rpt -verbose} message]} {
         # Keep a fifth of the tracks instead of a quarter. Run 22's whole
         # route after its repair ended with 20 overflows, at most one per
