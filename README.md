@@ -69,9 +69,12 @@ views at 14 threads: its placement repeats run 24's exactly (HPWL 736,924
 um, fclk -1.9 ps over 8 endpoints). Run 26 gives the request and release
 inputs their hold delay at the port (`flow/input_hold.tcl`): after its
 tree every clock meets setup and hold at SS, TT and FF (fclk +21.5 ps
-worst), and its global route has 0 overflow and reads fclk -140.4 ps
-before its repair; the repair had not ended when this was written. No top
-is routed on the present RTL. The remaining misses stand in `signoff/pending` with the run
+worst), and its global route after the repair (the top's global route is now two
+stages, the repair and a whole route of the repaired netlist) has 0 overflow
+and reads fclk -33.3 ps over 107 endpoints, hold -4.7 ps on one fclk and
+-1.7 ps on one rclk endpoint, every pclk met (-140.4 ps fclk before the
+repair). Its detailed route was started; no top is routed on the present RTL
+yet. The remaining misses stand in `signoff/pending` with the run
 that measured them.
 
 ## Targets and measured figures
@@ -98,7 +101,7 @@ that measured them.
 | SLVT share | at most 35% | partition 3.30% routed (run 9); top 5.02% after the ECO (run 17) | runs 9 and 17 |
 | top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -1.6 / met | run 22 |
 | top setup and hold after the clock tree | no violation | met at SS, TT and FF for every clock (fclk +21.5 ps worst setup, at `rel5_ready`) | run 26 |
-| top global route | 0 overflow, no violation | 0 overflow at 34.6% usage; fclk -23.2 ps setup over 85 endpoints after its repair (-105.6 ps before), every one behind a request or release input; hold met at SS, TT and FF; pclk and rclk met (run 24). Run 21 -56.4 ps; run 22 20 overflows; run 23 did not converge | runs 21 to 24 |
+| top global route | 0 overflow, no violation | 0 overflow at 34.89% usage; fclk -33.3 ps setup over 107 endpoints after its repair (-140.4 ps before), port and crossbar registers at the centre to slices' grant context; hold -4.7 ps on one fclk endpoint, -1.7 ps on one rclk endpoint; pclk met (run 26). Run 24: -23.2 ps over 85 endpoints behind request and release inputs; run 21 -56.4 ps; run 22 20 overflows; run 23 did not converge | runs 21 to 26 |
 | top setup and hold, routed and extracted | no violation | fclk -109.6 ps setup, -111.1 ps hold at SS on the frozen RTL | run 17, whole sign-off |
 | top global-route overflow and routing | 0 | 0 overflow and 0 router violations on the frozen RTL | run 17 |
 | top static IR drop | 2.0% | 7.37% (run 17); 1.88% VDD and 1.96% VSS with the present grid on run 17's routed database (run 17g) | runs 17 and 17g |
