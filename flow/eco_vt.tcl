@@ -33,6 +33,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence vt_swap
+
+# Repair hold to 2 ps by slower flavours, keeping 5 ps of setup at each cell
+source flow/eco_hold.tcl
+repair_hold_by_swaps 2 5
 report_clock_slacks eco-repaired
 
 # List every swap

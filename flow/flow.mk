@@ -112,7 +112,7 @@ route-hbmc_chan route-hbmc: route-%: grt-%
 
 .PHONY: eco-hbmc_chan eco-hbmc
 eco-hbmc_chan eco-hbmc: eco-%: route-%
-	$(call stage,$*,eco,5_4_eco.odb,build/$*/5_3_fill.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/eco_vt.tcl flow/eco_apply.tcl,\
+	$(call stage,$*,eco,5_4_eco.odb,build/$*/5_3_fill.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/eco_vt.tcl flow/eco_hold.tcl flow/eco_apply.tcl,\
 		CORNERS="SS FF" $(OPENROAD) flow/eco_vt.tcl && CORNERS="SS FF" $(OPENROAD) flow/eco_apply.tcl)
 
 .PHONY: final-hbmc_chan final-hbmc
