@@ -2,9 +2,9 @@
 
 # The routed ECO adds no cell, so a hold miss left after the detailed route
 # is repaired by swapping cells of its path to a slower flavour of the same
-# footprint (SL to L to R), the launch register included, since on a scan
-# hop the register is often the only cell. A swap stands only if the endpoint's hold slack
-# grows and the setup slack at each pin of the cell stays at least its margin.
+# footprint (SL to L to R). The launch register is a candidate too, since on
+# a scan hop it is often the only cell. A swap stands only if the endpoint's
+# hold slack grows and every pin of the cell keeps its setup margin.
 proc slower_master {name} {
     foreach {from to} {_SL _L _L _R} {
         if {[string match "*_ASAP7_75t$from" $name]} {
