@@ -8,13 +8,14 @@ top=${BENCH_TOP:-hbmc_tb}
 runs=${BENCH_RUNS:-tb/runs.txt}
 mkdir -p "$out"
 period_ns=0.943
+jobs=${BENCH_JOBS:-4}
 
 # sources as the design description lists them, plus the SRAM model; RTL_FILES replaces the RTL
 bench=$(python3 -c 'import json; print(" ".join(json.load(open("designs/hbmc.json"))["bench"]["files"]))')
 rtl=${RTL_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open("designs/hbmc.json"))["files"]))') rtl/macros/*.sv}
 
 echo "building testbench in $out"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module $top -Mdir "$out/obj" -o $top \
   $bench ${BENCH_EXTRA:-} $rtl \
   > "$out/build.log" 2>&1
