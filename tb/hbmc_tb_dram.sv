@@ -281,11 +281,18 @@ module hbmc_tb_dram (
         cbank = col_bank[p * 5 +: 5];
 
         // PREA first after reset, RECOVERY cycles late
+        // The reset ends at the second edge after the pin rises and the cycle after that edge is the first, so
+        // a command in cycle n after the reset is sampled here at edge n + 2 of since_reset.
         if (awaiting_prea[p] && (row_valid[p] || col_valid[p])) begin
           if (!row_valid[p] || op != 2'(OP_PREA) || col_valid[p]) begin
             violation(p, "first command after reset is not PREA alone");
           end
-          if (since_reset - 1 < recovery) begin
+          if (recovery == int'(registers_hi[144 +: 16])) begin
+            if (since_reset - 2 != recovery + 1) begin
+              violation(p, $sformatf("PREA in cycle %0d after reset, RECOVERY %0d puts it in cycle %0d",
+                                     since_reset - 2, recovery, recovery + 1));
+            end
+          end else if (since_reset - 1 < recovery) begin
             violation(p, $sformatf("PREA %0d cycles after reset, RECOVERY is %0d", since_reset - 1, recovery));
           end
           awaiting_prea[p] = 0;
