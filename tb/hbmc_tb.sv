@@ -3667,6 +3667,32 @@ module hbmc_tb;
     traffic(8'hff, GEN_HOT, 8'hff, 10);
     wait_fclk(800);
     gen_error_pct = 0;
+
+    row_hits_in_every_bank();
+  endtask
+
+  // Six reads to one row of each bank in turn, from port c to channel c. The pick model then judges the first
+  // read after each bank's ACT against T_RCD and each later one against T_CCD_L, on every bank.
+  task automatic row_hits_in_every_bank();
+    int checked_before;
+    progress("six reads to one row of each bank in turn, port c to channel c, pick model on");
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 3000);
+    for (int k = 0; k < 3000 && live_count != 0; k++) wait_fclk(1);
+    pick_start(8'hff);
+    checked_before = pick_checked.sum();
+    for (int c = 0; c < 8; c++) begin
+      for (int b = 0; b < 32; b++) begin
+        for (int k = 0; k < 6; k++) directed[c].push_back(plain_spec(address_in(c, 5'(b), 15'd17, 5'(k)), 0, 2'b11));
+      end
+    end
+    wait_ports_quiet(8'hff, 4000);
+    for (int k = 0; k < 4000 && live_count != 0; k++) wait_fclk(1);
+    progress($sformatf("bank streams: pick model judged %0d pseudo-channel cycles",
+                       pick_checked.sum() - checked_before));
+    for (int c = 0; c < 8; c++) begin
+      if (!pick_model_on[c]) report_error($sformatf("pick model of channel %0d stopped during the bank streams", c));
+    end
   endtask
 
   // Three lines from each port to one channel: a miss in bank 0 of bank group i, a hit behind it (a write on
