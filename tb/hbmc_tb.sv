@@ -4255,6 +4255,86 @@ module hbmc_tb;
     traffic(8'hff, GEN_HOT, 8'b0000_0001, 0);
     starve_case(101, 5'd5, 15'd32);
     gen_mask = 2'b00;
+
+    same_address_pairs();
+  endtask
+
+  task automatic wait_refresh(int c, output logic [4:0] bank);
+    do @(negedge pclk[c]); while (!(row_valid[c][0] && row_op[c][1:0] == 2'd3));
+    bank = row_bank[c][4:0];
+  endtask
+
+  // Lines to the bank that pseudo-channel 0 has just refreshed wait for T_RFC, so an empty command queue takes
+  // them into its entries in turn: one or two leading RD, then a WR and a RD to one address in every two entries.
+  // Once the bank opens, the leading RD holds back each WR for T_RTW while the RD behind it may already issue,
+  // unless it waits for its own pair's WR.
+  task automatic pairs_in_turn(int c, int leading, int label_base, output bit queued);
+    logic [4:0] bank;
+    int count;
+    real last_grant;
+    real first_column;
+    wait_refresh(c, bank);
+    count = leading + 22;
+    for (int k = 0; k < leading; k++) begin
+      directed_line(c, label_base + k, address_in(c, bank, 15'd90, 5'(31 - k)), 0, 2'b11, 0, 0, 0, 0);
+    end
+    for (int k = 0; k < 11; k++) begin
+      directed_line(c, label_base + leading + 2 * k, address_in(c, bank, 15'd90, 5'(k)), 1, 2'b11, 0, 0, 0, 0);
+      directed_line(c, label_base + leading + 2 * k + 1, address_in(c, bank, 15'd90, 5'(k)), 0, 2'b11, 0, 0, 0, 0);
+    end
+
+    // every half issued, so that the next pass finds the queues empty
+    last_grant = 0.0;
+    first_column = 1.0e12;
+    for (int k = 0; k < count; k++) begin
+      int id;
+      wait_label_state(label_base + k, REQ_BUSY, 2000, id);
+      if (id < 0) continue;
+      for (int t = 0; t < 2000 && (requests[id].issues[0] == 0 || requests[id].issues[1] == 0); t++) wait_fclk(1);
+      if (requests[id].grant_time > last_grant) last_grant = requests[id].grant_time;
+      for (int p = 0; p < 2; p++) begin
+        if (requests[id].first_column_time[p] >= 0.0 && requests[id].first_column_time[p] < first_column) begin
+          first_column = requests[id].first_column_time[p];
+        end
+      end
+    end
+    queued = first_column > last_grant + 3.0 * fclk_period + 5.0 * 1.25;
+    progress($sformatf("channel %0d bank %0d: %0d lines granted by %0.1f ns, first column command at %0.1f ns", c,
+                       bank, count, last_grant, first_column));
+  endtask
+
+  int pair_passes = 0;
+  int pair_queued = 0;
+
+  task automatic pairs_on_channel(int c);
+    for (int leading = 1; leading <= 2; leading++) begin
+      bit in_time;
+      pairs_in_turn(c, leading, 3000 + 100 * c + 50 * leading, in_time);
+      if (in_time) pair_queued++;
+      pair_passes++;
+    end
+  endtask
+
+  task automatic same_address_pairs();
+    progress("WR and RD pairs to one address from entry 1 to entry 22 of every command queue");
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 4000);
+    for (int k = 0; k < 3000 && live_count != 0; k++) wait_fclk(1);
+    fork
+      pairs_on_channel(0);
+      pairs_on_channel(1);
+      pairs_on_channel(2);
+      pairs_on_channel(3);
+      pairs_on_channel(4);
+      pairs_on_channel(5);
+      pairs_on_channel(6);
+      pairs_on_channel(7);
+    join
+    progress($sformatf("same-address pairs: %0d of %0d passes queued whole before their first column command",
+                       pair_queued, pair_passes));
+    if (pair_queued != 16) begin
+      report_error($sformatf("only %0d of 16 passes of same-address pairs queued in time", pair_queued));
+    end
   endtask
 
   // run
