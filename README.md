@@ -263,15 +263,27 @@ CI, under five minutes each).
   (`runs/line_rate.rst`). The crossbar and release changes took it from
   85.1% to 85.0%; the queue credit cannot grow past the input queue's 32
   lines without a new partition.
-- Surviving mutants (CI on 0e58965, a clean clone with an empty HOME): at
-  the top the drain count's reset value, the ring node's state in a branch
-  that no state reaches, the CCD timer's reset value, the value that one
-  bank timer of `u_chan2` keeps at zero (`hbmc_wait_timer.sv` line 19), one slot's update
-  enable held at 1 and one command queue's `leave` bit of `u_chan7`, which
-  the crossbar change's grant timing no longer exposes; in the partition the first
-  reset stage of pclk, one bank-group timer's reset and the reset value of
-  `oldest_refresh`, each hidden by `RECOVERY` or an empty queue after
-  reset. The sign-off did not prove them equivalent.
+- Surviving mutants (CI on 0e58965, a clean clone with an empty HOME):
+  three of the nine now fail the bench (each applied by hand to a copy of
+  the RTL, which is itself unchanged and passes). The DRAM model takes the
+  PREA after a reset only in the cycle after `RECOVERY` cycles, which
+  catches the pclk reset stage of the partition that loses its reset;
+  `+test=errors` sends six reads to each bank of every channel under the
+  pick model, which catches the value that one bank timer of `u_chan2`
+  keeps at zero; `+test=starve` writes WR and RD pairs to one address into
+  entries 1 to 22 of every command queue, which catches the `leave` bit of
+  `u_chan7`. The other six change no port under the specification: the
+  drain count's reset value is reloaded from `DRAIN_CYCLES` before
+  anything reads it, no state reaches the ring node's default branch, a
+  slot's update enable held at 1 loads only what its flops already hold,
+  and the reset value of `oldest_refresh` is replaced at the first edge
+  after the reset while the queue is still empty. The CCD timer's reset
+  value (8) and a bank-group timer that keeps counting through a pclk
+  reset have run out before the first command they could hold back, which
+  follows `RECOVERY`, the PREA and `T_RP`; the second only while these
+  cover the `T_RRD` of the last ACT before the reset, which the DRAM needs
+  across the reset anyway. The sign-off has not proved the six equivalent,
+  and its mutant check has not been run again.
 - Scan capture mode is not defined: in a capture cycle on sclk the
   cross-tree paths would miss hold, so ATPG must mask the crossing flops.
 - A whole `make signoff` from an empty build folder does not fit in one
