@@ -282,8 +282,11 @@ CI, under five minutes each).
   reset have run out before the first command they could hold back, which
   follows `RECOVERY`, the PREA and `T_RP`; the second only while these
   cover the `T_RRD` of the last ACT before the reset, which the DRAM needs
-  across the reset anyway. The sign-off has not proved the six equivalent,
-  and its mutant check has not been run again.
+  across the reset anyway. The sign-off has not proved the six equivalent.
+  Its partition mutant check, run again on this bench (bench and mutants
+  only), catches 29 of 30 and 19 of 20 in control, and names the reset
+  value of `oldest_refresh` and the bank-group timer's reset as its
+  survivors; the top's mutant check has not been run again.
 - Scan capture mode is not defined: in a capture cycle on sclk the
   cross-tree paths would miss hold, so ATPG must mask the crossing flops.
 - A whole `make signoff` from an empty build folder does not fit in one
