@@ -73,7 +73,9 @@ worst), and its global route after the repair (the top's global route is now two
 stages, the repair and a whole route of the repaired netlist) has 0 overflow
 and reads fclk -33.3 ps over 107 endpoints, hold -4.7 ps on one fclk and
 -1.7 ps on one rclk endpoint, every pclk met (-140.4 ps fclk before the
-repair). Its detailed route was started; no top is routed on the present RTL
+repair). Its detailed route was started and had not ended at the commit
+of these figures (first pass 87 minutes, 75,267 violations, with the centre
+at 90 to 100% global-route usage); no top is routed on the present RTL
 yet. The remaining misses stand in `signoff/pending` with the run
 that measured them.
 
@@ -170,9 +172,9 @@ content of one of its inputs changes.
 | placement and repair | `place.tcl` | `3_place.odb` |
 | scan stitching by clock tree and location, scan port buffers | `scan.tcl` | `4_1_scan.odb`, `scan_chains.txt` |
 | clock gate copies beside their registers, clock trees (top: fclk trunk along the band, taps balanced to one arrival, a buffer beside each partition pin and SRAM), scan chains stitched again along the leaves, setup and hold repair at SS, TT and FF, hold repair in shift mode | `cts.tcl`, `split_gates.tcl`, `clock_trunk.tcl`, `scan_order.tcl`, `hold_shift.tcl` | `4_cts.odb`, `scan_chains.txt` |
-| global route (clock nets from M4 up), setup and hold repair on its wires, changed nets routed again | `grt.tcl` | `5_1_grt.odb` |
+| global route (clock nets from M4 up), setup and hold repair on its wires, changed nets routed again (top: the repair and a whole route of the repaired netlist as two stages) | `grt.tcl` | `5_1_grt_repaired.odb` (top), `5_1_grt.odb` |
 | detailed route (the top first takes the routed partition's obstructions) and fill | `droute.tcl` | `5_3_fill.odb` |
-| timing ECO on extracted wires: threshold-voltage swaps chosen, then made in place on the routed database | `eco_vt.tcl`, `eco_apply.tcl` | `5_4_eco.odb` |
+| timing ECO on extracted wires: threshold-voltage swaps chosen for setup, then slower flavours for hold, made in place on the routed database | `eco_vt.tcl`, `eco_hold.tcl`, `eco_apply.tcl` | `5_4_eco.odb` |
 | final database, netlist, SPEF, DEF, GDS | `final.tcl`, `gds.py` | `6_final.*` |
 | hand-off views (LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS) | `handoff.tcl` | `views/` |
 
