@@ -110,7 +110,7 @@ that measured them.
 | scan flush through every chain | all chains | partition 6 of 6 (run 9); top with its partitions 65 of 65 (run 17) | routed netlists |
 | reset X check | no unknown control output | partition passes (run 9); top passes (run 17) | routed netlists |
 | pin list against the interface's order | every pin in order | partition passes, 246 pins (run 9) | `scripts/pin_list.py` on the routed DEF |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 28 of 30 and 19 of 20 (run 9); top passes in CI | run 9, CI |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | CI on 09ab05d |
 | line and branch coverage | 90% | partition 99.3% / 97.6% (run 9); top passes in CI | run 9, CI |
 
 The partition came out about twice its estimate and the top about five
@@ -265,30 +265,28 @@ CI, under five minutes each).
   (`runs/line_rate.rst`). The crossbar and release changes took it from
   85.1% to 85.0%; the queue credit cannot grow past the input queue's 32
   lines without a new partition.
-- Surviving mutants (CI on 0e58965, a clean clone with an empty HOME):
-  three of the nine now fail the bench (each applied by hand to a copy of
-  the RTL, which is itself unchanged and passes). The DRAM model takes the
-  PREA after a reset only in the cycle after `RECOVERY` cycles, which
-  catches the pclk reset stage of the partition that loses its reset;
-  `+test=errors` sends six reads to each bank of every channel under the
-  pick model, which catches the value that one bank timer of `u_chan2`
-  keeps at zero; `+test=starve` writes WR and RD pairs to one address into
-  entries 1 to 22 of every command queue, which catches the `leave` bit of
-  `u_chan7`. The other six change no port under the specification: the
-  drain count's reset value is reloaded from `DRAIN_CYCLES` before
-  anything reads it, no state reaches the ring node's default branch, a
-  slot's update enable held at 1 loads only what its flops already hold,
-  and the reset value of `oldest_refresh` is replaced at the first edge
-  after the reset while the queue is still empty. The CCD timer's reset
-  value (8) and a bank-group timer that keeps counting through a pclk
-  reset have run out before the first command they could hold back, which
-  follows `RECOVERY`, the PREA and `T_RP`; the second only while these
-  cover the `T_RRD` of the last ACT before the reset, which the DRAM needs
-  across the reset anyway. The sign-off has not proved the six equivalent.
-  Its partition mutant check, run again on this bench (bench and mutants
-  only), catches 29 of 30 and 19 of 20 in control, and names the reset
-  value of `oldest_refresh` and the bank-group timer's reset as its
-  survivors; the top's mutant check has not been run again.
+- Surviving mutants. Three of the nine that CI on 0e58965 left now fail
+  the bench (each applied by hand to a copy of the RTL, which is itself
+  unchanged and passes). The DRAM model takes the PREA after a reset only
+  in the cycle after `RECOVERY` cycles, which catches the pclk reset stage
+  of the partition that loses its reset. `+test=errors` sends six reads to
+  each bank of every channel under the pick model, which catches the value
+  that one bank timer of `u_chan2` keeps at zero. `+test=starve` writes WR
+  and RD pairs to one address into entries 1 to 22 of every command queue,
+  which catches the `leave` bit of `u_chan7`. CI on 09ab05d (a clean clone
+  with an empty HOME) catches 28 of 30 and 18 of 20 in control at the top
+  and 29 of 30 and 19 of 20 in the partition. The six left change no port
+  under the specification. The drain count's reset value is reloaded from
+  `DRAIN_CYCLES` before anything reads it, no state reaches the ring
+  node's default branch, a slot's update enable held at 1 loads only what
+  its flops already hold, and the reset value of `oldest_refresh` is
+  replaced at the first edge after the reset while the queue is still
+  empty. The CCD timer's reset value (8) and a bank-group timer that keeps
+  counting through a pclk reset have run out before the first command they
+  could hold back, which follows `RECOVERY`, the PREA and `T_RP`; the
+  second only while these cover the `T_RRD` of the last ACT before the
+  reset, which the DRAM needs across the reset anyway. The sign-off has not
+  proved these six equivalent.
 - Scan capture mode is not defined: in a capture cycle on sclk the
   cross-tree paths would miss hold, so ATPG must mask the crossing flops.
 - A whole `make signoff` from an empty build folder does not fit in one
