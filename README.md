@@ -73,10 +73,10 @@ worst), and its global route after the repair (the top's global route is now two
 stages, the repair and a whole route of the repaired netlist) has 0 overflow
 and reads fclk -33.3 ps over 107 endpoints, hold -4.7 ps on one fclk and
 -1.7 ps on one rclk endpoint, every pclk met (-140.4 ps fclk before the
-repair). Its detailed route was started and had not ended at the commit
-of these figures (first pass 87 minutes, 75,267 violations, with the centre
-at 90 to 100% global-route usage); no top is routed on the present RTL
-yet. The remaining misses stand in `signoff/pending` with the run
+repair). Its detailed route (first pass 87 minutes, 75,267 violations,
+with the centre at 90 to 100% global-route usage) was stopped by the
+kernel for want of memory in its second pass, when a CI run was started
+beside it; no top is routed on the present RTL yet. The remaining misses stand in `signoff/pending` with the run
 that measured them.
 
 ## Targets and measured figures
