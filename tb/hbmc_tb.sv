@@ -4303,8 +4303,44 @@ module hbmc_tb;
                        bank, count, last_grant, first_column));
   endtask
 
+  // A new entry takes the lowest free position. With banks 0 and 1 of pseudo-channel 0 open, RD Z and RD X
+  // to bank 0 take entries 0 and 1, a line for pseudo-channel 1 alone leaves queue 0 one edge without a write,
+  // and Z issues and frees entry 0 in that time. WR W to bank 1 then takes entry 0 and RD R to W's address
+  // entry 2. X issues T_CCD_L after Z and holds W back for T_RTW; R, in another bank group, would be free to
+  // issue before W in that time if it were not ordered behind the entry 0 ahead of it.
+  task automatic pair_into_first_entry(int c, int label);
+    int ids [7];
+    int halves [7] = '{0, 0, 0, 0, 1, 0, 0};
+    int issued;
+    directed_line(c, label, address_in(c, 5'd0, 15'd60, 5'd0), 0, 2'b01, 0, 0, 0, 0);
+    directed_line(c, label + 1, address_in(c, 5'd1, 15'd60, 5'd0), 0, 2'b01, 0, 0, 0, 0);
+    for (int k = 0; k < 2; k++) begin
+      wait_label_state(label + k, REQ_BUSY, 2000, ids[k]);
+      if (ids[k] < 0) return;
+      for (int t = 0; t < 2000 && requests[ids[k]].issues[0] == 0; t++) wait_fclk(1);
+    end
+    wait_fclk(20);
+    directed_line(c, label + 2, address_in(c, 5'd0, 15'd60, 5'd1), 0, 2'b01, 0, 0, 0, 0);
+    directed_line(c, label + 3, address_in(c, 5'd0, 15'd60, 5'd2), 0, 2'b01, 0, 0, 0, 0);
+    directed_line(c, label + 4, address_in(c, 5'd0, 15'd60, 5'd3), 0, 2'b10, 0, 0, 0, 0);
+    directed_line(c, label + 5, address_in(c, 5'd1, 15'd60, 5'd4), 1, 2'b01, 0, 0, 0, 0);
+    directed_line(c, label + 6, address_in(c, 5'd1, 15'd60, 5'd4), 0, 2'b01, 0, 0, 0, 0);
+    issued = 0;
+    for (int k = 2; k < 7; k++) begin
+      wait_label_state(label + k, REQ_BUSY, 2000, ids[k]);
+      if (ids[k] < 0) return;
+      for (int t = 0; t < 2000 && requests[ids[k]].issues[halves[k]] == 0; t++) wait_fclk(1);
+      if (requests[ids[k]].issues[halves[k]] != 0) issued++;
+    end
+    progress($sformatf("channel %0d: Z, X, W and R issued at %0.2f, %0.2f, %0.2f and %0.2f ns", c,
+                       requests[ids[2]].first_column_time[0], requests[ids[3]].first_column_time[0],
+                       requests[ids[5]].first_column_time[0], requests[ids[6]].first_column_time[0]));
+    if (issued == 5) pair_first_entry++;
+  endtask
+
   int pair_passes = 0;
   int pair_queued = 0;
+  int pair_first_entry = 0;
 
   task automatic pairs_on_channel(int c);
     for (int leading = 1; leading <= 2; leading++) begin
@@ -4316,7 +4352,7 @@ module hbmc_tb;
   endtask
 
   task automatic same_address_pairs();
-    progress("WR and RD pairs to one address from entry 1 to entry 22 of every command queue");
+    progress("WR and RD pairs to one address from entry 1 to entry 22 of every command queue, then one from entry 0");
     traffic(8'hff, GEN_OFF, 8'hff, 0);
     wait_ports_quiet(8'hff, 4000);
     for (int k = 0; k < 3000 && live_count != 0; k++) wait_fclk(1);
@@ -4334,6 +4370,20 @@ module hbmc_tb;
                        pair_queued, pair_passes));
     if (pair_queued != 16) begin
       report_error($sformatf("only %0d of 16 passes of same-address pairs queued in time", pair_queued));
+    end
+    fork
+      pair_into_first_entry(0, 4000);
+      pair_into_first_entry(1, 4100);
+      pair_into_first_entry(2, 4200);
+      pair_into_first_entry(3, 4300);
+      pair_into_first_entry(4, 4400);
+      pair_into_first_entry(5, 4500);
+      pair_into_first_entry(6, 4600);
+      pair_into_first_entry(7, 4700);
+    join
+    progress($sformatf("same-address pair from entry 0: %0d of 8 channels issued every line", pair_first_entry));
+    if (pair_first_entry != 8) begin
+      report_error($sformatf("the same-address pair from entry 0 issued on only %0d of 8 channels", pair_first_entry));
     end
   endtask
 

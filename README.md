@@ -273,7 +273,12 @@ CI, under five minutes each).
   each bank of every channel under the pick model, which catches the value
   that one bank timer of `u_chan2` keeps at zero. `+test=starve` writes WR
   and RD pairs to one address into entries 1 to 22 of every command queue,
-  which catches the `leave` bit of `u_chan7`. CI on 09ab05d (a clean clone
+  which catches the `leave` bit of `u_chan7`, and then a WR into entry 0
+  with the RD to its address behind it, while an RD issued just before
+  holds the WR back for `T_RTW`. That last case fails on a copy of the
+  command queue whose entry 0 is never taken as the predecessor of a new
+  entry (six of eight channels report the RD issued before its WR), and
+  passes on the RTL (bench build of this commit, `+test=starve`, 2.1 s). CI on 09ab05d (a clean clone
   with an empty HOME) catches 28 of 30 and 18 of 20 in control at the top
   and 29 of 30 and 19 of 20 in the partition. The six left change no port
   under the specification. The drain count's reset value is reloaded from
