@@ -48,8 +48,12 @@ signoff: layout
 # worst setup paths, global-route congestion and the clock tree by arrival
 # (make pictures LEVEL=hbmc_chan DB=build/hbmc_chan/5_1_grt.odb RUN="run 9")
 .PHONY: pictures
+# openroad returns 0 after the script's own exit 1, so the tables are drawn
+# only once the data step has printed its last line
 pictures:
-	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(NUM_THREADS) -exit scripts/picture_data.tcl
+	mkdir -p $(OUT)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(NUM_THREADS) -exit scripts/picture_data.tcl > $(OUT)/picture_data.log 2>&1; \
+	  status=$$?; cat $(OUT)/picture_data.log; [ $$status -eq 0 ] && grep -q '^picture_data: .* done, tables in' $(OUT)/picture_data.log
 	python3 scripts/draw_pictures.py $(OUT) build/pictures $(NAME)
 
 # The project's own checks on the routed levels
