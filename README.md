@@ -77,9 +77,8 @@ repair). Its detailed route (first pass 87 minutes, 75,267 violations,
 with the centre at 90 to 100% global-route usage) was stopped by the
 kernel for want of memory in its second pass, when a CI run was started
 beside it. Started again alone on the machine from its global-route
-database, it followed run 17's course at 1.3 to 2 times its pass times
-(60,398, 20,079 and 17,845 violations after passes 0 to 2, 8,159 at 70% of
-pass 3, `runs/top_layout.rst`); no top is routed on the present RTL yet. The remaining misses stand in `signoff/pending` with the run
+database, it followed run 17's course at 1.3 to 2.9 times its pass times
+(60,398, 20,079, 17,845, 2,081 and 808 violations after passes 0 to 4, `runs/top_layout.rst`); no top is routed on the present RTL yet. The remaining misses stand in `signoff/pending` with the run
 that measured them.
 
 ## Targets and measured figures
