@@ -345,7 +345,7 @@ marked n/a.
      - top_layout
    * - 26
      - ``hbmc``
-     - run 25 with the inputs' hold delay at the port (``flow/input_hold.tcl``), 14 threads; tree stage, global route in two stages (repair, then a whole route); detailed route stopped for want of memory in its second pass, then started again alone (808 violations after pass 4)
+     - run 25 with the inputs' hold delay at the port (``flow/input_hold.tcl``), 14 threads; tree stage, global route in two stages (repair, then a whole route); detailed route stopped for want of memory in its second pass, then started again alone (450 violations after pass 5, stopped in pass 6 after 7 h 5 min)
      - -1.9 / 0 (placed, as run 24); met / met after the tree (fclk +21.5 worst, ``rel5_ready``); -140.4 / met at global route before repair, -33.3 / met after it
      - 0 after the tree; -45,302.4 at global route before repair, -790.6 after it
      - met at SS, TT and FF after the tree; -21.0 at global route before repair, -4.7 (fclk, one endpoint) and -1.7 (rclk, one) after it

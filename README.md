@@ -78,7 +78,7 @@ with the centre at 90 to 100% global-route usage) was stopped by the
 kernel for want of memory in its second pass, when a CI run was started
 beside it. Started again alone on the machine from its global-route
 database, it followed run 17's course at 1.3 to 2.9 times its pass times
-(60,398, 20,079, 17,845, 2,081 and 808 violations after passes 0 to 4, `runs/top_layout.rst`); no top is routed on the present RTL yet. The remaining misses stand in `signoff/pending` with the run
+(60,398, 20,079, 17,845, 2,081, 808 and 450 violations after passes 0 to 5, stopped in pass 6 after 7 h 5 min because it could not end within the session, `runs/top_layout.rst`); no top is routed on the present RTL yet. The remaining misses stand in `signoff/pending` with the run
 that measured them.
 
 ## Targets and measured figures
