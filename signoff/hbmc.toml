@@ -87,18 +87,18 @@ to = ["u_chan*.rst_fclk_n", "u_chan*.rst_pclk_n", "u_chan*.rst_rclk_n"]
 modes = ["func"]
 reason = "The reset pins go on to the partitions, and each partition synchronizes them with its own hbmc_reset_sync. Those chains are listed and checked in the partition's sign-off."
 
+# completion FIFO reset hand-over
 [[crossing]]
-scheme = "reset"
-from = ["u_reset_fclk.stage2_reg", "g_reset_pclk[*].u_reset_pclk.stage2_reg"]
-to = ["g_slice[*].u_capture.u_fifo.u_wrst_to_r.stage1_reg", "g_slice[*].u_capture.u_fifo.u_rrst_to_w.stage1_reg"]
-modes = ["func"]
-reason = "Each completion FIFO clears one side while the other is in reset. Each synchronized reset passes a two-flop synchronizer into the other clock, so the far side enters and leaves reset two of its own edges later."
+scheme = "synchroniser"
+from = ["g_slice[*].u_capture.u_fifo.wlead_q_reg", "g_slice[*].u_capture.u_fifo.wack_q_reg", "g_slice[*].u_capture.u_fifo.rlead_q_reg", "g_slice[*].u_capture.u_fifo.rack_q_reg"]
+to = ["g_slice[*].u_capture.u_fifo.u_w_to_r.stage1[*]_reg", "g_slice[*].u_capture.u_fifo.u_r_to_w.stage1[*]_reg"]
+reason = "A reset of either side of a completion FIFO clears both. The side in reset raises its lead, a register that passes two flops into the other clock, where the other side follows, clears its pointer and raises its confirmation, which passes two flops back. The leading side keeps its pointer until the confirmation arrives, clears it one edge later and leaves reset one edge after that, once the other side's pointer reads 0. The following side leaves reset one edge after the lead falls. Each is a level held until the other side has seen it, and a new lead waits until the last confirmation has fallen."
 
 # completion FIFO pointers and status
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_slice[*].u_capture.u_fifo.u_wptr_to_r.d[*]_reg", "g_slice[*].u_capture.u_fifo.rptr_gray[*]_reg", "g_slice[*].u_capture.u_fifo.rptr_bin[3]_reg"]
-reason = "Each completion FIFO's write and read pointers cross in Gray code from registers on their own clock, so one bit changes per edge and the far side reads the old or the new count. The read pointer's top bit is the binary bit, which equals the Gray bit, so synthesis merged the two."
+reason = "Each completion FIFO's write and read pointers cross in Gray code from registers on their own clock, so one bit changes per edge and the far side reads the old or the new count. The read pointer's top bit is the binary bit, which equals the Gray bit, so synthesis merged the two. Across a reset, a side clears its pointer only while the other side is held in reset by the hand-over, so the fclk side never reads an event that was written before an fclk reset."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -134,4 +134,4 @@ reason = "The read data is loaded in the access cycle, before the acknowledge ri
 [[crossing]]
 scheme = "qualified"
 from = ["g_slice[*].u_capture.u_fifo.g_entry[*].entry_data[*]_reg"]
-reason = "A completion FIFO entry is written on pclk at the edge that advances the write pointer, and is read on fclk only after that pointer has passed its two-flop synchronizer. The FIFO takes at most one entry per pclk cycle and is read every fclk cycle, so it never fills."
+reason = "A completion FIFO entry is written on pclk at the edge that advances the write pointer, and is read on fclk only after that pointer has passed its two-flop synchronizer. The FIFO takes at most one entry per pclk cycle and is read every fclk cycle, so it never fills. After a reset of either side, the fclk side reads nothing until both pointers have been cleared under the reset hand-over, so no entry written before the reset is read after it."

@@ -92,18 +92,18 @@ to = ["u_fclk_reset.stage*_reg", "u_pclk_reset.stage*_reg", "u_rclk_reset.stage*
 modes = ["func"]
 reason = "Each reset pin clears its own two-flop reset synchronizer at once, which releases two edges after the pin rises. The entry holds in functional mode only, because test_mode bypasses the synchronizers."
 
+# input queue reset hand-over
 [[crossing]]
-scheme = "reset"
-from = ["u_fclk_reset.stage2_reg", "u_pclk_reset.stage2_reg"]
-to = ["u_queue.u_wrst_to_r.stage1_reg", "u_queue.u_rrst_to_w.stage1_reg"]
-modes = ["func"]
-reason = "The input queue clears each side while the other is in reset. Each synchronized reset passes a two-flop synchronizer into the other clock, so the far side enters and leaves reset two of its own edges later."
+scheme = "synchroniser"
+from = ["u_queue.wlead_q_reg", "u_queue.wack_q_reg", "u_queue.rlead_q_reg", "u_queue.rack_q_reg"]
+to = ["u_queue.u_w_to_r.stage1[*]_reg", "u_queue.u_r_to_w.stage1[*]_reg"]
+reason = "A reset of either side of the input queue clears both. The side in reset raises its lead, a register that passes two flops into the other clock, where the other side follows, clears its pointer and raises its confirmation, which passes two flops back. The leading side keeps its pointer until the confirmation arrives, clears it one edge later and leaves reset one edge after that, once the other side's pointer reads 0. The following side leaves reset one edge after the lead falls. Each is a level held until the other side has seen it, and a new lead waits until the last confirmation has fallen."
 
 # input queue pointers
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_queue.u_wptr_to_r.d[*]_reg", "u_queue.rptr_gray[*]_reg", "u_queue.rptr_bin[5]_reg"]
-reason = "The input queue's write and read pointers cross in Gray code from registers on their own clock, so one bit changes per edge and the far side reads the old or the new count. The read pointer's top bit is the binary bit, which equals the Gray bit, so synthesis merged the two."
+reason = "The input queue's write and read pointers cross in Gray code from registers on their own clock, so one bit changes per edge and the far side reads the old or the new count. The read pointer's top bit is the binary bit, which equals the Gray bit, so synthesis merged the two. Across a reset, a side clears its pointer only while the other side is held in reset by the hand-over, so neither side sees the other's pointer move while it is out of reset, except by a write or a read made after the reset."
 
 # line status
 [[crossing]]
@@ -134,4 +134,4 @@ reason = "The read data is loaded in the access cycle, before the acknowledge ri
 [[crossing]]
 scheme = "qualified"
 from = ["u_queue.g_entry[*].entry_data[*]_reg"]
-reason = "An input queue entry is written on fclk at the edge that advances the write pointer. The splitter loads it on pclk only after that pointer has passed its two-flop synchronizer and made the queue non-empty. The crossbar holds one credit per entry and gets it back only after the read pointer has come back through its own synchronizer, so an unread entry is never overwritten."
+reason = "An input queue entry is written on fclk at the edge that advances the write pointer. The splitter loads it on pclk only after that pointer has passed its two-flop synchronizer and made the queue non-empty. The crossbar holds one credit per entry and gets it back only after the read pointer has come back through its own synchronizer, so an unread entry is never overwritten. After a reset of either side the write side stays in reset, with line_credit held low and the channel reading closed, until the read side has cleared its pointer and that 0 has come back, so no credit returns for an entry that was not written after the reset."

@@ -1,8 +1,8 @@
 # Tests: unit benches, top-level bench, models and the CI set
 
-.PHONY: unit unit-ring unit-pc-sched unit-slice unit-latency bench model ci
+.PHONY: unit unit-ring unit-pc-sched unit-slice unit-latency unit-fifo-reset bench model ci
 
-unit: unit-ring unit-pc-sched unit-slice unit-latency
+unit: unit-ring unit-pc-sched unit-slice unit-latency unit-fifo-reset
 
 unit-ring:
 	bash tb/unit/run_ring.sh
@@ -15,6 +15,9 @@ unit-slice:
 
 unit-latency:
 	bash tb/unit/run_latency.sh
+
+unit-fifo-reset:
+	bash tb/unit/run_fifo_reset.sh
 
 bench:
 	bash tb/run_bench.sh

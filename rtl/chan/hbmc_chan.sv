@@ -381,8 +381,10 @@ module hbmc_chan #(
         .q   ({open_sync, idle_sync})
     );
 
-    assign line_open = open_sync & fclk_rst_n;
-    assign line_idle = idle_sync & fclk_rst_n;
+    // The channel reads closed and busy until the input queue's write side
+    // is out of reset, so no line is sent into a queue that would drop it.
+    assign line_open = open_sync & queue_wreset_n;
+    assign line_idle = idle_sync & queue_wreset_n;
 
     // Scan outputs
     assign scan_out0 = 1'b0;

@@ -22,8 +22,26 @@ module hbmc_async_fifo #(
 
     localparam int DEPTH = 1 << DEPTH_LOG2;
 
-    logic             wrst_far_n;
-    logic             rrst_far_n;
+    logic             wlead_q;
+    logic             wpend_q;
+    logic [1:0]       wgot_q;
+    logic             wfollow_q;
+    logic             wack_q;
+    logic             rlead_q;
+    logic             rpend_q;
+    logic [1:0]       rgot_q;
+    logic             rfollow_q;
+    logic             rack_q;
+    logic             rlead_w;
+    logic             rack_w;
+    logic             wlead_r;
+    logic             wack_r;
+    logic             wraise;
+    logic             wexit;
+    logic             wclear;
+    logic             rraise;
+    logic             rexit;
+    logic             rclear;
     logic [DEPTH_LOG2:0] wptr_bin;
     logic [DEPTH_LOG2:0] wptr_gray;
     logic [DEPTH_LOG2:0] rptr_bin;
@@ -37,19 +55,62 @@ module hbmc_async_fifo #(
     logic             read_fire;
     logic [WIDTH-1:0] storage [DEPTH];
 
-    // Clear each side when either side is in reset.
-    hbmc_sync #(.WIDTH(1)) u_rrst_to_w (.clk(wclk), .d(rrst_n), .q(rrst_far_n));
-    hbmc_sync #(.WIDTH(1)) u_wrst_to_r (.clk(rclk), .d(wrst_n), .q(wrst_far_n));
+    // Reset hand-over
+    // A reset of either side clears the whole FIFO. The side whose own reset
+    // came leads: it holds the other side in reset through a synchronizer,
+    // and the other side follows, clears its pointer and confirms through a
+    // synchronizer back. Until that confirmation the leading side keeps its
+    // pointer, so that the other side never sees it move while it may still
+    // read or write. The leading side clears its pointer one edge after the
+    // confirmation arrives, drops its lead one edge later if the other
+    // side's pointer then reads 0, and leaves reset. The following side
+    // leaves reset one edge after it sees the lead fall, by when it sees the
+    // leading side's pointer at 0, as the crossings' delay is held within one
+    // period. A side raises a new lead only once the other side has dropped
+    // its confirmation of the last one, so every confirmation belongs to the
+    // lead that it ends.
+    hbmc_sync #(.WIDTH(2)) u_r_to_w (.clk(wclk), .d({rlead_q, rack_q}), .q({rlead_w, rack_w}));
+    hbmc_sync #(.WIDTH(2)) u_w_to_r (.clk(rclk), .d({wlead_q, wack_q}), .q({wlead_r, wack_r}));
 
-    assign wreset_n = wrst_n & rrst_far_n;
-    assign rreset_n = rrst_n & wrst_far_n;
+    // Write side: lead, a reset waiting to lead, confirmation in two steps,
+    // follow and its confirmation
+    assign wraise = (~wrst_n | wpend_q) & ~rack_w;
+    assign wexit  = wrst_n & ~wpend_q & wgot_q[1] & (rptr_gray_w == '0);
+    assign wclear = wfollow_q | wgot_q[0];
+
+    always_ff @(posedge wclk) begin
+        wlead_q   <= wraise | (wlead_q & ~wexit);
+        wpend_q   <= ~wrst_n | (wpend_q & ~wlead_q);
+        wgot_q[0] <= wrst_n & wlead_q & (wgot_q[0] | rack_w);
+        wgot_q[1] <= wrst_n & wlead_q & wgot_q[0];
+        wfollow_q <= wrst_n & rlead_w;
+        wack_q    <= wfollow_q;
+    end
+
+    assign wreset_n = wrst_n & ~wlead_q & ~wfollow_q;
+
+    // Read side: the same
+    assign rraise = (~rrst_n | rpend_q) & ~wack_r;
+    assign rexit  = rrst_n & ~rpend_q & rgot_q[1] & (wptr_gray_r == '0);
+    assign rclear = rfollow_q | rgot_q[0];
+
+    always_ff @(posedge rclk) begin
+        rlead_q   <= rraise | (rlead_q & ~rexit);
+        rpend_q   <= ~rrst_n | (rpend_q & ~rlead_q);
+        rgot_q[0] <= rrst_n & rlead_q & (rgot_q[0] | wack_r);
+        rgot_q[1] <= rrst_n & rlead_q & rgot_q[0];
+        rfollow_q <= rrst_n & wlead_r;
+        rack_q    <= rfollow_q;
+    end
+
+    assign rreset_n = rrst_n & ~rlead_q & ~rfollow_q;
 
     // Write side
     assign write_fire    = wen & ~wfull & wreset_n;
     assign wptr_bin_next = wptr_bin + 1'b1;
 
     always_ff @(posedge wclk) begin
-        if (!wreset_n) begin
+        if (wclear) begin
             wptr_bin  <= '0;
             wptr_gray <= '0;
         end else if (write_fire) begin
@@ -94,7 +155,7 @@ module hbmc_async_fifo #(
     assign rptr_bin_next = rptr_bin + 1'b1;
 
     always_ff @(posedge rclk) begin
-        if (!rreset_n) begin
+        if (rclear) begin
             rptr_bin  <= '0;
             rptr_gray <= '0;
         end else if (read_fire) begin

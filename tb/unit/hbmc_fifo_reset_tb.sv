@@ -1,0 +1,344 @@
+// FIFO reset bench
+//
+// Both dual-clock FIFOs of the design, with the parameters and clocks of
+// their instances: the partition's input queue (32 entries, written on
+// fclk, read on pclk, its freed pulses registered into line_credit as in
+// the partition) and the top's completion capture (8 entries, written on
+// pclk, read on fclk every cycle, as in the capture). Each trial writes
+// five lines and five events, lets both FIFOs empty, and then pulls one
+// reset pin low for exactly four periods of its clock, at a phase that the
+// trial sweeps over one fclk period. From the pin's fall until 80 fclk
+// cycles after it rises nothing is written, and there must be no
+// line_credit pulse, no read from either FIFO and no capture event. Then
+// three lines and three events are written and must come out in order, with
+// three credits. Interface, Clocks and resets and Partition ports give the
+// rules. The synchronizers are hbmc_sync_model.sv, with a wire delay per bit
+// and a first stage that may resolve one edge late.
+
+`timescale 1ps/1ps
+
+module hbmc_fifo_reset_tb;
+
+    localparam int FCLK_PS = 943;
+    localparam int PCLK_PS = 1250;
+    localparam int TRIALS  = 300;
+    localparam int QUIET   = 80;
+
+    // Clocks
+    logic fclk = 1'b0;
+    logic pclk = 1'b0;
+
+    always begin
+        #471 fclk = 1'b1;
+        #472 fclk = 1'b0;
+    end
+
+    always begin
+        #625 pclk = 1'b1;
+        #625 pclk = 1'b0;
+    end
+
+    // Resets, through the design's reset synchronizers
+    logic rst_fclk_pin_n = 1'b0;
+    logic rst_pclk_pin_n = 1'b0;
+    logic fclk_rst_n;
+    logic pclk_rst_n;
+
+    hbmc_reset_sync u_fclk_reset (
+        .clk       (fclk),
+        .rst_in_n  (rst_fclk_pin_n),
+        .test_mode (1'b0),
+        .rst_out_n (fclk_rst_n)
+    );
+
+    hbmc_reset_sync u_pclk_reset (
+        .clk       (pclk),
+        .rst_in_n  (rst_pclk_pin_n),
+        .test_mode (1'b0),
+        .rst_out_n (pclk_rst_n)
+    );
+
+    // Input queue: fclk to pclk
+    logic       q_wen   = 1'b0;
+    logic [7:0] q_wdata = '0;
+    logic       q_wfull;
+    logic       q_wfreed;
+    logic       q_wreset_n;
+    logic [7:0] q_rdata;
+    logic       q_rempty;
+    logic       q_rreset_n;
+
+    hbmc_async_fifo #(
+        .WIDTH      (8),
+        .DEPTH_LOG2 (5)
+    ) u_queue (
+        .wclk     (fclk),
+        .wrst_n   (fclk_rst_n),
+        .wen      (q_wen),
+        .wdata    (q_wdata),
+        .wfull    (q_wfull),
+        .wfreed   (q_wfreed),
+        .wreset_n (q_wreset_n),
+        .rclk     (pclk),
+        .rrst_n   (pclk_rst_n),
+        .ren      (1'b1),
+        .rdata    (q_rdata),
+        .rempty   (q_rempty),
+        .rreset_n (q_rreset_n)
+    );
+
+    // Credit return, as the partition registers it
+    logic credit_q;
+    logic line_credit;
+
+    always_ff @(posedge fclk) begin
+        if (!fclk_rst_n) begin
+            credit_q <= 1'b0;
+        end else begin
+            credit_q <= q_wfreed;
+        end
+    end
+
+    assign line_credit = credit_q & q_wreset_n;
+
+    // Completion capture: pclk to fclk, read every fclk cycle
+    logic       c_wen   = 1'b0;
+    logic [7:0] c_wdata = '0;
+    logic       c_wfull;
+    logic       c_wfreed;
+    logic       c_wreset_n;
+    logic [7:0] c_rdata;
+    logic       c_rempty;
+    logic       c_rreset_n;
+    logic       event_valid;
+    logic [7:0] event_data;
+
+    hbmc_async_fifo #(
+        .WIDTH      (8),
+        .DEPTH_LOG2 (3)
+    ) u_capture (
+        .wclk     (pclk),
+        .wrst_n   (pclk_rst_n),
+        .wen      (c_wen),
+        .wdata    (c_wdata),
+        .wfull    (c_wfull),
+        .wfreed   (c_wfreed),
+        .wreset_n (c_wreset_n),
+        .rclk     (fclk),
+        .rrst_n   (fclk_rst_n),
+        .ren      (~c_rempty),
+        .rdata    (c_rdata),
+        .rempty   (c_rempty),
+        .rreset_n (c_rreset_n)
+    );
+
+    always_ff @(posedge fclk) begin
+        if (!fclk_rst_n) begin
+            event_valid <= 1'b0;
+        end else begin
+            event_valid <= ~c_rempty;
+        end
+        event_data <= c_rdata;
+    end
+
+    // Results
+    int passed = 0;
+    int failed = 0;
+    int errors = 0;
+    int trial_errors = 0;
+    int failing_trials = 0;
+
+    function automatic void fail(string text);
+        errors++;
+        trial_errors++;
+        if (errors <= 20) begin
+            $display("[fifo_reset] ERROR at %0t ps: %s", $time, text);
+        end
+    endfunction
+
+    // Monitors: count what comes out, and check data against what went in
+    bit      quiet = 1'b0;
+    int      credits = 0;
+    int      queue_reads = 0;
+    int      events = 0;
+    logic [7:0] queue_expect [$];
+    logic [7:0] event_expect [$];
+
+    always_ff @(posedge fclk) begin
+        if (line_credit) begin
+            credits++;
+            if (quiet) begin
+                fail("line_credit pulse after the reset, for no line written after it");
+            end
+        end
+        if (event_valid) begin
+            events++;
+            if (quiet) begin
+                fail($sformatf("capture event %0h after the reset, for no event written after it", event_data));
+            end else if (event_expect.size() == 0) begin
+                fail($sformatf("capture event %0h that was never written", event_data));
+            end else begin
+                if (event_data != event_expect[0]) begin
+                    fail($sformatf("capture event %0h, expected %0h", event_data, event_expect[0]));
+                end
+                void'(event_expect.pop_front());
+            end
+        end
+    end
+
+    always_ff @(posedge pclk) begin
+        if (!q_rempty) begin
+            queue_reads++;
+            if (quiet) begin
+                fail($sformatf("input queue read of %0h after the reset, for no line written after it", q_rdata));
+            end else if (queue_expect.size() == 0) begin
+                fail($sformatf("input queue read of %0h that was never written", q_rdata));
+            end else begin
+                if (q_rdata != queue_expect[0]) begin
+                    fail($sformatf("input queue read of %0h, expected %0h", q_rdata, queue_expect[0]));
+                end
+                void'(queue_expect.pop_front());
+            end
+        end
+    end
+
+    // Stimulus
+    // Inputs change at the falling edge of their clock, clear of the
+    // rising edge at which the FIFO takes them.
+    logic [7:0] sequence_number = 8'h00;
+
+    task automatic write_lines(int count);
+        for (int i = 0; i < count; i++) begin
+            @(negedge fclk);
+            if (!q_wreset_n || q_wfull) begin
+                fail("input queue not ready for a line after the quiet time");
+            end
+            sequence_number++;
+            q_wen   <= 1'b1;
+            q_wdata <= sequence_number;
+            queue_expect.push_back(sequence_number);
+        end
+        @(negedge fclk);
+        q_wen <= 1'b0;
+    endtask
+
+    task automatic write_events(int count);
+        for (int i = 0; i < count; i++) begin
+            @(negedge pclk);
+            if (!c_wreset_n || c_wfull) begin
+                fail("capture not ready for an event after the quiet time");
+            end
+            sequence_number++;
+            c_wen   <= 1'b1;
+            c_wdata <= sequence_number;
+            event_expect.push_back(sequence_number);
+        end
+        @(negedge pclk);
+        c_wen <= 1'b0;
+    endtask
+
+    task automatic expect_counts(string when, int want_credits, int want_reads, int want_events,
+                                 int credits0, int reads0, int events0);
+        if (credits - credits0 != want_credits) begin
+            fail($sformatf("%s: %0d credits, expected %0d", when, credits - credits0, want_credits));
+        end
+        if (queue_reads - reads0 != want_reads) begin
+            fail($sformatf("%s: %0d input queue reads, expected %0d", when, queue_reads - reads0, want_reads));
+        end
+        if (events - events0 != want_events) begin
+            fail($sformatf("%s: %0d capture events, expected %0d", when, events - events0, want_events));
+        end
+    endtask
+
+    // kind 0: rst_fclk_n for four fclk periods; kind 1: rst_pclk_n for four pclk periods
+    task automatic trial(int kind, int phase);
+        int credits0;
+        int reads0;
+        int events0;
+
+        trial_errors = 0;
+
+        // Five lines and five events through, both FIFOs empty again
+        credits0 = credits;
+        reads0   = queue_reads;
+        events0  = events;
+        fork
+            write_lines(5);
+            write_events(5);
+        join
+        repeat (60) @(posedge fclk);
+        expect_counts("before the reset", 5, 5, 5, credits0, reads0, events0);
+
+        // The reset at the trial's phase
+        @(posedge fclk);
+        #(phase);
+        quiet = 1'b1;
+        if (kind == 0) begin
+            rst_fclk_pin_n = 1'b0;
+            #(4 * FCLK_PS);
+            rst_fclk_pin_n = 1'b1;
+        end else begin
+            rst_pclk_pin_n = 1'b0;
+            #(4 * PCLK_PS);
+            rst_pclk_pin_n = 1'b1;
+        end
+        repeat (QUIET) @(posedge fclk);
+        quiet = 1'b0;
+
+        // Three lines and three events after it
+        credits0 = credits;
+        reads0   = queue_reads;
+        events0  = events;
+        fork
+            write_lines(3);
+            write_events(3);
+        join
+        repeat (60) @(posedge fclk);
+        expect_counts("after the reset", 3, 3, 3, credits0, reads0, events0);
+
+        if (trial_errors != 0) begin
+            failing_trials++;
+        end
+    endtask
+
+    initial begin
+        int delay_ps;
+        int spread;
+        int window_ps;
+        if (!$value$plusargs("sync_delay=%d", delay_ps)) delay_ps = 0;
+        if (!$value$plusargs("sync_spread=%d", spread)) spread = 0;
+        if (!$value$plusargs("sync_window=%d", window_ps)) window_ps = 0;
+
+        repeat (8) @(posedge pclk);
+        rst_fclk_pin_n = 1'b1;
+        rst_pclk_pin_n = 1'b1;
+        repeat (QUIET) @(posedge fclk);
+
+        for (int kind = 0; kind < 2; kind++) begin
+            failing_trials = 0;
+            for (int i = 0; i < TRIALS; i++) begin
+                trial(kind, (i * FCLK_PS) / TRIALS);
+            end
+            $display("[fifo_reset] %s reset, wire delay %s%0d ps, late window %0d ps: %0d of %0d phases failed",
+                     (kind == 0) ? "fclk" : "pclk", (spread != 0) ? "0 to " : "", delay_ps, window_ps,
+                     failing_trials, TRIALS);
+            if (failing_trials == 0) begin
+                passed++;
+            end else begin
+                failed++;
+            end
+        end
+
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    // Stop a hung run
+    initial begin
+        #2s;
+        $display("[fifo_reset] time-out");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
+
+endmodule
