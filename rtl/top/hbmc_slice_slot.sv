@@ -49,7 +49,7 @@ module hbmc_slice_slot (
     logic [1:0] outstanding;
     logic [1:0] read_event;
     logic [1:0] read_fail;
-    logic       give_up;
+    logic [1:0] give_up;
     logic [1:0] replay_now;
     logic       poison;
     logic       abort_slot;
@@ -62,9 +62,12 @@ module hbmc_slice_slot (
     assign read_fail   = read_event & ~ecc_ok;
 
     // Decide between replay and poison
-    assign give_up    = write_seen | (retries_left == 2'd0);
-    assign replay_now = read_fail & {2{~give_up}};
-    assign poison     = (|read_fail & give_up) | (replay_hit & replay_cancel);
+    // Two fails in one cycle are taken as if half 0's came first: half 1
+    // gives up when half 0's replay takes the last one left.
+    assign give_up[0] = write_seen | (retries_left == 2'd0);
+    assign give_up[1] = give_up[0] | (read_fail[0] & (retries_left == 2'd1));
+    assign replay_now = read_fail & ~give_up;
+    assign poison     = (|(read_fail & give_up)) | (replay_hit & replay_cancel);
     assign abort_slot = chan_abort & busy & ~complete;
 
     // Enable the slot's flops
@@ -87,7 +90,7 @@ module hbmc_slice_slot (
             end else begin
                 busy           <= busy & ~release_done;
                 done           <= done | (write_tag & outstanding) | (read_event & ecc_ok)
-                                | (read_fail & {2{give_up}}) | ({2{replay_hit & replay_cancel}} & replay_clear)
+                                | (read_fail & give_up) | ({2{replay_hit & replay_cancel}} & replay_clear)
                                 | {2{abort_slot}};
                 replay_pending <= (replay_pending & ~({2{replay_hit}} & replay_clear) & ~{2{abort_slot}})
                                 | replay_now | {1'b0, push};
@@ -105,7 +108,7 @@ module hbmc_slice_slot (
                 write_seen   <= 1'b0;
                 status       <= allocate_status;
             end else begin
-                retries_left <= retries_left - 2'(|replay_now);
+                retries_left <= retries_left - 2'(replay_now[0]) - 2'(replay_now[1]);
                 write_seen   <= write_seen | write_granted;
                 status       <= status | {abort_slot, abort_slot | poison};
             end

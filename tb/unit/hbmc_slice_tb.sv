@@ -408,6 +408,7 @@ module hbmc_slice_tb;
     int ecc_allowed  [int];
     int ecc_returned [int];
     int reads_issued [int];
+    longint ecc_times [int][$];
     int replay_lines [int];
     int lines_seen   [int];
 
@@ -566,6 +567,7 @@ module hbmc_slice_tb;
                     ecc_allowed[key]--;
                 end
                 ecc_returned[key] = ecc_returned.exists(key) ? ecc_returned[key] + 1 : 1;
+                ecc_times[key].push_back($time);
                 reads_pending.delete(found);
             end
         end
@@ -577,6 +579,7 @@ module hbmc_slice_tb;
     int       releases   = 0;
     int       released_status [int];
     int       released_cycle  [int];
+    longint   released_time   [int];
     int       release_run  = 0;
     int       release_peak = 0;
     bit       held = 1'b0;
@@ -608,6 +611,7 @@ module hbmc_slice_tb;
                     end
                     released_status[record.request.host] = int'(rel_status);
                     released_cycle[record.request.host]  = fclk_cycle;
+                    released_time[record.request.host]   = $time;
                     granted[rel_slot].active = 1'b0;
                     releases++;
                 end
@@ -836,6 +840,56 @@ module hbmc_slice_tb;
         wait_quiet();
         expect_replays(host, 3);
         retry_limit = 2'd2;
+        end_case();
+    endtask
+
+    // Specification, Slots and replays: two fails applied in one cycle count
+    // as if applied one after the other, so a line gets at most RETRY_LIMIT
+    // replays whichever cycles its statuses share.
+    task automatic check_first_statuses_share(int host);
+        int k0 = half_key(host, 0);
+        int k1 = half_key(host, 1);
+        if (ecc_times[k0].size() == 0 || ecc_times[k1].size() == 0 || ecc_times[k0][0] != ecc_times[k1][0]) begin
+            fail($sformatf("host %0d: the first statuses of the two halves did not share a pclk cycle", host));
+        end
+    endtask
+
+    task automatic case_retry_same_cycle();
+        int host;
+        longint last_status;
+        begin_case("both halves fail in one cycle, replays within the limit");
+        for (int limit = 1; limit <= 3; limit++) begin
+            retry_limit = 2'(limit);
+            host = next_host;
+            plan(host, 0, "xxxxxx");
+            plan(host, 1, "xxxxxx");
+            void'(send(1'b0, 2'b11, POISONED));
+            wait_quiet();
+            check_first_statuses_share(host);
+            expect_replays(host, limit);
+            // released only once every replay has reported
+            last_status = 0;
+            for (int h = 0; h < 2; h++) begin
+                foreach (ecc_times[half_key(host, h)][i]) begin
+                    if (ecc_times[half_key(host, h)][i] > last_status) begin
+                        last_status = ecc_times[half_key(host, h)][i];
+                    end
+                end
+            end
+            if (!released_time.exists(host) || released_time[host] <= last_status) begin
+                fail($sformatf("host %0d released before its last replay reported", host));
+            end
+        end
+
+        // Both replays return ok
+        retry_limit = 2'd2;
+        host = next_host;
+        plan(host, 0, "xo");
+        plan(host, 1, "xo");
+        void'(send(1'b0, 2'b11, OK));
+        wait_quiet();
+        check_first_statuses_share(host);
+        expect_replays(host, 2);
         end_case();
     endtask
 
@@ -1235,6 +1289,7 @@ module hbmc_slice_tb;
         case_single_halves();
         case_replay_ok();
         case_retry_limit();
+        case_retry_same_cycle();
         case_write_after_read();
         case_replay_race();
         case_half_outstanding();
