@@ -38,11 +38,15 @@ layout:
 	$(MAKE) views-hbmc_chan
 	$(MAKE) views-hbmc CHAN_VIEWS=build/hbmc_chan/views
 
+# Every step runs, and the target fails when either level's sign-off or the
+# project's checks fail
 signoff: layout
-	-signoff run signoff/hbmc_chan.toml
-	python3 scripts/power_sources.py build/hbmc/6_final.def signoff/hbmc.power.toml
-	-signoff run signoff/hbmc.toml
-	$(MAKE) checks
+	status=0; \
+	signoff run signoff/hbmc_chan.toml || status=1; \
+	python3 scripts/power_sources.py build/hbmc/6_final.def signoff/hbmc.power.toml || status=1; \
+	signoff run signoff/hbmc.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # Pictures of a level from one of its databases: cells by unit with the
 # worst setup paths, global-route congestion and the clock tree by arrival
