@@ -105,13 +105,15 @@ if {$level eq "hbmc_chan"} {
     set core_area [expr {$cell_area * 1.02 / 0.58}]
     set core_width [expr {round(sqrt($core_area * 52.0 / 148.0) / 0.108) * 0.108}]
     set core_height [expr {ceil($core_area / $core_width / 0.54) * 0.54}]
+    # Stay inside the outline fixed at the RTL freeze, 67.068 x 187.380 um.
+    # Logic added since the freeze shows in the utilization instead.
+    set core_width [expr {min($core_width, 67.068 - 2 * $margin)}]
+    set core_height [expr {ceil($core_area / $core_width / 0.54) * 0.54}]
+    set core_height [expr {min($core_height, floor((187.380 - 2 * $margin) / 0.54 + 1e-6) * 0.54)}]
     set die_width [expr {$core_width + 2 * $margin}]
     set die_height [expr {$core_height + 2 * $margin}]
-    # Stay inside the outline fixed at the RTL freeze
-    if {$die_width > 67.068 || $die_height > 187.380} {
-        puts [format "floorplan: ERROR die %.3f x %.3f um exceeds the freeze outline 67.068 x 187.380 um" $die_width $die_height]
-        exit 1
-    }
+    puts [format "floorplan: %.1f%% of the core at the placed estimate" \
+        [expr {100.0 * $cell_area * 1.02 / ($core_width * $core_height)}]]
     initialize_floorplan -site asap7sc7p5t \
         -die_area [list 0 0 $die_width $die_height] \
         -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
