@@ -68,7 +68,7 @@ module hbmc_async_fifo #(
     // leading side's pointer at 0, as the crossings' delay is held within one
     // period. A side raises a new lead only once the other side has dropped
     // its confirmation of the last one, so every confirmation belongs to the
-    // lead that it ends.
+    // lead that it ends, and it stays in reset while it waits.
     hbmc_sync #(.WIDTH(2)) u_r_to_w (.clk(wclk), .d({rlead_q, rack_q}), .q({rlead_w, rack_w}));
     hbmc_sync #(.WIDTH(2)) u_w_to_r (.clk(rclk), .d({wlead_q, wack_q}), .q({wlead_r, wack_r}));
 
@@ -87,7 +87,7 @@ module hbmc_async_fifo #(
         wack_q    <= wfollow_q;
     end
 
-    assign wreset_n = wrst_n & ~wlead_q & ~wfollow_q;
+    assign wreset_n = wrst_n & ~wpend_q & ~wlead_q & ~wfollow_q;
 
     // Read side: the same
     assign rraise = (~rrst_n | rpend_q) & ~wack_r;
@@ -103,7 +103,7 @@ module hbmc_async_fifo #(
         rack_q    <= rfollow_q;
     end
 
-    assign rreset_n = rrst_n & ~rlead_q & ~rfollow_q;
+    assign rreset_n = rrst_n & ~rpend_q & ~rlead_q & ~rfollow_q;
 
     // Write side
     assign write_fire    = wen & ~wfull & wreset_n;

@@ -11,9 +11,16 @@
 // cycles after it rises nothing is written, and there must be no
 // line_credit pulse, no read from either FIFO and no capture event. Then
 // three lines and three events are written and must come out in order, with
-// three credits. Interface, Clocks and resets and Partition ports give the
-// rules. The synchronizers are hbmc_sync_model.sv, with a wire delay per bit
-// and a first stage that may resolve one edge late.
+// three credits. A second set of trials writes on without a pause and
+// pulls the pin low twice, the second time at a delay after the first
+// release that the trials sweep across the reset hand-over. After each fall
+// of the pin, the side in reset must never read an entry written before the
+// fall, and the input queue must return exactly one credit for each line
+// written after the fall and read, counted from when the reset has reached
+// its write side. Interface, Clocks and resets and
+// Partition ports give the rules. The synchronizers are hbmc_sync_model.sv,
+// with a wire delay per bit and a first stage that may resolve one edge
+// late.
 
 `timescale 1ps/1ps
 
@@ -157,6 +164,15 @@ module hbmc_fifo_reset_tb;
     endfunction
 
     // Monitors: count what comes out, and check data against what went in
+    bit      streaming = 1'b0;
+    bit      writing = 1'b0;
+    longint  cut_time = 0;
+    int      cut_kind = 0;
+    longint  queue_written [256];
+    longint  event_written [256];
+    int      credits_since_cut = 0;
+    bit      credit_window = 1'b0;
+    int      new_reads_since_cut = 0;
     bit      quiet = 1'b0;
     int      credits = 0;
     int      queue_reads = 0;
@@ -165,6 +181,17 @@ module hbmc_fifo_reset_tb;
     logic [7:0] event_expect [$];
 
     always_ff @(posedge fclk) begin
+        // After a pclk reset, the write side returns the credits of lines
+        // read before it until the reset reaches it, so count from then
+        if (streaming && !q_wreset_n) begin
+            credit_window = 1'b1;
+        end
+        if (streaming && credit_window && line_credit) begin
+            credits_since_cut++;
+        end
+        if (streaming && !c_rempty && cut_kind == 0 && $time > cut_time && event_written[c_rdata] < cut_time) begin
+            fail($sformatf("capture event %0h written before the fclk reset and read after it", c_rdata));
+        end
         if (line_credit) begin
             credits++;
             if (quiet) begin
@@ -173,7 +200,9 @@ module hbmc_fifo_reset_tb;
         end
         if (event_valid) begin
             events++;
-            if (quiet) begin
+            if (streaming) begin
+                // checked above against the time of its write
+            end else if (quiet) begin
                 fail($sformatf("capture event %0h after the reset, for no event written after it", event_data));
             end else if (event_expect.size() == 0) begin
                 fail($sformatf("capture event %0h that was never written", event_data));
@@ -189,7 +218,15 @@ module hbmc_fifo_reset_tb;
     always_ff @(posedge pclk) begin
         if (!q_rempty) begin
             queue_reads++;
-            if (quiet) begin
+            if (streaming && queue_written[q_rdata] > cut_time) begin
+                new_reads_since_cut++;
+            end
+            if (streaming && cut_kind == 1 && $time > cut_time && queue_written[q_rdata] < cut_time) begin
+                fail($sformatf("input queue line %0h written before the pclk reset and read after it", q_rdata));
+            end
+            if (streaming) begin
+                // checked above against the time of its write
+            end else if (quiet) begin
                 fail($sformatf("input queue read of %0h after the reset, for no line written after it", q_rdata));
             end else if (queue_expect.size() == 0) begin
                 fail($sformatf("input queue read of %0h that was never written", q_rdata));
@@ -236,6 +273,33 @@ module hbmc_fifo_reset_tb;
         @(negedge pclk);
         c_wen <= 1'b0;
     endtask
+
+    // Write on every cycle that the side is out of reset and not full
+    always @(negedge fclk) begin
+        if (writing) begin
+            if (q_wreset_n && !q_wfull) begin
+                sequence_number++;
+                q_wen   <= 1'b1;
+                q_wdata <= sequence_number;
+                queue_written[sequence_number] = $time + FCLK_PS / 2;
+            end else begin
+                q_wen <= 1'b0;
+            end
+        end
+    end
+
+    always @(negedge pclk) begin
+        if (writing) begin
+            if (c_wreset_n && !c_wfull) begin
+                sequence_number++;
+                c_wen   <= 1'b1;
+                c_wdata <= sequence_number;
+                event_written[sequence_number] = $time + PCLK_PS / 2;
+            end else begin
+                c_wen <= 1'b0;
+            end
+        end
+    end
 
     task automatic expect_counts(string when, int want_credits, int want_reads, int want_events,
                                  int credits0, int reads0, int events0);
@@ -301,6 +365,61 @@ module hbmc_fifo_reset_tb;
         end
     endtask
 
+    // Two resets of one pin, the second delay_ps after the input queue's
+    // side of that pin has left the first, while the other side may still
+    // be held by it. Both FIFOs are written on every cycle they can take an
+    // entry.
+    task automatic pulse_pin(int kind);
+        cut_time = $time;
+        cut_kind = kind;
+        credits_since_cut   = 0;
+        new_reads_since_cut = 0;
+        credit_window       = 1'b0;
+        if (kind == 0) begin
+            rst_fclk_pin_n = 1'b0;
+            #(4 * FCLK_PS);
+            rst_fclk_pin_n = 1'b1;
+        end else begin
+            rst_pclk_pin_n = 1'b0;
+            #(4 * PCLK_PS);
+            rst_pclk_pin_n = 1'b1;
+        end
+    endtask
+
+    task automatic trial_twice(int kind, int delay_ps, bit capture_side);
+        trial_errors = 0;
+        streaming = 1'b1;
+        writing   = 1'b1;
+        repeat (20) @(posedge fclk);
+        #(FCLK_PS / 3);
+        pulse_pin(kind);
+        case ({capture_side, kind[0]})
+            2'b00: wait (q_wreset_n);
+            2'b01: wait (q_rreset_n);
+            2'b10: wait (c_rreset_n);
+            2'b11: wait (c_wreset_n);
+        endcase
+        #(delay_ps);
+        pulse_pin(kind);
+        repeat (QUIET) @(posedge fclk);
+
+        // Stop writing and let both FIFOs empty
+        writing = 1'b0;
+        @(negedge fclk);
+        q_wen <= 1'b0;
+        @(negedge pclk);
+        c_wen <= 1'b0;
+        repeat (60) @(posedge fclk);
+        streaming = 1'b0;
+        if (credits_since_cut != new_reads_since_cut) begin
+            fail($sformatf("%0d credits after the second reset for %0d lines written after it and read",
+                           credits_since_cut, new_reads_since_cut));
+        end
+        if (trial_errors != 0) begin
+            failing_trials++;
+        end
+    endtask
+
     initial begin
         int delay_ps;
         int spread;
@@ -326,6 +445,24 @@ module hbmc_fifo_reset_tb;
                 passed++;
             end else begin
                 failed++;
+            end
+        end
+
+        for (int kind = 0; kind < 2; kind++) begin
+            for (int side = 0; side < 2; side++) begin
+                failing_trials = 0;
+                for (int i = 0; i < TRIALS; i++) begin
+                    trial_twice(kind, i * 10 + 3, side[0]);
+                end
+                $display("[fifo_reset] %s reset twice, the second 3 to %0d ps after the %s's %s side left the first: %0d of %0d failed",
+                         (kind == 0) ? "fclk" : "pclk", (TRIALS - 1) * 10 + 3,
+                         (side == 0) ? "input queue" : "capture",
+                         ((kind == 0) == (side == 0)) ? "write" : "read", failing_trials, TRIALS);
+                if (failing_trials == 0) begin
+                    passed++;
+                end else begin
+                    failed++;
+                end
             end
         end
 
