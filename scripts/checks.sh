@@ -41,6 +41,27 @@ must_fail() {
     fi
 }
 
+# Run one check that must fail on its bad input, with a FAIL line that
+# matches the pattern
+must_fail_on() {
+    local name=$1 pattern=$2
+    shift 2
+    echo "checks: $name must fail on '$pattern', log in $logs/$name.log"
+    if "$@" >"$logs/$name.log" 2>&1; then
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "    FAIL: passed a bad input"
+    elif ! grep -E "FAIL +.*$pattern" "$logs/$name.log" | head -n 3 | sed 's/^/    /' | grep -q .; then
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "    FAIL: failed, but not on '$pattern'"
+        tail -n 5 "$logs/$name.log" | sed 's/^/    /'
+    else
+        passed=$((passed + 1))
+        echo "    pass: failed as it must"
+    fi
+}
+
 openroad_script() {
     openroad -no_init -threads "${NUM_THREADS:-8}" -exit "$@"
 }
@@ -66,6 +87,7 @@ must_fail scan_enable_loose python3 scripts/check_scan_enable.py tests/cases/sca
 check layout_figures_hbmc_chan env LEVEL=hbmc_chan DB=build/hbmc_chan/6_final.odb openroad -no_init -exit scripts/layout_figures.tcl
 check layout_figures_hbmc env LEVEL=hbmc DB=build/hbmc/6_final.odb openroad -no_init -exit scripts/layout_figures.tcl
 must_fail layout_figures_tight env LEVEL=hbmc_chan DB=build/hbmc_chan/6_final.odb LIMITS=tests/cases/figures_tight.limits openroad -no_init -exit scripts/layout_figures.tcl
+must_fail_on layout_figures_insertion "insertion" env LEVEL=hbmc_chan DB=build/hbmc_chan/6_final.odb LIMITS=tests/cases/insertion_tight.limits openroad -no_init -exit scripts/layout_figures.tcl
 
 # Pin list of each level against the interface's port order
 check pin_list_hbmc_chan python3 scripts/pin_list.py build/hbmc_chan/6_final.def --out build/checks/pin_list_hbmc_chan
@@ -75,6 +97,7 @@ must_fail pin_list_order python3 scripts/pin_list.py tests/cases/pin_order_swapp
 # Flat timing across the hierarchy, both modes, SS, TT and FF
 check flat_timing bash scripts/flat_timing.sh signoff
 must_fail flat_timing_short env MODES=func CORNERS=SS SDC=tests/cases/flat_short_period.sdc bash scripts/flat_timing.sh signoff
+must_fail_on flat_timing_insertion "insertion" env MODES=func CORNERS=SS INSERTION_PS=100 bash scripts/flat_timing.sh signoff
 
 echo "checks: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

@@ -56,6 +56,7 @@ if {$parasitics eq "signoff"} {
     puts "  note  ESTIMATE: wires estimated from placement, not extracted; no figure here is a sign-off figure"
 }
 set sdc [setting SDC constraints/hbmc.$mode.sdc]
+set insertion_limit [setting INSERTION_PS 600.0]
 set out build/checks/flat/${parasitics}_${mode}_$corner
 if {[info exists ::env(SDC)]} {
     append out _[file rootname [file tail $sdc]]
@@ -365,28 +366,46 @@ foreach {delay label} {max setup min hold} {
 # Clock insertion across the levels, each register midway between early and late arrival
 if {$clocks_propagated} {
     foreach clock [all_clocks] {
-        set times [dict create top {} partitions {}]
+        # The SRAMs' clock pins are register pins in their Liberty view
+        set times [dict create top {} partitions {} SRAMs {}]
         foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
             set late [get_property $pin arrival_max_rise]
             set early [get_property $pin arrival_min_rise]
             if {![string is double -strict $late] || ![string is double -strict $early]} {
                 continue
             }
-            set level [expr {[string match u_chan* [get_full_name $pin]] ? "partitions" : "top"}]
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeregfile_64x64"} {
+                set level SRAMs
+            } elseif {[string match u_chan* [get_full_name $pin]]} {
+                set level partitions
+            } else {
+                set level top
+            }
             dict lappend times $level [expr {($late + $early) / 2.0}]
         }
         set all {}
         dict for {level values} $times {
             if {[llength $values]} {
-                puts [format "  info  %-6s insertion in the %-10s %.0f / %.0f / %.0f ps (min / mean / max, %d registers)" \
+                puts [format "  info  %-6s insertion in the %-10s %.0f / %.0f / %.0f ps (min / mean / max, %d sinks)" \
                     [get_name $clock] $level [tcl::mathfunc::min {*}$values] \
                     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values] [llength $values]]
                 lappend all {*}$values
             }
         }
+        # Insertion of fclk and of each pclk from the top's port, at its
+        # latest sink in either level (Specification, fclk insertion budget)
+        if {$mode eq "func" && [regexp {^(fclk|pclk[0-7])$} [get_name $clock]]} {
+            if {[llength $all]} {
+                verdict [expr {[tcl::mathfunc::max {*}$all] <= $insertion_limit}] \
+                    [format "insertion %-6s latest sink %.0f ps in both levels (at most %g ps)" \
+                        [get_name $clock] [tcl::mathfunc::max {*}$all] $insertion_limit]
+            } else {
+                fail "insertion [get_name $clock]: no sink with an arrival"
+            }
+        }
         # Skew per domain across the levels, measured as inside a partition
         # (scripts/layout_figures.tcl): the spread of arrival over every
-        # register of the domain, here in both netlists. The specification
+        # register and SRAM clock pin of the domain, here in both netlists. The specification
         # allows 100 ps; it sets none for the shift clock.
         if {[llength $all]} {
             set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]

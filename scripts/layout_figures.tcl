@@ -289,23 +289,39 @@ proc arrival {pin} {
     }
     return [expr {($late + $early) / 2.0}]
 }
-# Count the partitions and SRAMs apart from the registers, since their
-# Liberty views make their clock pins register pins
-set macro_masters {}
+# Insertion is judged at every sink of the clock: the registers and the
+# SRAMs' clock pins, which their Liberty views make register pins. A
+# partition's clock pin is not a sink, and the partition's registers are
+# judged from the top's port in flat timing.
+set partition_masters {}
+set sram_masters {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        dict set macro_masters [[$inst getMaster] getName] 1
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    if {[$master getName] eq "hbmc_chan"} {
+        dict set partition_masters [$master getName] 1
+    } else {
+        dict set sram_masters [$master getName] 1
     }
 }
 foreach clock $clocks {
     set name [get_name $clock]
     set times {}
+    set sram_times {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        if {[dict exists $macro_masters [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[dict exists $partition_masters $master]} {
             continue
         }
         set time [arrival $pin]
-        if {$time ne ""} {
+        if {$time eq ""} {
+            continue
+        }
+        if {[dict exists $sram_masters $master]} {
+            lappend sram_times $time
+        } else {
             lappend times $time
         }
     }
@@ -323,9 +339,16 @@ foreach clock $clocks {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set figures [format "%-6s insertion %.0f / %.0f / %.0f ps (min / mean / max, %d registers)" \
         $name $low $mean $high [llength $times]]
+    set sink_high $high
+    if {[llength $sram_times]} {
+        set sram_high [tcl::mathfunc::max {*}$sram_times]
+        set sink_high [expr {max($high, $sram_high)}]
+        append figures [format ", %.0f to %.0f ps at %d SRAM clock pins" \
+            [tcl::mathfunc::min {*}$sram_times] $sram_high [llength $sram_times]]
+    }
     if {[regexp {^(fclk|pclk[0-7]?)$} $name]} {
-        verdict [expr {$high <= [dict get $limits insertion_ps]}] \
-            [format "%s (at most %g ps)" $figures [dict get $limits insertion_ps]]
+        verdict [expr {$sink_high <= [dict get $limits insertion_ps]}] \
+            [format "%s; latest sink %.0f ps (at most %g ps)" $figures $sink_high [dict get $limits insertion_ps]]
     } else {
         puts "  info  $figures"
     }
