@@ -138,7 +138,7 @@ A request is in error when any parity bit is wrong, when ``addr[57:28]``
 differs from ``REGION_BASE``, or when ``mask`` is 0. Such a request is still
 steered to the channel that its address decodes to, takes a slot there, gets
 an allocation notice, never reaches the partition, and is released with
-status 2 (request error).
+status 2 (request error), even when its channel is closed.
 
 Allocation notice
 ^^^^^^^^^^^^^^^^^
@@ -462,7 +462,8 @@ Top registers (hop 0, fclk)
      - ``RETRY_LIMIT``
      - 1:0
      - 2
-     - replays of one half before the line is released poisoned
+     - replays of the line, both halves together, before it is released
+       poisoned. A line takes the value at its allocation
    * - 0x004
      - ``DRAIN_CYCLES``
      - 15:0
@@ -479,7 +480,8 @@ Partition registers (hop ``c+1``, pclk)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Timing fields are in pclk cycles. A command at cycle ``n`` and a later one at
-cycle ``m`` that the rule names must have ``m - n`` at least the field.
+cycle ``m`` that the rule names must have ``m - n`` at least the field. An
+interval that a command has started keeps the value in force at that command.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +535,7 @@ cycle ``m`` that the rule names must have ``m - n`` at least the field.
      -
      - 21:16
      - 3
-     - ``T_RRD_L``: ACT to ACT, same bank group, different bank
+     - ``T_RRD_L``: ACT to ACT, same bank group, the same bank included
    * -
      -
      - 29:24
@@ -574,18 +576,25 @@ cycle ``m`` that the rule names must have ``m - n`` at least the field.
      - 31:16
      - 400
      - ``RECOVERY``: cycles after a pclk reset before the first command
-       (PREA)
+       (PREA). A write during a recovery applies to it at once
    * - 0x005
      - ``REFRESH``
      - 11:0
      - 97
-     - ``T_REFI``: cycles between per-bank refreshes of one pseudo-channel
+     - ``T_REFI``: cycles between per-bank refreshes of one pseudo-channel.
+       Requests complete in bounded time for ``T_REFI`` at or above
+       ``(T_RAS + max(T_WR, T_RTP) + T_RP + T_RFC + T_RCD) / 32 + 1``. That
+       leaves a bank time to be closed, refreshed, opened and given its
+       column command before it falls due again, and the 1 covers the other
+       banks' refresh commands, which take the row slot first
    * -
      -
      - 23:16
      - 64
      - ``AGE_LIMIT``: cycles that an entry has been the oldest of its queue
-       after which it holds back every younger one
+       after which it holds back every younger one. The count does not run
+       while the entry's bank is due for a refresh or within ``T_RFC`` of its
+       REF
    * - 0x006
      - ``STATUS``
      - 5:0
@@ -666,7 +675,7 @@ every rule holds.
      - ``T_WR``
    * - ACT
      - ACT
-     - different bank, same bank group
+     - same bank group, the same bank included
      - ``T_RRD_L``
    * - ACT
      - ACT
@@ -711,8 +720,9 @@ back the banks due after it. A bank can still take a column command in the
 cycle in which it falls due, and its PRE then waits for ``T_RAS`` after its ACT
 and for ``T_WR`` or ``T_RTP`` after that column. So every bank is refreshed at
 least once in every ``32*T_REFI + T_RAS + max(T_WR, T_RTP) + T_RP`` cycles. The turn takes the banks ``{sid, ba, bg}`` in the
-order 0, 4, 8 to 28, then 1, 5 to 29, and so on to 31. It starts at bank 0
-after a reset and whenever ``REFRESH_EN`` is set. The bank groups are 8 per pseudo-channel:
+order 0, 4, 8 to 28, then 1, 5 to 29, and so on to 31. It starts at bank 0,
+which falls due ``T_REFI`` cycles after ``REFRESH_EN`` is set or the recovery
+after a reset ends. The bank groups are 8 per pseudo-channel:
 ``{sid, bg}``.
 
 Channel state
@@ -720,8 +730,9 @@ Channel state
 
 At the top, channel ``c`` is open when the top's ``ENABLE`` is 1, the
 partition's ``ENABLE`` is 1, ``rst_pclk<c>_n`` is high and the channel is not
-draining. A request granted to a closed channel takes a slot and is released
-at once with status aborted. It never reaches the partition.
+draining. A request without error that is granted to a closed channel takes
+a slot and is released at once with status aborted. It never reaches the
+partition.
 
 A channel is draining after an fclk reset until its partition reports its
 queues empty and the top has no read of it outstanding, and after a pclk
@@ -797,8 +808,9 @@ Requests that meet
        replayed
    * - replay
      - a failed half is read again only when no write to its channel has been
-       granted since the read was granted, and up to ``RETRY_LIMIT`` times. A
-       replay is queued behind every line granted before it
+       granted since the read was granted and the line has replays left
+       (``RETRY_LIMIT``). A replay is queued behind every line granted before
+       it
    * - both halves of a line
      - the line is released only after every requested half has reported,
        failed halves too. A line with a failed half is released poisoned only
@@ -809,15 +821,18 @@ Requests that meet
        of that half, or its status already taken) is dropped
    * - one bank, a row hit and an older miss
      - hits to an open row issue oldest first. Once the oldest entry of a
-       queue has waited ``AGE_LIMIT`` cycles, the queue issues commands only
+       queue reaches its ``AGE_LIMIT`` count, the queue issues commands only
        for that entry until it has issued, so every request completes in
-       bounded time
+       bounded time (see ``T_REFI`` for the least value that allows it). A PRE
+       for a miss waits while any queued entry hits the bank's open row,
+       unless the miss is the held oldest entry
    * - same bank, row and column in one queue
      - a younger entry never issues before an older one
    * - ring access during traffic
      - a write takes effect at one edge of its domain; requests decoded
-       before that edge use the old value, later ones the new. Which
-       requests fall on each side is free
+       before that edge use the old value, later ones the new, unless the
+       register's row says otherwise. Which requests fall on each side is
+       free
 
 Scan chains
 -----------

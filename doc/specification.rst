@@ -81,7 +81,7 @@ A line passes through the units below in order.
      - ``hbmc_chan``
      - pclk
      - picks the oldest issuable row hit for the column slot and the oldest
-       miss for the row slot, in one cycle
+       issuable miss for the row slot, in one cycle
    * - 10
      - ring node (one per level instance)
      - both
@@ -190,12 +190,13 @@ column slot takes, and a younger entry never issues before an older entry to
 the same bank, row and column.
 
 The column slot takes the oldest entry that hits its open row and whose
-column command is allowed. The row slot serves the oldest entry that misses,
-with an ACT for a closed bank or a PRE for a bank open on another row. Refresh
-has priority in the row slot. When the oldest entry of a queue has waited
-``AGE_LIMIT`` cycles, the queue issues commands only for that entry until it
-has issued, so a read behind a stream of writes, or a miss behind a stream of
-hits, completes in bounded time. Refresh goes on during the hold.
+column command is allowed. The row slot takes the oldest miss whose command is
+allowed, with an ACT for a closed bank or a PRE for a bank open on another row.
+Refresh has priority in the row slot. When the oldest entry of a queue reaches
+its ``AGE_LIMIT`` count (Interface, Partition registers), the queue issues
+commands only for that entry until it has issued, so a read behind a stream of
+writes, or a miss behind a stream of hits, completes in bounded time. Refresh
+goes on during the hold.
 
 Release pipeline
 ^^^^^^^^^^^^^^^^
@@ -263,8 +264,8 @@ parity bits. The state that changes during a line's life is kept in flops.
      - the half has reported
    * - replay pending (per half)
      - the half failed ECC and waits for a replay
-   * - retries
-     - replays made for the line
+   * - replays left
+     - replays that the line can still make
    * - write seen
      - a write to the channel was allocated after this read
    * - status
@@ -275,10 +276,10 @@ parity bits. The state that changes during a line's life is kept in flops.
 Join
 ^^^^
 
-At allocation a line request sets busy, write, mask and a status of ok, and
-clears the other flops. A request with an error, or one granted to a closed
-channel, is written into the SRAM and is complete at once with status 2 or 3.
-It never reaches the partition.
+At allocation a line request sets busy, write, mask, a status of ok and
+replays left (from ``RETRY_LIMIT``), and clears the other flops. A request
+with an error, or one granted to a closed channel, is written into the SRAM
+and is complete at once with status 2 or 3. It never reaches the partition.
 
 The completion capture delivers the partition's tags and the data path's ECC
 status to the slice as events, at most one entry per pclk cycle. Each event
@@ -293,10 +294,10 @@ names a slot and a half.
      - the half is done
    * - ECC ok
      - the half is done
-   * - ECC fail, write seen set or retries equal to ``RETRY_LIMIT``
+   * - ECC fail, write seen set or no replays left
      - the half is done and the line is poisoned
    * - ECC fail otherwise
-     - retries is incremented and the half waits for a replay
+     - replays left is decremented and the half waits for a replay
    * - any event for a half with nothing outstanding
      - dropped
 
