@@ -952,6 +952,9 @@ The input queue holds 32 lines. The sender counts credits: it starts with
 each ``line_credit`` pulse, and writes only while it has a credit. The
 partition registers every input on its own side. ``line_open`` and
 ``line_idle`` are synchronized from pclk and lag it by two to three fclk
-cycles. A pclk reset empties the input queue; the sender must then set its
-credit count back to 32 and write nothing until ``line_open`` is 1 again.
-Writes while the fclk side or the pclk side is in reset are dropped.
+cycles. A reset of either clock empties the input queue. After a pclk reset
+the sender must set its credit count back to 32 and write nothing until
+``line_open`` is 1 again. After a reset of either clock, ``line_credit``
+pulses only for lines written after it, and ``line_open`` and ``line_idle``
+stay 0 until the queue takes lines again. Writes while the fclk side or the
+pclk side is in reset are dropped.

@@ -301,6 +301,9 @@ names a slot and a half.
    * - any event for a half with nothing outstanding
      - dropped
 
+Fails of both halves in one cycle are applied half 0 first, so the line gets
+at most ``RETRY_LIMIT`` replays whichever cycles its statuses share.
+
 Events are dropped while the channel is in pclk reset or draining, but not
 while it is merely disabled.
 
@@ -724,8 +727,17 @@ by one of the wrappers below, and no other signal crosses a domain.
      - pin to each domain of each level
      - ``hbmc_reset_sync``
 
-The FIFOs use Gray-coded pointers and clear both sides when either side is
-in reset. The register handshake is four-phase. The address and data are
+The FIFOs use Gray-coded pointers, and a reset of either side clears both
+sides by a hand-over. The side in reset raises a lead, which holds the other
+side in reset through a synchronizer. The other side clears its pointer and
+confirms through a synchronizer back. The leading side keeps its pointer
+until the confirmation arrives, clears it one edge later, and leaves reset
+one edge after that once the other side's pointer reads 0. The following
+side leaves reset one edge after it sees the lead fall. Neither side sees
+the other's pointer move except by a write or a read made after the reset,
+so no credit and no completion event follows a reset. A side whose reset
+comes while the other side still confirms its last lead stays in reset until
+that confirmation has fallen and the new lead has run. The register handshake is four-phase. The address and data are
 held stable while the request is up and the read data while the
 acknowledge is up, so they need no synchronizer. The completion FIFO takes at
 most one entry per pclk cycle and is read every fclk cycle, so it cannot fill
