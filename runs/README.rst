@@ -393,6 +393,16 @@ marked n/a.
      - n/a
      - n/a
      - flow_check
+   * - U1
+     - both
+     - FIFO reset bench, slice bench's retry case
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fifo_reset
 
 Runs 1 to 3 had ``QUEUE_DEPTH`` 32 and a 16-line input queue; run 5 has 24
 and 32 lines. Sizes per run are in the size table of the README.

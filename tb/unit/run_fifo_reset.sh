@@ -46,7 +46,7 @@ total_passed=0
 total_failed=0
 for run in "${runs[@]}"; do
     read -r delay spread window seed kind <<<"$run"
-    log="$build/run_${delay}_${spread}_${window}.log"
+    log="$build/run_${delay}_${spread}_${window}_${seed}.log"
     set +e
     "$build/obj/Vhbmc_fifo_reset_tb" +verilator+seed+"$seed" +verilator+quiet \
         +sync_delay="$delay" +sync_spread="$spread" +sync_window="$window" 2>&1 \
