@@ -3842,6 +3842,42 @@ module hbmc_tb;
     progress($sformatf("ports open again, region %h, fold %b", region, fold));
   endtask
 
+  // fclk reset while the command queues of channel c hold lines and its input queue is empty. Lines offered to
+  // the channel from the first cycle after the reset must each be released after their own commands, whatever
+  // became of the lines queued before it, and the release checks judge that.
+  task automatic fclk_reset_with_queued_commands(int c);
+    int reset_edge;
+    int aborted_before;
+    progress($sformatf("fclk reset with lines in the command queues of channel %0d, lines offered to it at once", c));
+    traffic(8'hff, GEN_OFF, 8'hff, 0);
+    wait_ports_quiet(8'hff, 3000);
+    for (int k = 0; k < 3000 && busy_count[c] != 0; k++) wait_fclk(1);
+
+    // row misses in one bank of each pseudo-channel, about 140 pclk cycles apart
+    ring_write(c + 1, PART_TIMING0, {2'd0, 6'd4, 2'd0, 6'd63, 2'd0, 6'd40, 2'd0, 6'd40});
+    for (int k = 0; k < 20; k++) begin
+      directed[k % 4].push_back(plain_spec(address_in(c, 5'd3, 15'(100 + k), 5'(k)), 1'b1, 2'b11));
+    end
+    wait_ports_quiet(8'h0f, 3000);
+    wait_fclk(300);
+    progress($sformatf("%0d slots of channel %0d busy at the fclk reset", busy_count[c], c));
+    fclk_reset(6, 0.2);
+    reset_edge = fclk_edge;
+    aborted_before = status_count[STATUS_ABORTED];
+
+    ring_write(0, TOP_CTRL, 32'h1);
+    for (int k = 0; k < 64; k++) begin
+      directed[k % 4].push_back(plain_spec(address_in(c, 5'd9, 15'd7, 5'(k % 32)), 1'b1, 2'b11));
+    end
+    wait_ports_quiet(8'h0f, 30000);
+    for (int k = 0; k < 30000 && busy_count[c] != 0; k++) wait_fclk(1);
+    if (busy_count[c] != 0) report_error($sformatf("channel %0d still has %0d busy slots", c, busy_count[c]));
+    progress($sformatf("%0d of the 64 lines offered after the reset aborted, the rest released by fclk %0d (reset at %0d)",
+                       status_count[STATUS_ABORTED] - aborted_before, fclk_edge, reset_edge));
+    ring_write(c + 1, PART_TIMING0, PART_DEFAULT[1]);
+    wait_open(8'hff);
+  endtask
+
   task automatic test_reset_fclk();
     bring_up(5'd9);
     ring_write(4, PART_REFRESH, {8'd0, 8'd60, 4'd0, 12'd97});
@@ -3870,6 +3906,9 @@ module hbmc_tb;
 
     fclk_reset_with_waiting_lines(5);
     reprogram_after_fclk_reset(5'd12);
+    wait_fclk(100);
+
+    fclk_reset_with_queued_commands(1);
     wait_fclk(100);
   endtask
 
