@@ -112,7 +112,7 @@ that measured them.
 | scan flush through every chain | all chains | partition 6 of 6 (run 9); top with its partitions 65 of 65 (run 17) | routed netlists |
 | reset X check | no unknown control output | partition passes (run 9); top passes (run 17) | routed netlists |
 | pin list against the interface's order | every pin in order | partition passes, 246 pins (run 9) | `scripts/pin_list.py` on the routed DEF |
-| mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20; top 28 of 30 and 18 of 20 | CI on 09ab05d |
+| mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | `signoff run --only ...mutants` on the present RTL |
 | line and branch coverage | 90% | partition 99.3% / 97.6% (run 9); top passes in CI | run 9, CI |
 
 The partition came out about twice its estimate and the top about five
@@ -192,7 +192,10 @@ proves the shift-mode false paths to D pins (`scripts/check_scan_enable.py`),
 the pin list of each level against the interface's order
 (`scripts/pin_list.py`), and flat timing across both levels with the skew per domain across them
 (`scripts/flat_timing.sh`), each with a
-bad input that must fail. It runs
+bad input that must fail. Insertion is judged at every sink: the registers
+and the SRAM clock pins in the layout figures, and the registers of both
+levels from the top's port in flat timing. Every step runs, and the target
+fails when either level's sign-off or the project's checks fail. It runs
 outside CI and takes hours: the partition's half alone, from an empty build
 folder to its views, took 3 h 33 min at 12 threads (run 9 rebuilt,
 `runs/partition_run9.rst`), and the top's stages to global route took about
@@ -217,6 +220,14 @@ congestion and its clock tree by arrival (`scripts/picture_data.tcl`,
 testbench's runs with probes on the partitions' input queue and command
 queue writes, and checks the request's five edges into its input queue and
 the command pick against the specification.
+
+`make unit-fifo-reset` (part of `make unit`) holds both dual-clock FIFOs
+with their instances' parameters and clocks, pulls each reset pin low for
+four periods at phases swept over one fclk period, once and twice in
+succession, with a synchronizer model that adds wire delay and resolves one
+edge late, and checks that no credit, read or event follows a reset for an
+entry written before it (`runs/fifo_reset.rst`). One run, with bit-to-bit
+skew up to 900 ps, is a listed miss (see Open items).
 
 Other targets: `make place` (both levels through placement),
 `make abstract-hbmc_chan` (the partition's LEF and Liberty from its
@@ -280,9 +291,19 @@ CI, under five minutes each).
   holds the WR back for `T_RTW`. That last case fails on a copy of the
   command queue whose entry 0 is never taken as the predecessor of a new
   entry (six of eight channels report the RD issued before its WR), and
-  passes on the RTL (bench build of this commit, `+test=starve`, 2.1 s). CI on 09ab05d (a clean clone
-  with an empty HOME) catches 28 of 30 and 18 of 20 in control at the top
-  and 29 of 30 and 19 of 20 in the partition. The six left change no port
+  passes on the RTL (bench build of this commit, `+test=starve`, 2.1 s).
+  On the present RTL (`signoff run --only
+  lock,design,bench,mutants,coverage`, `build/signoff/fn_chan` and
+  `fn_top`) the sign-off catches 27 of 30 and 18 of 20 in control at the
+  top and 29 of 30 (two more proved equivalent) and 18 of 20 in the
+  partition. Two survivors are new with the reset hand-over and its
+  sample. One is the read side's pending flag (partition 107, see above).
+  The other is `idle_q` without the command queues' empty flags (top 22),
+  which is argued equivalent: an fclk reset reaches the partition's read
+  side through the hand-over, which flushes the command queues while the
+  queue's write side holds `line_idle` at 0. The bench's new last phase of
+  `+test=reset_fclk` (an fclk reset with 18 lines waiting in channel 1's
+  command queues) passes on that mutant too. The others change no port
   under the specification. The drain count's reset value is reloaded from
   `DRAIN_CYCLES` before anything reads it, no state reaches the ring
   node's default branch, a slot's update enable held at 1 loads only what
@@ -293,7 +314,22 @@ CI, under five minutes each).
   could hold back, which follows `RECOVERY`, the PREA and `T_RP`; the
   second only while these cover the `T_RRD` of the last ACT before the
   reset, which the DRAM needs across the reset anyway. The sign-off has not
-  proved these six equivalent.
+  proved these eight equivalent.
+- Credit count under bit skew (listed miss of `make unit-fifo-reset`):
+  the input queue's write side returns one `line_credit` pulse for each
+  change of its synchronized copy of the read pointer, so two read steps
+  that reach it within one fclk period, which a bit-to-bit skew of more
+  than about 300 ps on that crossing allows, return one credit for two
+  entries. The crossing's constraint bounds each bit to one fclk period
+  and not the skew between bits. With a delay drawn for each bit from 0 to
+  900 ps, 293 of 300 fclk and 110 of 300 pclk trials lose a credit
+  (`runs/fifo_reset.rst`). A lost credit lowers the channel's count until
+  its next reset.
+- Reset hand-over, read side's pending flag: a stuck-at-0 fault on it
+  survives the partition's mutants (107) and the FIFO reset bench. It is
+  argued unobservable under the design's clocks, since the write side adds
+  entries only after dropping its confirmation of the last lead, which
+  reaches the read side well inside the read side's own reset; not proved.
 - Scan capture mode is not defined: in a capture cycle on sclk the
   cross-tree paths would miss hold, so ATPG must mask the crossing flops.
 - A whole `make signoff` from an empty build folder does not fit in one
