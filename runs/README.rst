@@ -353,6 +353,16 @@ marked n/a.
      - n/a
      - n/a
      - top_layout
+   * - 27p
+     - ``hbmc``
+     - placement trial of the repaired RTL on partition run 10's placement views, 3 threads
+     - -2.1 / 0 (placed)
+     - -14.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top_layout
    * - B1
      - ``hbmc``
      - bench, clock gates in the RTL
