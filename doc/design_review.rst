@@ -517,3 +517,47 @@ design work began.
        endpoints after the repair, none on the arbitration (all behind
        request and release inputs)
      - fixed at global route; not yet shown routed
+   * - L24
+     - A four-cycle fclk reset could let the input queue's write side leave
+       reset before the read side had cleared its pointer (about 22 ps of
+       margin in zero-delay simulation), so ``wfreed`` pulsed after the
+       reset for entries never written after it and the crossbar's count
+       rose above 32. The completion capture's FIFO popped stale events by
+       the same race.
+     - Each side of ``hbmc_async_fifo`` leads a reset of the whole FIFO
+       from its own reset, holds the other side in reset until it confirms,
+       keeps its own pointer until then and leaves reset only once the
+       other side's pointer reads 0; a side waiting to lead stays in
+       reset. The partition reads closed and busy until the queue's write
+       side is out of reset.
+     - FIFO reset bench (``make unit-fifo-reset``): 26 of 60 sets fail
+       before the repair, 0 after it; partition run 10
+     - fixed; the credit count under bit skew stays a listed miss
+   * - L25
+     - A read whose two halves failed ECC in the same pclk cycle got one
+       replay more than ``RETRY_LIMIT``, since the slot decided once for
+       both halves and counted one replay.
+     - Each half gives up on its own, half 1 when half 0's replay takes the
+       last one left, and the count drops by the replays made.
+     - slice bench, "both halves fail in one cycle": 2, 3 and 4 replays for
+       limits 1 to 3 before, 1, 2 and 3 after
+     - fixed
+   * - L26
+     - The layout figures left every macro's clock pin out of the only
+       insertion verdict, and flat timing gave none, so a routed top whose
+       SRAM clock pins or partition registers arrived at 640 ps would have
+       passed every check (top run 17 read 735 ps at the SRAM clock pins).
+     - The layout figures judge the latest sink among registers and SRAM
+       clock pins, and flat timing the latest arrival from the top's port
+       over both levels' registers and the SRAM clock pins, each against
+       600 ps and each shown failing on a 100 ps limit.
+     - partition run 10's tree database: passes at 600 ps, fails at 100 ps
+     - fixed in the checks; the top's routed figure is open
+   * - L27
+     - ``make signoff`` dropped the exit status of both ``signoff run``
+       lines, so a SIGNOFF FAIL of either level left the target passing if
+       the project's checks passed.
+     - Every step still runs, and the target fails when any of them fails.
+     - seen: the recipe on a tree without layouts ended in error after the
+       top's SIGNOFF FAIL
+     - fixed
