@@ -333,6 +333,16 @@ marked n/a.
      - 0 (router, sign-off DRC)
      - 7,308 routed
      - partition_run9
+   * - 10
+     - ``hbmc_chan``
+     - detailed route, fill, GDS, views, whole sign-off on the RTL with the reset hand-over; 67.068 x 187.380 um
+     - 0 / -3.5 placed; met routed (+5.9 ps at SS after 2 swaps)
+     - 0 after the ECO
+     - -2.6 ps at FF in shift mode on 2 scan inputs (pending); functional met (+2.7 ps at FF)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 7,335 routed
+     - partition_run10
    * - 25
      - ``hbmc``
      - run 24 on the rebuilt partition views, 14 threads; placement, tree stage not finished when recorded

@@ -19,28 +19,30 @@ band of top logic along the south edge, drawn with M1 to M3, and the SRAMs
 as dark blocks at the end of each partition away from the centre. It is
 made by `scripts/layout_picture.py` from the database's DEF.
 
-**Status: the partition is signed off, the top is not.** The RTL was frozen
-at 6e0397e (Specification, section RTL freeze); since then the
+**Status: neither level is signed off on the present RTL.** The RTL was
+frozen at 6e0397e (Specification, section RTL freeze); since then the
 auto-precharge pin has left both levels, the release port and
-`req<i>_ready` come from registers, and the crossbar's arbitration state
+`req<i>_ready` come from registers, the crossbar's arbitration state
 loads only from registered copies at the centre (review table, L7, L13 and
-L14). The outlines stay those of the freeze (67.068 x 187.380 um and
-568.620 x 239.220 um).
+L14), the dual-clock FIFOs cross a reset by a hand-over and a read whose
+two halves fail in one cycle counts two replays (L24 and L25). The
+outlines stay those of the freeze (67.068 x 187.380 um and 568.620 x
+239.220 um).
 
-The partition of run 9 (`runs/partition_run9.rst`) was routed without a
-router violation in 2 h 10 min at 12 threads and reads `SIGNOFF PASS
-hbmc_chan: 27 passed` in its whole sign-off run (`signoff run
-signoff/hbmc_chan.toml -j 8 --record`, `build/signoff/chan_run9`). It was
-built again from the committed files with an empty build folder on a new
-machine (`make views-hbmc_chan NUM_THREADS=12`, 3 h 33 min): every figure
-the two builds share came out the same, and its sign-off again reads
-`SIGNOFF PASS hbmc_chan: 27 passed` with the recorded figures unchanged
-(`build/signoff/chan_run9r`). Its
-layout was built by the flow at commit afb5308, and the later commits change
-only the top's branch of the tree stage. The project's own checks pass on
-its routed netlist: scan flush through all six chains, the four-state reset
-check, the scan enable of all 7,114 scan flops, the layout figures and the
-pin list.
+The partition of run 10 (`runs/partition_run10.rst`) is the present RTL
+through the committed flow (`make views-hbmc_chan NUM_THREADS=12`), routed
+without a router violation in 4,988 s at 12 threads. Its whole sign-off
+(`signoff run signoff/hbmc_chan.toml -j 6 --record`,
+`build/signoff/chan_run10`) passes every check but one: `SIGNOFF FAIL
+hbmc_chan: 26 passed; failed: slack`, with hold -2.6 ps at FF in shift
+mode on two scan inputs into flops behind clock gates, which the flow's
+OpenROAD sessions cannot time (no clock through a clock gate with `scan_en`
+held at 1). The miss stands in `signoff/pending`, so the slack check reads
+OPEN (`build/signoff/chan_run10_slack`). The project's own checks pass on
+its routed netlist and database: scan flush through all six chains, the
+four-state reset check, the scan enable of all 7,130 scan flops, the layout
+figures and the pin list. Partition run 9 passed its whole sign-off
+(`SIGNOFF PASS hbmc_chan: 27 passed`) on the RTL before the hand-over.
 
 The top has not been signed off on the present RTL and flow. Top run 17
 (the frozen RTL, `runs/top_layout.rst`) read `SIGNOFF OPEN` with size,
@@ -85,35 +87,35 @@ that measured them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained line rate (`bench_line_rate_pct`) | at least 90% | 85.0%; the workload's bound is 91.1% for any pick under the rules and 88.4% for the specified pick (`model/line_rate_bound.py`) | bench `+test=workload` in the sign-off of partition run 9 |
+| sustained line rate (`bench_line_rate_pct`) | at least 90% | 85.0%; the workload's bound is 91.1% for any pick under the rules and 88.4% for the specified pick (`model/line_rate_bound.py`) | bench `+test=workload` in the sign-off of partition run 10 |
 | pick order (`bench_max_pick_order_late_cycles`) | 0 | 0 | the same |
 | request into its input queue | within five fclk cycles of acceptance | exactly 5 edges for every request granted at once, at most 3 edges after the grant for every request (workload: 7,205 and 12,217 lines) | latency bench `make unit-latency`, run B3 (`runs/latency.rst`) |
 | command pick | one pclk cycle, row hits back to back | a ready resident row hit issued at the next edge unless a refresh held it (workload 366 of 394, 28 held); a new half issues 2 edges after its queue write, because its row compare is registered the cycle before the pick | latency bench, run B3 |
-| partition cells | about 24,000 (`cells` 98,000 from the freeze) | 49,003 synthesized, 52,036 placed, at `QUEUE_DEPTH` 24 | run 9 |
+| partition cells | about 24,000 (`cells` 98,000 from the freeze) | 49,412 synthesized, 52,222 placed, at `QUEUE_DEPTH` 24 | run 10 |
 | top cells (partitions apart) | about 17,000 (`cells` 200,000 from the freeze) | 104,699 synthesized, 111,047 placed | run 21 |
-| outline, `die_area_um2` goal | partition 12,568 um2, top 136,026 um2, about 2.5:1, long edge south | partition 67.068 x 186.840 um (12,531 um2); top 568.620 x 239.220 um (136,025 um2, 2.38:1) | runs 9 and 20 |
-| partition utilization, judged at placement | 58% within 2 points | 58.6% placed; 61.3% after the tree, 61.5% routed | run 9 |
+| outline, `die_area_um2` goal | partition 12,568 um2, top 136,026 um2, about 2.5:1, long edge south | partition 67.068 x 187.380 um (12,567 um2); top 568.620 x 239.220 um (136,025 um2, 2.38:1) | runs 10 and 20 |
+| partition utilization, judged at placement | 58% within 2 points | 58.7% placed | run 10 |
 | top utilization beside the partitions, judged at placement | 53% within 2 points | 54.8% placed (run 21); 58.1% after the tree (run 20) | runs 20 and 21 |
-| partition setup and hold, routed and extracted, both modes | no violation | met at SS, TT and FF (setup +3.3 ps at SS, hold +2.3 ps at FF in shift mode) | run 9, whole sign-off |
-| partition routing, DRC, LVS trace | 0 violations, no class beyond a stock block's | 0 router violations, DRC passes, 0 shorts and 0 opens | run 9, whole sign-off |
-| partition clock slew at TT, slew at SS | 60 ps, 320 ps | 49.9 ps; 283 ps | run 9, whole sign-off |
-| partition static IR drop | 0.5% | 0.19% VDD, 0.22% VSS | run 9, whole sign-off |
-| hold buffers and delay cells | under 8% of cell area | partition 0.65% (scan shift 0.47%, boundary 0.13%) routed (run 9); top 6.98% after the tree (run 17) | runs 9 and 17 |
-| skew inside the partition | 80 ps | fclk 19, pclk 45, rclk 5 ps | run 9, `scripts/layout_figures.tcl` on the routed database |
-| fclk and pclk insertion | at most 600 ps | partition 219 / 370 ps (run 9); top fclk 735 ps at the SRAM clock pins routed (run 17); with the trunk, fclk 471.9 to 515.6 ps across both levels and pclk at most 588.2 ps after the tree, before routing (run 21) | runs 9, 17 and 21 |
+| partition setup and hold, routed and extracted, both modes | no violation | setup +5.9 ps at SS, functional hold +2.7 ps at FF; shift-mode hold -2.6 ps at FF on 2 scan inputs (pending) | run 10, whole sign-off |
+| partition routing, DRC, LVS trace | 0 violations, no class beyond a stock block's | 0 router violations, DRC passes, 0 shorts and 0 opens | run 10, whole sign-off |
+| partition clock slew at TT, slew at SS | 60 ps, 320 ps | 47.9 ps; 295 ps | run 10, whole sign-off |
+| partition static IR drop | 0.5% | 0.20% VDD, 0.27% VSS | run 10, whole sign-off |
+| hold buffers and delay cells | under 8% of cell area | partition 0.64% routed (run 10); top 6.98% after the tree (run 17) | runs 10 and 17 |
+| skew inside the partition | 80 ps | fclk 13, pclk 45, rclk 5 ps | run 10, `scripts/layout_figures.tcl` on the routed database |
+| fclk and pclk insertion | at most 600 ps | partition 217 / 369 ps at the latest sink (run 10); top fclk 735 ps at the SRAM clock pins routed (run 17); with the trunk, fclk 471.9 to 515.6 ps across both levels and pclk at most 588.2 ps after the tree, before routing (run 21); top not routed on the present RTL (pending) | runs 10, 17 and 21 |
 | skew per domain across levels | 100 ps | fclk 233 ps at SS routed (run 17, flat timing); after the tree with the trunk, fclk 43.8 ps, port registers 20.8 ps, pclk 86.4 to 110.6 ps, rclk 129.0 ps (run 21, SS, before routing) | runs 17 and 21 |
-| SLVT share | at most 35% | partition 3.30% routed (run 9); top 5.02% after the ECO (run 17) | runs 9 and 17 |
+| SLVT share | at most 35% | partition 2.80% routed (run 10); top 5.02% after the ECO (run 17) | runs 10 and 17 |
 | top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -1.6 / met | run 22 |
 | top setup and hold after the clock tree | no violation | met at SS, TT and FF for every clock (fclk +21.5 ps worst setup, at `rel5_ready`) | run 26 |
 | top global route | 0 overflow, no violation | 0 overflow at 34.89% usage; fclk -33.3 ps setup over 107 endpoints after its repair (-140.4 ps before), port and crossbar registers at the centre to slices' grant context; hold -4.7 ps on one fclk endpoint, -1.7 ps on one rclk endpoint; pclk met (run 26). Run 24: -23.2 ps over 85 endpoints behind request and release inputs; run 21 -56.4 ps; run 22 20 overflows; run 23 did not converge | runs 21 to 26 |
 | top setup and hold, routed and extracted | no violation | fclk -109.6 ps setup, -111.1 ps hold at SS on the frozen RTL | run 17, whole sign-off |
 | top global-route overflow and routing | 0 | 0 overflow and 0 router violations on the frozen RTL | run 17 |
 | top static IR drop | 2.0% | 7.37% (run 17); 1.88% VDD and 1.96% VSS with the present grid on run 17's routed database (run 17g) | runs 17 and 17g |
-| scan flush through every chain | all chains | partition 6 of 6 (run 9); top with its partitions 65 of 65 (run 17) | routed netlists |
-| reset X check | no unknown control output | partition passes (run 9); top passes (run 17) | routed netlists |
-| pin list against the interface's order | every pin in order | partition passes, 246 pins (run 9) | `scripts/pin_list.py` on the routed DEF |
+| scan flush through every chain | all chains | partition 6 of 6 (run 10); top with its partitions 65 of 65 (run 17) | routed netlists |
+| reset X check | no unknown control output | partition passes (run 10); top passes (run 17) | routed netlists |
+| pin list against the interface's order | every pin in order | partition passes, 246 pins (run 10) | `scripts/pin_list.py` on the routed DEF |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | `signoff run --only ...mutants` on the present RTL |
-| line and branch coverage | 90% | partition 99.3% / 97.6% (run 9); top passes in CI | run 9, CI |
+| line and branch coverage | 90% | partition 99.3% / 97.6% (run 10); top passes in CI | run 10, CI |
 
 The partition came out about twice its estimate and the top about five
 times. The estimates assumed about 2.5 cells per state flop; the scheduler's
@@ -240,7 +242,13 @@ CI, under five minutes each).
   top are still those of run 17 on the frozen RTL: fclk setup -109.6 ps and
   hold -111.1 ps at SS, fclk port skew 116.9 ps and clock slew 321.4 ps at
   TT, IR drop 7.37%, slew at the test clock muxes and on `scan_en`, and the
-  partition's master with the older obstructions (`signoff/pending`).
+  partition's master with the older obstructions (`signoff/pending`). The
+  repaired RTL has been placed at the top only as trial 27p, on run 10's
+  placement views (fclk -2.1 ps placed). Its centre, 10 to 20 um above the
+  south edge among the crossbar's held columns, reaches 81% cell area in 10
+  um bins; padding the centre's cells or a density target of 0.60 moved
+  that by 2 points at most (`runs/top_layout.rst`), and run 26's detailed
+  route of that centre needed about 7.5 hours.
 - Top setup: with the crossbar's state held at the centre (run 21) the
   credit loop is gone, but the global route of run 21 misses fclk by
   56.4 ps on the slices' clock-gate enables, because a slice's drain state
@@ -265,9 +273,14 @@ CI, under five minutes each).
   partitions' clock pins get buffers of their own (run 21: 72.3 ps at SS at
   global route). After run 21's tree, pclk spreads 86 to 111 ps and rclk
   129 ps across both levels at SS, against 100 ps. Routed figures are open.
-- Partition hold in flat timing: partition run 9 holds +2.3 ps at FF in
-  shift mode alone, less than the few picoseconds by which a block's hold
-  can read worse in flat timing. Flat timing of the present top has not
+- Partition hold in shift mode: partition run 10 misses hold by 2.6 ps at
+  FF on two scan inputs into flops behind clock gates (`signoff/pending`).
+  The flow repairs shift-mode hold in OpenROAD, whose timer passes no clock
+  through a clock gate while `scan_en` is held at 1, so it never sees those
+  paths, and their cells are RVT already, so the routed ECO cannot slow
+  them. The fix belongs to the tree stage and needs a new layout from
+  there. Its functional hold is +2.7 ps at FF, less than the few
+  picoseconds by which a block's hold can read worse in flat timing. Flat timing of the present top has not
   been run.
 - Top IR drop: the present grid gives 1.88% on VDD and 1.96% on VSS on run
   17's routed database (run 17g), with little margin, and has not been
