@@ -77,7 +77,10 @@ source flow/scan_order.tcl
 reorder_scan_chains $block $out/scan_chains.txt 20000
 write_db $out/4_cts_tree.odb
 
-# Count the port budgets from the built tree's mean arrival
+# Count the port budgets from the built tree's mean arrival. The wires are
+# estimated first, since the SDC picks its reference register when it is
+# read, as the sign-off does on its extraction.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports -quiet {test_mode scan_en sclk}]

@@ -38,16 +38,17 @@ puts "eco_apply: $count cells swapped in place, $skipped resized cells left out"
 # the router's minimum-area patches from the DEF (partition run 8)
 write_db $out/5_4_eco.odb
 
-# Time the swapped layout on its own extraction
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
+# Time the swapped layout on its own extraction, read before the
+# constraints as in flow/eco_vt.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_4_eco.spef
 foreach corner_name $corners {
     read_spef -corner $corner_name $out/5_4_eco.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 source flow/report.tcl
 report_clock_slacks eco-after
 puts "eco_apply: [expr {[clock seconds] - $start}] s"

@@ -7,16 +7,18 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}]
 
-# Time the extracted layout
-set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
-set_propagated_clock [all_clocks]
+# Time the extracted layout. The parasitics come before the constraints,
+# since the SDC picks the register that its port budgets count from when it
+# is read, as the sign-off does with its extraction loaded.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_4_eco_before.spef
 foreach corner_name $corners {
     read_spef -corner $corner_name $out/5_4_eco_before.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
 source flow/report.tcl
 report_clock_slacks eco-before
 

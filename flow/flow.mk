@@ -92,7 +92,7 @@ scan-hbmc_chan scan-hbmc: scan-%: place-%
 
 .PHONY: cts-hbmc_chan cts-hbmc
 cts-hbmc_chan cts-hbmc: cts-%: scan-%
-	$(call stage,$*,cts,4_cts.odb,build/$*/4_1_scan.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/cts.tcl flow/input_hold.tcl flow/split_gates.tcl flow/clock_trunk.tcl flow/scan_order.tcl flow/hold_shift.tcl constraints/$*.shift.sdc,\
+	$(call stage,$*,cts,4_cts.odb,build/$*/4_1_scan.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/cts.tcl flow/input_hold.tcl flow/split_gates.tcl flow/clock_trunk.tcl flow/scan_order.tcl flow/hold_shift.tcl flow/shift_sdc.tcl constraints/$*.shift.sdc,\
 		CORNERS="SS TT FF" $(OPENROAD) flow/cts.tcl && CORNERS="SS TT FF" $(OPENROAD) flow/hold_shift.tcl)
 
 # Global route and its repair: in one process for the partition, in two
@@ -112,8 +112,8 @@ route-hbmc_chan route-hbmc: route-%: grt-%
 
 .PHONY: eco-hbmc_chan eco-hbmc
 eco-hbmc_chan eco-hbmc: eco-%: route-%
-	$(call stage,$*,eco,5_4_eco.odb,build/$*/5_3_fill.odb $(SDC_$*) $(FLOOR_$*) $(STAGE_TCL) flow/eco_vt.tcl flow/eco_hold.tcl flow/eco_apply.tcl,\
-		CORNERS="SS FF" $(OPENROAD) flow/eco_vt.tcl && CORNERS="SS FF" $(OPENROAD) flow/eco_apply.tcl)
+	$(call stage,$*,eco,5_4_eco.odb,build/$*/5_3_fill.odb $(SDC_$*) constraints/$*.shift.sdc $(FLOOR_$*) $(STAGE_TCL) flow/eco_vt.tcl flow/eco_hold.tcl flow/eco_apply.tcl flow/eco_shift.tcl flow/shift_sdc.tcl,\
+		CORNERS="SS FF" $(OPENROAD) flow/eco_vt.tcl && CORNERS="SS FF" $(OPENROAD) flow/eco_apply.tcl && CORNERS="SS FF" $(OPENROAD) flow/eco_shift.tcl)
 
 .PHONY: final-hbmc_chan final-hbmc
 final-hbmc_chan final-hbmc: final-%: eco-%

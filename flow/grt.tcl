@@ -21,6 +21,10 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+# The SDC picks the register that its port budgets count from when it is
+# read, so the placement's wires are estimated first, as the sign-off reads
+# its extraction first
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 unset_case_analysis [get_ports -quiet {test_mode scan_en sclk}]

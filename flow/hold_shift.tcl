@@ -14,8 +14,15 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}]
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+# Estimate the wires before reading the constraints, since the SDC picks the
+# register that its port budgets count from when it is read, and the
+# sign-off picks it with its extraction loaded. Read before any parasitics,
+# partition run 10's routed database put that register 7.5 ps later at FF
+# than the sign-off did.
+estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc constraints/$level.shift.sdc
+source flow/shift_sdc.tcl
+read_sdc [shift_sdc_for_flow $level $out]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -31,6 +38,20 @@ proc hold_cells {block} {
 }
 set before [hold_cells $block]
 report_worst_slack -min -digits 1
+
+# Give the partition's scan inputs their hold delay at the pin, with a
+# margin for the wires from the pin. Partition run 10 read scan_in1 and
+# scan_in3 at +13.3 and +12.0 ps at FF at this stage (scan_en free, the
+# reference picked on the estimate) and at -2.6 and -2.5 ps on its routed
+# extraction: the estimate counts their short wires from the pin slower than
+# the extraction does, and their flops' clock arrived 5.5 ps later once
+# routed. 25 ps leaves about 10 ps over that loss.
+if {$level eq "hbmc_chan"} {
+    source flow/input_hold.tcl
+    place_input_hold_cells $block {scan_in*} 25
+    detailed_placement
+    estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 detailed_placement
 check_placement
