@@ -32,6 +32,22 @@ proc input_hold_cells {need} {
     return $cells
 }
 
+# Connect a cell's power and ground pins to VDD and VSS
+proc connect_supply {block inst} {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+        if {$net eq "NULL"} {
+            puts "input_hold: FAILED, no supply net for [$inst getName]/[[$iterm getMTerm] getName]"
+            exit 1
+        }
+        $iterm connect $net
+    }
+}
+
 proc place_input_hold_cells {block pattern margin} {
     set dbu [[$block getTech] getDbUnitsPerMicron]
     set ports [get_ports -filter "direction == input" $pattern]
@@ -81,6 +97,10 @@ proc place_input_hold_cells {block pattern margin} {
                 puts "input_hold: FAILED, no $cell at the pin of $name ([llength $iterms] loads on [[$bterm getNet] getName])"
                 exit 1
             }
+            # Tie its supply pins now: global_connect skips a cell that is
+            # marked do-not-touch (ODB-0383), and partition run 11 reached
+            # the sign-off with three such cells on no supply net
+            connect_supply $block $inst
             $inst setDoNotTouch 1
             dict incr masters $cell
             incr added

@@ -175,12 +175,17 @@ content of one of its inputs changes.
 | power grid (top: M8 and M9 straps 2 um wide every 6 um, M5 straps over each SRAM) | `pdn.tcl` | `2_2_pdn.odb` |
 | placement and repair | `place.tcl` | `3_place.odb` |
 | scan stitching by clock tree and location, scan port buffers | `scan.tcl` | `4_1_scan.odb`, `scan_chains.txt` |
-| clock gate copies beside their registers, clock trees (top: fclk trunk along the band, taps balanced to one arrival, a buffer beside each partition pin and SRAM), scan chains stitched again along the leaves, setup and hold repair at SS, TT and FF, hold repair in shift mode | `cts.tcl`, `split_gates.tcl`, `clock_trunk.tcl`, `scan_order.tcl`, `hold_shift.tcl` | `4_cts.odb`, `scan_chains.txt` |
+| clock gate copies beside their registers, clock trees (top: fclk trunk along the band, taps balanced to one arrival, a buffer beside each partition pin and SRAM), scan chains stitched again along the leaves, setup and hold repair at SS, TT and FF, hold repair in shift mode with `scan_en` free (OpenSTA passes no clock through a clock gate whose SE is held at 1) and a 25 ps margin on the partition's scan inputs | `cts.tcl`, `split_gates.tcl`, `clock_trunk.tcl`, `scan_order.tcl`, `hold_shift.tcl`, `shift_sdc.tcl`, `input_hold.tcl` | `4_cts.odb`, `scan_chains.txt` |
 | global route (clock nets from M4 up), setup and hold repair on its wires, changed nets routed again (top: the repair and a whole route of the repaired netlist as two stages) | `grt.tcl` | `5_1_grt_repaired.odb` (top), `5_1_grt.odb` |
 | detailed route (the top first takes the routed partition's obstructions) and fill | `droute.tcl` | `5_3_fill.odb` |
-| timing ECO on extracted wires: threshold-voltage swaps chosen for setup, then slower flavours for hold, made in place on the routed database | `eco_vt.tcl`, `eco_hold.tcl`, `eco_apply.tcl` | `5_4_eco.odb` |
+| timing ECO on extracted wires: threshold-voltage swaps chosen for setup, then slower flavours for hold, made in place on the routed database; a report of shift-mode slack on its extraction | `eco_vt.tcl`, `eco_hold.tcl`, `eco_apply.tcl`, `eco_shift.tcl` | `5_4_eco.odb` |
 | final database, netlist, SPEF, DEF, GDS | `final.tcl`, `gds.py` | `6_final.*` |
 | hand-off views (LEF, Liberty SS/TT/FF, netlist, SPEF, SDC, GDS) | `handoff.tcl` | `views/` |
+
+Each session that reads an SDC after the tree estimates or reads the
+parasitics first: the SDC picks the register that its port budgets count
+from (`at_mean_arrival`) when it is read, and the sign-off picks it with its
+extraction loaded.
 
 `make layout` builds the partition to its views and then the top on them.
 `make signoff` runs `make layout`, `signoff run` on each level (for the top
