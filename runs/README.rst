@@ -343,6 +343,26 @@ marked n/a.
      - 0 (router, sign-off DRC)
      - 7,335 routed
      - partition_run10
+   * - 11
+     - ``hbmc_chan``
+     - detailed route, views, whole sign-off; shift mode timed with ``scan_en`` free, references picked with parasitics loaded
+     - met routed (+1.8 ps at SS after 2 swaps)
+     - 0 after the ECO
+     - met in both modes (+2.1 ps at FF); 3 scan-input delay cells on no supply net (grid and IR drop failed)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 7,336 routed
+     - partition_run11
+   * - 12
+     - ``hbmc_chan``
+     - run 11 with the delay cells' supply tied; whole sign-off passes (27 passed)
+     - met routed (+1.8 ps at SS after 2 swaps)
+     - 0 after the ECO
+     - met in both modes at SS, TT and FF (+2.1 ps at FF)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 7,336 routed
+     - partition_run11
    * - 25
      - ``hbmc``
      - run 24 on the rebuilt partition views, 14 threads; placement, tree stage not finished when recorded
