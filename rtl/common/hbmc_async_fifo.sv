@@ -48,7 +48,10 @@ module hbmc_async_fifo #(
     logic [DEPTH_LOG2:0] rptr_gray;
     logic [DEPTH_LOG2:0] rptr_gray_w;
     logic [DEPTH_LOG2:0] wptr_gray_r;
-    logic [DEPTH_LOG2:0] rptr_gray_w_last;
+    logic [DEPTH_LOG2:0] rptr_bin_w;
+    logic [DEPTH_LOG2:0] rptr_bin_w_last;
+    logic [DEPTH_LOG2:0] freed_due;
+    logic [DEPTH_LOG2:0] freed_left_q;
     logic [DEPTH_LOG2:0] wptr_bin_next;
     logic [DEPTH_LOG2:0] rptr_bin_next;
     logic             write_fire;
@@ -124,13 +127,31 @@ module hbmc_async_fifo #(
     assign wfull = (wptr_gray == {~rptr_gray_w[DEPTH_LOG2:DEPTH_LOG2-1], rptr_gray_w[DEPTH_LOG2-2:0]});
 
     // Count freed entries on the write side
+    // The read pointer's bits may reach the synchronizer with skew, up to the
+    // crossing's bound, so one edge can see the pointer move by more than one
+    // entry. With that bound within one period of the read clock, bits that
+    // changed at successive read edges arrive in order, and each reading is a
+    // pointer that the read side has held. The write side counts the entries
+    // between successive readings and pulses wfreed once per cycle for each
+    // of them.
+    always_comb begin
+        rptr_bin_w[DEPTH_LOG2] = rptr_gray_w[DEPTH_LOG2];
+        for (int b = DEPTH_LOG2 - 1; b >= 0; b--) begin
+            rptr_bin_w[b] = rptr_bin_w[b + 1] ^ rptr_gray_w[b];
+        end
+    end
+
+    assign freed_due = freed_left_q + (rptr_bin_w - rptr_bin_w_last);
+
     always_ff @(posedge wclk) begin
         if (!wreset_n) begin
-            rptr_gray_w_last <= '0;
-            wfreed           <= 1'b0;
+            rptr_bin_w_last <= '0;
+            freed_left_q    <= '0;
+            wfreed          <= 1'b0;
         end else begin
-            rptr_gray_w_last <= rptr_gray_w;
-            wfreed           <= (rptr_gray_w != rptr_gray_w_last);
+            rptr_bin_w_last <= rptr_bin_w;
+            freed_left_q    <= freed_due - {{DEPTH_LOG2{1'b0}}, (freed_due != '0)};
+            wfreed          <= (freed_due != '0);
         end
     end
 

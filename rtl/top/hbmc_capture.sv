@@ -91,12 +91,13 @@ module hbmc_capture (
     logic [29:0] fifo_in;
     logic [29:0] fifo_out;
     // The slice counts nothing back and each side has its own reset, so the
-    // freed pulse and the reset views go unused.
+    // freed pulse and the read side's reset view go unused. The write side's
+    // reset view qualifies the check below.
     /* verilator lint_off UNUSEDSIGNAL */
     logic        fifo_freed;
-    logic        fifo_wreset_n;
     logic        fifo_rreset_n;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic        fifo_wreset_n;
 
     assign fifo_write = (write_tags != 2'b00) | (ecc_valid_q != 2'b00);
     assign fifo_in    = {write_tags, tag_slot_q, ecc_valid_q, ecc_slot_q, ecc_ok_q};
@@ -148,10 +149,15 @@ module hbmc_capture (
     end
 
     // Check the FIFO
-    // An fclk reset clears the read pointer at once, and the write side sees
-    // it two pclk edges later, so the full flag means nothing until then. The
-    // events written in that window are dropped with the rest.
-    assert property (@(posedge pclk) disable iff (!pclk_rst_n || !fclk_rst_n || !check_rst_n) !(fifo_write && fifo_full))
+    // After a reset of either side the FIFO's write side stays in reset
+    // (fifo_wreset_n low) until the reset hand-over has cleared both
+    // pointers, and meanwhile its full flag compares a cleared pointer with a
+    // stale one. While the fclk pin is low the read side takes nothing, so
+    // the FIFO may fill before the hand-over reaches the write side. Events
+    // in either window are dropped, which is harmless since the channel
+    // drains, so the check holds only outside them.
+    assert property (@(posedge pclk) disable iff (!pclk_rst_n || !fclk_rst_n || !check_rst_n || !fifo_wreset_n)
+                     !(fifo_write && fifo_full))
         else $error("capture: event FIFO full");
 
 endmodule

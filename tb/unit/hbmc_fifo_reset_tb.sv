@@ -148,6 +148,38 @@ module hbmc_fifo_reset_tb;
         event_data <= c_rdata;
     end
 
+    // The completion capture itself, whose check on its event FIFO must
+    // hold for every legal input
+    logic [1:0] k_ecc_valid = 2'b00;
+    logic       k_event_valid;
+    logic [1:0] k_event_write_valid;
+    logic [11:0] k_event_write_slot;
+    logic [1:0] k_event_ecc_valid;
+    logic [11:0] k_event_ecc_slot;
+    logic [1:0] k_event_ecc_ok;
+    logic       k_reads_idle;
+
+    hbmc_capture u_cap (
+        .pclk              (pclk),
+        .pclk_rst_n        (pclk_rst_n),
+        .fclk              (fclk),
+        .fclk_rst_n        (fclk_rst_n),
+        .check_rst_n       (rst_fclk_pin_n),
+        .tag_valid         (2'b00),
+        .tag_write         (2'b00),
+        .tag_slot          (12'h000),
+        .ecc_valid         (k_ecc_valid),
+        .ecc_slot          (12'h041),
+        .ecc_ok            (2'b11),
+        .event_valid       (k_event_valid),
+        .event_write_valid (k_event_write_valid),
+        .event_write_slot  (k_event_write_slot),
+        .event_ecc_valid   (k_event_ecc_valid),
+        .event_ecc_slot    (k_event_ecc_slot),
+        .event_ecc_ok      (k_event_ecc_ok),
+        .reads_idle        (k_reads_idle)
+    );
+
     // Results
     int passed = 0;
     int failed = 0;
@@ -420,6 +452,47 @@ module hbmc_fifo_reset_tb;
         end
     endtask
 
+    // Capture trials. The capture has taken 8 events modulo 16 since its
+    // FIFO was last cleared, and the fclk side has read them all. Then
+    // kind 0 holds rst_pclk_n low for four pclk periods and kind 1 holds
+    // rst_fclk_n low for ten fclk periods, and one ECC status arrives
+    // offset pclk cycles after that clock's reset synchronizer has
+    // released, as the Interface allows while the channel drains. The
+    // capture's own check must not fail.
+    task automatic pulse_status();
+        @(negedge pclk);
+        k_ecc_valid <= 2'b01;
+        @(negedge pclk);
+        k_ecc_valid <= 2'b00;
+    endtask
+
+    task automatic capture_trial(int kind, int phase, int offset);
+        quiet = 1'b1;
+        // The status takes two pclk edges to reach the FIFO's pointer
+        while (u_cap.u_fifo.wptr_bin[3:0] != 4'd8) begin
+            pulse_status();
+            repeat (2) @(posedge pclk);
+        end
+        repeat (20) @(posedge fclk);
+        @(posedge fclk);
+        #(phase);
+        if (kind == 0) begin
+            rst_pclk_pin_n = 1'b0;
+            #(4 * PCLK_PS);
+            rst_pclk_pin_n = 1'b1;
+            wait (pclk_rst_n);
+        end else begin
+            rst_fclk_pin_n = 1'b0;
+            #(10 * FCLK_PS);
+            rst_fclk_pin_n = 1'b1;
+            wait (fclk_rst_n);
+        end
+        repeat (offset) @(posedge pclk);
+        pulse_status();
+        repeat (QUIET) @(posedge fclk);
+        quiet = 1'b0;
+    endtask
+
     initial begin
         int delay_ps;
         int spread;
@@ -464,6 +537,19 @@ module hbmc_fifo_reset_tb;
                     failed++;
                 end
             end
+        end
+
+        // A capture check that fails stops the run here, and the run then
+        // gives no closing line
+        for (int kind = 0; kind < 2; kind++) begin
+            $display("[fifo_reset] capture: %s reset with its FIFO at 8 of 16, status 0 to 9 pclk cycles after the release",
+                     (kind == 0) ? "pclk" : "fclk");
+            for (int i = 0; i < TRIALS; i++) begin
+                capture_trial(kind, ((i % 30) * FCLK_PS) / 30, i / 30);
+            end
+            $display("[fifo_reset] capture: %s reset, %0d trials without a check failing", (kind == 0) ? "pclk" : "fclk",
+                     TRIALS);
+            passed++;
         end
 
         $display("%0d passed, %0d failed", passed, failed);

@@ -13,13 +13,15 @@ verilator --binary --timing --assert --timescale 1ps/1ps -j 4 -Wno-fatal \
     --top-module hbmc_fifo_reset_tb --Mdir "$build/obj" \
     "$repo/tb/unit/hbmc_sync_model.sv" \
     "$repo/rtl/common/hbmc_reset_sync.sv" \
+    "${CAPTURE_RTL:-$repo/rtl/top/hbmc_capture.sv}" \
     "$rtl" \
     "$repo/tb/unit/hbmc_fifo_reset_tb.sv" \
     > "$build/build.log" 2>&1 || { cat "$build/build.log"; echo "[run_fifo_reset] build failed"; exit 1; }
 
 # wire delay (ps), 1 to draw each bit's delay from 0 to it, late window
 # (ps), seed, and "miss" for a listed miss; the delays stay inside the one
-# fclk period that the constraints allow a crossing
+# fclk period that the constraints allow a crossing, and those drawn per bit
+# give the skew between bits that this bound allows
 runs=(
     "0 0 0 1 -"
     "50 0 0 2 -"
@@ -31,16 +33,11 @@ runs=(
     "300 0 100 1 -"
     "300 0 100 10 -"
     "150 1 100 9 -"
-    "900 1 100 8 miss"
+    "900 1 100 8 -"
+    "900 1 0 11 -"
+    "940 1 100 12 -"
+    "940 1 100 13 -"
 )
-
-# The listed miss: the write side returns one freed pulse for each change of
-# its synchronized copy of the read pointer, so two read steps that reach it
-# within one fclk period (bit-to-bit skew over about 300 ps, which the
-# crossing's one-period bound allows) return one credit for two entries.
-# Those runs lose credits in normal operation, before and after the resets.
-# The run is made and reported; its failure is expected, and a pass fails
-# this script so that the list is kept true.
 
 total_passed=0
 total_failed=0
