@@ -737,7 +737,20 @@ side leaves reset one edge after it sees the lead fall. Neither side sees
 the other's pointer move except by a write or a read made after the reset,
 so no credit and no completion event follows a reset. A side whose reset
 comes while the other side still confirms its last lead stays in reset until
-that confirmation has fallen and the new lead has run. The register handshake is four-phase. The address and data are
+that confirmation has fallen and the new lead has run. A pointer's bits may
+reach the far synchronizer with skew up to the crossing's bound of one fclk
+period, so one edge can see the pointer move by more than one entry. That
+bound is shorter than a pclk period, so the bits of a pointer that moves on
+pclk (the input queue's read pointer, the capture's write pointer) arrive in
+the order in which they changed, and every reading is a pointer that was
+held. The write side counts the entries between successive readings of the
+read pointer and pulses its freed output once per cycle for each, so
+``line_credit`` returns one credit for each entry freed. A pointer that moves
+on fclk has a bound equal to its period, so its bits keep their order only
+while the spread of clock arrival among its registers stays below the delay
+of its fastest bit, clock-to-output included.
+
+The register handshake is four-phase. The address and data are
 held stable while the request is up and the read data while the
 acknowledge is up, so they need no synchronizer. The completion FIFO takes at
 most one entry per pclk cycle and is read every fclk cycle, so it cannot fill

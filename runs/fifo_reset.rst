@@ -35,10 +35,11 @@ trials:
   entry written before it, and the input queue must return one credit for
   each line written after it and read.
 
-Each run of ``tb/unit/run_fifo_reset.sh`` builds the bench once and runs it
-for ten settings of wire delay, late window and seed, six sets of 300
-trials each, so 60 sets in all, beside the listed miss below. Results on
-three versions of ``hbmc_async_fifo.sv`` (``FIFO_RTL`` pointing at each):
+When the bench was first made, each run of ``tb/unit/run_fifo_reset.sh``
+built it once and ran it for ten settings of wire delay, late window and
+seed, six sets of 300 trials each, so 60 sets in all, beside one listed miss
+(see Credits under pointer skew below). Results on three versions of
+``hbmc_async_fifo.sv`` (``FIFO_RTL`` pointing at each):
 
 .. list-table::
    :header-rows: 1
@@ -96,19 +97,64 @@ edges, well inside the read side's reset of at least six of its cycles. So
 no entry written before the reset can be read after it. This is argued,
 not proved.
 
-Listed miss
------------
+Credits under pointer skew, and the capture's check
+---------------------------------------------------
 
 The run with a wire delay drawn for each bit from 0 to 900 ps (within the
-one fclk period that the constraints allow a crossing) fails on every
-version, in normal operation before and after the resets: 293 of 300 fclk
-and 110 of 300 pclk trials lose a credit. ``wfreed`` pulses once for each
-change of the write side's synchronized copy of the read pointer, so two
-read steps that reach it within one fclk period, which a bit-to-bit skew of
-more than about 300 ps allows, return one credit for two entries. Each such
-loss lowers the crossbar's credit count for the channel until its next
-reset. The bench keeps the run and reports it as a listed miss; it fails
-the script if it ever passes.
+one fclk period that the constraints allow a crossing) failed on every
+version above, in normal operation before and after the resets: 293 of 300
+fclk and 110 of 300 pclk trials lost a credit. ``wfreed`` pulsed once for
+each change of the write side's synchronized copy of the read pointer, so
+two read steps that reached it within one fclk period, which a bit-to-bit
+skew of more than about 300 ps allows, returned one credit for two entries,
+and each such loss lowered the crossbar's credit count for the channel until
+its next reset. The bench kept the run as a listed miss.
+
+The write side now converts each reading of the read pointer to binary,
+counts the entries since the last reading and pulses ``wfreed`` once per
+cycle for each (a7a86d6). Since the bound of one fclk period is shorter than
+the pclk period in which the read pointer moves, its bits arrive in the order
+in which they changed and each reading is a pointer that the read side held.
+
+The completion capture's check "capture: event FIFO full" was disabled only
+while the synchronized pclk or fclk reset or the fclk pin was low. The reset
+hand-over keeps the FIFO's write side in reset for some cycles after both
+synchronizers release, and meanwhile ``wfull`` compares a cleared pointer
+with a stale one: after a pclk reset with the FIFO at 8 of 16 entries the
+write side holds its pointer at 8 while its copy of the read pointer reads
+0, and after an fclk reset with the read pointer at 8 the write side clears
+its pointer while its copy still reads 8. An ECC status in those cycles is
+legal input (Interface, Channel state and Resets), is dropped because the
+write side is in reset, and stopped the simulation on the check. The check
+is now also disabled while the write side's reset view ``fifo_wreset_n`` is
+low (a7a86d6).
+
+The bench now holds ``hbmc_capture`` itself beside the two FIFOs, and each
+run adds two sets of 300 trials: the capture takes events until its FIFO
+stands at 8 of 16 and the fclk side has read them, then a pclk reset of four
+pclk periods or an fclk reset of ten fclk periods is pulled at one of 30
+phases over an fclk period, and one ECC status arrives 0 to 9 pclk cycles
+after that clock's reset synchronizer has released. A check that fails stops
+the run, which then gives no closing line and fails the script. The runs
+are fourteen: the ten above, the skewed run (0 to 900 ps, 100 ps window,
+seed 8) as an ordinary run, and three more with a delay drawn per bit (0 to
+900 ps without late window, seed 11; 0 to 940 ps with the window, seeds 12
+and 13), eight sets each, so 112 sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tb/unit/run_fifo_reset.sh`` (``BUILD_DIR`` in /tmp, one run each)
+     - result
+   * - FIFO and capture as landed in a7a86d6
+     - 112 passed, 0 failed
+   * - previous FIFO (``FIFO_RTL``, fc782c6), capture as landed
+     - 90 passed, 22 failed: the four skewed runs fail every credit set, for
+       example 293 and 111 of 300 in the single-reset sets at 0 to 900 ps
+       with seed 8, 93 and 46 of 300 at 0 to 940 ps with seed 13
+   * - previous capture (``CAPTURE_RTL``), FIFO as landed
+     - 0 passed, 14 failed: every run stops on "capture: event FIFO full" in
+       its first capture set (pclk reset)
 
 Retry count of a two-half read
 ------------------------------

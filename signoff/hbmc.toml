@@ -98,7 +98,7 @@ reason = "A reset of either side of a completion FIFO clears both. The side in r
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_slice[*].u_capture.u_fifo.u_wptr_to_r.d[*]_reg", "g_slice[*].u_capture.u_fifo.rptr_gray[*]_reg", "g_slice[*].u_capture.u_fifo.rptr_bin[3]_reg"]
-reason = "Each completion FIFO's write and read pointers cross in Gray code from registers on their own clock, so one bit changes per edge and the far side reads the old or the new count. The read pointer's top bit is the binary bit, which equals the Gray bit, so synthesis merged the two. Across a reset, a side clears its pointer only while the other side is held in reset by the hand-over, so the fclk side never reads an event that was written before an fclk reset."
+reason = "Each completion FIFO's write and read pointers cross in Gray code from registers on their own clock, so one bit changes per edge. The constraints hold each bit within one fclk period, so the far side may see a pointer move by more than one entry at an edge, and the fclk side then reads the new entries one per cycle. That bound is shorter than the write pointer's pclk period, so its bits arrive in the order in which they changed and every reading is a pointer that was held; the read pointer, which moves on fclk, keeps that order while the clock arrival of its registers spreads less than the delay of its fastest bit. The read pointer's top bit is the binary bit, which equals the Gray bit, so synthesis merged the two. Across a reset, a side clears its pointer only while the other side is held in reset by the hand-over, so the fclk side never reads an event that was written before an fclk reset."
 
 [[crossing]]
 scheme = "synchroniser"

@@ -103,7 +103,7 @@ reason = "A reset of either side of the input queue clears both. The side in res
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_queue.u_wptr_to_r.d[*]_reg", "u_queue.rptr_gray[*]_reg", "u_queue.rptr_bin[5]_reg"]
-reason = "The input queue's write and read pointers cross in Gray code from registers on their own clock, so one bit changes per edge and the far side reads the old or the new count. The read pointer's top bit is the binary bit, which equals the Gray bit, so synthesis merged the two. Across a reset, a side clears its pointer only while the other side is held in reset by the hand-over, so neither side sees the other's pointer move while it is out of reset, except by a write or a read made after the reset."
+reason = "The input queue's write and read pointers cross in Gray code from registers on their own clock, so one bit changes per edge. The constraints hold each bit within one fclk period, so the far side may see the pointer move by more than one entry at an edge, and the write side counts the entries between successive readings of the read pointer and returns one credit for each. That bound is shorter than the read pointer's pclk period, so its bits arrive in the order in which they changed and every reading is a pointer that was held; the write pointer, which moves on fclk, keeps that order while the clock arrival of its registers spreads less than the delay of its fastest bit. The read pointer's top bit is the binary bit, which equals the Gray bit, so synthesis merged the two. Across a reset, a side clears its pointer only while the other side is held in reset by the hand-over, so neither side sees the other's pointer move while it is out of reset, except by a write or a read made after the reset."
 
 # line status
 [[crossing]]

@@ -232,8 +232,12 @@ with their instances' parameters and clocks, pulls each reset pin low for
 four periods at phases swept over one fclk period, once and twice in
 succession, with a synchronizer model that adds wire delay and resolves one
 edge late, and checks that no credit, read or event follows a reset for an
-entry written before it (`runs/fifo_reset.rst`). One run, with bit-to-bit
-skew up to 900 ps, is a listed miss (see Open items).
+entry written before it and that the input queue returns one credit for
+each entry freed, with each bit's wire delay drawn from 0 to 940 ps in four
+of its fourteen runs (`runs/fifo_reset.rst`). Two sets of each run send an
+ECC status to the completion capture itself in the cycles after a pclk or
+fclk reset, with its FIFO at 8 of 16 entries, and the capture's check on its
+FIFO must not fail.
 
 Other targets: `make place` (both levels through placement),
 `make abstract-hbmc_chan` (the partition's LEF and Liberty from its
@@ -330,21 +334,18 @@ CI, under five minutes each).
   second only while these cover the `T_RRD` of the last ACT before the
   reset, which the DRAM needs across the reset anyway. The sign-off has not
   proved these eight equivalent.
-- Credit count under bit skew (listed miss of `make unit-fifo-reset`):
-  the input queue's write side returns one `line_credit` pulse for each
-  change of its synchronized copy of the read pointer, so two read steps
-  that reach it within one fclk period, which a bit-to-bit skew of more
-  than about 300 ps on that crossing allows, return one credit for two
-  entries. The crossing's constraint bounds each bit to one fclk period
-  and not the skew between bits. With a delay drawn for each bit from 0 to
-  900 ps, 293 of 300 fclk and 110 of 300 pclk trials lose a credit
-  (`runs/fifo_reset.rst`). A lost credit lowers the channel's count until
-  its next reset.
 - Reset hand-over, read side's pending flag: a stuck-at-0 fault on it
   survives the partition's mutants (107) and the FIFO reset bench. It is
   argued unobservable under the design's clocks, since the write side adds
   entries only after dropping its confirmation of the last lead, which
   reaches the read side well inside the read side's own reset; not proved.
+- Order of an fclk pointer's bits: the constraints bound each crossing bit
+  to one fclk period, which equals the period of the pointers that move on
+  fclk (the input queue's write pointer, the capture's read pointer). Their
+  bits arrive in the order in which they changed only while the spread of
+  clock arrival among the pointer's registers stays below the delay of its
+  fastest bit, clock-to-output included. No check measures that spread
+  against that delay; this is argued, not checked.
 - Scan capture mode is not defined: in a capture cycle on sclk the
   cross-tree paths would miss hold, so ATPG must mask the crossing flops.
 - A whole `make signoff` from an empty build folder does not fit in one
