@@ -363,6 +363,16 @@ marked n/a.
      - 0 (router, sign-off DRC)
      - 7,336 routed
      - partition_run11
+   * - 13
+     - ``hbmc_chan``
+     - the FIFO's per-entry credit count (a7a86d6), from synthesis; whole sign-off passes (27 passed)
+     - met routed (+5.0 ps at SS after 2 swaps)
+     - 0 after the ECO
+     - met in both modes at SS, TT and FF (+3.2 ps at FF)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 7,365 routed
+     - partition_run13
    * - 25
      - ``hbmc``
      - run 24 on the rebuilt partition views, 14 threads; placement, tree stage not finished when recorded

@@ -19,29 +19,27 @@ band of top logic along the south edge, drawn with M1 to M3, and the SRAMs
 as dark blocks at the end of each partition away from the centre. It is
 made by `scripts/layout_picture.py` from the database's DEF.
 
-**Status: neither level is signed off on the present RTL.** The RTL was
+**Status: the partition is signed off on the present RTL; the top is not.** The RTL was
 frozen at 6e0397e (Specification, section RTL freeze); since then the
 auto-precharge pin has left both levels, the release port and
 `req<i>_ready` come from registers, the crossbar's arbitration state
 loads only from registered copies at the centre (review table, L7, L13 and
-L14), the dual-clock FIFOs cross a reset by a hand-over and a read whose
-two halves fail in one cycle counts two replays (L24 and L25). The
+L14), the dual-clock FIFOs cross a reset by a hand-over and return one credit
+for each entry freed whatever the skew between pointer bits, and a read
+whose two halves fail in one cycle counts two replays (L24 and L25). The
 outlines stay those of the freeze (67.068 x 187.380 um and 568.620 x
 239.220 um).
 
 **The partition is signed off on the present RTL and flow.** Partition run
-12 (`runs/partition_run11.rst`) is the present RTL through the committed
-flow (`make views-hbmc_chan NUM_THREADS=12`), routed without a router
-violation in 4,146 s at 12 threads, and its whole sign-off (`signoff run
-signoff/hbmc_chan.toml -j 6 --record`, `build/signoff/chan_run12`) reads
-`SIGNOFF PASS hbmc_chan: 27 passed`. Its setup at SS has 1.8 ps left. Run 10
-had missed hold in shift mode by 2.6 ps on two scan inputs, because the
-flow's OpenROAD sessions timed no register behind a clock gate with
-`scan_en` held at 1 and picked the port budgets' reference before the
-parasitics were loaded; the flow now times shift mode with `scan_en` free,
-loads parasitics first and gives the scan inputs a hold margin at the pin
-(run 11, whose three new delay cells reached the sign-off on no supply net;
-run 12 ties them).
+13 (`runs/partition_run13.rst`) is the present RTL, with the dual-clock
+FIFO's per-entry credit count, through the committed flow from synthesis
+(`make views-hbmc_chan NUM_THREADS=12`), routed without a router violation
+at 12 threads, and its whole sign-off (`signoff run signoff/hbmc_chan.toml
+-j 6 --record`, `build/signoff/chan_run13`) reads `SIGNOFF PASS hbmc_chan:
+27 passed`. Its setup at SS has 5.0 ps left and its hold at FF 3.2 ps, in
+both modes. The flow times shift mode with `scan_en` free, loads parasitics
+before the constraints and gives the scan inputs a hold margin at the pin
+(`runs/partition_run11.rst`).
 
 The top has not been signed off on the present RTL and flow. Top run 17
 (the frozen RTL, `runs/top_layout.rst`) read `SIGNOFF OPEN` with size,
@@ -86,7 +84,7 @@ that measured them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained line rate (`bench_line_rate_pct`) | at least 90% | 85.0%; the workload's bound is 91.1% for any pick under the rules and 88.4% for the specified pick (`model/line_rate_bound.py`) | bench `+test=workload` in the sign-off of partition run 12 |
+| sustained line rate (`bench_line_rate_pct`) | at least 90% | 85.0%; the workload's bound is 91.1% for any pick under the rules and 88.4% for the specified pick (`model/line_rate_bound.py`) | bench `+test=workload` in the sign-off of partition run 13 |
 | pick order (`bench_max_pick_order_late_cycles`) | 0 | 0 | the same |
 | request into its input queue | within five fclk cycles of acceptance | exactly 5 edges for every request granted at once, at most 3 edges after the grant for every request (workload: 7,205 and 12,217 lines) | latency bench `make unit-latency`, run B3 (`runs/latency.rst`) |
 | command pick | one pclk cycle, row hits back to back | a ready resident row hit issued at the next edge unless a refresh held it (workload 366 of 394, 28 held); a new half issues 2 edges after its queue write, because its row compare is registered the cycle before the pick | latency bench, run B3 |
@@ -95,24 +93,24 @@ that measured them.
 | outline, `die_area_um2` goal | partition 12,568 um2, top 136,026 um2, about 2.5:1, long edge south | partition 67.068 x 187.380 um (12,567 um2); top 568.620 x 239.220 um (136,025 um2, 2.38:1) | runs 10 and 20 |
 | partition utilization, judged at placement | 58% within 2 points | 58.7% placed | run 10 |
 | top utilization beside the partitions, judged at placement | 53% within 2 points | 54.8% placed (run 21); 58.1% after the tree (run 20) | runs 20 and 21 |
-| partition setup and hold, routed and extracted, both modes | no violation | setup +1.8 ps at SS, functional hold +2.1 ps at FF, shift-mode hold +2.1 ps at FF | run 12, whole sign-off |
-| partition routing, DRC, LVS trace | 0 violations, no class beyond a stock block's | 0 router violations, DRC passes, 0 shorts and 0 opens | run 12, whole sign-off |
-| partition clock slew at TT, slew at SS | 60 ps, 320 ps | 47.4 ps; 289 ps | run 12, whole sign-off |
-| partition static IR drop | 0.5% | 0.20% VDD, 0.27% VSS | run 12, whole sign-off |
-| hold buffers and delay cells | under 8% of cell area | partition 0.64% routed (run 12); top 6.98% after the tree (run 17) | runs 12 and 17 |
-| skew inside the partition | 80 ps | fclk 13, pclk 45, rclk 5 ps | run 12, `scripts/layout_figures.tcl` on the routed database |
-| fclk and pclk insertion | at most 600 ps | partition 217 / 369 ps at the latest sink (run 12); top fclk 735 ps at the SRAM clock pins routed (run 17); with the trunk, fclk 471.9 to 515.6 ps across both levels and pclk at most 588.2 ps after the tree, before routing (run 21); top not routed on the present RTL (pending) | runs 12, 17 and 21 |
+| partition setup and hold, routed and extracted, both modes | no violation | setup +5.0 ps at SS, functional hold +3.2 ps at FF, shift-mode hold +3.2 ps at FF | run 13, whole sign-off |
+| partition routing, DRC, LVS trace | 0 violations, no class beyond a stock block's | 0 router violations, DRC passes, 0 shorts and 0 opens | run 13, whole sign-off |
+| partition clock slew at TT, slew at SS | 60 ps, 320 ps | 48.8 ps; 291 ps | run 13, whole sign-off |
+| partition static IR drop | 0.5% | 0.18% VDD, 0.20% VSS | run 13, whole sign-off |
+| hold buffers and delay cells | under 8% of cell area | partition 0.78% routed (run 13); top 6.98% after the tree (run 17) | runs 13 and 17 |
+| skew inside the partition | 80 ps | fclk 14, pclk 43, rclk 21 ps | run 13, `scripts/layout_figures.tcl` on the routed database |
+| fclk and pclk insertion | at most 600 ps | partition 219 / 364 ps at the latest sink (run 13); top fclk 735 ps at the SRAM clock pins routed (run 17); with the trunk, fclk 471.9 to 515.6 ps across both levels and pclk at most 588.2 ps after the tree, before routing (run 21); top not routed on the present RTL (pending) | runs 13, 17 and 21 |
 | skew per domain across levels | 100 ps | fclk 233 ps at SS routed (run 17, flat timing); after the tree with the trunk, fclk 43.8 ps, port registers 20.8 ps, pclk 86.4 to 110.6 ps, rclk 129.0 ps (run 21, SS, before routing) | runs 17 and 21 |
-| SLVT share | at most 35% | partition 2.80% routed (run 12); top 5.02% after the ECO (run 17) | runs 12 and 17 |
+| SLVT share | at most 35% | partition 2.55% routed (run 13); top 5.02% after the ECO (run 17) | runs 13 and 17 |
 | top placed WNS at SS, fclk / pclk | within 5%: -47 / -62 ps | -1.6 / met | run 22 |
 | top setup and hold after the clock tree | no violation | met at SS, TT and FF for every clock (fclk +21.5 ps worst setup, at `rel5_ready`) | run 26 |
 | top global route | 0 overflow, no violation | 0 overflow at 34.89% usage; fclk -33.3 ps setup over 107 endpoints after its repair (-140.4 ps before), port and crossbar registers at the centre to slices' grant context; hold -4.7 ps on one fclk endpoint, -1.7 ps on one rclk endpoint; pclk met (run 26). Run 24: -23.2 ps over 85 endpoints behind request and release inputs; run 21 -56.4 ps; run 22 20 overflows; run 23 did not converge | runs 21 to 26 |
 | top setup and hold, routed and extracted | no violation | fclk -109.6 ps setup, -111.1 ps hold at SS on the frozen RTL | run 17, whole sign-off |
 | top global-route overflow and routing | 0 | 0 overflow and 0 router violations on the frozen RTL | run 17 |
 | top static IR drop | 2.0% | 7.37% (run 17); 1.88% VDD and 1.96% VSS with the present grid on run 17's routed database (run 17g) | runs 17 and 17g |
-| scan flush through every chain | all chains | partition 6 of 6 (run 12); top with its partitions 65 of 65 (run 17) | routed netlists |
-| reset X check | no unknown control output | partition passes (run 12); top passes (run 17) | routed netlists |
-| pin list against the interface's order | every pin in order | partition passes, 246 pins (run 12) | `scripts/pin_list.py` on the routed DEF |
+| scan flush through every chain | all chains | partition 6 of 6 (run 13); top with its partitions 65 of 65 (run 17) | routed netlists |
+| reset X check | no unknown control output | partition passes (run 13); top passes (run 17) | routed netlists |
+| pin list against the interface's order | every pin in order | partition passes, 246 pins (run 13) | `scripts/pin_list.py` on the routed DEF |
 | mutants caught | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | `signoff run --only ...mutants` on the present RTL |
 | line and branch coverage | 90% | partition 99.3% / 97.6% (run 10); top passes in CI | run 10, CI |
 
@@ -284,8 +282,8 @@ CI, under five minutes each).
   partitions' clock pins get buffers of their own (run 21: 72.3 ps at SS at
   global route). After run 21's tree, pclk spreads 86 to 111 ps and rclk
   129 ps across both levels at SS, against 100 ps. Routed figures are open.
-- Partition margins: partition run 12 signs off with 1.8 ps of setup at
-  SS and 2.1 ps of hold at FF in both modes, less than the few picoseconds
+- Partition margins: partition run 13 signs off with 5.0 ps of setup at
+  SS and 3.2 ps of hold at FF in both modes, less than the few picoseconds
   by which a block's hold can read worse in flat timing. Flat timing of
   the present top has not been run.
 - Top IR drop: the present grid gives 1.88% on VDD and 1.96% on VSS on run
