@@ -254,7 +254,16 @@ CI, under five minutes each).
   south edge among the crossbar's held columns, reaches 81% cell area in 10
   um bins; padding the centre's cells or a density target of 0.60 moved
   that by 2 points at most (`runs/top_layout.rst`), and run 26's detailed
-  route of that centre needed about 7.5 hours.
+  route of that centre needed about 7.5 hours. A detailed route cannot be
+  carried across sessions: a second `detailed_route` in a new process
+  routes every net again from the guides and ignores the wires in the
+  database (probe in `runs/top_layout.rst`, Detailed route in two
+  processes). The centre's load is on the horizontal layers: M2, M4 and M6
+  at 86 to 92% of the router's capacity from x = 240 to 320 um in a global
+  route of trial 27p's placement, the vertical layers below 76%; leaving
+  the crossbar's registers to the placer lowers the columns beside the pin
+  group by 8 to 14 points on M4 and M6 and not the column at the pin group
+  (Layer usage at the centre).
 - Top setup: with the crossbar's state held at the centre (run 21) the
   credit loop is gone, but the global route of run 21 misses fclk by
   56.4 ps on the slices' clock-gate enables, because a slice's drain state
@@ -348,6 +357,7 @@ CI, under five minutes each).
   cross-tree paths would miss hold, so ATPG must mask the crossing flops.
 - A whole `make signoff` from an empty build folder does not fit in one
   six-hour session: the partition's half took 3 h 33 min at 12 threads
-  (run 9 rebuilt), and the top needs about 2 h 40 min to global route and
-  3 to 4 hours of detailed route after it. The top's route has to start
-  from a kept global-route database early in a session.
+  (run 9 rebuilt; run 13 took 2 h 56 min beside other runs before its
+  sign-off), and the top needs about 5 hours to global route (run 26) and
+  about 7.5 hours of detailed route after it, which cannot be split across
+  sessions.
