@@ -357,7 +357,7 @@ CI, under five minutes each).
   cross-tree paths would miss hold, so ATPG must mask the crossing flops.
 - A whole `make signoff` from an empty build folder does not fit in one
   six-hour session: the partition's half took 3 h 33 min at 12 threads
-  (run 9 rebuilt; run 13 took 2 h 56 min beside other runs before its
-  sign-off), and the top needs about 5 hours to global route (run 26) and
+  (run 9 rebuilt; run 13's flow took 2 h 32 min beside other runs, and
+  its sign-off 24 min), and the top needs about 5 hours to global route (run 26) and
   about 7.5 hours of detailed route after it, which cannot be split across
   sessions.
