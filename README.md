@@ -249,8 +249,10 @@ CI, under five minutes each).
   hold -111.1 ps at SS, fclk port skew 116.9 ps and clock slew 321.4 ps at
   TT, IR drop 7.37%, slew at the test clock muxes and on `scan_en`, and the
   partition's master with the older obstructions (`signoff/pending`). The
-  repaired RTL has been placed at the top only as trial 27p, on run 10's
-  placement views (fclk -2.1 ps placed). Its centre, 10 to 20 um above the
+  present RTL has reached the tree stage at the top in run 28, on partition
+  run 13's routed views: fclk -2.5 ps placed, every clock met at SS, TT and
+  FF after the tree, with 1,405 input delay cells tied to their supply; its
+  global route and everything after it are open. Its centre, 10 to 20 um above the
   south edge among the crossbar's held columns, reaches 81% cell area in 10
   um bins; padding the centre's cells or a density target of 0.60 moved
   that by 2 points at most (`runs/top_layout.rst`), and run 26's detailed
