@@ -403,6 +403,16 @@ marked n/a.
      - n/a
      - n/a
      - top_layout
+   * - 28
+     - ``hbmc``
+     - the present RTL (a7a86d6) on partition run 13's views, 14 threads; placement and tree stage, global route's repair started
+     - -2.5 / 0 (placed); met / met after the tree (fclk +4.4 worst, a clock-gate enable in slice 4)
+     - -15.0 (placed); 0 after the tree
+     - met at SS, TT and FF after the tree (1,405 input delay cells, 2,214 hold cells)
+     - n/a
+     - n/a
+     - 14,713 placed
+     - top_layout
    * - B1
      - ``hbmc``
      - bench, clock gates in the RTL
@@ -456,13 +466,3 @@ marked n/a.
 
 Runs 1 to 3 had ``QUEUE_DEPTH`` 32 and a 16-line input queue; run 5 has 24
 and 32 lines. Sizes per run are in the size table of the README.
-   * - 28
-     - ``hbmc``
-     - the present RTL (a7a86d6) on partition run 13's views, 14 threads; placement and tree stage, global route's repair started
-     - -2.5 / 0 (placed); met / met after the tree (fclk +4.4 worst, a clock-gate enable in slice 4)
-     - -15.0 (placed); 0 after the tree
-     - met at SS, TT and FF after the tree (1,405 input delay cells, 2,214 hold cells)
-     - n/a
-     - n/a
-     - 14,713 placed
-     - top_layout
