@@ -36,6 +36,10 @@ if {$level eq "hbmc" && $step ne "route"} {
     source flow/clock_pins.tcl
     own_macro_clock_buffers $block BUFx8_ASAP7_75t_L 40
     detailed_placement
+    # Estimate every net again after those buffers: nets changed since the
+    # estimate above would otherwise wait for the global route's incremental
+    # mode, which the repair step does not start (EST-0104 in top run 28)
+    estimate_parasitics -placement
 }
 
 # Route signals from M2 up to the level's top layer, and clock nets from M4
