@@ -104,7 +104,7 @@ grt-hbmc_chan: grt-%: cts-%
 grt_repair-hbmc: grt_repair-%: cts-%
 	$(call stage,$*,grt_repair,5_1_grt_repaired.odb,build/$*/4_cts.odb $(GRT_INPUTS),GRT_STEP=repair CORNERS="SS TT FF" $(OPENROAD) flow/grt.tcl)
 grt-hbmc: grt-%: grt_repair-%
-	$(call stage,$*,grt,5_1_grt.odb,build/$*/5_1_grt_repaired.odb $(GRT_INPUTS),GRT_STEP=route CORNERS="SS TT FF" $(OPENROAD) flow/grt.tcl)
+	$(call stage,$*,grt,5_1_grt.odb,build/$*/5_1_grt_repaired.odb $(GRT_INPUTS) flow/grt_layers.tcl,GRT_STEP=route CORNERS="SS TT FF" $(OPENROAD) flow/grt.tcl)
 
 .PHONY: route-hbmc_chan route-hbmc
 route-hbmc_chan route-hbmc: route-%: grt-%

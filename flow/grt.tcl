@@ -49,8 +49,13 @@ if {$level eq "hbmc" && $step ne "route"} {
 set top_layer [expr {$level eq "hbmc" ? "M7" : "M6"}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Keep a quarter of each layer's tracks for the detailed router
+# Keep a quarter of each layer's tracks for the detailed router. The top's
+# final route, whose guides the detailed router follows, takes its own
+# figures for each layer (flow/grt_layers.tcl).
 set_global_routing_layer_adjustment M2-$top_layer 0.25
+if {$level eq "hbmc" && $step eq "route"} {
+    source flow/grt_layers.tcl
+}
 source flow/report.tcl
 
 if {$step ne "route"} {
