@@ -36,28 +36,44 @@ if {$level eq "hbmc" && $step ne "route"} {
     source flow/clock_pins.tcl
     own_macro_clock_buffers $block BUFx8_ASAP7_75t_L 40
     detailed_placement
-    # Keep the repairs off the nets from the request and release pins to their
-    # delay cells (flow/input_hold.tcl), which are do-not-touch: the hold
-    # repair of top run 28 chose such a pin as the driver to buffer, found no
-    # load it could move and stopped (RSZ-3009 on req5_host[11])
-    set held_pins 0
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || ![llength [$net getITerms]]} {
+    # Keep the repairs off the nets of the request and release pins' delay
+    # chains (flow/input_hold.tcl), from the pin through its do-not-touch
+    # delay cells to the last of them: the hold repair of top run 28 chose
+    # the pin req5_host[11], and then a chain cell's output, as the driver to
+    # buffer, found no load it could move and stopped (RSZ-3009). A net is
+    # held when it is driven by an input pin or a do-not-touch cell and every
+    # load is a do-not-touch cell.
+    set held_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
             continue
         }
-        set all_held 1
-        foreach iterm [$net getITerms] {
-            if {![[$iterm getInst] isDoNotTouch]} {
-                set all_held 0
+        set driven 0
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set driven 1
             }
         }
-        if {$all_held} {
+        set loads 0
+        set all_held 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                if {[[$iterm getInst] isDoNotTouch]} {
+                    set driven 1
+                }
+            } else {
+                incr loads
+                if {![[$iterm getInst] isDoNotTouch]} {
+                    set all_held 0
+                }
+            }
+        }
+        if {$driven && $loads && $all_held} {
             $net setDoNotTouch 1
-            incr held_pins
+            incr held_nets
         }
     }
-    puts "grt: $held_pins input nets that feed only delay cells kept from repair"
+    puts "grt: $held_nets nets of the input delay chains kept from repair"
     # Estimate every net again after those buffers: nets changed since the
     # estimate above would otherwise wait for the global route's incremental
     # mode, which the repair step does not start (EST-0104 in top run 28)
