@@ -405,13 +405,33 @@ marked n/a.
      - top_layout
    * - 28
      - ``hbmc``
-     - the present RTL (a7a86d6) on partition run 13's views, 14 threads; placement and tree stage, global route's repair started
+     - the present RTL (a7a86d6) on partition run 13's views, 14 threads; placement and tree stage; global route's repair stopped twice (EST-0104, then RSZ-3009 at its hold repair after setup -42.9 ps over 2,029 endpoints), started a third time
      - -2.5 / 0 (placed); met / met after the tree (fclk +4.4 worst, a clock-gate enable in slice 4)
      - -15.0 (placed); 0 after the tree
      - met at SS, TT and FF after the tree (1,405 input delay cells, 2,214 hold cells)
      - n/a
      - n/a
      - 14,713 placed
+     - top_layout
+   * - 28t
+     - ``hbmc``
+     - global-route trials on run 28's grid, 4 to 5 threads: b28 (run 28's placement), x028 (crossbar registers free), r1 (crossbar in strips), t62 (partitions at 62%), a1 (per-layer adjustments)
+     - -101.4 / -89.9 / -3,918.9 / -103.1 / -100.1 (ideal clocks)
+     - n/a
+     - n/a
+     - 0 / 0 / 4,083 / 0 / 0
+     - n/a
+     - 14,713 / 14,711 / 14,754 / 14,767 / 14,713 placed
+     - top_layout
+   * - pc1
+     - ``hbmc_chan``
+     - detailed-route trial of partition run 13's global route with half of M2, 40% of M3 and 15% of M4 to M6 kept, 6 threads
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2 after pass 6 (run 13: 0 after pass 5); router processor time within 2% of run 13's in each pass
+     - 7,063
      - top_layout
    * - B1
      - ``hbmc``

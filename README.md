@@ -173,7 +173,7 @@ content of one of its inputs changes.
 | placement and repair | `place.tcl` | `3_place.odb` |
 | scan stitching by clock tree and location, scan port buffers | `scan.tcl` | `4_1_scan.odb`, `scan_chains.txt` |
 | clock gate copies beside their registers, clock trees (top: fclk trunk along the band, taps balanced to one arrival, a buffer beside each partition pin and SRAM), scan chains stitched again along the leaves, setup and hold repair at SS, TT and FF, hold repair in shift mode with `scan_en` free (OpenSTA passes no clock through a clock gate whose SE is held at 1) and a 25 ps margin on the partition's scan inputs | `cts.tcl`, `split_gates.tcl`, `clock_trunk.tcl`, `scan_order.tcl`, `hold_shift.tcl`, `shift_sdc.tcl`, `input_hold.tcl` | `4_cts.odb`, `scan_chains.txt` |
-| global route (clock nets from M4 up), setup and hold repair on its wires, changed nets routed again (top: the repair and a whole route of the repaired netlist as two stages) | `grt.tcl` | `5_1_grt_repaired.odb` (top), `5_1_grt.odb` |
+| global route (clock nets from M4 up), setup and hold repair on its wires, changed nets routed again (top: the repair and a whole route of the repaired netlist as two stages, the second keeping half of M2, 40% of M3 and 15% of M4 to M7 for the detailed router; the input delay chains' nets are kept from the repair) | `grt.tcl`, `grt_layers.tcl` | `5_1_grt_repaired.odb` (top), `5_1_grt.odb` |
 | detailed route (the top first takes the routed partition's obstructions) and fill | `droute.tcl` | `5_3_fill.odb` |
 | timing ECO on extracted wires: threshold-voltage swaps chosen for setup, then slower flavours for hold, made in place on the routed database; a report of shift-mode slack on its extraction | `eco_vt.tcl`, `eco_hold.tcl`, `eco_apply.tcl`, `eco_shift.tcl` | `5_4_eco.odb` |
 | final database, netlist, SPEF, DEF, GDS | `final.tcl`, `gds.py` | `6_final.*` |
@@ -251,21 +251,30 @@ CI, under five minutes each).
   partition's master with the older obstructions (`signoff/pending`). The
   present RTL has reached the tree stage at the top in run 28, on partition
   run 13's routed views: fclk -2.5 ps placed, every clock met at SS, TT and
-  FF after the tree, with 1,405 input delay cells tied to their supply; its
-  global route and everything after it are open. Its centre, 10 to 20 um above the
-  south edge among the crossbar's held columns, reaches 81% cell area in 10
-  um bins; padding the centre's cells or a density target of 0.60 moved
-  that by 2 points at most (`runs/top_layout.rst`), and run 26's detailed
-  route of that centre needed about 7.5 hours. A detailed route cannot be
-  carried across sessions: a second `detailed_route` in a new process
-  routes every net again from the guides and ignores the wires in the
-  database (probe in `runs/top_layout.rst`, Detailed route in two
-  processes). The centre's load is on the horizontal layers: M2, M4 and M6
-  at 86 to 92% of the router's capacity from x = 240 to 320 um in a global
-  route of trial 27p's placement, the vertical layers below 76%; leaving
-  the crossbar's registers to the placer lowers the columns beside the pin
-  group by 8 to 14 points on M4 and M6 and not the column at the pin group
-  (Layer usage at the centre).
+  FF after the tree, with 1,405 input delay cells tied to their supply. Its
+  global route's repair stopped twice: on EST-0104, and at its hold repair
+  on RSZ-3009, where the resizer chose an input pin or a delay cell of those
+  chains as the driver to buffer (setup was -42.9 ps over 2,029 endpoints
+  after the setup repair); the stage now keeps the repairs off those chains'
+  nets, and it was started again, so the global route and everything after
+  it are open. Run 26's detailed route of that centre needed about 7.5 hours,
+  and a detailed route cannot be carried across processes: a new process
+  keeps the wires in the database, but its passes that repair violations
+  act only on violations that it found itself, and the passes that rip up
+  every net route from the guides again (probes in `runs/top_layout.rst`).
+  The centre's load is on the horizontal layers: M2, M4 and M6 at 89 to 91%
+  of the router's capacity at x = 280 to 320 um in a global route of run
+  28's placement; about 1,500 nets cross the centre, most on the ports'
+  candidate fields fanning out to the crossbar's channel columns. Holding
+  the crossbar in strips across the band instead overflowed the vertical
+  layers (4,083 overflows); partitions at 62% would lower the band's share
+  over 90% from 14.2% to 5.8% but move both levels off the specification's
+  utilization targets (58% and 53%), so it was not taken; the top's final
+  route now keeps half of M2, 40% of M3 and 15% of M4 to M7, which on the
+  partition left the detailed route's time unchanged (Load on the band's
+  centre, and trial pc1, in `runs/top_layout.rst`). Unless the top's route
+  comes out much shorter than run 26's, it cannot end within a session,
+  and the top cannot be signed off.
 - Top setup: with the crossbar's state held at the centre (run 21) the
   credit loop is gone, but the global route of run 21 misses fclk by
   56.4 ps on the slices' clock-gate enables, because a slice's drain state
