@@ -430,7 +430,7 @@ marked n/a.
      - n/a
      - n/a
      - 0
-     - 2 after pass 6 (run 13: 0 after pass 5); router processor time within 2% of run 13's in each pass
+     - 2 after pass 6, stopped in pass 7 (run 13: 0 after pass 5); router processor time within 2% of run 13's in passes 0 to 4
      - 7,063
      - top_layout
    * - B1

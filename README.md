@@ -271,7 +271,8 @@ CI, under five minutes each).
   over 90% from 14.2% to 5.8% but move both levels off the specification's
   utilization targets (58% and 53%), so it was not taken; the top's final
   route now keeps half of M2, 40% of M3 and 15% of M4 to M7, which on the
-  partition left the detailed route's time unchanged (Load on the band's
+  partition left the detailed route's work unchanged in its first five
+  passes and then did not end clean within two more (Load on the band's
   centre, and trial pc1, in `runs/top_layout.rst`). Unless the top's route
   comes out much shorter than run 26's, it cannot end within a session,
   and the top cannot be signed off.
