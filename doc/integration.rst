@@ -2,10 +2,10 @@ Integration notes
 =================
 
 ``hbmc`` is delivered as one hardened block that contains its eight channel
-partitions and eight SRAMs. It is 568.620 x 239.220 um, the outline fixed at
-the RTL freeze, with every pin on its long south edge, and is placed with that edge against the data-path block.
-The ports and registers are specified in Interface, and the design in
-Specification.
+partitions and eight SRAMs. Every pin is on its long south edge, and the
+block is placed with that edge against the data-path block. Its outline is
+given in Specification, section Floorplan. The ports and registers are
+specified in Interface, and the design in Specification.
 
 Pins
 ----
@@ -78,50 +78,45 @@ delays.
 Supply
 ------
 
-The top brings VDD and VSS out as M9 straps over the whole die, 2 um wide,
-one of each rail every 6 um (the layout of run 17 has the older straps, 1.6
-um wide at a pitch of 21.6 um). Feed them through bumps on the straps, with
-each rail's bumps at most 50 um apart along x and y: the top's IR drop is
-judged with feed points at that density (Specification, Power grid).
+The top brings VDD and VSS out as M9 straps over the whole die, as
+described in Specification, section Power grid. Feed them through bumps on
+the straps, with each rail's bumps at most 50 um apart along x and y, which
+is the density of feed points at which the top's IR drop is judged.
 
 Clocks
 ------
+
+The periods are given in Interface, section Clocks and resets.
 
 .. list-table::
    :header-rows: 1
 
    * - pin
      - source
-     - period
    * - ``fclk``
      - the fabric clock of the chip
-     - 943 ps
    * - ``pclk0`` to ``pclk7``
      - the PHY of channel 0 to 7
-     - 1250 ps
    * - ``rclk``
      - the register ring clock of the chip
-     - 5 ns
    * - ``sclk``
      - the scan shift clock of the tester
-     - 10 ns
 
 The block needs no phase relation between any two clocks. Each ``pclk<c>``
 must be the clock that times channel *c*'s command slots at the PHY, because
 ``cmd<c>_``, ``tag<c>_`` and ``ecc<c>_`` are timed to it. The insertion delay
 of fclk and pclk inside the block is at most 600 ps from the pin, and the
-chip's tree must be balanced to the pins with that latency in mind. ``sclk``
-is used only while ``test_mode`` is 1.
+chip's tree must be balanced to the pins with that latency in mind.
 
 Resets
 ------
 
-Each clock domain has its own active-low reset. Assert a reset at any time
-with its clock running, and hold it low for at least four cycles of that
-clock. At power-up, assert every reset, start the clocks, and release the
-resets in any order. A ring access to a register whose domain is in reset is
-held until the reset ends, so release ``rst_rclk_n`` and the domain that you
-program before you start the bring-up sequence.
+Each clock domain has its own active-low reset, to be asserted and held as
+given in Interface, section Clocks and resets. At power-up, assert every
+reset, start the clocks, and release the resets in any order. Release
+``rst_rclk_n`` and the reset of the domain that you program before you start
+the bring-up sequence, because a ring access to a register in reset waits
+for the reset to end (Interface, section Register ring).
 
 Each reset can also be used alone. The outcome at the ports is specified in
 Interface, section Resets. The table gives what you must do afterwards.
@@ -130,32 +125,23 @@ Interface, section Resets. The table gives what you must do afterwards.
    :header-rows: 1
 
    * - reset alone
-     - effect
      - what you do afterwards
    * - ``rst_fclk_n``
-     - Requests not yet released are lost. The top's registers return to
-       their defaults. Each channel drains.
      - Program the top registers again and set the top's ``ENABLE``. Discard
        the data path's state for the lost requests.
    * - ``rst_pclk<c>_n``
-     - Channel *c*'s busy slots are released aborted. Partition *c*'s
-       registers return to their defaults. The other channels go on.
      - Program partition *c* again and set its ``ENABLE``. The channel
        reopens once its drain interval has passed.
    * - ``rst_rclk_n``
-     - The ring is emptied. No other state changes.
      - Repeat the access that was in the ring. Write a register again if its
        write was in flight.
 
 Bring-up
 --------
 
-Every register is reached through the ring. A packet's address carries the
-hop count in bits 15 to 12 and the register address in bits 11 to 0. Hop 0 is
-the top and hop *c* + 1 is partition *c*, so ``TIMING0`` of partition 3 is
-address 0x4001. Send one packet at a time and wait until it comes out at
-``ring_out_`` with ``ack`` 1. An access to a partition takes about 20 rclk
-cycles.
+Every register is reached through the ring, as described in Interface,
+section Register ring. For example, ``TIMING0`` of partition 3 is at address
+0x4001.
 
 After reset, program the block in this order:
 
@@ -170,9 +156,9 @@ After reset, program the block in this order:
    none is draining.
 
 The partitions are enabled before the top, so that no request is accepted
-while a channel is still closed and none is aborted for that reason. A
-partition that comes out of reset waits ``RECOVERY`` cycles and issues PREA
-before its first command. Lines that arrive in that time wait in its queues.
+while a channel is still closed and none is aborted for that reason. Lines
+that arrive while a partition recovers from its reset (Interface, section
+Resets) wait in its queues.
 
 Data path
 ---------
@@ -180,35 +166,31 @@ Data path
 The data-path block holds the data buffers and the ECC, and it must do the
 following for the request side to work.
 
-* Keep, for each port, a list of accepted requests that have had no
-  allocation notice, in acceptance order. On each notice, take the entry at
-  position ``alloc_seq`` and remove it. File the request's write data under
-  the channel and slot of the notice.
+* Match each allocation notice to its request as described in Interface,
+  section Allocation notice, and file the request's write data under the
+  channel and slot of the notice.
 * Drive a write's data to the PHY for the slot and pseudo-channel of each
-  write tag. The tag comes out in the same cycle as its WR command.
-* Tie the PHY's auto-precharge bit of every column command to 0. The block
-  closes rows with PRE and has no auto-precharge pin.
-* Return exactly one ECC status for every read tag, on the same
-  pseudo-channel and with the tag's slot, at any later cycle and in any
-  order. A status that the block does not expect is dropped.
+  write tag.
+* Tie the PHY's auto-precharge bit of every column command to 0 (Interface,
+  section Command slots).
+* Return the ECC status of every read tag as Interface, section Write-issue
+  tags and ECC status, requires.
 * Take each release on the channel's release port and free the slot's
   buffers then, because the slot is freed at the next edge and can be given
-  to a new request at the edge after it. Only a read released with status 0 (ok) has good data in its
-  buffers.
-* Keep ``rel<c>_ready`` high as much as you can. While it is low the
-  channel's slots stay busy, and in the end no new request is granted to the
-  channel.
+  to a new request at the edge after it. Only a read released with status 0
+  (ok) has good data in its buffers.
+* Keep ``rel<c>_ready`` high as much as you can (Interface, section Release
+  ports).
 
 Scan
 ----
 
-The block has 65 scan chains, each on one clock tree inside one level, so
-no chain needs a lockup latch. Their numbering is given in Interface,
-section Scan chains. Every flop is a scan flop (SDFH), which has only an inverted
-output, so each flop passes its bit on inverted, and a bit leaves its chain
-inverted when it has passed an odd number of flops.
-The lengths below are those of the layouts named, from the chain lists that
-the flow writes beside each database.
+The block has 65 scan chains, numbered as in Interface, section Scan
+chains. Every flop is a scan flop (SDFH), which has only an inverted output,
+so each flop passes its bit on inverted, and a bit leaves its chain inverted
+when it has passed an odd number of flops. The flow writes the chain list
+beside each database. The partition's lengths below are from the chain list
+of partition run 13, and the top's come with its layout on the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -220,35 +202,31 @@ the flow writes beside each database.
    * - 0 to 7
      - top
      - fclk
-     - 1,539 (chain 7: 1,538)
+     - pending
    * - 8 to 15
      - top
      - pclk0 to pclk7
-     - 298
+     - pending
    * - 16
      - top
      - rclk
-     - 102
+     - pending
    * - 17 + 6\ *c*
      - partition *c*
      - fclk
-     - 1,160
+     - 1,174
    * - 18 + 6\ *c* to 21 + 6\ *c*
      - partition *c*
      - pclk\ *c*
-     - 1,463
+     - 1,465
    * - 22 + 6\ *c*
      - partition *c*
      - rclk
      - 102
 
-The top's figures are from top run 21 and the partition's from partition
-run 9. To shift, set ``test_mode`` and ``scan_en`` to 1 and drive ``sclk``
-at up to 100 MHz (10 ns). The block then takes ``sclk`` into every clock
-root in place of the functional clocks. Hold every reset pin high while you
-shift, because ``test_mode`` takes the resets straight from the pins. In
-functional mode keep ``test_mode`` and ``scan_en`` at 0. Shift mode is timed
-with 3 ns outside the block on every scan port.
+To shift, set ``test_mode`` and ``scan_en`` to 1 and drive ``sclk``. Hold
+every reset pin high while you shift, because ``test_mode`` takes the resets
+straight from the pins.
 
 Capture is not defined. The block has no capture constraints, and no
 capture timing has been run. An ATPG setup must at least treat the eight
@@ -291,17 +269,19 @@ of each.
 Not yet delivered
 -----------------
 
-* The top is not signed off, so no view of ``hbmc`` in the table above has
-  been released. On the present RTL, top run 24 reached the global route
-  with 0 overflow and fclk at -23.2 ps over 85 endpoints, every one behind
-  a request or release input whose hold delay stood on the input's shared
-  load-enable net. Run 26 gives those inputs their hold delay at the port.
-  No top on the present RTL is routed in detail.
-* The partition's views come from partition run 9, which reads
-  ``SIGNOFF PASS``: LEF, Liberty at SS, TT and FF (each written in a session
-  of its own, without the input drivers), netlist, SPEF, SDC of both modes,
-  DEF and GDS.
+* The top is not laid out on the present RTL, so no view of ``hbmc`` in the
+  table above has been released. It has been taken through the clock tree
+  (top run 28, figures in Specification, section Measured), and its global
+  route and every later stage are open. The last finished layout of the top,
+  top run 17, is on the frozen RTL (routed at commit 2fd5308, sign-off
+  ``OPEN``), and its figures describe that RTL only. The routed top of run 17
+  was built on an older grid.
+* The partition ``hbmc_chan`` is signed off on the present RTL. Its views
+  come from partition run 13 (RTL of a7a86d6), which reads ``SIGNOFF PASS``
+  with 27 checks passed: LEF, Liberty at SS, TT and FF (each written in a
+  session of its own, without the input drivers), netlist, SPEF, SDC of both
+  modes, DEF and GDS.
 * The SRAM has only a typical timing view, so every timing figure that
   involves its pins at the SS or FF corner is an estimate.
 * The clock insertion per corner, the slack per port group and the IR drop
-  in these notes wait for the routed top.
+  of the top wait for the routed top.

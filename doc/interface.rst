@@ -57,8 +57,7 @@ Each reset can be asserted at any time, with its clock running, and must be
 held low for at least four cycles of its clock. It takes effect at once and
 ends at the second edge of its clock after the pin rises, when the block's
 reset synchronizer releases. The first cycle after a reset is the cycle
-that follows that edge. Its effect on the ports is described under Resets. Keep ``test_mode`` and ``scan_en`` at 0 in
-functional mode.
+that follows that edge. Its effect on the ports is described under Resets.
 
 Request ports
 -------------
@@ -327,8 +326,7 @@ select the group). The row slot and the column slot of one pseudo-channel can
 both be valid in a cycle, never for the same bank.
 
 The pick closes rows with PRE and never issues a column command with
-auto-precharge, so the command slot has no auto-precharge pin. Tie the
-PHY's auto-precharge bit of each column command to 0.
+auto-precharge, so the command slot has no auto-precharge pin.
 
 Write-issue tags and ECC status
 -------------------------------
@@ -636,9 +634,7 @@ are taken apart as below.
      - row
 
 The channel is ``addr[2:0]`` XORed with row bits ``3g+2`` to ``3g`` for every
-``g`` whose ``CHAN_FOLD`` bit is set. A sequential stream of lines therefore
-visits the eight channels in turn, and each channel sees the four bank groups
-in turn inside one row.
+``g`` whose ``CHAN_FOLD`` bit is set.
 
 DRAM timing rules
 -----------------
@@ -837,9 +833,8 @@ Requests that meet
 Scan chains
 -----------
 
-Chains are numbered as below. Each chain stays on one clock tree inside one
-level. Until the chains are stitched after placement, every ``scan_out<n>``
-is 0.
+Chains are numbered as below. Until the chains are stitched after
+placement, every ``scan_out<n>`` is 0.
 
 .. list-table::
    :header-rows: 1

@@ -101,8 +101,8 @@ capacity, so a port stage must accept one request per fclk cycle and the
 crossbar must grant in one cycle. With a single request per port,
 head-of-line blocking limits uniform random traffic to 0.618 of the port rate,
 which is 82% of the line rate. The second port-stage entry, which can be
-granted ahead of an older entry that waits for another channel, is expected
-to raise that above 90%. The workload run of the bench measures it.
+granted ahead of an older entry that waits for another channel, raises that
+rate. The workload run of the bench measures it (section Measured).
 
 Pipeline and latencies
 ----------------------
@@ -160,8 +160,8 @@ splitter takes the next line from the input queue at the edge where no half of
 the held line is left over, so a line leaves the input queue one edge before
 its halves enter the command queues, and one line per cycle passes while both
 queues have room. The register keeps the input queue's read mux out of the
-enqueue look-ups of the bank state and the queue, which were the worst pclk
-path of the partition.
+enqueue look-ups of the bank state and the queue, which would otherwise be the
+worst pclk path of the partition.
 
 Each queue entry carries registered row-hit and bank-ready bits. The row
 compare and every timer check are made in the cycle before, so the pick has
@@ -375,12 +375,10 @@ Return path
 The slices and the partitions stand up to 230 um from the centre of the
 band, and a wire of that length takes about 230 ps at the slow corner. The
 arbitration takes about 480 ps of the 943 ps cycle, so no register that it
-reads may take its input from the far end of the band in the same cycle. In
-top runs 13, 16 and 17 the placer put each channel's credit, ``spent`` and
-slot registers beside that channel's slice, because their updates came from
-there, and the worst fclk path ran from them back to the centre, through the
-arbitration and out again (run 16 from channel 7's ``spent`` register; run
-17: -109.6 ps over 1,042 endpoints, routed and extracted at SS).
+reads may take its input from the far end of the band in the same cycle. The
+placer draws a register toward the slice that updates it, and a path from
+such a register through the arbitration and back would cross the band twice
+in one cycle.
 
 Every update from a slice or a partition therefore passes one register at
 the slice and one at the centre before it reaches the state that the
@@ -453,16 +451,14 @@ at *G* + 3, so the arbitration can give it at *G* + 4 at the earliest. Four
 grants in a row, at *G* to *G* + 3, therefore take four slots that were all
 in the slice's count at *G*: one in the FIFO at each arbitration, and one
 each in the grant register, ``slot_push`` and ``slot_push_centre``. One grant
-per cycle needs a depth of at least four. Before the copy at the centre the
-loop took three edges and the FIFO held four slots, one more than the loop
-needs. A depth of five keeps that spare slot: at one grant per cycle the FIFO
-holds two slots at each arbitration, so one cycle in which the slice offers
-no slot, because its search found no free one, costs no grant. The FIFO
-never holds more than ``SLOT_FIFO_DEPTH`` slots, because the slice's count
-includes every slot in it. In the bench a depth of three leaves a channel
-without a slot in cycles where it has queue credit and a request waits
-(``+test=contention`` fails) and gives 85.0% in the workload run; depths of
-four, five and six give 85.1% and the same waits under contention.
+per cycle needs a depth of at least four. A depth of five gives one slot more
+than the loop needs. At one grant per cycle the FIFO then holds two slots at
+each arbitration, so one cycle in which the slice offers no slot, because its
+search found no free one, costs no grant. The FIFO never holds more than
+``SLOT_FIFO_DEPTH`` slots, because the slice's count includes every slot in
+it. With a depth of three, a channel is left without a slot in cycles where
+it has queue credit and a request waits, and the bench's ``+test=contention``
+fails.
 
 Queue credit
 ^^^^^^^^^^^^
@@ -480,8 +476,7 @@ let a line reach a full queue. With 16 credits the crossbar reached 88.8% of cha
 under uniform random traffic from eight saturated ports, and about 92% with
 deeper credit, in a cycle-level bench of the port stages and the crossbar.
 The queue therefore holds 32 lines, so that short bursts of grants to one
-channel are not cut off by the credit loop. The workload run gives 85.1% with
-the return through the slice and the centre, as it did without them.
+channel are not cut off by the credit loop.
 
 Channel resets
 ^^^^^^^^^^^^^^
@@ -588,16 +583,13 @@ ring write takes effect at one edge of that domain, all its bits together.
    :header-rows: 1
 
    * - level
-     - hop
      - clock
      - contents
    * - ``hbmc``
-     - 0
      - fclk
      - port enable, region base, channel fold, retry limit, drain interval,
        channel status
    * - ``hbmc_chan`` *c*
-     - *c* + 1
      - pclk\ *c*
      - channel enable, refresh enable, DRAM timings, refresh interval, age
        limit, queue status
@@ -605,95 +597,79 @@ ring write takes effect at one edge of that domain, all its bits together.
 DRAM timing defaults
 --------------------
 
-The defaults are starting values for an HBM3 device at 6.4 Gb/s. At that rate
-the DRAM clock runs at 1.6 GHz, so one pclk cycle of 1.25 ns (800 MHz) is two
-DRAM clocks. The scheduler issues commands only at pclk edges, and every rule
-that a data sheet gives in nanoseconds or DRAM clocks is rounded up to whole
-pclk cycles. Program the values of the device that you use.
+The register defaults (Interface, section Partition registers) are starting
+values for an HBM3 device at 6.4 Gb/s. At that rate the DRAM clock runs at
+1.6 GHz, so one pclk cycle of 1.25 ns (800 MHz) is two DRAM clocks. The
+scheduler issues commands only at pclk edges, and every rule that a data
+sheet gives in nanoseconds or DRAM clocks is rounded up to whole pclk cycles.
+The table gives the time that each default stands for. Program the values of
+the device that you use.
 
 .. list-table::
    :header-rows: 1
 
    * - field
-     - pclk cycles
      - time
    * - ``T_RCD``, ``T_RP``
-     - 12
      - 15.0 ns
    * - ``T_RAS``
-     - 27
      - 33.75 ns
    * - ``T_RTP``, ``T_RTW``
-     - 4
      - 5.0 ns
    * - ``T_WR``
-     - 16
      - 20.0 ns
    * - ``T_RRD_S``
-     - 2
      - 2.5 ns
    * - ``T_RRD_L``
-     - 3
      - 3.75 ns
    * - ``T_FAW``
-     - 13
      - 16.25 ns
    * - ``T_CCD_S``
-     - 1
      - 2 DRAM clocks, one burst
    * - ``T_CCD_L``
-     - 2
      - 4 DRAM clocks
    * - ``T_WTR_S``
-     - 6
      - 7.5 ns
    * - ``T_WTR_L``
-     - 8
      - 10.0 ns
    * - ``T_RFC``
-     - 128
      - 160 ns
    * - ``T_REFI``
-     - 97
      - 121.25 ns
    * - ``RECOVERY``
-     - 400
      - 500 ns
 
 ``T_REFI`` shares a refresh interval of 3.9 us out over the 32 banks of a
 pseudo-channel. The quotient, 121.9 ns or 97.5 cycles, is rounded down
 because it is a maximum. A bank is out of use for about ``T_RP + T_RFC +
 T_RCD`` = 152 cycles per refresh, so two refreshes overlap. The turn steps
-through stack ID and bank before bank group (0, 4, 8 to 28, then 1, 5 and so
-on), so a sequential stream, which uses the four bank groups of one stack ID
-and bank, loses only one of its banks at a time. In bank order it lost two,
-and the entries for them filled the command queue (``+test=workload`` 84.6%
-in bank order, 85.1% in this order). ``RECOVERY`` must be at least ``T_RFC``, because a
-pclk reset can come while a refresh is under way in the DRAM, which does not
-see the reset. The default leaves margin for a write recovery and a slower
-device.
+through stack ID and bank before bank group (Interface, section DRAM timing
+rules), so a sequential stream, which uses the four bank groups of one stack
+ID and bank, loses only one of its banks at a time. In bank order it would
+lose two, and the entries for them would fill the command queue.
+``RECOVERY`` must be at least ``T_RFC``, because a pclk reset can come while a
+refresh is under way in the DRAM, which does not see the reset. The default
+leaves margin for a write recovery and a slower device.
 
 Clocks and crossings
 --------------------
+
+The clock periods are given in Interface, section Clocks and resets. Each
+clock drives the domain below.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - period
      - domain
    * - ``fclk``
-     - 943 ps (1.06 GHz)
      - port stages, crossbar, join slices, top registers, write side of each
        input queue, read side of each completion FIFO
    * - ``pclk0`` to ``pclk7``
-     - 1250 ps (800 MHz)
      - partition *c* and the top's completion capture *c*
    * - ``rclk``
-     - 5 ns (200 MHz)
      - ring nodes of the top and of every partition
    * - ``sclk``
-     - 10 ns (100 MHz)
      - every flop in scan shift
 
 The functional clocks are asynchronous to each other. Every crossing is made
@@ -766,9 +742,9 @@ pclk and rclk are built by OpenROAD's tree builder (BUFx12 at the root,
 BUFx4 to BUFx12 below), which delays the top's registers by each
 partition's insertion from the partition's views. Those views must come
 from the partition's clock tree or its routed layout (``abstract_cts`` or
-``views``). A view written from the placement before the tree gives the
-whole load of every flop as insertion (3.6 ns on pclk), and the builder then
-put strings of over 90 delay buffers into the top's pclk trees.
+``views``). A view written from the placement, before the tree, gives the
+whole load of every flop as insertion, and the builder would then put long
+strings of delay buffers into the top's pclk trees.
 
 fclk has a trunk of its own (``flow/clock_trunk.tcl``). From the test clock
 mux at the centre of the band, a binary tree of BUFx24, BUFx16f and BUFx12f
@@ -782,15 +758,13 @@ The SRAM's Liberty gives its clock pins no internal latency, so each SRAM
 buffer is fed from the net of the trunk that brings its pins to *T*.
 
 The builder hangs the partitions' pclk and rclk pins on nets that it
-shares with the top's registers, and these can be long. In top run 20, one
-BUFx12 drove the rclk pins of partitions 0, 1 and 3 over 211 um (219 ps of
-clock slew at SS), and in run 21 the pclk pins of partitions 0 to 3 hung on
-the leaves of their slices' registers up to 66 um away (116 to 126 ps at
-TT). A partition pin that is more than 75 um from its driver after the
-trees are built gets a chain of BUFx8 at most 50 um apart. Before the
-global route, a partition pin on a net with other loads more than 40 um away
-gets a BUFx8 of its own, fed from that net's driver input and placed halfway
-to the pin, so that it keeps about the arrival of its old net.
+shares with the top's registers, and these nets can be long enough to give a
+partition pin a slow clock edge. A partition pin that is more than 75 um from
+its driver after the trees are built gets a chain of BUFx8 at most 50 um
+apart. Before the global route, a partition pin on a net with other loads
+more than 40 um away gets a BUFx8 of its own, fed from that net's driver
+input and placed halfway to the pin, so that it keeps about the arrival of
+its old net.
 
 fclk insertion budget
 ^^^^^^^^^^^^^^^^^^^^^
@@ -829,19 +803,16 @@ Port registers
 Every data input of both levels ends at flops, and every data output starts
 at a flop. A ``ready`` or ``valid`` output may pass one gate with its
 domain's reset after the flop (see Resets). No port reaches an SRAM pin.
-The SRAM clock pins see their edge later than the registers around them (60
-to 160 ps after the registers of their leaf in top run 17), and a port's hold
-budget counts from 0 ps, so a port that reached a read enable had to meet
-hold against that later edge. Top run 17 missed hold on ``rel<c>_ready`` to
-the SRAM read enables, which is why the release port has its output buffer.
-``req<i>_ready`` takes ``ENABLE`` at its register's input instead of through
-a gate after the register.
+An SRAM's clock pin can see its edge later than the registers around it,
+and a port's hold budget counts from 0 ps, so a port that reached an SRAM
+pin would have to meet hold against that later edge. This is why the release
+port has its output buffer, which keeps ``rel<c>_ready`` away from the SRAM
+read enables. ``req<i>_ready`` takes ``ENABLE`` at its register's input
+instead of through a gate after the register.
 
-Each port of both levels was traced on the RTL with Yosys (the partition and
-the SRAM as black boxes at the top), forward to the flops and pins that it
-reaches and back from each output to its flops. At the
-top, the ``cmd<c>_``, ``tag<c>_`` and ``ring_out_`` outputs are wired to the
-partitions' pins, whose own ports keep the rule. The exceptions are these.
+At the top, the ``cmd<c>_``, ``tag<c>_`` and ``ring_out_`` outputs are wired
+to the partitions' pins, whose own ports keep the rule. The exceptions are
+these.
 
 .. list-table::
    :header-rows: 1
@@ -983,9 +954,9 @@ tree, so every flop sees one sclk edge per shift cycle.
 The RTL writes each register group as flops with one named enable. Synthesis
 turns each group of four or more flops that share an enable into one
 ``hbmc_clock_gate``, the kit's ICG, and connects its test enable to
-``scan_en``, so that shift clocks every flop. Gates written by hand in the RTL
-made the bench about five times slower, because each one makes a derived
-clock in simulation. The partition has 151 gates at ``QUEUE_DEPTH`` 24.
+``scan_en``, so that shift clocks every flop. The RTL has no gates written
+by hand, because each one makes a derived clock in simulation and slows the
+bench about fivefold.
 
 There are 65 chains, numbered as in Interface, section Scan chains. A chain
 stays on one clock tree inside one level, which gives 17 chains at the top and
@@ -1013,32 +984,31 @@ Floorplan
 The die is close to 2.5:1 with its long edge south. The eight partitions
 stand in one row, channel 0 west, above a band of top logic that runs the
 full width of the south edge. Every pin is on the south edge. The table gives
-the first cut from the estimates and the outline that the floorplan scripts
-derive from the synthesized area, which came out about twice the estimate at
-both levels.
+the first cut from the estimates and the present outlines, which are fixed
+(RTL freeze).
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - first cut
-     - as placed
+     - present
      - placement
    * - die
      - 455 x 185 um
-     - 568.620 x 239.220 um (top runs 13 to 16)
+     - 568.620 x 239.220 um (2.38:1)
      - long edge south
    * - band
      - 455 x 30 um
-     - 555.0 x 49.7 um (top run 11)
+     - 568.620 x 49.68 um
      - along the south edge, at least 32.4 um for the 28 um SRAM
    * - partition
      - 52 x 148 um
-     - 67.068 x 187.380 um (run 8, the frozen RTL)
+     - 67.068 x 187.380 um
      - eight in one row above the band, R0, channel 0 west
    * - channel between partitions
      - 2 to 4 um wide
-     - 3.13 um
+     - 3.348 um
      - ring hops and the top's grid
 
 Partition
@@ -1053,12 +1023,12 @@ that range, about 4,400 um\ :sup:`2`, at 58%, which is about
 die height less the band and the margins. Eight partitions of 52 um and seven
 channels of 3 um take 437 um of the die width, and the rest is margin.
 
-The first synthesis gave 46,715 cells and 6,008 um\ :sup:`2` at
-``QUEUE_DEPTH`` 24. Placement and repair add only about 2% to the area after
-the scan swap, because the placer removes the synthesis buffers and repair
-puts back about as many, so ``flow/floorplan.tcl`` sizes the core at 58% of the
-synthesized area plus 2%, in the plan's proportions. That gives 65.6 x
-183.1 um and 57.2% at placement.
+Placement and repair add only about 2% to the area after the scan swap,
+because the placer removes the synthesis buffers and repair puts back about
+as many. ``flow/floorplan.tcl`` therefore sizes the core at 58% of the
+synthesized area plus 2%, in the plan's proportions, and clamps it to the
+outline in the table (core 64.908 x 185.220 um). Logic added after the
+freeze shows in the utilization instead of the outline.
 
 The partition's pins sit on its south edge in the order of the top's pins
 below it, with ``ring_in_`` on the west edge and ``ring_out_`` on the east
@@ -1072,49 +1042,39 @@ Top
 The top's own logic is estimated at 17,000 cells. Its 6,900 or more state
 flops alone take about 2,500 um\ :sup:`2`, so it needs at least
 2,600 um\ :sup:`2`. The eight SRAMs take 8 x 8.36 x 28 um =
-1,873 um\ :sup:`2`. The first synthesis gave about 90,000 cells and
-11,500 um\ :sup:`2`, so the band is sized for the synthesized area plus 2%
-and the SRAMs at 53% of the free core beside the partitions. In top run 11
-that gave a die of 555.0 x 234.9 um (2.36:1) with the partitions' row
-starting 49.7 um above the south edge. Each channel's pins sit under its own
-partition and the centre group (request ports, ring, clocks, test and scan)
-under the crossbar, so that no wire runs sideways along the band to reach
-its pin. The SRAM of each slice stands at the end of its partition away from
-the centre, so that no granted line crosses its own SRAM.
+1,873 um\ :sup:`2`. The band takes the height that the partitions' row
+leaves in the fixed outline, on a 2.16 um grid.
+
+Each channel's pins sit under its own partition and the centre group under
+the crossbar (Integration notes, section Pins), so that no wire runs
+sideways along the band to reach its pin. The SRAM of each slice stands at
+the end of its partition away from the centre, MY in the west half and R0 in
+the east half, so that no granted line crosses its own SRAM.
 
 The port stages and the crossbar sit together at the centre of the band,
 above the request pins, so the arbitration path from any port to any
 channel's arbiter and back stays within about 100 um. From port 0 to the
 arbiter of channel 7 and back would be about 760 um, more than the fclk
 cycle allows at the slow corner. Each channel's granted line, about 62 bits,
-runs out along the band to its join slice under its partition. The SRAM of a
-slice is placed MY in the west half and R0 in the east half, at the end of
-its partition away from the centre. The placer does not keep the crossbar
-whole: in top run 13 each channel's credit and slot registers stood near
-that channel's slice (channel 7's at x = 489 um on average), and neither a
-floorplan region nor flops held in the centre after a first pass improved
-the arbitration paths (top runs 14 and 15). The RTL therefore takes every
-update of that state through a register at the slice and a copy at the
-centre, and loads the state only from the copies (Crossbar and credits,
-Return path). Even so, the placer left each channel's state beside its slice
-(top run 20, channel 0's registers at a mean x of 75.6 um, the centre at
-284.3 um), and the worst path went out to that state and back. Placement
-therefore sets the state registers down at the centre before global
-placement and holds them there while it runs: one column 6 um wide for each
-channel, channel 0 westmost, on every second row. They are freed for the
-repairs and legalization after it. In top run 21 this gave a mean x of 255
-to 309 um per channel, and fclk met within 4 ps at placement. The grant
-registers are held at the centre too, because they take the arbiter's
-result: left free, they followed their loads out to the slice, and the
-arbitration's cycle carried the wire along the band (top run 22, -133 ps at
-global route before its repair). Each channel's grant registers take a
-column of their own beside the state's columns, on the side of their slice,
-so that the held registers span 96 um. In one column with the state they
-crowded the centre to 80% cell area and the global route did not converge
-(top run 23). The other end of each
-update is held in the same way under its own partition, with the slice's
-drain state, because the placer otherwise spreads a slice-to-centre chain
-along its length (run 21: slice 6's ``drain_active`` 200 um from its slice).
+runs out along the band to its join slice under its partition.
+
+Left to itself, the placer does not keep the crossbar whole. It draws each
+channel's state registers toward that channel's slice, even though the RTL
+loads that state only from the copies at the centre (Crossbar and credits,
+Return path). Placement (``flow/xbar_centre.tcl``) therefore sets the state
+registers down at the centre before global placement and holds them there
+while it runs, in one column 6 um wide for each channel, channel 0 westmost,
+on every second row. The grant registers take the arbiter's result, so they
+are held at the centre too. Left free, they follow their loads out to the
+slice and the arbitration's cycle carries the wire along the band. Each
+channel's grant registers take a column of their own beside the state's
+columns, on the side of their slice, so that the held registers span 96 um.
+In one column with the state they would crowd the centre too densely for the
+global route to converge. The other end of each update is held in the same
+way under its own partition, with the slice's drain state, because the
+placer otherwise spreads a slice-to-centre chain along its length. Every
+held register is freed for the repairs and legalization after global
+placement.
 
 Across an SRAM only M6, and M4 beside it, is free for wires along the band.
 M6 has about 390 usable tracks over the SRAM's height, and at most three
@@ -1141,24 +1101,18 @@ to the target, because the tree, the hold repair and the routed repairs add
 cells that the floorplan cannot foresee. Hold buffers and delay cells are
 held to their own limit instead, 8% of the standard-cell area at each level.
 
-With the estimates the band alone would have been 455 x 30 um, filled to
-only 34 to 47%, because its height is set by the SRAM. With the measured
-area the band is sized from the logic instead, and the top reached 53.1% by
-the definition above at placement (run 11).
-
 Power grid
 ----------
 
 A partition routes on M1 to M6 and brings its supply out as M6 straps, which
 are its supply pins. The top routes signals up to M7 and builds M8 and M9
 straps over the whole die, joined to the partitions' M6 straps through M7.
-Since the top's signals stay below M8, the M8 and M9 straps take the
-layers' widest wires, 2 um, with one VDD and one VSS strap every 6 um; each
-SRAM gets M5 straps every 1.08 um across its M4 supply rails, joined to the
-M6 straps above. Both come from the IR drop of top run 17 (7.37% with
-1.6 um straps every 21.6 um and the SRAM rails joined only to the core's M5
-straps, 1.96% on that routed database with the present grid); run 17 itself
-was routed with the older grid.
+Because no signal of the top uses M8 or M9, their straps take the layers'
+widest wires, 2 um, with one VDD and one VSS strap every 6 um, so that each
+bump's current spreads through the upper metal with little loss. Each SRAM
+gets M5 straps every 1.08 um across its M4 supply rails, joined to the M6
+straps above, because the core's M5 straps, every 5.4 um, cross an SRAM only
+once or twice.
 
 The static IR drop of a rail is 2.5% in total. The drops of the two levels
 add, so the limit is shared out as 0.5% within a partition and 2.0% at the
@@ -1189,27 +1143,19 @@ RTL freeze
 
 The RTL is frozen at commit 6e0397e. From there on, an RTL change needs a
 reason from a report, a review or a failing test, and the run that asks for
-it is named with the change. The outlines below are the ones that the
-floorplan scripts derive from the utilization targets (58% in the partition,
-53% at the top beside the partitions) and the synthesized area at the
-freeze.
+it is named with the change. The outlines in Floorplan were derived from the
+utilization targets and the synthesized area at the freeze, given below.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - die outline
-     - die area
-     - cells after synthesis
+     - cells after synthesis at the freeze
      - run
    * - ``hbmc_chan``
-     - 67.068 x 187.380 um
-     - 12,567.2 um\ :sup:`2`
      - 49,174
      - partition run 8
    * - ``hbmc``
-     - 568.620 x 239.220 um (2.38:1)
-     - 136,025.3 um\ :sup:`2`
      - 100,167, partitions apart
      - top run 17
 
@@ -1218,7 +1164,8 @@ Measured
 
 Each figure names the run that gave it (see the table of runs). Placement
 figures are at the SS corner with ideal clocks, later ones with the clock
-tree propagated.
+tree propagated. The top's figures on the present RTL end at its clock tree
+and are all before routing.
 
 .. list-table::
    :header-rows: 1
@@ -1227,62 +1174,64 @@ tree propagated.
      - target
      - measured
      - run
-   * - partition cells at ``QUEUE_DEPTH`` 32
+   * - partition cells
      - about 24,000
-     - 55,284 synthesized
-     - placement run 2
+     - 52,409 placed
+     - partition run 13
    * - ``QUEUE_DEPTH`` chosen
      - 24 to 40, nearest 24,000 cells
-     - 24 (46,774 synthesized cells)
-     - CI flow
+     - 24
+     - partition run 13
    * - top cells, partitions apart
      - about 17,000
-     - 95,801 synthesized
-     - synthesis of the top
+     - 115,182 placed
+     - top run 28
    * - partition utilization
      - 58%
-     - 56.6% placed, 62.6% after the clock tree
-     - CI flow, run 7
+     - 58.8% placed, 61.8% routed
+     - partition run 13
    * - top utilization
      - 53%
-     - 53.1% placed, 60.5% after the clock tree
-     - runs 11 and 12
+     - 56.5% placed
+     - top run 28
    * - partition WNS at SS, fclk and pclk
      - no violation after routing
-     - 0 and -95.4 ps, routed and extracted
-     - run 7
+     - met, +5.0 ps worst, routed and extracted (hold met in both modes at
+       SS, TT and FF, +3.2 ps worst at FF)
+     - partition run 13
    * - top WNS at SS, fclk
      - no violation after routing
-     - -3.1 ps placed, -205.5 ps at global route after the tree
-     - run 12
+     - -2.5 ps placed; met after the tree (+4.4 ps worst, with setup and
+       hold of every clock met at SS, TT and FF), before routing
+     - top run 28
    * - top global-route overflow
      - 0
-     - 0
-     - runs 10, 11 and 12
+     - open
+     -
    * - hold-buffer and delay-cell area, partition and top
      - under 8% of cell area
-     - 6.41% and 7.61%, after the clock tree
-     - runs 7 and 12
+     - partition 0.78% routed; top open
+     - partition run 13
    * - skew inside the partition, fclk, pclk and rclk
      - 80 ps
-     - 24, 41 and 20 ps
-     - run 7
+     - 14, 43 and 21 ps
+     - partition run 13
    * - insertion of fclk and pclk
      - 600 ps
-     - partition 212 and 367 ps, top 676 and 552 ps
-     - runs 7 and 12
+     - partition 219 and 364 ps at the latest sink; top open
+     - partition run 13
    * - SLVT share, partition and top
      - at most 35%
-     - 0.26% and 2.71%
-     - runs 7 and 12
+     - partition 2.55%; top open
+     - partition run 13
    * - static IR drop, partition and top
      - 0.5% and 2.0%
-     - not run
-     -
+     - partition 0.18% VDD and 0.20% VSS; top open
+     - partition run 13
    * - ``line_rate_pct`` of the workload run
      - at least 90
-     - 85.2
-     - bench run ``+test=workload``
+     - 85.0
+     - bench run ``+test=workload`` in the sign-off of partition run 13
 
-Figures that depend on the SRAM rest on its typical-only timing view and are
-estimates.
+Figures that depend on the SRAM are estimates, for the reason given in
+Integration notes, section Not yet delivered.
