@@ -60,8 +60,8 @@ puts [format "  %d cells, %.0f um2; %d SRAMs, %.0f um2; %d partitions" \
 puts "utilization"
 if {$level eq "hbmc_chan"} {
     set utilization [expr {100.0 * $cell_area / $core_area}]
-    verdict [expr {$utilization >= 54.0 && $utilization <= 62.0}] \
-        [format "standard cells over core %.1f%% (target 58%%, 54 to 62 at placement)" $utilization]
+    verdict [expr {$utilization >= 56.0 && $utilization <= 60.0}] \
+        [format "standard cells over core %.1f%% (target 58%% within 2 points at placement)" $utilization]
 } else {
     # Take away the partition outlines and the channels between neighbours
     set taken 0.0
@@ -78,8 +78,8 @@ if {$level eq "hbmc_chan"} {
     }
     set free [expr {$core_area - $taken}]
     set utilization [expr {100.0 * ($cell_area + $sram_area) / $free}]
-    verdict [expr {$utilization >= 49.0 && $utilization <= 57.0}] \
-        [format "cells and SRAMs over the free core %.1f%% of %.0f um2 (target 53%%, 49 to 57 at placement)" $utilization $free]
+    verdict [expr {$utilization >= 51.0 && $utilization <= 55.0}] \
+        [format "cells and SRAMs over the free core %.1f%% of %.0f um2 (target 53%% within 2 points at placement)" $utilization $free]
 }
 
 # Macros: orientation, row, keep-outs
