@@ -373,6 +373,16 @@ marked n/a.
      - 0 (router, sign-off DRC)
      - 7,365 routed
      - partition_run13
+   * - 13r
+     - ``hbmc_chan``
+     - run 13 built again from an empty folder on a new machine, 12 threads; whole sign-off passes (27 passed)
+     - as run 13 (+5.0 ps at SS after the same 2 swaps)
+     - 0 after the ECO
+     - as run 13 (+3.2 ps at FF)
+     - 0
+     - 0 (router, sign-off DRC)
+     - 7,365 routed
+     - partition_run13
    * - 25
      - ``hbmc``
      - run 24 on the rebuilt partition views, 14 threads; placement, tree stage not finished when recorded

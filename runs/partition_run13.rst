@@ -93,3 +93,54 @@ figures: fclk insertion 204 / 211 / 219 ps (min / mean / max) and skew
 14 ps, pclk 321 / 342 / 364 ps and 43 ps, rclk skew 21 ps, SLVT 2.55% of
 cells, hold and delay cells 0.78% of cell area, utilization 61.8% in the
 routed database and 58.8% at placement.
+
+Run 13r: run 13 built again on a new machine
+--------------------------------------------
+
+The build folder was lost with the machine, so run 13 was built again from
+an empty folder on the committed files (``make views-hbmc_chan
+NUM_THREADS=12``, script ``build/logs/s24/chan.sh``), beside a 3-thread
+trial of the top. The partition's stages are those of run 13. The flow
+changes made since run 13 (the top's branches of ``flow/grt.tcl`` and
+``flow/grt_layers.tcl``) do not touch the partition's path, and this run
+confirms it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis, placement
+     - 56 s, 165 s
+     - 49,410 cells synthesized, 52,409 placed, 58.8% at placement
+   * - tree, global route
+     - 485 s, 622 s
+     - every clock met after the tree
+   * - detailed route
+     - 6,218 s, 23.3 GB peak
+     - 26,398, 5,384, 4,928, 212, 14 and 0 violations after passes 0 to 5,
+       as in run 13 (passes of 18, 26, 24, 18, 9 and 7 minutes)
+   * - ECO, final, views
+     - 203 s, 66 s, 95 s
+     - 2 threshold-voltage swaps made in place, every clock met after them
+
+From an empty folder to the views took 7,924 s (2 h 12 min). The sign-off
+(``signoff run signoff/hbmc_chan.toml -j 6 --record``, ``build/signoff/
+chan_run13r``, 28 minutes) reads::
+
+   figures: ... synth_cells=49410 ... cell_area_um2=7364.6 wire_length_um=3.6705e+05
+   power_mw=7.7371 ... setup_slack_ns=0.005016 hold_slack_ns=0.003209 ...
+   SIGNOFF PASS hbmc_chan: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+
+Every figure equals run 13's, and ``runs/signoff.csv`` is unchanged. The
+project's own checks on the routed partition (``build/logs/s24/
+checks13r.sh``, the partition's lines of ``scripts/checks.sh``) pass: reset X
+check, scan flush, scan enable, layout figures and pin list, with the
+reset check's and the layout figures' bad inputs failing as they must. The
+layout figures are run 13's: fclk insertion 204 / 211 / 219 ps and skew
+14 ps, pclk 321 / 342 / 364 ps and 43 ps, rclk skew 21 ps, SLVT 2.55%, hold
+and delay cells 0.78%, utilization 58.8% at placement. The partition's
+chain list gives 1,174 flops on the fclk chain, 1,465 on each of the four
+pclk chains and 102 on the rclk chain.
