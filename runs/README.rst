@@ -443,6 +443,16 @@ marked n/a.
      - 2 after pass 6, stopped in pass 7 (run 13: 0 after pass 5); router processor time within 2% of run 13's in passes 0 to 4
      - 7,063
      - top_layout
+   * - t29
+     - ``hbmc``
+     - trial of the present RTL on partition run 13r's clock-tree views: placement and tree stage at 3 threads, global route's repair at 8 threads, stopped by hand in its setup repair after 3 h
+     - -1.9 / 0 (placed); met / met after the tree; -130.9 / met at global route before repair
+     - -7.0 (placed); 0 after the tree
+     - met at SS, TT and FF after the tree (1,410 input delay cells, 2,186 hold cells)
+     - n/a
+     - n/a
+     - 14,700 placed
+     - top_layout
    * - B1
      - ``hbmc``
      - bench, clock gates in the RTL

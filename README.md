@@ -237,8 +237,10 @@ CI, under five minutes each).
   early derate and no common path (about 45 ps). The tree stage puts that
   delay between each pin and its input buffer (`flow/input_hold.tcl`, 1,405
   delay cells in run 28, each tied to VDD and VSS) and the global route's
-  repair leaves those chains alone. Whether this closes the inputs after
-  routing is open.
+  repair leaves those chains alone. No repair step has yet reached its hold
+  repair with the chains left alone (trial t29 was stopped in its setup
+  repair after 3 h), so whether this closes the inputs after routing is
+  open.
 - Top clocks. After run 21's tree, pclk spreads 86 to 111 ps and rclk 129 ps
   across both levels at SS, against 100 ps. The fclk insertion budget
   (Specification, section fclk insertion budget) counts 148 to 180 ps
